@@ -1,0 +1,337 @@
+Penafiel-PIC interface
+======================
+
+This manual gives everything that can be seen at the ports and registers of the two levels, the engine
+(``pic_engine``) and the push tile (``push_tile``). Bit 0 is the least significant bit of every field.
+
+Engine ports
+------------
+
+All ports lie on the west edge of the engine.
+
+================  =====  ======  ===========================================================
+port              dir    width   use
+================  =====  ======  ===========================================================
+clk               in     1       core clock, 1.0 GHz
+rst_n             in     1       core reset, active low, asynchronous to ``clk``
+pclk              in     1       APB clock, 100 MHz, asynchronous to ``clk``
+presetn           in     1       APB reset, active low, asynchronous to ``pclk``
+ing_valid         in     1       ingress beat offered
+ing_ready         out    1       ingress beat taken when both are high at a rising edge of ``clk``
+ing_data          in     256     ingress beat
+ing_last          in     1       last beat of an item
+egr_valid         out    1       egress beat offered
+egr_ready         in     1       egress beat taken when both are high
+egr_data          out    256     egress beat
+egr_last          out    1       last beat of an item
+apb_psel          in     1       APB select
+apb_penable       in     1       APB enable
+apb_pwrite        in     1       APB write
+apb_paddr         in     12      APB byte address, bits 1:0 ignored
+apb_pwdata        in     32      APB write data
+apb_prdata        out    32      APB read data
+apb_pready        out    1       APB ready
+apb_pslverr       out    1       APB error, valid with ``apb_pready``
+test_mode         in     1       0 in functional use and BIST
+test_scan_en      in     1       scan shift enable
+test_scan_in      in     34      scan chain inputs; chain 4t+c is chain c of tile t, 32 and 33 are the top's
+test_scan_out     out    34      scan chain outputs
+================  =====  ======  ===========================================================
+
+Every output comes from a flip-flop, and every input is registered at the port registers before it is used.
+
+Stream items
+------------
+
+Both streams carry items. An item is one header beat followed by its payload beats, and ``*_last`` is set on
+its last beat. Beats of different items are never interleaved. The header occupies bits 127:0 of the header
+beat, and bits 255:128 of the header beat are sent as zero and ignored.
+
+Header
+~~~~~~
+
+=========  ============  ====================================================================
+bits       field         meaning
+=========  ============  ====================================================================
+1:0        kind          0 field tile, 1 particle block, 2 current tile (egress only), 3 reserved
+2          last          particle block: last block of its work unit; current tile: 1
+7:3        zero
+15:8       unit          work-unit number
+23:16      count         particle block: number of records minus one (1 to 256 records);
+                         other kinds: zero
+26:24      zero
+29:27      tile          egress only: push tile that produced the item (0 to 7); zero on ingress
+127:30     zero
+=========  ============  ====================================================================
+
+An ingress header of kind 2 or 3 is taken as an item of one beat. It is dropped and sets ``framing_error``.
+The length of an ingress item is given by its header, not by ``ing_last``. When ``ing_last`` does not agree
+with the header's length, ``framing_error`` is set and the header's length is used.
+
+Field tile (kind 0)
+~~~~~~~~~~~~~~~~~~~
+
+128 payload beats, two nodes a beat. Node n = 16 y + x (x, y from 0 to 15) is in beat n / 2, in bits
+127:0 for even n and 255:128 for odd n. A node word is 128 bits:
+
+========  ======  =====================================================
+bits      field   format
+========  ======  =====================================================
+17:0      ex      signed, 14 fraction bits (half acceleration in cells per step)
+35:18     ey      as ex
+53:36     ez      as ex
+71:54     bx      signed, 16 fraction bits (rotation vector t)
+89:72     by      as bx
+107:90    bz      as bx
+127:108   zero    ignored
+========  ======  =====================================================
+
+Particle block (kind 1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+count + 1 records, two a beat: record r is in beat r / 2, bits 127:0 for even r and 255:128 for odd r. For
+an odd number of records the upper half of the last beat is zero and ignored. A record is 128 bits:
+
+=========  =======  ======================================================
+bits       field    format
+=========  =======  ======================================================
+17:0       x        unsigned, 4 integer and 14 fraction bits, in cells
+35:18      y        as x
+53:36      ux       signed, 14 fraction bits, cells per step
+71:54      uy       as ux
+89:72      uz       as ux
+107:90     w        signed, 17 fraction bits (charge times weight)
+123:108    id       identifier, passed through
+126:124    flags    passed through
+127        error    set by the tile on a particle that was not pushed
+=========  =======  ======================================================
+
+Current tile (kind 2, egress only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+64 payload beats, one 2x2 node group a beat. Group g = 8 gy + gx (gx, gy from 0 to 7) holds nodes
+(2 gx + a, 2 gy + b) for a, b in 0 and 1, and is beat g. The node with a = 0, b = 0 is in bits 63:0, a = 1, b = 0
+in 127:64, a = 0, b = 1 in 191:128 and a = 1, b = 1 in 255:192. A node is 64 bits: jx in 20:0, jy in 41:21,
+jz in 62:42 (each a signed sum modulo 2^21, 8 fraction bits), and bit 63 is zero.
+
+Sender rules
+------------
+
+The sender must keep to these rules. The engine does not check them.
+
+* A work unit is one field tile followed by its particle blocks, the last of which has ``last`` set. A unit is
+  open from its field tile until its current tile has left on the egress stream.
+* At most eight work units are open at once. A ninth field tile waits in the engine for a free tile, and the
+  blocks that would free one queue behind it, so the engine deadlocks and only ``rst_n`` recovers it. The
+  status bit ``field_waiting`` is set while a field tile waits for a free tile.
+* The particle blocks of the open units are sent in round robin, one block a unit. While a unit waits for its
+  current tile, the sender goes on with the blocks of the other units.
+* A work unit holds at least five full blocks (1,280 particles) and at most 2,048 particles. A unit with more
+  sets ``count_overflow``; its currents are then not guaranteed.
+* The unit numbers of the open units differ. A block whose unit is not open in any tile is dropped and sets
+  ``framing_error``.
+* A particle must lie in cells 1 to 13 before the push, and move less than one cell in each axis.
+
+Units sent one after another are legal, but the tiles then run at about a fifth of their rate.
+
+Engine behaviour
+----------------
+
+The engine moves at most one 128-bit word a cycle in each direction, so ``ing_ready`` is high at most every
+second cycle while the payload of an item is taken. A field tile is given to a free tile in round robin, from
+tile 0 to 7 after reset. A block goes to the tile that holds its unit.
+
+Each tile pushes its blocks in the order in which they arrive. Every block comes out of its tile, pushed, in
+the same record order, with the header of its input (kind 1, same unit, count and last, and ``tile``). After
+the last block of a unit, the tile sends its current tile (kind 2, count 0, last 1). The items of one tile
+leave in that order. The order between items of different tiles is free.
+
+Push arithmetic
+---------------
+
+The push is specified here bit for bit. ``a >>> n`` is an arithmetic shift right (rounding toward minus
+infinity), ``wrap18(v)`` keeps the low 18 bits of v as a signed number, and ``mul(a, b, n)`` is
+``(a * b) >>> n`` of two signed 18-bit operands. No step saturates.
+
+Gather, for each of the six components c, with the four nodes of the particle's cell (i, j) = (x >> 14, y >> 14),
+and fx = x & 0x3fff, fy = y & 0x3fff::
+
+    d0 = (c[i+1][j] - c[i][j]) >>> 1
+    d1 = (c[i+1][j+1] - c[i][j+1]) >>> 1
+    a0 = wrap18(c[i][j] + mul(d0, fx, 13))
+    a1 = wrap18(c[i][j+1] + mul(d1, fx, 13))
+    d2 = (a1 - a0) >>> 1
+    cp = wrap18(a0 + mul(d2, fy, 13))
+
+Boris rotation, with e = (exp, eyp, ezp) and t = (bxp, byp, bzp) from the gather::
+
+    um = wrap18(u + e)                                  for each component
+    q  = mul(tx, tx, 16) + mul(ty, ty, 16) + mul(tz, tz, 16)
+    a  = 65536 + q                                      1 + t^2, 16 fraction bits
+    ex = 1 if a >= 262144 else 0
+    m  = a >> (2 ex)
+    k  = (m - 65536) >> 12                              0 to 47
+    y0 = SEED[k] >> ex
+    p1 = mul(y0, y0, 16)
+    p2 = mul(a >> 3, p1, 13)
+    h  = (196608 - p2) >>> 1
+    r  = mul(y0, h, 16)
+    r2 = mul(r, r, 16)
+    s  = mul(r2, t, 15)                                 for each component
+    v  = wrap18(um + cross(um, t))                      cross(p, q)x = mul(py, qz, 16) - mul(pz, qy, 16)
+    up = wrap18(um + cross(v, s))
+    un = wrap18(up + e)
+
+``SEED[k]`` is round(65536 / sqrt(1 + (k + 0.5) / 16)) for k from 0 to 47. Because every component of t is
+below 2, a stays below 13 and k below 48.
+
+Mover, on 19-bit signed values::
+
+    x2 = x + uxn          y2 = y + uyn
+
+The particle is not pushed when x or y is 15 cells or more (245760), when x2 or y2 lies outside 0 to
+245759, or when any of uxn, uyn, uzn lies outside -16384 to 16383. Such a record leaves with its error bit
+set and every other field unchanged, deposits nothing, and counts in ``outside_count``. Otherwise the record
+leaves with x2, y2, uxn, uyn, uzn in place of its x, y and u, and w, id, flags and error unchanged.
+
+Zigzag split, with (i1, j1) the cell of (x, y) and (i2, j2) that of (x2, y2)::
+
+    xr = (x + x2) >> 1 if i1 == i2 else max(i1, i2) << 14      yr likewise
+    segment 1 from (x, y) to (xr, yr) in cell (i1, j1)
+    segment 2 from (xr, yr) to (x2, y2) in cell (i2, j2)
+    fz = mul(w, uzn, 24)
+
+For each segment from (xa, ya) to (xb, yb) in cell (i, j)::
+
+    fx  = mul(w, xb - xa, 23)        fy = mul(w, yb - ya, 23)
+    wx  = ((xa + xb) >> 1) - (i << 14)
+    wy  = ((ya + yb) >> 1) - (j << 14)
+    jxh = mul(fx, wy, 14)            jxl = fx - jxh
+    jyh = mul(fy, wx, 14)            jyl = fy - jyh
+    zh  = mul(fz, wy, 14)            zl  = fz - zh
+    z11 = mul(zh, wx, 14)            z01 = zh - z11
+    z10 = mul(zl, wx, 14)            z00 = zl - z10
+
+and the segment adds, modulo 2^21, to the nodes of its cell:
+
+==============  ======  ======  ======
+node            jx      jy      jz
+==============  ======  ======  ======
+(i, j)          jxl     jyl     z00
+(i + 1, j)      0       jyh     z10
+(i, j + 1)      jxh     0       z01
+(i + 1, j + 1)  0       0       z11
+==============  ======  ======  ======
+
+Each unit starts from a current tile of zeros. The sums wrap modulo 2^21, so their result does not depend on
+the order of the updates.
+
+Registers
+---------
+
+The APB block answers every address. Addresses that are not listed read as zero, and writes to them are
+ignored, without an error. Registers marked core are held in the ``clk`` domain: an access to them takes
+wait states, and while ``rst_n`` is asserted it completes with ``apb_pslverr`` set, reads returning zero.
+
+=======  ================  ======  ========  ====================================================
+offset   name              access  domain    content
+=======  ================  ======  ========  ====================================================
+0x000    ID                RO      APB       0x50494301
+0x004    BIST_CTRL         WO      core      bit 0: 1 starts BIST on every tile
+0x008    STATUS            RO      core      see below
+0x00C    STATUS_CLEAR      W1C     core      1 clears the STATUS bit in the same place (sticky bits)
+0x010    OUTSIDE_COUNT     RO      core      particles not pushed since reset or the last clear of
+                                             bit 3 (saturates at 0xffffffff)
+0x014    OVERFLOW_TILES    RO      core      bit t: tile t has had a unit with over 2,048 particles
+0x018    BIST_CYCLES       RO      core      clk cycles of the last BIST run, start to done
+0x100    BIST_RESULT[n]    RO      core      n = 8 t + m at 0x100 + 4 n: bit 8 fail, bits 7:0 first
+                                             failing address of macro m of tile t
+=======  ================  ======  ========  ====================================================
+
+STATUS bits: 0 ``field_waiting`` (live), 1 ``count_overflow`` (sticky), 2 ``framing_error`` (sticky),
+3 ``outside_seen`` (sticky), 4 ``bist_running`` (live), 5 ``bist_done`` (live, set from the end of a BIST run
+until the next start), 6 ``bist_pass`` (valid with ``bist_done``), 7 ``engine_busy`` (live).
+
+Macro numbers m: 0 field memory, 1 particle buffer 0, 2 particle buffer 1, 3 to 6 current banks 0 to 3
+(bank 2 py + px holds the nodes of x parity px and y parity py).
+
+BIST start
+~~~~~~~~~~
+
+A write of 1 to BIST_CTRL bit 0 first stops ingress. Two cycles later the engine is checked for work. It is
+busy while any tile holds a work unit (from the first word of its field tile until the last word of its
+current tile has left the tile), while any word is in the ingress parser, the dispatcher or a row bus, and
+while any word is in the egress merge or the packer. A start while busy completes with ``apb_pslverr`` set,
+starts nothing, and ingress resumes. Otherwise every tile runs March C- on its macros, no credit is granted
+and ``ing_ready`` stays low until every tile is done. BIST destroys the contents of every macro. A start
+while BIST runs completes with ``apb_pslverr`` set.
+
+Resets
+------
+
+``rst_n`` resets everything in the ``clk`` domain, the tiles included, and ``presetn`` everything in the
+``pclk`` domain. Each reset's assertion and its release pass a two-stage synchronizer in its own domain, so
+every output changes only at a clock edge. The minimum length of ``rst_n`` is 64 ``clk`` cycles and that of
+``presetn`` 8 ``pclk`` cycles. The clocks run during reset.
+
+``rst_n`` alone drops every item in flight in the engine, clears every tile, its banks' state and the
+dispatcher's credits to their start values, and clears STATUS, OUTSIDE_COUNT, OVERFLOW_TILES and the BIST
+results. ``ing_ready`` and ``egr_valid`` are low from the third rising edge of ``clk`` after ``rst_n`` falls
+until the third after it rises. An APB access to a core register that is in flight when ``rst_n`` is
+asserted completes with ``apb_pslverr`` set. The sender starts again with new work units.
+
+``presetn`` alone resets the APB block and abandons an access in flight. The core keeps working. A BIST
+start whose write was accepted before ``presetn`` still runs.
+
+Where requests meet
+-------------------
+
+* Two updates of one current node, from the two segments of a particle or from successive particles, both
+  take effect (the sums wrap, so their order is free).
+* A block for a particle buffer is written only after the buffer's previous block has left the tile, so
+  filling and draining one buffer never overlap.
+* A field tile is written into a tile only after the last gather read of its previous unit, and the current
+  banks are cleared for a unit only after the previous unit's current tile has left the tile.
+* An APB access to a core register while ``rst_n`` is asserted completes with ``apb_pslverr``.
+* A BIST start and an ingress beat in the same cycle: the start stops ingress before the busy check, so the
+  beat is either taken before the check (and the start is refused) or not taken until BIST ends.
+
+Push tile ports
+---------------
+
+=================  =====  =====  ================================================================
+port               dir    width  use
+=================  =====  =====  ================================================================
+clk                in     1      core clock
+rst_n              in     1      synchronized core reset from the engine, active low
+in_valid           in     1      a word for this tile
+in_kind            in     2      0 header, 1 field word, 2 particle word
+in_data            in     128    word
+in_last            in     1      last word of an item
+credit_field       out    1      one-cycle pulse: the field memory can take a field tile
+credit_block       out    1      one-cycle pulse: a particle buffer can take a block
+out_valid          out    1      an egress word
+out_kind           out    2      0 header, 1 particle word, 2 current word
+out_data           out    128    word
+out_last           out    1      last word of an item
+out_credit         in     1      one-cycle pulse: the merge node has room for one more word
+bist_start         in     1      one-cycle pulse: start March C- on the seven macros
+bist_done          out    1      high from the end of a run until the next start
+bist_sel           in     3      macro whose result is shown
+bist_pass          out    1      the selected macro passed
+bist_fail_addr     out    8      its first failing address (0 if it passed)
+idle               out    1      no work unit held, pipeline empty, no egress word waiting
+count_overflow     out    1      one-cycle pulse: a unit has passed 2,048 particles
+outside            out    1      one-cycle pulse: a particle was not pushed
+test_mode          in     1      clock gate test enable, reset bypass
+test_scan_en       in     1      scan shift enable
+test_scan_in       in     4      scan chain inputs
+test_scan_out      out    4      scan chain outputs
+=================  =====  =====  ================================================================
+
+After reset the engine holds one field credit and two block credits for each tile. A tile takes at most one
+word a cycle and is sent only whole items for which it has returned a credit: a field item (header and 256
+words) for a field credit, and a block item (header and count + 1 words) for a block credit. The field
+credit comes back once the last gather read of the unit is issued, and a block credit once that buffer's
+pushed block has left the tile. The merge node holds four words for each tile, so the tile starts with four
+egress credits and sends one word for each credit.
