@@ -64,6 +64,9 @@ bits       field         meaning
 127:30     zero
 =========  ============  ====================================================================
 
+A push tile has no port that gives its position, so it sends ``tile`` as zero, and the engine sets the
+field as the item leaves on the egress stream.
+
 An ingress header of kind 2 or 3 is taken as an item of one beat. It is dropped and sets ``framing_error``.
 The length of an ingress item is given by its header, not by ``ing_last``. When ``ing_last`` does not agree
 with the header's length, ``framing_error`` is set and the header's length is used.
@@ -86,6 +89,8 @@ bits      field   format
 127:108   zero    ignored
 ========  ======  =====================================================
 
+On the row bus of a push tile the field tile is 256 words after its header, node n in word n.
+
 Particle block (kind 1)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -106,13 +111,16 @@ bits       field    format
 127        error    set by the tile on a particle that was not pushed
 =========  =======  ======================================================
 
+On the row bus and at a push tile's egress the block is count + 1 words after its header, record r in word r.
+
 Current tile (kind 2, egress only)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 64 payload beats, one 2x2 node group a beat. Group g = 8 gy + gx (gx, gy from 0 to 7) holds nodes
 (2 gx + a, 2 gy + b) for a, b in 0 and 1, and is beat g. The node with a = 0, b = 0 is in bits 63:0, a = 1, b = 0
 in 127:64, a = 0, b = 1 in 191:128 and a = 1, b = 1 in 255:192. A node is 64 bits: jx in 20:0, jy in 41:21,
-jz in 62:42 (each a signed sum modulo 2^21, 8 fraction bits), and bit 63 is zero.
+jz in 62:42 (each a signed sum modulo 2^21, 8 fraction bits), and bit 63 is zero. At a push tile's egress
+a group is two words, bits 127:0 of its beat first and bits 255:128 second.
 
 Sender rules
 ------------
@@ -182,8 +190,8 @@ Boris rotation, with e = (exp, eyp, ezp) and t = (bxp, byp, bzp) from the gather
     up = wrap18(um + cross(v, s))
     un = wrap18(up + e)
 
-``SEED[k]`` is round(65536 / sqrt(1 + (k + 0.5) / 16)) for k from 0 to 47. Because every component of t is
-below 2, a stays below 13 and k below 48.
+``SEED[k]`` is round(65536 / sqrt(1 + (k + 0.5) / 16)) for k from 0 to 47. Every component of t lies in
+-2 to 2, so a is at most 13 (851,968) and k at most 47.
 
 Mover, on 19-bit signed values::
 
@@ -224,7 +232,12 @@ node            jx      jy      jz
 ==============  ======  ======  ======
 
 Each unit starts from a current tile of zeros. The sums wrap modulo 2^21, so their result does not depend on
-the order of the updates.
+the order of the updates. A particle adds at most 258 in magnitude to each component of a node, so the sums
+of a unit of up to 2,048 particles stay within -2^20 to 2^20 - 1 and never wrap.
+
+For a pushed particle every operand of ``mul`` lies within 18 bits signed, and the push takes exactly 55
+multiplies: 18 in the gather, 22 in the rotation and 15 in the split. The products of a particle that is not
+pushed are discarded, so their operands need not fit.
 
 Registers
 ---------
