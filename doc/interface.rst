@@ -39,6 +39,9 @@ test_scan_out     out    34      scan chain outputs
 ================  =====  ======  ===========================================================
 
 Every output comes from a flip-flop, and every input is registered at the port registers before it is used.
+Both streams follow the usual valid and ready rules. Once ``ing_valid`` is high, the sender holds it and
+``ing_data`` and ``ing_last`` unchanged until the beat is taken, and the engine does the same with
+``egr_valid``, ``egr_data`` and ``egr_last``.
 
 Stream items
 ------------
@@ -290,10 +293,13 @@ every output changes only at a clock edge. The minimum length of ``rst_n`` is 64
 ``rst_n`` alone drops every item in flight in the engine, clears every tile, its banks' state and the
 dispatcher's credits to their start values, and clears STATUS, OUTSIDE_COUNT, OVERFLOW_TILES and the BIST
 results. ``ing_ready`` and ``egr_valid`` are low from the third rising edge of ``clk`` after ``rst_n`` falls
-until the third after it rises. An APB access to a core register that is in flight when ``rst_n`` is
+until the third after it rises. A synchronizer's first stage can take one cycle more to resolve, so in
+silicon either edge can be one cycle later. An APB access to a core register that is in flight when ``rst_n`` is
 asserted completes with ``apb_pslverr`` set. The sender starts again with new work units.
 
-``presetn`` alone resets the APB block and abandons an access in flight. The core keeps working. A BIST
+``presetn`` alone resets the APB block and abandons an access in flight. ``apb_pready``, ``apb_pslverr``
+and ``apb_prdata`` are low while the APB block is in reset, so an access started then waits until the reset
+has ended. The core keeps working. A BIST
 start whose write was accepted before ``presetn`` still runs.
 
 Where requests meet
@@ -333,7 +339,8 @@ bist_done          out    1      high from the end of a run until the next start
 bist_sel           in     3      macro whose result is shown
 bist_pass          out    1      the selected macro passed
 bist_fail_addr     out    8      its first failing address (0 if it passed)
-idle               out    1      no work unit held, pipeline empty, no egress word waiting
+idle               out    1      no work unit held (from its first field word until its current tile
+                                 has left), pipeline empty, no egress word waiting
 count_overflow     out    1      one-cycle pulse: a unit has passed 2,048 particles
 outside            out    1      one-cycle pulse: a particle was not pushed
 test_mode          in     1      clock gate test enable, reset bypass

@@ -1,0 +1,146 @@
+Penafiel-PIC design review
+==========================
+
+The plan was reviewed before design work against the specification alone. Each case below was worked through
+the plan step by step and shown to fail, except DR-13, which was shown not to be a fault. The plan was fixed
+as the table gives. Cases DR-14 to DR-16 come from a second review of the plan.
+
+Severity is high where legal use gives wrong results, lost data or a deadlock, and medium where a target is
+missed or a check could pass on a faulty design. Runs are named by their plusargs. Tile runs belong to
+``tb/push_tile_tb.sv`` and top runs to ``tb/pic_engine_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - A tile takes one word a cycle and items are not interleaved, so the engine moves one word a cycle
+       each way. At seven or eight multipliers the interval falls to eight or seven cycles, and eight tiles
+       then need more than one ingress word a cycle for any unit size. The tiles starve.
+     - high
+     - The stream capacity is stated as one word a cycle each way. ``NUM_MULTIPLIERS`` is held within 4 to
+       6, and a work unit holds at least five full blocks.
+     - top ``test=workload`` meets the throughput goal, top ``test=fewblocks`` reports the lower figure
+   * - DR-2
+     - Units sent one after another queue behind each tile's third block, and the engine runs at about a
+       fifth of its rate. With nine open units the ninth field tile waits for a free tile while the blocks
+       that would free one are queued behind it, and the engine deadlocks.
+     - high
+     - The sender rules (Penafiel-PIC interface, section Sender rules) limit the open units to eight, send
+       blocks round robin one a unit, and set a minimum unit size. ``field_waiting`` shows a field tile
+       that waits.
+     - top ``test=sequential``, top ``test=ninth``
+   * - DR-3
+     - Jz deposited at the midpoint of the whole path misses a node. A move from (2.9, 5.5) to (3.5, 6.1)
+       has segments in cells (2, 5) and (3, 6), but its midpoint (3.2, 5.8) lies in cell (3, 5), whose node
+       (4, 5) neither segment reads.
+     - high
+     - Jz is deposited at the midpoint of each segment, half of q w vz each. This takes 7 multiplies, 55 in
+       all, which is still ten cycles at six multipliers.
+     - tile ``test=corner``
+   * - DR-4
+     - A unit loads its field tile and first block back to back before the first push, so the tile idles
+       about 580 cycles at each boundary. An interval taken over a whole run exceeds ten cycles with one or
+       two blocks a unit.
+     - medium
+     - The throughput figure is the steady-state interval inside work units, and the boundary cost is
+       reported beside it as ``unit_gap_cycles``.
+     - top ``test=workload`` prints both figures
+   * - DR-5
+     - The tile registered ``out_ready`` at its pin and saw it a cycle late. It either sent one word every
+       two cycles or launched two words after the merge node had filled and lost one.
+     - high
+     - The egress link is credit-based. Each merge node holds four words for its tile and sends an
+       ``out_credit`` pulse for each word that leaves.
+     - top ``test=egress_stall``
+   * - DR-6
+     - A 21-bit sum holds eight full-scale products. A full block in one cell crossing into the next puts
+       512 contributions of about 2^17 on a common node, 2^26 against 2^20, and the current is wrong with
+       no flag.
+     - high
+     - The contribution's least significant bit is set from the largest particle count of a unit, and
+       ``tile_ctrl`` raises ``count_overflow`` for a unit beyond it.
+     - tile ``test=onecell``
+   * - DR-7
+     - BIST could start while a current tile still waited in the banks behind a stalled egress, with every
+       credit home. Nothing stopped ingress or credits during BIST, so a field tile could be written through
+       collars set to BIST.
+     - high
+     - A start while the engine is busy completes with ``apb_pslverr`` and starts nothing. During BIST no
+       credit is granted and ``ing_ready`` stays low.
+     - top ``test=bist_busy``, top ``test=bist``
+   * - DR-8
+     - A synchronous reset acts only on a clock edge. A pipeline stalled behind a closed clock gate kept its
+       stale valid bit through reset and deposited it into the next unit.
+     - high
+     - ``clock_gate`` ORs the synchronized reset into the gate's enable.
+     - tile ``test=reset_stall``
+   * - DR-9
+     - The collar select is a register, and ASAP7 flip-flops give only an inverted output, so a case value
+       on its output pin could have the wrong polarity and force BIST in ``func``. With the select held in
+       both modes, the cycle in which it switches was timed in neither.
+     - medium
+     - ``func`` holds no collar select and times both collar paths. ``bist`` sets its case analysis on a
+       kept buffer inside the collar wrapper, with the RTL's polarity.
+     - tile sign-off in ``func`` and ``bist``, flat timing in all three modes
+   * - DR-10
+     - The tile's 60/40 port split, counted from its clock pin, charged the tile's insertion delay (about
+       235 ps) to its outputs, which then missed their budget.
+     - medium
+     - Port budgets at both levels count from the mean clock arrival at the port registers. The top's tree
+       reaches each tile's clock pin earlier by the tile's insertion delay.
+     - tile sign-off ``sdc`` and ``clocks``, flat timing across the boundary in all three modes
+   * - DR-11
+     - A 12 um corridor has 438 east-west tracks on M4 and M6, 328 after the routing adjustment, for about
+       330 wires before the corridor's cells and via stacks.
+     - medium
+     - The corridors are 18 um wide, which sets the die height.
+     - top global route without overflow, kept with its congestion map in the run record
+   * - DR-12
+     - Two 84 um macros cannot lie along one edge of the tile, and a 2x2 group of banks leaves one bank
+       touching no core edge, so the rule that each macro is flush with a core edge cannot hold.
+     - medium
+     - Orientations are limited to R0, MY, MX and R180. The three 256x128 macros stand along the inner edge
+       and the banks form two back-to-back pairs. A macro away from an edge keeps taps in its short rows. The
+       plan lists each macro's place and orientation.
+     - floorplan check script (orientation, pin edge, channel width), tile sign-off ``placement`` (taps)
+   * - DR-13
+     - The output ports looked about 100 ps short when the balanced insertion delay (about 505 to 570 ps)
+       was counted against the 400 ps budget from the clock port.
+     - none
+     - Not a fault. Sign-off counts port budgets from the mean clock arrival at the port registers, so the
+       insertion delay is not charged. Each interface's port registers stay on one branch near their mean.
+     - top sign-off ``sdc`` and ``clocks``
+   * - DR-14
+     - A BIST start accepted while a tile held a loaded field tile but no block yet would destroy the field
+       tile. The tile looked idle, because its pipeline and egress were empty.
+     - high
+     - A tile counts as busy from the first word of its field tile until its current tile has left, and any
+       word in the top counts too. Ingress is stopped before the busy check.
+     - top ``test=bist_busy``
+   * - DR-15
+     - An asynchronous assertion of a reset forced the stream handshake outputs low at any phase of
+       ``clk``, so the neighbour could see them change inside its setup window.
+     - medium
+     - The assertion of each reset is synchronized as well as its release. Outputs then change only
+       at a clock edge and is timed to its port.
+     - top ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``, ``test=reset_handshake``
+   * - DR-16
+     - The sender rules did not say when a unit closes. A sender that counted a unit closed at its last block
+       could send a ninth field tile, which then blocked the ingress for about 2,230 cycles until a tile was
+       free, and seven tiles starved.
+     - medium
+     - The rules now state that a unit stays open until its current tile has left, and that the sender goes
+       on with the blocks of the other units meanwhile.
+     - top ``test=workload``, top ``test=ninth``
+
+The first review also checked these items and found them sound: the 56 macros and 236,000 cells, the
+record, field and current word widths, the parity banking, the multiply count against the throughput goal,
+the BIST count of 10,520 cycles, the 770 tracks of the passage beside the keep-out, the 673 engine ports and
+296 tile ports against their edges, the SRAM read path with its input hold met by skew, the forwarding loop
+and the division of the IR-drop limit.

@@ -1,0 +1,697 @@
+Penafiel-PIC plan
+=================
+
+Penafiel-PIC is one particle push-and-deposit engine of a plasma simulation accelerator, built in ASAP7 for a
+1.0 GHz core clock. The chip carries 16 engines, one for each HBM pseudo-channel group. An engine contains
+eight push tiles in two rows of four and a band of top logic along its west edge, which faces the network
+router. The top receives field tiles and particle blocks on a 256-bit ingress stream, gives each field tile to
+a free push tile by credit, and merges pushed particles and finished current tiles onto a 256-bit egress
+stream.
+
+A push tile gathers the field at each particle, applies the Boris rotation, moves the particle, splits its
+path into charge-conserving segments and adds their current into the tile's current tile. The push tile is
+hardened once and placed eight times. The engine is about 236,000 cells and 56 SRAM macros as placed, which
+are 28,000 cells and seven macros in each push tile and 12,000 cells of top logic.
+
+The ports, registers, stream formats and push arithmetic are specified in Penafiel-PIC interface and are not
+repeated here.
+
+Levels
+------
+
+=========  ================  ==============================  ===============================
+level      module            instances                       sign-off configuration
+=========  ================  ==============================  ===============================
+push tile  ``push_tile``     ``u_tile_0`` to ``u_tile_7``    ``signoff/push_tile.toml``
+top        ``pic_engine``    one                             ``signoff/pic_engine.toml``
+=========  ================  ==============================  ===============================
+
+Tiles 0 to 3 form the south row from west to east, and tiles 4 to 7 the north row. Each level has a separate
+design file (``designs/push_tile.json``, ``designs/pic_engine.json``), bench and sign-off run. The limits of
+each level are the specification's and are kept in ``signoff/push_tile.limits.toml`` and
+``signoff/pic_engine.limits.toml``.
+
+Push tile
+---------
+
+Memories
+~~~~~~~~
+
+========  ====================  ============================  =====  ==================================================
+macro m   memory                macro                         count  contents
+========  ====================  ============================  =====  ==================================================
+0         field memory          ``fakeram_256x128``           1      16x16 nodes, Ex Ey Ez Bx By Bz of 18 bits in one word
+1, 2      particle buffers      ``fakeram_256x128``           2      ping-pong blocks of up to 256 records of 128 bits
+3 to 6    current banks         ``fakeregfile_64x64``         4      64 nodes each, Jx Jy Jz of 21 bits
+========  ====================  ============================  =====  ==================================================
+
+The 256x128 macro is 16.72 x 84.00 um and single-port. The 64x64 macro is 8.36 x 28.00 um with a write port
+and a read port. Bank 2 py + px holds the nodes of x parity px and y parity py. A segment reads and writes the
+four nodes of one cell, which lie in four different banks. A segment therefore uses each bank once.
+
+Each macro is reached through a wrapper that holds its collar. The collar muxes BIST address, data and
+controls onto the functional inputs and compares the read data. Read data is registered in the cycle it
+arrives, in a read register next to the macro's pins, and the compare takes that register's output in the
+following cycle. The compare is therefore not on the read path.
+
+The kit gives only typical Liberty for both macros, and its simulation model of the two-port macro has the
+wrong ports. The project writes simulation models for both. Timing figures through a macro are estimates.
+
+Units
+~~~~~
+
+=================  ===================================================================================
+unit               function
+=================  ===================================================================================
+``tile_ingress``   writes row-bus words into the field memory or the filling particle buffer, returns credits
+``tile_ctrl``      sequences a work unit (field load, push of each block, current drain and clear), swaps
+                   the particle buffers, counts the particles of a unit
+``gather``         reads the four nodes of the particle's cell and interpolates the six field components
+``boris``          Boris rotation, with ``rsqrt_table`` seeding one Newton step for 1/sqrt(1 + t^2)
+``mover``          position update
+``zigzag``         relay point and the split into at most two segments with their fluxes and weights
+``deposit``        read-add-write of each segment into the four banks, with forwarding
+``mul_array``      ``NUM_MULTIPLIERS`` pipelined 18x18 signed multipliers and the static schedule of their use
+``tile_egress``    reads the pushed block and the current tile out as egress words and clears the banks
+``mbist_ctrl``     March C- on the seven macros in turn
+=================  ===================================================================================
+
+Multiply count and particle interval
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The multiply count fixes the throughput, so it is budgeted step by step.
+
+============================================================  ==========
+step                                                          multiplies
+============================================================  ==========
+bilinear gather of six components, three interpolations each  18
+t squared                                                     3
+Newton step of the reciprocal square root                     3
+r squared and s = 2 r^2 t                                     4
+u' = u- + u- x t                                              6
+u+ = u- + u' x s                                              6
+weighted displacement of two segments                         4
+Jx and Jy split of two segments                               4
+Jz split at each segment's midpoint, half of q w vz each       7
+total                                                         55
+============================================================  ==========
+
+Jz is deposited at the midpoint of each segment because the midpoint of the whole path can lie in a third
+cell, whose nodes neither segment's deposit reads.
+
+The particle interval is I = ceil(55 / ``NUM_MULTIPLIERS``) cycles. The specification's throughput goal holds
+the product of interval and multipliers to 60 or fewer slots, which all counts from 4 to 8 meet. The streams
+set the tighter bound, as the section on stream capacity derives. At seven or eight multipliers the ingress
+cannot feed eight tiles (Penafiel-PIC design review, DR-1), so ``NUM_MULTIPLIERS`` is held within 4 to 6. Six
+is planned, and the first synthesis sets the final value in that range so that the placed tile comes nearest
+28,000 cells.
+
+=================  ========  =========  ====================================  ==========
+NUM_MULTIPLIERS    interval  slots      ingress words a cycle at five blocks  accepted
+=================  ========  =========  ====================================  ==========
+4                  14        56         0.69                                  yes
+5                  11        55         0.88                                  yes
+6                  10        60         0.96                                  yes (plan)
+7                  8         56         1.20                                  no
+8                  7         56         1.38                                  no
+=================  ========  =========  ====================================  ==========
+
+The pipeline latency is about 70 cycles, with about seven particles in flight. The whole pipeline advances or
+stalls together, and the multiplier schedule therefore does not change under a stall.
+
+Deposit
+~~~~~~~
+
+The deposit takes one segment a cycle. A segment reads the four nodes of its cell, adds its contributions and
+writes them back, in at most five cycles without contention. The two segments of a particle, and the last
+segment of one particle and the first of the next, can meet on a node while its earlier update is in flight.
+The adder then takes the in-flight sum instead of the bank's read data. That forwarding loop is one cycle long
+and holds a 21-bit add and a select. When a particle stays in its cell, both segments lie in that cell and the
+second always takes the forwarded sum.
+
+Because current sums wrap modulo 2^21, the result does not depend on the order of updates. A 21-bit sum holds
+only eight full-scale products. The least significant bit of a contribution is therefore set from the largest
+particle count of a work unit, so that the sums of a full unit stay within 21 bits (Penafiel-PIC interface,
+section Push arithmetic). ``tile_ctrl`` counts the particles of each unit and raises ``count_overflow`` when a
+unit exceeds that count.
+
+Credits and work units
+~~~~~~~~~~~~~~~~~~~~~~
+
+A particle buffer's credit is returned only when its pushed block has been read out completely, because the
+next block is written into the same words. The field credit is returned once the last gather read of the unit
+has been sent to the field memory. The banks of a finished unit are read out and cleared while the next field
+tile loads, and the first deposit of the next unit waits for the clear to finish.
+
+Each unit starts with the field load (257 words) and its first block (257 words) back to back, and a buffer is
+pushed only once it is full. With the pipeline fill of about 70 cycles the tile idles about 580 cycles at each
+unit boundary. The throughput figure is therefore the steady-state interval inside work units, and the
+boundary cost is reported as a separate figure.
+
+Top logic
+---------
+
+=====================================  ===============================================================
+unit                                   function
+=====================================  ===============================================================
+``ingress_parser``                     registers the ingress beat, decodes headers, splits beats into
+                                       128-bit words
+``dispatcher``                         holds field and buffer credits for each tile, gives field tiles
+                                       round robin to free tiles, sends blocks to the tile that holds
+                                       their unit
+``row_bus``                            one registered 128-bit word bus for each row, with a stage at
+                                       each column in its corridor
+``egress_merge``                       a chain of merge nodes along each row, one a column, with a
+                                       skid buffer at each hop
+``egress_packer``                      packs words into 256-bit beats, merges the two rows at item
+                                       boundaries
+``apb_regs``                           APB slave and registers in the ``pclk`` domain
+``bist_top``                           starts all tiles together, collects done and pass, reads each
+                                       tile's first failing addresses
+``cdc_handshake``, ``sync_cell``,      wrappers for crossings, synchronizers, reset synchronizers
+``reset_sync``, ``clock_gate``         and clock gates
+=====================================  ===============================================================
+
+A tile accepts at most one 128-bit word a cycle and is sent only what its credits allow, so the row buses need
+no ready. The egress link from a tile to its merge node is credit-based as well. Each merge node holds a FIFO
+of four words for its tile and returns one credit pulse for each word that leaves it. A ready registered at
+both ends would arrive two cycles late and would lose words or halve the rate.
+
+BIST results reach the top over one 9-bit result bus in each row, which carries the pass flag and the first
+failing address of the selected tile and macro. The top keeps the results for APB reads. APB reads of
+core-domain registers cross through ``cdc_handshake`` and take wait states.
+
+Stream capacity
+~~~~~~~~~~~~~~~
+
+Because a tile takes one word a cycle and the words of one item are never interleaved with another, the engine
+moves at most one 128-bit word a cycle in each direction. A work unit of K full blocks brings 257 (K + 1)
+words into its tile, one field tile and K blocks of a header and 256 records each. The tile pushes its 256 K
+particles in 256 K I cycles. With eight tiles busy the ingress must carry
+
+    8 x 257 (K + 1) / (256 K I) words a cycle,
+
+which is 8 x 257 (K + 1) / (2560 K) at I = 10. That is at most one word a cycle only for K of five or more
+(0.96 at K = 5, 1.20 at K = 4), so a work unit holds at least five full blocks. At I = 8 or less the demand
+exceeds one word a cycle for any K, because 8 x 257 / (256 I) is then above one. The egress carries 257 K +
+129 words a unit, the pushed blocks and a current tile of a header and 128 words, which is 0.88 words a cycle
+at K = 5 and I = 10.
+
+Units sent one after another serialize behind each tile's third block and run at about a fifth of the rate.
+That order is legal but slow, and the sender rules of Penafiel-PIC interface (section Sender rules) avoid it.
+
+Floorplan
+---------
+
+Push tile outline
+~~~~~~~~~~~~~~~~~
+
+The tile outline is sized for the specification's 52% utilization, counted as cells, taps and macros over the
+core area.
+
+================================================================  ==========
+item                                                              area (um2)
+================================================================  ==========
+28,000 cells at about 0.14 um2                                    3,920
+scan, clock tree, hold and repair, 20% of the cells               784
+three 256x128 macros, 16.72 x 84.00 um                            4,213
+four 64x64 macros, 8.36 x 28.00 um                                936
+about 3,300 tap and end cells of 0.108 x 0.27 um                  96
+total                                                             9,950
+================================================================  ==========
+
+The tap count was taken from a trial floorplan with the macros at the places given below and the kit's tap
+rule (a tap every 25 um in a checkerboard, and one at each end of a row segment). At 52% the core is 9,950 /
+0.52 = 19,135 um2, a square of 138.3 um. The outline is rounded to 512 rows of 0.27 um, which is 138.24 um and
+also 2,560 placement sites. The estimate then gives 52.1%. The first synthesis replaces the cell estimate, and
+``NUM_MULTIPLIERS`` is chosen to bring the placed tile near the planned size.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The 256x128 macro has all its pins on M4 along one long side, which limits it to R0, MY, MX and R180. Two of
+them cannot lie along one 138.24 um edge. The three therefore stand upright along the inner edge of the tile,
+flush with it. The field memory is nearest ``gather``. The four banks stand as two back-to-back pairs beside
+``deposit``, with their pins facing out. Each pin edge faces a channel at least 12 um wide, which holds the
+collars and read registers of the macros on it. A macro that touches no core edge keeps taps in the short rows
+beside it.
+
+The coordinates below are in the tile's frame, with the origin at its south-west corner and the inner edge at
+the north (y = 138.24), as the tile is placed in the south row. They give the lower-left corner of each
+macro's outline. The layout scripts in ``flow/`` place the macros by query and are the reference for the exact
+figures.
+
+======  =================  ===========  ======  ======  =============================================
+m       macro              orientation  x (um)  y (um)  pins face
+======  =================  ===========  ======  ======  =============================================
+0       field memory       MY           40.72   54.24   east, centre channel (x 57.44 to 80.80)
+1       particle buffer 0  R0           80.80   54.24   west, centre channel
+2       particle buffer 1  MY           97.52   54.24   east, east channel (x 114.24 to 138.24)
+3       bank 0             R0           12.00   41.12   west, west channel (x 0 to 12.00)
+4       bank 1             MY           20.36   41.12   east, bank channel (x 28.72 to 40.72)
+5       bank 2             R0           12.00   69.12   west, west channel
+6       bank 3             MY           20.36   69.12   east, bank channel
+======  =================  ===========  ======  ======  =============================================
+
+The x positions follow from the west edge. The bank column is 16.72 um wide with a 12 um channel on each side,
+so the field memory starts at 40.72 um. The centre channel is placed symmetrically about the tile's clock pin
+at x = 69.12, which enters through it, and is 23.36 um wide for the collars of the field memory and buffer 0.
+The buffers stand back to back east of it, and the channel east of buffer 1 reaches the tile edge. The big
+macros span y 54.24 to 138.24. The bank column is 56 um tall and centred on y = 69.12.
+
+``gather`` sits at the south end of the centre channel, ``deposit`` south-west beside the banks, and the
+multipliers in the middle of the datapath with their operand registers beside them. ``tile_ingress`` and
+``tile_egress`` lie along the outer edge, next to the row-bus and egress pins.
+
+The north row is the same tile placed MX, with its inner edge at its south. There a macro placed R0 in the
+tile frame appears MX in the engine, and one placed MY appears R180.
+
+Engine floorplan
+~~~~~~~~~~~~~~~~
+
+The keep-out for the process and thermal monitor is 30 x 30 um at the south-west corner with a 2 um halo, so
+nothing below M8 lies within 32 um of the corner. The top band is 30 + 2 + 12 = 44 um wide, which leaves a
+passage of 12 um between the halo and the first tile column. The south corridor joins the band through that
+passage.
+
+The passage carries the south row's row bus, egress chain, BIST bus, credits, status and scan chains, about
+330 wires on the vertical layers M3, M5 and M7. Its 12 um hold 333 + 250 + 187 = 770 tracks, or 578 after the
+router's 25% layer adjustment. The passage is filled to 57%.
+
+The corridors carry the same wires east to west. M2 serves the cells in the corridor and is not counted.
+An 18 um corridor holds 375 M4 and 281 M6 tracks, 492 after the adjustment, and the 330 wires fill two thirds
+of it.
+Each corridor also holds the row-bus stages and merge nodes of its row. The specification's 12 um limit
+applies to the channels between tiles, not to the corridors along the die edge.
+
+The rows are 8 um apart and the columns 6 um apart. The central channel carries the clock trunk, and the
+column gaps carry no signals.
+
+=================  =====================================================
+region             extent (um, origin at the die's south-west corner)
+=================  =====================================================
+keep-out           x 0 to 30, y 0 to 30, halo to 32
+top band           x 0 to 44, y 32 to 320.48
+passage            x 32 to 44, y 0 to 32
+south corridor     x 44 to 614.96, y 0 to 18
+south row          y 18.00 to 156.24
+central channel    y 156.24 to 164.24
+north row          y 164.24 to 302.48
+north corridor     x 44 to 614.96, y 302.48 to 320.48
+tile columns       x = 44 + 144.24 c for c = 0 to 3
+die                614.96 x 320.48
+=================  =====================================================
+
+The south row is placed R0, with its data pins on its south edge, and the north row MX, with them on its north
+edge, so each row's buses run in the corridor along the die edge. Each tile's clock pin lies at the centre of
+its inner edge, on the central channel.
+
+Pins
+~~~~
+
+All 673 engine ports lie on the west edge above the keep-out, 288 um of edge. From south to north they are
+placed in these groups.
+
+=====  ================================================================================
+order  group
+=====  ================================================================================
+1      ``test_mode``, ``test_scan_en`` and the scan ports of chains 0 to 15 (south row)
+2      ingress stream (259 ports)
+3      ``clk`` and ``rst_n``, with ``clk`` at the middle of the edge (y = 160.24)
+4      egress stream (259 ports)
+5      APB ports with ``pclk`` and ``presetn``
+6      scan ports of chains 16 to 33 (north row and top)
+=====  ================================================================================
+
+A push tile has 296 ports. Its clock pin is alone on the inner edge, and all others lie on the outer edge,
+facing the corridor.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Push tiles route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power. No top signal crosses the
+keep-out and its halo.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+=========  =======================================  ===========================================
+clock      period                                   domain
+=========  =======================================  ===========================================
+``clk``    1.0 ns in ``func`` and ``bist``,         push tiles and the top datapath
+           10 ns in ``shift``
+``pclk``   10 ns in all modes                       APB register block, top only
+=========  =======================================  ===========================================
+
+``clk`` and ``pclk`` are asynchronous in ``func`` and ``bist``. Crossings go through a wrapper
+(``cdc_handshake`` or ``sync_cell``) and are bounded at 1.0 ns by a maximum delay. In ``shift`` the tester
+drives both clocks at 10 ns in phase, they are timed together, and a lockup latch separates them where a scan
+chain passes from one to the other. Setup uncertainty is 30 ps and hold uncertainty 8 ps in all modes.
+
+Resets
+~~~~~~
+
+=============  ======  =========
+reset          active  domain
+=============  ======  =========
+``rst_n``      low     ``clk``
+``presetn``    low     ``pclk``
+=============  ======  =========
+
+Each reset's assertion and its release pass a two-stage synchronizer (``reset_sync``) in the reset's domain.
+Outputs therefore change only at a clock edge and are timed to their ports. Functional flip-flops use a
+synchronous reset from that synchronizer, because no ASAP7 scan flop has an asynchronous reset. All valid,
+ready, credit and APB ready outputs are forced low by their domain's synchronized reset, so no port accepts a
+transfer while the logic behind it is in reset. The ``clock_gate`` wrapper ORs the synchronized reset into the
+enable, so that a register behind a closed gate still sees clock edges during reset. In ``shift`` and capture
+(``test_mode`` high) the synchronizer is bypassed and the tester drives the reset directly.
+
+The synchronized core reset reaches each tile through a register in the corridor at its column and is
+registered again at the tile's pin. A tile therefore enters and leaves reset two cycles after the top, which
+is less than the latency from ``ing_ready`` to the first row-bus word.
+
+The minimum lengths are given in Penafiel-PIC interface (section Resets). That of ``rst_n``, 64 ``clk``
+cycles, is set by the APB side. The core reset reaches the ``pclk`` domain through a synchronizer, and an APB
+handshake that was in flight must be abandoned and settle, which takes six ``pclk`` cycles (60 ``clk``
+cycles). The core-side synchronizer and one clear of each pipeline register add three cycles, and the tiles
+clear within that time. The minimum of ``presetn``, 8 ``pclk`` cycles, covers its synchronizer, one clear and
+the return of the core side's acknowledge of an abandoned access.
+
+Modes
+~~~~~
+
+========  ===============================  =====================================  ===========================================
+mode      clocks                           held by case analysis                  what it times
+========  ===============================  =====================================  ===========================================
+func      ``clk`` 1.0 ns, ``pclk`` 10 ns   ``test_mode`` 0, ``test_scan_en`` 0    datapath, streams, APB, crossings, and both
+                                                                                  collar paths with the select switching
+bist      ``clk`` 1.0 ns, ``pclk`` 10 ns   ``test_mode`` 0, ``test_scan_en`` 0,   BIST controllers, collars and macros at speed
+                                           collar selects set to BIST
+shift     ``clk`` 10 ns, ``pclk`` 10 ns    ``test_mode`` 1, ``test_scan_en`` 1    the 34 scan chains
+========  ===============================  =====================================  ===========================================
+
+The collar select is a register output, and ASAP7 flip-flops give only an inverted output. The collar wrapper
+therefore instantiates a buffer cell after the select register and keeps it by name (dont_touch), and ``bist``
+sets its case analysis on that buffer's output with the RTL's polarity. That pin is visible in the push tile's
+sign-off run and in the flat run across both levels. The top's run sees the tiles through their timing views,
+so its ``bist`` mode holds only the top's test inputs.
+
+Clock plan and timing budgets
+-----------------------------
+
+Budgets
+~~~~~~~
+
+Port budgets at both levels count from the mean clock arrival at the port registers, so the insertion delay of
+the tree is not charged to them (Penafiel-PIC design review, DR-10 and DR-13).
+
+==============================  ========================  ==================================================
+budget                          value                     basis
+==============================  ========================  ==================================================
+``clk`` period                  1,000 ps                  specification (10 ns in ``shift``)
+uncertainty                     30 ps setup, 8 ps hold    specification
+stream ports, outside           400 ps                    specification (adjacent router)
+stream ports, inside            570 ps                    1,000 - 400 - 30
+APB ports, outside              5 ns of 10 ns             specification
+test ports, outside             4 ns of 10 ns             specification, ``shift``
+tile ports, outside             600 ps                    60% of the period
+tile ports, inside              370 ps                    40% of the period less the setup uncertainty
+crossings, asynchronous inputs  1.0 ns maximum delay      specification
+port register spread            30 ps about the mean      kept on one balanced branch for each interface
+tile insertion delay            about 235 ps              estimate until the tile's timing view exists
+macro clock advance             60 ps                     50 ps macro hold plus 8 ps hold uncertainty
+SRAM read path                  about 300 ps              of 1,030 ps available
+forwarding loop                 about 500 ps              of 970 ps available
+==============================  ========================  ==================================================
+
+Tile inputs are registered at the pin and tile outputs come from flip-flops. The 370 ps inside the tile
+therefore hold a clock-to-output or a setup time and a short wire. The 600 ps outside hold the corridor
+register, its wire to the tile pin and the buffers between them.
+
+Clock trees
+~~~~~~~~~~~
+
+The top clock trunk runs from ``clk`` at the middle of the west edge along the central channel. A balanced tap
+at each column (x = 113.12, 257.36, 401.60 and 545.84) drives the two tile clock pins of that column and
+branches over the tiles on M7 to the corridor registers. The band's registers hang on a separate branch from
+the trunk's root, balanced to the corridor registers. Each tile's tree starts at its clock pin.
+
+The top's tree reaches each tile's clock pin earlier than the corridor registers by the tile's insertion
+delay, as the tile's timing view gives it. The tile's port registers and the corridor registers are then
+clocked together, and the 60/40 split holds on both sides of the boundary.
+
+Each macro's clock pin is taken from a point of the tree 60 ps earlier than its input registers. The macro
+needs 50 ps of hold at its inputs and the hold uncertainty adds 8 ps. The advance therefore meets hold before
+any delay of the path itself. The clock-to-output time of the input register and the collar mux then give the
+margin for on-chip variation, and no hold buffers are planned on the macro's inputs. The input path has
+1,000 - 30 - 60 - 50 = 860 ps, and the read path gains the 60 ps.
+
+Clock gates are ``ICG`` cells behind ``clock_gate``, with the test enable driven by ``test_mode``.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The read path runs from the macro's clock pin through its clock-to-output time and a short wire into the read
+register beside the pins. The kit's typical view gives 218 ps from clock to read data. With the 10% derate for
+an instance that has only a typical view this is 240 ps, and the wire and the register's setup add about 60
+ps, about 300 ps in all. The path has 1,000 - 30 + 60 = 1,030 ps. The read register sits next to the pins to
+keep the load on the read data low, because the view's output slew rises to 227 ps at 0.5 pF. No slow or fast
+view of the macros exists. The typical figure stands for all corners and is an estimate.
+
+Forwarding loop
+~~~~~~~~~~~~~~~
+
+The deposit's forwarding loop is a 21-bit add and a select between one register and the next. It is estimated
+at about 500 ps of the 970 ps left after uncertainty. It is the tile's critical loop, and its registers are
+placed together beside the banks.
+
+Power plan
+----------
+
+Each push tile has M1 and M2 rails, M5 and M6 straps, and M6 supply pins along its whole width. Its macro
+grids join the macros' M4 pins from M5. The top has M9 and M8 straps over the whole die and M7 straps over the
+tiles that land on their M6 pins. The band and the corridors take their rails from the same straps. The top
+grid is fed from a bump array over the engine, VDD and VSS each on a 50 um pitch, and that array is given to
+sign-off as the supply sources.
+
+The specification allows 3% of static drop on each rail, and the drops of the two levels add. The tile's grid
+carries only the tile's current over short distances, while the top's grid carries the whole engine's current
+from the bumps through the thin M9 and M8 straps. The limit is therefore divided as 1% inside the tile (7 mV
+at the typical corner's 0.7 V) and 2% in the top grid (14 mV).
+
+Drop is computed with the specification's macro power of 8 mW for each 256x128 and 3 mW for each 64x64 macro,
+36 mW for each tile and 288 mW for the engine's macros. The whole engine is estimated at about 0.4 W.
+
+Test
+----
+
+BIST
+~~~~
+
+Each tile's ``mbist_ctrl`` runs March C- on its seven macros in turn, one operation a cycle, and all tiles run
+in parallel. March C- is six elements, ten operations a word.
+
+=======  ==========  =============
+element  order       operations
+=======  ==========  =============
+1        any         w0
+2        up          r0, w1
+3        up          r1, w0
+4        down        r0, w1
+5        down        r1, w0
+6        any         r0
+=======  ==========  =============
+
+Both ports of the two-port banks are tested, with writes through the write port and reads through the read
+port. One tile takes 3 x 256 x 10 + 4 x 64 x 10 = 10,240 cycles, plus at most 40 cycles of set-up a macro,
+10,520 cycles in all, against the specification's 12,000.
+
+The result of each macro is a pass flag and the first failing address. The top collects them over the row
+result buses and keeps them for APB reads, and it counts the cycles of the run. The registers and the rules
+for starting BIST are given in Penafiel-PIC interface (sections Registers and BIST start). A start is refused
+while any tile holds a work unit or any word is in the top, and ingress is stopped before that check. A start
+therefore cannot destroy a loaded field tile.
+
+Scan
+~~~~
+
+Each push tile has four scan chains and the top has two, 34 in all, each balanced within 5% of its level's
+mean length. Chain 4t + c is chain c of tile t, and chains 32 and 33 belong to the top. Each chain reaches a
+west-edge port pair (``test_scan_in`` and ``test_scan_out``). The chains of the south row reach the band
+through the passage and those of the north row through the north corridor.
+
+Flip-flops are swapped for ``SDFH`` scan cells after the floorplan and stitched by location after the first
+global placement. ``SDFH`` has only an inverted output. A bit is therefore inverted at each flop of a chain,
+and the shift test expects each chain's polarity from its length. The collars, the BIST state and the
+synchronizers are on the chains, but no chain ends on a synchronizer's first stage. A lockup latch is placed
+wherever a top chain passes between ``clk`` and ``pclk`` registers.
+
+Test modes
+~~~~~~~~~~
+
+==============  ===============  ==================  ==========================  =====================================
+use             ``test_mode``    ``test_scan_en``    clocks                      timing mode
+==============  ===============  ==================  ==========================  =====================================
+functional      0                0                   ``clk`` 1.0 GHz,            func
+                                                     ``pclk`` 100 MHz
+BIST            0                0                   as functional               bist (started over APB)
+scan shift      1                1                   both 100 MHz, in phase      shift
+==============  ===============  ==================  ==========================  =====================================
+
+In scan use ``test_mode`` drives the test enable of the clock gates and bypasses the reset synchronizers.
+
+Figures and limits
+------------------
+
+==========================  ===============================================  ==============================================
+item                        plan                                             measured by
+==========================  ===============================================  ==============================================
+placed cells                28,000 a tile, 12,000 top                        placement figures
+synthesized cells           56,000 a tile, 24,000 top, as planned for        sign-off ``size`` (at most 1.5 times)
+                            the size check
+tile utilization            52% (cells, taps and macros over the core)       floorplan check script
+tile channels               at most 12 um                                    floorplan check script
+SLVT cells                  at most 35% of cells                             own script
+particle interval           interval x multipliers at most 60                ``FIGURE particle_interval``,
+                                                                             ``FIGURE multipliers``,
+                                                                             ``FIGURE unit_gap_cycles``
+full BIST                   at most 12,000 ``clk`` cycles                    ``FIGURE bist_cycles``
+static IR drop              1% tile, 2% top                                  sign-off ``ir``
+==========================  ===============================================  ==============================================
+
+``particle_interval`` is the steady-state interval inside work units. The tile bench prints
+``particle_interval`` and ``multipliers`` from ``test=basic`` and ``bist_cycles`` from ``test=bist``. The top
+bench prints all three throughput figures from ``test=workload`` and ``bist_cycles`` from ``test=bist``.
+
+Verification
+------------
+
+The specification and a bit-accurate reference model come before the RTL. The model follows Penafiel-PIC
+interface and generates each bench's stimulus and expected results into ``tests/cases/``, where they are
+committed with the generator.
+
+Each level has a self-checking bench written from the interface manual, independently of the RTL. The tile
+bench (``tb/push_tile_tb.sv``) drives the tile's ports directly, as the row bus, the merge node and
+``bist_top`` would. The top bench (``tb/pic_engine_tb.sv``) drives the streams and APB, with a sender that
+keeps to the sender rules unless a run breaks one on purpose. It checks the items of each tile in order and
+allows any order between tiles. Each bench has a watchdog, and all runs pass on the RTL and, in sign-off, on
+the synthesized and final netlists from random and all-ones start states.
+
+The runs of each bench together take less than 40 s, because sign-off repeats them for each netlist and each
+mutant. Mutants are drawn as soon as the benches pass, and each survivor is answered with a better test. Line
+and branch coverage is measured from RTL freeze on. Scripts of the project add a scan shift simulation through
+all 34 chains, a short four-state simulation in which no control output is unknown after reset, and the flat
+timing run across both levels.
+
+The design review is kept in Penafiel-PIC design review, which names the run that covers each case.
+
+Test plan
+~~~~~~~~~
+
+Runs are selected by the ``test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 60 14
+
+   * - bench
+     - run
+     - checks
+     - review cases
+   * - tile
+     - ``basic``
+     - full blocks over several units, each record and current node against the model, steady-state interval
+     - none
+   * - tile
+     - ``corner``
+     - paths across a cell corner, currents node by node
+     - DR-3
+   * - tile
+     - ``outside``
+     - particles outside cells 0 to 14 or too fast: error bit, no deposit, ``outside`` pulse
+     - none
+   * - tile
+     - ``onecell``
+     - a full block in one cell and a unit above 2,048 particles: forwarding, sums, ``count_overflow``
+     - DR-6
+   * - tile
+     - ``short``
+     - blocks of 1 to 255 records, odd counts, units of one block
+     - none
+   * - tile
+     - ``reset_stall``
+     - ``rst_n`` at minimum length while the pipeline is stalled with its gate closed, then a new unit against
+       the model
+     - DR-8
+   * - tile
+     - ``bist``
+     - March C- on all seven macros, pass, ``bist_cycles``
+     - none
+   * - tile
+     - ``bist_stuck``
+     - a stuck bit planted in one macro model, its macro and first failing address reported
+     - none
+   * - top
+     - ``workload``
+     - eight tiles busy, five or more blocks a unit, throughput figures and activity for power
+     - DR-1, DR-4, DR-16
+   * - top
+     - ``sequential``
+     - units sent one after another, correct results at the lower rate
+     - DR-2
+   * - top
+     - ``fewblocks``
+     - units of fewer than five blocks, correct results, lower figure
+     - DR-1
+   * - top
+     - ``ninth``
+     - a ninth field tile after the last blocks of eight units waits with ``field_waiting`` set and is served
+       once a current tile has left, then a ninth while blocks are due deadlocks and ``rst_n`` recovers
+     - DR-2, DR-16
+   * - top
+     - ``framing``
+     - ``ing_last`` against the header, kinds 2 and 3, a block for a unit that is not open, ``framing_error``
+     - none
+   * - top
+     - ``egress_stall``
+     - ``egr_ready`` held low for long spans while all tiles drain, each word checked
+     - DR-5
+   * - top
+     - ``bist``
+     - full BIST over APB, ingress offered throughout and not taken, ``bist_cycles``, traffic resumes after
+     - DR-7
+   * - top
+     - ``bist_stuck``
+     - a stuck bit in one macro of one tile, reported over APB
+     - none
+   * - top
+     - ``bist_busy``
+     - starts refused with ``apb_pslverr`` after a field tile alone, with egress stalled after a unit, with
+       words in the top, with a beat in the start's cycle, and while BIST runs
+     - DR-7, DR-14
+   * - top
+     - ``reset_core``
+     - ``rst_n`` alone at minimum length in mid-traffic, outputs change only at ``clk`` edges, an access in the
+       first cycle after it
+     - DR-15
+   * - top
+     - ``reset_apb``
+     - ``presetn`` alone at minimum length during an access, the core keeps working, an access in the first
+       cycle after it
+     - DR-15
+   * - top
+     - ``reset_both``
+     - both resets together at minimum length
+     - DR-15
+   * - top
+     - ``reset_handshake``
+     - each reset in each cycle of an APB access to a core register
+     - DR-15
+
+The reset runs also check that ``ing_ready`` and ``egr_valid`` fall and rise at the edges that the interface
+manual gives, and that ``apb_pready`` changes only at ``pclk`` edges. Sign-off's gate-level runs start each
+run from random and all-ones states, which covers the resets from a random start state. Cases DR-9 to DR-13
+are covered by timing, layout and floorplan checks, as the design review lists.
