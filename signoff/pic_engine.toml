@@ -1,2 +1,70 @@
 include = "signoff/pic_engine.limits.toml"
 design = "designs/pic_engine.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pic_engine.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/pic_engine.bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pic_engine.shift.sdc"]
+
+[[timing.port]]
+name = "test_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "ing_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "egr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "each reset is asserted and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode passes each raw reset around its synchronizer, so the tester drives both resets directly while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_cdc.src_request_q", "u_register_cdc.dst_ack_q", "u_register_cdc.dst_alive_q"]
+reason = "request, acknowledge and alive flags of the register handshake, each through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_cdc.src_request_word_q", "u_register_cdc.dst_response_word_q"]
+reason = "the request word is held while the request flag is high and is taken only once that flag is synchronized, and the response word likewise under the acknowledge"
+
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["test_scan_in", "test_scan_out"]
+stage = "layout"
+reason = "the layout flow swaps the registers for scan cells and stitches the top's own two chains"

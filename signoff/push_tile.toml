@@ -1,2 +1,27 @@
 include = "signoff/push_tile.limits.toml"
 design = "designs/push_tile.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/push_tile.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/push_tile.bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/push_tile.shift.sdc"]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["test_scan_in", "test_scan_out"]
+stage = "layout"
+reason = "the layout flow swaps the registers for scan cells and stitches the four chains"

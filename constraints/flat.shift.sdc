@@ -1,0 +1,6 @@
+source [file join [file dirname [info script]] pic_engine.shift.sdc]
+
+# the macros inside the tiles have typical views only, so their delays take twice the derate of the cells
+set macros [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late -cell_delay 1.10 $macros
