@@ -114,7 +114,7 @@ def write_tile_case(name, items, notes=""):
         in_words.extend(pm.item_tile_words(item, payload_kind))
     out_words = []
     for item in tile.egress:
-        payload_kind = pm.WORD_CURRENT if item.header.kind == pm.KIND_CURRENT else pm.WORD_PARTICLE
+        payload_kind = pm.OUT_CURRENT if item.header.kind == pm.KIND_CURRENT else pm.OUT_PARTICLE
         out_words.extend(pm.item_tile_words(item, payload_kind))
 
     units = sum(1 for item in items if item.header.kind == pm.KIND_FIELD)

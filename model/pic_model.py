@@ -20,10 +20,15 @@ KIND_BLOCK = 1
 KIND_CURRENT = 2
 KIND_RESERVED = 3
 
+# row-bus word kinds into a tile
 WORD_HEADER = 0
 WORD_FIELD = 1
 WORD_PARTICLE = 2
-WORD_CURRENT = 2
+
+# egress word kinds out of a tile
+OUT_HEADER = 0
+OUT_PARTICLE = 1
+OUT_CURRENT = 2
 
 MASK128 = (1 << 128) - 1
 
