@@ -274,12 +274,14 @@ Macro numbers m: 0 field memory, 1 particle buffer 0, 2 particle buffer 1, 3 to 
 BIST start
 ~~~~~~~~~~
 
-A write of 1 to BIST_CTRL bit 0 first stops ingress. Two cycles later the engine is checked for work. It is
+A write of 1 to BIST_CTRL bit 0 first stops ingress. Five ``clk`` cycles after the request reaches the
+core, the engine is checked for work. It is
 busy while any tile holds a work unit (from the first word of its field tile until the last word of its
 current tile has left the tile), while any word is in the ingress parser, the dispatcher or a row bus, and
 while any word is in the egress merge or the packer. A start while busy completes with ``apb_pslverr`` set,
 starts nothing, and ingress resumes. Otherwise every tile runs March C- on its macros, no credit is granted
-and ``ing_ready`` stays low until every tile is done. BIST destroys the contents of every macro. A start
+and ``ing_ready`` stays low until every tile is done and the engine has read the 56 results into
+BIST_RESULT. BIST_CYCLES and ``bist_done`` count that read-out as part of the run. BIST destroys the contents of every macro. A start
 while BIST runs completes with ``apb_pslverr`` set.
 
 Resets
