@@ -25,3 +25,11 @@ hold = { test_scan_en = 0 }
 ports = ["test_scan_in", "test_scan_out"]
 stage = "layout"
 reason = "the layout flow swaps the registers for scan cells and stitches the four chains"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
