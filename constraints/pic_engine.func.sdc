@@ -55,10 +55,11 @@ set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb -max 5000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
-# scan chains, idle in this mode, with the stream budget so that every port stays timed
-set_input_delay {*}$core -max 400 [get_ports test_scan_in*]
+# scan chains carry nothing outside shift, and the tester drives them at 10 ns there, so here they
+# keep only a short outside budget that holds every port timed
+set_input_delay {*}$core -max 100 [get_ports test_scan_in*]
 set_input_delay {*}$core -min 0 [get_ports test_scan_in*]
-set_output_delay {*}$core -max 400 [get_ports test_scan_out*]
+set_output_delay {*}$core -max 100 [get_ports test_scan_out*]
 set_output_delay {*}$core -min 0 [get_ports test_scan_out*]
 
 # resets, with a zero delay that only gives each its clock

@@ -71,3 +71,8 @@ set_output_delay {*}$core -min 0 [get_ports test_scan_out*]
 set test_enables [get_ports {test_mode test_scan_en}]
 set_input_delay {*}$core -max $port_delay $test_enables
 set_input_delay {*}$core -min 0 $test_enables
+
+# both change only while the tester shifts at 10 ns and are held by case analysis in the other modes,
+# so the layout gives their setup ten core periods (sign-off times them in mode shift alone)
+set_multicycle_path -setup 10 -from $test_enables
+set_multicycle_path -hold 9 -from $test_enables

@@ -9,9 +9,8 @@ module bist_top (
 
     input  wire        parser_busy,
     input  wire        dispatch_busy,
-    input  wire [7:0]  merge_busy,
+    input  wire [1:0]  row_busy,
     input  wire        packer_busy,
-    input  wire [7:0]  tile_idle,
 
     output reg         ingress_hold,
     output wire        dispatch_hold,
@@ -51,18 +50,15 @@ module bist_top (
     localparam SETTLE_CYCLES = 4'd10;
 
     // tile status
-    reg [7:0] tile_idle_q;
     reg [7:0] tile_done_q;
 
     always @(posedge clk) begin
         if (!reset_n_q) begin
-            tile_idle_q <= 8'd0;
             tile_done_q <= 8'd0;
             engine_busy <= 1'b0;
         end else begin
-            tile_idle_q <= tile_idle;
             tile_done_q <= tile_bist_done;
-            engine_busy <= parser_busy | dispatch_busy | (|merge_busy) | packer_busy | ~(&tile_idle_q);
+            engine_busy <= parser_busy | dispatch_busy | (|row_busy) | packer_busy;
         end
     end
 
@@ -85,8 +81,8 @@ module bist_top (
     assign tiles_done = (state_q == STATE_RUN) & (&tile_done_q) & (bist_cycles >= DONE_GUARD);
     assign bist_start_accepted = check_end & ~engine_busy;
     assign result_load = (state_q == STATE_READ) & (step_q == SETTLE_CYCLES);
-    assign read_capture = (state_q == STATE_READ) & (step_q > SETTLE_CYCLES);
-    assign read_end = read_capture & (step_q == SETTLE_CYCLES + 4'd4) & (tile_bist_sel == 3'd6);
+    assign read_capture = (state_q == STATE_READ) & (step_q > SETTLE_CYCLES + 4'd1);
+    assign read_end = read_capture & (step_q == SETTLE_CYCLES + 4'd5) & (tile_bist_sel == 3'd6);
 
     always @(posedge clk) begin
         if (!reset_n_q) begin
@@ -157,7 +153,7 @@ module bist_top (
                         bist_done <= 1'b1;
                         bist_pass <= pass_q & ~south_result[8] & ~north_result[8];
                         results_valid_q <= 1'b1;
-                    end else if (step_q == SETTLE_CYCLES + 4'd4) begin
+                    end else if (step_q == SETTLE_CYCLES + 4'd5) begin
                         step_q <= 4'd0;
                         tile_bist_sel <= tile_bist_sel + 3'd1;
                     end else begin

@@ -269,21 +269,21 @@ module dispatcher (
     assign send_data = head_data_q;
     assign send_last = head_last_q;
 
-    // busy is held for 15 cycles after the last word, because a tile lowers idle only some cycles
-    // after the word has left its row bus stage
-    reg [3:0] settle_count_q;
+    // busy is held for 24 cycles after the last word, because a tile lowers idle only some cycles
+    // after the word has left its row bus stage, and its idle reaches the band one column a cycle
+    reg [4:0] settle_count_q;
 
     always @(posedge clk) begin
         if (!reset_n_q) begin
-            settle_count_q <= 4'd0;
+            settle_count_q <= 5'd0;
             busy <= 1'b0;
         end else begin
             if (sending) begin
-                settle_count_q <= 4'd15;
-            end else if (settle_count_q != 4'd0) begin
-                settle_count_q <= settle_count_q - 4'd1;
+                settle_count_q <= 5'd24;
+            end else if (settle_count_q != 5'd0) begin
+                settle_count_q <= settle_count_q - 5'd1;
             end
-            busy <= head_valid_q | (state_q != STATE_IDLE) | (settle_count_q != 4'd0);
+            busy <= head_valid_q | (state_q != STATE_IDLE) | (settle_count_q != 5'd0);
         end
     end
 

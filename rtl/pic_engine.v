@@ -43,11 +43,12 @@ module pic_engine (
         .reset_n_out (apb_reset_n)
     );
 
-    // the tiles take the core reset through a register, and every other unit through one of its own
-    reg tile_reset_n_q;
+    // each tile takes the core reset through a register of its own, placed in its column, and every
+    // other unit through one of its own
+    reg [7:0] tile_reset_n_q;
 
     always @(posedge clk) begin
-        tile_reset_n_q <= core_reset_n;
+        tile_reset_n_q <= {8{core_reset_n}};
     end
 
     // tile signals
@@ -174,7 +175,7 @@ module pic_engine (
     // push tiles
     push_tile u_tile_0 (
         .clk            (clk),
-        .rst_n          (tile_reset_n_q),
+        .rst_n          (tile_reset_n_q[0]),
         .in_valid       (tile_in_valid[0]),
         .in_kind        (tile_in_kind[1:0]),
         .in_data        (tile_in_data[127:0]),
@@ -202,7 +203,7 @@ module pic_engine (
 
     push_tile u_tile_1 (
         .clk            (clk),
-        .rst_n          (tile_reset_n_q),
+        .rst_n          (tile_reset_n_q[1]),
         .in_valid       (tile_in_valid[1]),
         .in_kind        (tile_in_kind[3:2]),
         .in_data        (tile_in_data[255:128]),
@@ -230,7 +231,7 @@ module pic_engine (
 
     push_tile u_tile_2 (
         .clk            (clk),
-        .rst_n          (tile_reset_n_q),
+        .rst_n          (tile_reset_n_q[2]),
         .in_valid       (tile_in_valid[2]),
         .in_kind        (tile_in_kind[5:4]),
         .in_data        (tile_in_data[383:256]),
@@ -258,7 +259,7 @@ module pic_engine (
 
     push_tile u_tile_3 (
         .clk            (clk),
-        .rst_n          (tile_reset_n_q),
+        .rst_n          (tile_reset_n_q[3]),
         .in_valid       (tile_in_valid[3]),
         .in_kind        (tile_in_kind[7:6]),
         .in_data        (tile_in_data[511:384]),
@@ -286,7 +287,7 @@ module pic_engine (
 
     push_tile u_tile_4 (
         .clk            (clk),
-        .rst_n          (tile_reset_n_q),
+        .rst_n          (tile_reset_n_q[4]),
         .in_valid       (tile_in_valid[4]),
         .in_kind        (tile_in_kind[9:8]),
         .in_data        (tile_in_data[639:512]),
@@ -314,7 +315,7 @@ module pic_engine (
 
     push_tile u_tile_5 (
         .clk            (clk),
-        .rst_n          (tile_reset_n_q),
+        .rst_n          (tile_reset_n_q[5]),
         .in_valid       (tile_in_valid[5]),
         .in_kind        (tile_in_kind[11:10]),
         .in_data        (tile_in_data[767:640]),
@@ -342,7 +343,7 @@ module pic_engine (
 
     push_tile u_tile_6 (
         .clk            (clk),
-        .rst_n          (tile_reset_n_q),
+        .rst_n          (tile_reset_n_q[6]),
         .in_valid       (tile_in_valid[6]),
         .in_kind        (tile_in_kind[13:12]),
         .in_data        (tile_in_data[895:768]),
@@ -370,7 +371,7 @@ module pic_engine (
 
     push_tile u_tile_7 (
         .clk            (clk),
-        .rst_n          (tile_reset_n_q),
+        .rst_n          (tile_reset_n_q[7]),
         .in_valid       (tile_in_valid[7]),
         .in_kind        (tile_in_kind[15:14]),
         .in_data        (tile_in_data[1023:896]),
@@ -712,6 +713,34 @@ module pic_engine (
         .result_word            (result_word)
     );
 
+    // each column's tile idle and merge node busy reach the band one column a cycle, with the tile's
+    // idle delayed so that a word leaving a tile is always seen in the tile or in its merge node
+    reg [7:0] tile_idle_q;
+    reg [7:0] tile_idle_late_q;
+    reg [7:0] column_busy_q;
+    wire [1:0] row_busy;
+
+    always @(posedge clk) begin
+        if (!core_reset_n) begin
+            tile_idle_q <= 8'd0;
+            tile_idle_late_q <= 8'd0;
+            column_busy_q <= 8'hff;
+        end else begin
+            tile_idle_q <= tile_idle;
+            tile_idle_late_q <= tile_idle_q;
+            column_busy_q[3] <= merge_busy[3] | ~tile_idle_late_q[3];
+            column_busy_q[2] <= merge_busy[2] | ~tile_idle_late_q[2] | column_busy_q[3];
+            column_busy_q[1] <= merge_busy[1] | ~tile_idle_late_q[1] | column_busy_q[2];
+            column_busy_q[0] <= merge_busy[0] | ~tile_idle_late_q[0] | column_busy_q[1];
+            column_busy_q[7] <= merge_busy[7] | ~tile_idle_late_q[7];
+            column_busy_q[6] <= merge_busy[6] | ~tile_idle_late_q[6] | column_busy_q[7];
+            column_busy_q[5] <= merge_busy[5] | ~tile_idle_late_q[5] | column_busy_q[6];
+            column_busy_q[4] <= merge_busy[4] | ~tile_idle_late_q[4] | column_busy_q[5];
+        end
+    end
+
+    assign row_busy = {column_busy_q[4], column_busy_q[0]};
+
     bist_top u_bist (
         .clk                 (clk),
         .reset_n             (core_reset_n),
@@ -721,9 +750,8 @@ module pic_engine (
         .start_refused       (bist_start_refused),
         .parser_busy         (parser_busy),
         .dispatch_busy       (dispatch_busy),
-        .merge_busy          (merge_busy),
+        .row_busy            (row_busy),
         .packer_busy         (packer_busy),
-        .tile_idle           (tile_idle),
         .ingress_hold        (ingress_hold),
         .dispatch_hold       (dispatch_hold),
         .tile_bist_start     (tile_bist_start),

@@ -62,19 +62,34 @@ module row_bus (
         last_q[3] <= last_q[2];
     end
 
-    // result bus, loaded from every tile together and shifted towards the band
+    // result bus, loaded from every tile together and shifted towards the band; each stage takes
+    // the load through a register of its own, so the band's broadcast ends at a register
     reg [8:0] result_q [0:3];
+    reg [3:0] load_q;
 
     always @(posedge clk) begin
-        if (result_load) begin
+        load_q <= {4{result_load}};
+    end
+
+    always @(posedge clk) begin
+        if (load_q[0]) begin
             result_q[0] <= {~tile_bist_pass[0], tile_bist_fail_addr[7:0]};
-            result_q[1] <= {~tile_bist_pass[1], tile_bist_fail_addr[15:8]};
-            result_q[2] <= {~tile_bist_pass[2], tile_bist_fail_addr[23:16]};
-            result_q[3] <= {~tile_bist_pass[3], tile_bist_fail_addr[31:24]};
         end else begin
             result_q[0] <= result_q[1];
+        end
+        if (load_q[1]) begin
+            result_q[1] <= {~tile_bist_pass[1], tile_bist_fail_addr[15:8]};
+        end else begin
             result_q[1] <= result_q[2];
+        end
+        if (load_q[2]) begin
+            result_q[2] <= {~tile_bist_pass[2], tile_bist_fail_addr[23:16]};
+        end else begin
             result_q[2] <= result_q[3];
+        end
+        if (load_q[3]) begin
+            result_q[3] <= {~tile_bist_pass[3], tile_bist_fail_addr[31:24]};
+        end else begin
             result_q[3] <= 9'd0;
         end
     end

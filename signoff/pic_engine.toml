@@ -16,8 +16,8 @@ sdc = ["constraints/pic_engine.shift.sdc"]
 [[timing.port]]
 name = "test_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "ing_*"
@@ -68,6 +68,14 @@ hold = { test_scan_en = 0 }
 ports = ["test_scan_in", "test_scan_out"]
 stage = "layout"
 reason = "the layout flow swaps the registers for scan cells and stitches the top's own two chains"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeram_256x128"
