@@ -1,0 +1,135 @@
+PIC_ENGINE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ifndef SYNTHESIS
+include $(PIC_ENGINE_ROOT)/tools/tools.mk
+endif
+
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+PE_FLOW := $(PIC_ENGINE_ROOT)/flow/pic_engine
+PE_COMMON := $(PIC_ENGINE_ROOT)/flow/common
+PE_BUILD ?= $(PIC_ENGINE_ROOT)/build/pic_engine
+PE_SYNTH := $(PE_BUILD)/synth
+PE_NETLIST := $(PE_SYNTH)/pic_engine.v
+PE_RESULTS := $(PE_BUILD)/results/asap7/pic_engine/base
+PE_STAGES := $(PE_RESULTS)/stages
+PE_REPORTS := $(PE_BUILD)/reports
+PE_SDC ?= $(PIC_ENGINE_ROOT)/constraints/pic_engine.flow.sdc
+PE_FUNC_SDC ?= $(PIC_ENGINE_ROOT)/constraints/pic_engine.func.sdc
+
+# the top's own modules, one a file, with the tiles taken from their views
+PE_MODULES := pic_engine reset_sync sync_cell clock_gate ingress_parser dispatcher row_bus \
+  egress_merge egress_packer apb_regs cdc_handshake core_regs bist_top
+PE_RTL := $(patsubst %,$(PIC_ENGINE_ROOT)/rtl/%.v,$(PE_MODULES))
+
+PE_KIT := $(FLOW_HOME)/platforms/asap7
+PE_VTS := LVT RVT SLVT
+pe_cell_libs = $(foreach vt,$(PE_VTS),\
+  $(PE_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PE_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PE_KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PE_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(PE_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+PE_MACRO_LIBS := $(PE_KIT)/lib/NLDM/fakeram_256x128.lib $(PE_KIT)/lib/NLDM/fakeregfile_64x64.lib
+
+# views of the placed tile
+PE_TILE_DATABASE ?= $(PIC_ENGINE_ROOT)/build/push_tile/results/asap7/push_tile/base/3_place.odb
+PE_TILE_SDC ?= $(PIC_ENGINE_ROOT)/constraints/push_tile.flow.sdc
+PE_TILE := $(PE_BUILD)/tile
+TILE_LEF ?= $(PE_TILE)/push_tile.lef
+TILE_SLOW_LIB ?= $(PE_TILE)/push_tile_slow.lib
+PE_CORNER_slow := SS
+PE_CORNER_typical := TT
+PE_CORNER_fast := FF
+PE_TILE_VIEWS := $(PE_TILE)/push_tile.lef $(foreach role,slow typical fast,$(PE_TILE)/push_tile_$(role).lib)
+
+PE_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
+PE_LIBS := $(call pe_cell_libs,SS) $(TILE_SLOW_LIB)
+
+PE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PE_FLOW)/config.mk WORK_HOME=$(PE_BUILD) NUM_CORES=$(NUM_CORES) \
+  SDC_FILE=$(PE_SDC) SYNTH_NETLIST_FILES=$(PE_NETLIST) FLOW_HOME=$(FLOW_HOME) \
+  TILE_LEF=$(TILE_LEF) TILE_SLOW_LIB=$(TILE_SLOW_LIB)
+
+# supply bumps over the engine, VDD and VSS each on a square grid, VSS
+# offset by half a pitch
+PE_BUMP_PITCH := 50
+PE_BUMP_PAD := 16
+
+PE_TIMESTAMP = mkdir -p $(PE_BUILD) && date '+%s $(1)' >> $(PE_BUILD)/runtime.txt
+
+.PHONY: pic_engine-tile-views pic_engine-synth pic_engine-floorplan pic_engine-place \
+  pic_engine-timing pic_engine-power-sources pic_engine-image pic_engine-ci pic_engine-clean
+
+pic_engine-tile-views: $(PE_TILE_VIEWS)
+pic_engine-synth: $(PE_NETLIST)
+pic_engine-floorplan: $(PE_RESULTS)/2_floorplan.odb
+pic_engine-place: $(PE_RESULTS)/3_place.odb
+pic_engine-timing: $(PE_REPORTS)/func/place_summary.txt $(PE_REPORTS)/flow/place_summary.txt
+pic_engine-power-sources: $(PE_BUILD)/power_sources.toml
+pic_engine-image: $(PE_BUILD)/pic_engine_placed.png
+pic_engine-ci: pic_engine-timing pic_engine-power-sources
+
+$(PE_TILE)/push_tile.lef: $(PE_TILE_DATABASE) $(PIC_ENGINE_ROOT)/flow/abstract.tcl
+	mkdir -p $(PE_TILE)
+	VIEW=lef VIEW_FILE=$@ BLOCK_DATABASE=$(PE_TILE_DATABASE) LIBERTY_FILES="" \
+	  $(LAYOUT) $(PIC_ENGINE_ROOT)/flow/abstract.tcl > $(PE_TILE)/lef.log 2>&1 || { tail -20 $(PE_TILE)/lef.log; exit 1; }
+
+# each corner in a session of its own, since a view written with several
+# corners loaded takes the slow corner's clock-to-output times
+$(PE_TILE)/push_tile_%.lib: $(PE_TILE_DATABASE) $(PE_TILE_SDC) $(PIC_ENGINE_ROOT)/flow/abstract.tcl
+	mkdir -p $(PE_TILE)
+	VIEW=$* VIEW_FILE=$@ BLOCK_DATABASE=$(PE_TILE_DATABASE) BLOCK_SDC=$(PE_TILE_SDC) PLATFORM_DIR=$(PE_KIT) \
+	  LIBERTY_FILES="$(call pe_cell_libs,$(PE_CORNER_$*)) $(PE_MACRO_LIBS)" \
+	  $(LAYOUT) $(PIC_ENGINE_ROOT)/flow/abstract.tcl > $(PE_TILE)/$*.log 2>&1 || { tail -20 $(PE_TILE)/$*.log; exit 1; }
+
+$(PE_NETLIST): $(PE_RTL) $(PE_SDC) $(TILE_SLOW_LIB) $(TOOLS_DIR)/synth.tcl
+	rm -rf $(PE_SYNTH)
+	mkdir -p $(PE_SYNTH)
+	$(call PE_TIMESTAMP,synthesis start)
+	DESIGN_NAME=pic_engine SYNTH_DIR=$(PE_SYNTH) NUM_CORES=$(NUM_CORES) \
+	  SYNTH_LIBS="$(PE_LIBS)" SYNTH_DONT_USE="$(PE_SYNTH_DONT_USE)" \
+	  SYNTH_SOURCES="$(PE_RTL)" SYNTH_PARAMETERS="" SYNTH_KEEP_CELLS="" \
+	  SYNTH_SDC=$(PE_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	  $(SYNTHESIS) > $(PE_SYNTH)/synth.log 2>&1 || { tail -20 $(PE_SYNTH)/synth.log; exit 1; }
+	$(call PE_TIMESTAMP,synthesis end)
+	@grep -E '^(cells|registers|area|worst slack)' $(PE_SYNTH)/results.txt
+
+$(PE_RESULTS)/1_synth.odb: $(PE_NETLIST) $(PE_FLOW)/config.mk $(TILE_LEF)
+	$(PE_ORFS) do-yosys do-1_synth
+
+$(PE_RESULTS)/2_floorplan.odb: $(PE_RESULTS)/1_synth.odb $(wildcard $(PE_FLOW)/*.tcl $(PE_COMMON)/*.tcl)
+	$(call PE_TIMESTAMP,floorplan start)
+	$(PE_ORFS) do-floorplan
+	$(call PE_TIMESTAMP,floorplan end)
+
+$(PE_RESULTS)/3_place.odb: $(PE_RESULTS)/2_floorplan.odb
+	$(call PE_TIMESTAMP,placement start)
+	$(PE_ORFS) do-place
+	$(call PE_TIMESTAMP,placement end)
+
+# placed timing at the slow corner, in the flow's constraints and in mode func
+$(PE_REPORTS)/%/place_summary.txt: $(PE_RESULTS)/3_place.odb $(PE_FLOW)/timing_report.tcl
+	mkdir -p $(PE_REPORTS)/$*
+	RESULTS_DIR=$(PE_RESULTS) REPORTS_DIR=$(PE_REPORTS)/$* \
+	  SDC_FILE=$(if $(filter func,$*),$(PE_FUNC_SDC),$(PE_SDC)) \
+	  LIBERTY_FILES="$(PE_LIBS)" PLATFORM_DIR=$(PE_KIT) COMMON_FLOW_DIR=$(PE_COMMON) \
+	  $(LAYOUT) $(PE_FLOW)/timing_report.tcl > $(PE_REPORTS)/$*/timing_report.log 2>&1 \
+	  || { tail -20 $(PE_REPORTS)/$*/timing_report.log; exit 1; }
+	@echo "placed timing, $*:"; grep -E '^(setup|hold|endpoints|cells)' $@
+
+$(PE_BUILD)/power_sources.toml: $(PE_RESULTS)/2_floorplan.odb $(PE_FLOW)/power_sources.tcl
+	RESULTS_DIR=$(PE_RESULTS) SOURCES_FILE=$@ COMMON_FLOW_DIR=$(PE_COMMON) \
+	  ENGINE_BUMP_PITCH=$(PE_BUMP_PITCH) ENGINE_BUMP_PAD=$(PE_BUMP_PAD) \
+	  $(LAYOUT) $(PE_FLOW)/power_sources.tcl > $(PE_BUILD)/power_sources.log 2>&1 \
+	  || { tail -20 $(PE_BUILD)/power_sources.log; exit 1; }
+	@grep 'power sources' $(PE_BUILD)/power_sources.log
+
+$(PE_BUILD)/pic_engine_placed.png: $(PE_RESULTS)/3_place.odb $(PE_FLOW)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PE_KIT) TILE_LEF=$(TILE_LEF) \
+	  LAYOUT_DEF=$(PE_STAGES)/3_detail_place.def IMAGE_WIDTH=1200 IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PE_FLOW)/layout_image.tcl \
+	  > $(PE_BUILD)/image.log 2>&1 || { tail -20 $(PE_BUILD)/image.log; exit 1; }
+
+pic_engine-clean:
+	rm -rf $(PE_BUILD)

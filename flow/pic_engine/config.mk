@@ -1,0 +1,59 @@
+export DESIGN_NAME = pic_engine
+export DESIGN_NICKNAME = pic_engine
+export PLATFORM = asap7
+
+export ENGINE_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+export COMMON_FLOW_DIR := $(abspath $(ENGINE_FLOW_DIR)/../common)
+
+# synthesis
+export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/pic_engine.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(abspath $(ENGINE_FLOW_DIR)/../../constraints/pic_engine.flow.sdc)
+export FLOW_SDC_FILE = $(SDC_FILE)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* \
+  DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# tiles by their abstract and slow view
+export TILE_LEF ?= $(WORK_HOME)/tile/push_tile.lef
+export TILE_SLOW_LIB ?= $(WORK_HOME)/tile/push_tile_slow.lib
+export ADDITIONAL_LEFS = $(TILE_LEF)
+export ADDITIONAL_LIBS = $(TILE_SLOW_LIB)
+
+# floorplan sizes in um, from which the die follows around the tile outline
+export ENGINE_KEEPOUT = 30
+export ENGINE_KEEPOUT_HALO = 2
+export ENGINE_PASSAGE = 12
+export ENGINE_CORRIDOR = 18
+export ENGINE_CHANNEL = 8
+export ENGINE_COLUMN_GAP = 6
+export ENGINE_TAP_WINDOW = 10
+
+export PRE_FLOORPLAN_TCL = $(ENGINE_FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(ENGINE_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW_DIR)/tile_placement.tcl
+export POST_MACRO_PLACE_TCL = $(ENGINE_FLOW_DIR)/blockages.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(ENGINE_FLOW_DIR)/taps.tcl
+export PDN_TCL = $(ENGINE_FLOW_DIR)/power_grid.tcl
+export POST_PDN_TCL = $(ENGINE_FLOW_DIR)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW_DIR)/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/release_fences.tcl
+export PRE_DETAIL_PLACE_TCL = $(ENGINE_FLOW_DIR)/setup_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW_DIR)/placement_checks.tcl
+
+# reports
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(ENGINE_FLOW_DIR)/upper_layer_rc.tcl

@@ -1,0 +1,164 @@
+source $::env(ENGINE_FLOW_DIR)/geometry.tcl
+source $::env(COMMON_FLOW_DIR)/scan.tcl
+
+# the flow skips its first placement because the pins are placed. This one
+# gives the places by which the chains are ordered
+global_placement -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+save_stage 3_first_place
+
+# clock port of a register
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms] > 0} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver [driver_iterm $net]
+        if {$driver eq ""} {
+            break
+        }
+        set gate [$driver getInst]
+        set clock_pin [$gate findITerm CLK]
+        if {$clock_pin eq "NULL"} {
+            set clock_pin [input_iterm $gate]
+        }
+        set net [$clock_pin getNet]
+    }
+    flow_fail "no clock port found behind [$inst getName]"
+}
+
+# no chain ends on a register that samples a port or on the first stage
+# of a synchronizer
+proc may_end_chain {inst} {
+    return [expr {![samples_port $inst] && ![string match {*.stage1_q*} [$inst getName]]}]
+}
+
+# a chain runs out along the outer half of its band and corridor and comes
+# back along the inner half. The position along it is the distance from
+# the split row along the band, and then east along the corridor
+proc route_order {cells split_y corridor_y1 corridor_y2 band_width direction} {
+    set corridor_middle [expr {($corridor_y1 + $corridor_y2) / 2}]
+    set corner [expr {abs($corridor_middle - $split_y)}]
+    set out {}
+    set back {}
+    foreach inst $cells {
+        lassign [inst_center $inst] x y
+        if {$y >= $corridor_y1 && $y <= $corridor_y2} {
+            set position [expr {$corner + $x}]
+            set outer [expr {$direction * ($y - $corridor_middle) < 0}]
+        } else {
+            set position [expr {abs($y - $split_y)}]
+            set outer [expr {$x < $band_width / 2}]
+        }
+        if {$outer} {
+            lappend out [list $inst $position]
+        } else {
+            lappend back [list $inst $position]
+        }
+    }
+    set order [concat [lsort -real -index 1 $out] [lsort -real -decreasing -index 1 $back]]
+    return [lmap entry $order {lindex $entry 0}]
+}
+
+# moves the last cell that may end the chain to its end
+proc fix_chain_end {chain} {
+    for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+        if {[may_end_chain [lindex $chain $position]]} {
+            set last [lindex $chain $position]
+            return [concat [lreplace $chain $position $position] [list $last]]
+        }
+    }
+    flow_fail "no cell of the chain may end it"
+}
+
+# a lockup latch takes the chain on its data pin
+proc connect_chain {chain scan_in scan_out} {
+    set previous [bterm_net $scan_in]
+    foreach inst $chain {
+        set input [$inst findITerm SI]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm D]
+        }
+        $input connect $previous
+        set previous [output_net $inst]
+    }
+    scan_connect_output $scan_out $previous
+}
+
+set block [ord::get_db_block]
+set geometry [engine_geometry]
+
+set core_cells {}
+set apb_cells {}
+foreach inst [$block getInsts] {
+    if {![is_scan_cell [$inst getMaster]]} {
+        continue
+    }
+    switch [clock_port $inst] {
+        clk {lappend core_cells $inst}
+        pclk {lappend apb_cells $inst}
+        default {flow_fail "[$inst getName] is clocked by [clock_port $inst]"}
+    }
+}
+
+# chain 32 takes the southern half of the registers and chain 33 the
+# northern half, with the pclk registers first, behind a lockup latch
+set total [expr {[llength $core_cells] + [llength $apb_cells]}]
+set south_count [expr {$total / 2}]
+set by_height [lsort -integer -index 1 [lmap inst $core_cells {list $inst [lindex [inst_center $inst] 1]}]]
+set south [lmap entry [lrange $by_height 0 [expr {$south_count - 1}]] {lindex $entry 0}]
+set north [lmap entry [lrange $by_height $south_count end] {lindex $entry 0}]
+set split_y [lindex [lindex $by_height $south_count] 1]
+
+set band_width [dict get $geometry band_width]
+set south_chain [route_order $south $split_y 0 [dict get $geometry south_y] $band_width 1]
+set north_chain [route_order $north $split_y [dict get $geometry north_top] [dict get $geometry die_height] \
+    $band_width -1]
+set south_chain [fix_chain_end $south_chain]
+set north_chain [fix_chain_end $north_chain]
+
+set apb_chain [lmap entry [lsort -integer -decreasing -index 1 \
+    [lmap inst $apb_cells {list $inst [lindex [inst_center $inst] 1]}]] {lindex $entry 0}]
+
+connect_chain $south_chain {test_scan_in[32]} {test_scan_out[32]}
+
+# the latch holds the last pclk bit through the high phase of pclk, so
+# that the first clk register of the chain takes it without a hold race
+set lockup [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] scan_lockup_33]
+set last_apb [lindex $apb_chain end]
+[$lockup findITerm CLK] connect [[$last_apb findITerm CLK] getNet]
+$lockup setLocation {*}[inst_center $last_apb]
+$lockup setPlacementStatus PLACED
+set chain [concat $apb_chain [list $lockup] $north_chain]
+connect_chain $chain {test_scan_in[33]} {test_scan_out[33]}
+$lockup setDoNotTouch 1
+global_connect
+
+# chain report and map, in shift order from the scan input
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set lengths [list [llength $south_chain] [expr {[llength $apb_chain] + [llength $north_chain]}]]
+set mean [expr {$total / 2.0}]
+foreach number {32 33} length $lengths {
+    set deviation [expr {100.0 * ($length - $mean) / $mean}]
+    puts $report [format "chain %d: %d cells (%+.2f%% of the mean)" $number $length $deviation]
+    if {abs($deviation) > 5.0} {
+        close $report
+        flow_fail "scan chain $number is [format %.1f $deviation]% off the mean"
+    }
+}
+puts $report "chain 33: [llength $apb_chain] pclk cells, then the lockup latch scan_lockup_33, then clk cells"
+close $report
+
+set map [open $::env(REPORTS_DIR)/scan_chain_map.txt w]
+foreach number {32 33} cells [list $south_chain $chain] {
+    set position 0
+    foreach inst $cells {
+        puts $map "$number $position [$inst getName]"
+        incr position
+    }
+}
+close $map
+puts "scan stitch: chains 32 and 33 of $lengths cells, [llength $apb_cells] of them on pclk"
+save_stage 3_scan_stitch
