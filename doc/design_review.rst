@@ -3,7 +3,8 @@ Penafiel-PIC design review
 
 The plan was reviewed before design work against the specification alone. Each case below was worked through
 the plan step by step and shown to fail, except DR-13, which was shown not to be a fault. The plan was fixed
-as the table gives. Cases DR-14 to DR-16 come from a second review of the plan.
+as the table gives. Cases DR-14 to DR-16 come from a second review of the plan, and DR-17 from the first
+sustained workload on the engine's RTL.
 
 Severity is high where legal use gives wrong results, lost data or a deadlock, and medium where a target is
 missed or a check could pass on a faulty design. Runs are named by their plusargs. Tile runs belong to
@@ -55,8 +56,8 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - The tile registered ``out_ready`` at its pin and saw it a cycle late. It either sent one word every
        two cycles or launched two words after the merge node had filled and lost one.
      - high
-     - The egress link is credit-based. Each merge node holds four words for its tile and sends an
-       ``out_credit`` pulse for each word that leaves.
+     - The egress link is credit-based. Each merge node holds eight words for its tile (four at first, see
+       DR-17) and sends an ``out_credit`` pulse for each word that leaves.
      - top ``test=egress_stall``
    * - DR-6
      - A 21-bit sum holds eight full-scale products. A full block in one cell crossing into the next puts
@@ -138,6 +139,14 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - The rules now state that a unit stays open until its current tile has left, and that the sender goes
        on with the blocks of the other units meanwhile.
      - top ``test=workload``, top ``test=ninth``
+   * - DR-17
+     - The four-word queue of DR-5 did not cover the loop from a spent egress credit to its return, which is
+       seven cycles. One tile sent four words every seven cycles, and the egress, which carries one item at a
+       time, moved about 0.49 words a cycle against the 0.88 that eight tiles at ten cycles need. The
+       sustained workload measured a particle interval of 13.9.
+     - high
+     - The merge node holds eight words for each tile and the tile starts with eight credits.
+     - top ``test=workload``
 
 The first review also checked these items and found them sound: the 56 macros and 236,000 cells, the
 record, field and current word widths, the parity banking, the multiply count against the throughput goal,

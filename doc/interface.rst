@@ -355,5 +355,6 @@ After reset the engine holds one field credit and two block credits for each til
 word a cycle and is sent only whole items for which it has returned a credit: a field item (header and 256
 words) for a field credit, and a block item (header and count + 1 words) for a block credit. The field
 credit comes back once the last gather read of the unit is issued, and a block credit once that buffer's
-pushed block has left the tile. The merge node holds four words for each tile, so the tile starts with four
-egress credits and sends one word for each credit.
+pushed block has left the tile. The merge node holds eight words for each tile, so the tile starts with
+eight egress credits and sends one word for each credit. The merge node returns a credit pulse in the cycle
+after a word leaves its queue.

@@ -174,8 +174,12 @@ unit                                   function
 
 A tile accepts at most one 128-bit word a cycle and is sent only what its credits allow, so the row buses need
 no ready. The egress link from a tile to its merge node is credit-based as well. Each merge node holds a FIFO
-of four words for its tile and returns one credit pulse for each word that leaves it. A ready registered at
-both ends would arrive two cycles late and would lose words or halve the rate.
+of eight words for its tile and returns one credit pulse for each word that leaves it. A ready registered at
+both ends would arrive two cycles late and would lose words or halve the rate. The loop from a credit that a
+tile spends to the credit coming back is seven cycles (three through the tile's buffer read, one into the
+FIFO, one out of it, and one back through each end's register), so eight credits let one tile send a word
+every cycle. With four, one tile sent four words in seven cycles, and the whole egress, which carries one
+item at a time, fell to about half a word a cycle against the 0.88 that eight tiles at ten cycles need.
 
 BIST results reach the top over one 9-bit result bus in each row, which carries the pass flag and the first
 failing address of the selected tile and macro. The top keeps the results for APB reads. APB reads of

@@ -37,6 +37,10 @@ module egress_merge #(
     localparam WIDTH = 130;
     localparam [2:0] TILE_FIELD = TILE_INDEX;
 
+    // eight words cover the seven-cycle loop from a tile's word to its returned credit, so one tile
+    // can send a word every cycle
+    localparam TILE_DEPTH = 8;
+
     // tile number into headers
     wire [2:0]       tile_field;
     wire [WIDTH-1:0] tile_word;
@@ -45,17 +49,17 @@ module egress_merge #(
     assign tile_word = {tile_kind, tile_data[127:30], tile_field, tile_data[26:0]};
 
     // tile queue and credits
-    reg [1:0] tile_write_pointer_q;
-    reg [1:0] tile_read_pointer_q;
-    reg [2:0] tile_count_q;
+    reg [2:0] tile_write_pointer_q;
+    reg [2:0] tile_read_pointer_q;
+    reg [3:0] tile_count_q;
     reg       tile_available_q;
-    reg [3:0] tile_last_q;
+    reg [7:0] tile_last_q;
 
-    wire [4*WIDTH-1:0] tile_entries;
+    wire [TILE_DEPTH*WIDTH-1:0] tile_entries;
 
     genvar slot;
     generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : g_tile_slot
+        for (slot = 0; slot < TILE_DEPTH; slot = slot + 1) begin : g_tile_slot
             wire             slot_clk;
             reg  [WIDTH-1:0] slot_q;
 
@@ -131,7 +135,7 @@ module egress_merge #(
     reg       owner_chain_q;
     reg       last_chain_q;
     reg       select_chain_q;
-    reg [3:0] tile_select_q;
+    reg [7:0] tile_select_q;
     reg [1:0] chain_select_q;
 
     reg [WIDTH-1:0] out_word;
@@ -139,7 +143,7 @@ module egress_merge #(
 
     always @(*) begin
         out_word = {WIDTH{1'b0}};
-        for (source = 0; source < 4; source = source + 1) begin
+        for (source = 0; source < TILE_DEPTH; source = source + 1) begin
             if (tile_select_q[source]) begin
                 out_word = out_word | tile_entries[source*WIDTH +: WIDTH];
             end
@@ -159,9 +163,9 @@ module egress_merge #(
     wire       out_pop;
     wire       tile_pop;
     wire       chain_pop;
-    wire [2:0] tile_count_next;
+    wire [3:0] tile_count_next;
     wire [1:0] chain_count_next;
-    wire [1:0] tile_read_pointer_next;
+    wire [2:0] tile_read_pointer_next;
     wire       chain_read_pointer_next;
     wire       tile_available_next;
     wire       chain_available_next;
@@ -173,11 +177,11 @@ module egress_merge #(
     assign out_pop = out_valid & out_ready;
     assign tile_pop = out_pop & ~select_chain_q;
     assign chain_pop = out_pop & select_chain_q;
-    assign tile_count_next = tile_count_q + {2'd0, tile_valid} - {2'd0, tile_pop};
+    assign tile_count_next = tile_count_q + {3'd0, tile_valid} - {3'd0, tile_pop};
     assign chain_count_next = chain_count_q + {1'b0, chain_write} - {1'b0, chain_pop};
-    assign tile_read_pointer_next = tile_read_pointer_q + {1'b0, tile_pop};
+    assign tile_read_pointer_next = tile_read_pointer_q + {2'd0, tile_pop};
     assign chain_read_pointer_next = chain_read_pointer_q ^ chain_pop;
-    assign tile_available_next = (tile_count_next != 3'd0);
+    assign tile_available_next = (tile_count_next != 4'd0);
     assign chain_available_next = (CHAIN_INPUT != 0) & (chain_count_next != 2'd0);
     assign locked_next = out_pop ? ~out_last : locked_q;
     assign owner_chain_next = out_pop ? select_chain_q : owner_chain_q;
@@ -195,9 +199,9 @@ module egress_merge #(
 
     always @(posedge clk) begin
         if (!reset_n_q) begin
-            tile_write_pointer_q <= 2'd0;
-            tile_read_pointer_q <= 2'd0;
-            tile_count_q <= 3'd0;
+            tile_write_pointer_q <= 3'd0;
+            tile_read_pointer_q <= 3'd0;
+            tile_count_q <= 4'd0;
             tile_available_q <= 1'b0;
             tile_credit <= 1'b0;
             chain_write_pointer_q <= 1'b0;
@@ -209,7 +213,7 @@ module egress_merge #(
             owner_chain_q <= 1'b0;
             last_chain_q <= 1'b0;
             select_chain_q <= 1'b0;
-            tile_select_q <= 4'b0001;
+            tile_select_q <= 8'b00000001;
             chain_select_q <= 2'b00;
             busy <= 1'b0;
         end else begin
@@ -217,7 +221,7 @@ module egress_merge #(
             tile_available_q <= tile_available_next;
             tile_credit <= tile_pop;
             if (tile_valid) begin
-                tile_write_pointer_q <= tile_write_pointer_q + 2'd1;
+                tile_write_pointer_q <= tile_write_pointer_q + 3'd1;
             end
             tile_read_pointer_q <= tile_read_pointer_next;
             chain_count_q <= chain_count_next;
@@ -231,10 +235,14 @@ module egress_merge #(
             owner_chain_q <= owner_chain_next;
             last_chain_q <= last_chain_next;
             select_chain_q <= select_chain_next;
-            tile_select_q[0] <= ~select_chain_next & (tile_read_pointer_next == 2'd0);
-            tile_select_q[1] <= ~select_chain_next & (tile_read_pointer_next == 2'd1);
-            tile_select_q[2] <= ~select_chain_next & (tile_read_pointer_next == 2'd2);
-            tile_select_q[3] <= ~select_chain_next & (tile_read_pointer_next == 2'd3);
+            tile_select_q[0] <= ~select_chain_next & (tile_read_pointer_next == 3'd0);
+            tile_select_q[1] <= ~select_chain_next & (tile_read_pointer_next == 3'd1);
+            tile_select_q[2] <= ~select_chain_next & (tile_read_pointer_next == 3'd2);
+            tile_select_q[3] <= ~select_chain_next & (tile_read_pointer_next == 3'd3);
+            tile_select_q[4] <= ~select_chain_next & (tile_read_pointer_next == 3'd4);
+            tile_select_q[5] <= ~select_chain_next & (tile_read_pointer_next == 3'd5);
+            tile_select_q[6] <= ~select_chain_next & (tile_read_pointer_next == 3'd6);
+            tile_select_q[7] <= ~select_chain_next & (tile_read_pointer_next == 3'd7);
             chain_select_q[0] <= select_chain_next & ~chain_read_pointer_next;
             chain_select_q[1] <= select_chain_next & chain_read_pointer_next;
             busy <= tile_valid | tile_available_q | chain_available_q | locked_q;

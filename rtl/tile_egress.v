@@ -33,7 +33,7 @@ localparam SOURCE_BANK_LOW = 3'd3;
 localparam SOURCE_BANK_HIGH = 3'd4;
 
 reg credit_q;
-reg [2:0] credits;
+reg [3:0] credits;
 reg item_active;
 reg item_is_tile;
 reg header_due;
@@ -85,20 +85,20 @@ assign start_tile = !item_active && pipe_empty && tile_due;
 assign drain_start = !item_active && pipe_empty && !tile_due && drain_ready;
 
 // one word slot a cycle while a credit is left, a returning credit counts at once
-assign issue = item_active && (credits != 3'd0 || credit_q);
+assign issue = item_active && (credits != 4'd0 || credit_q);
 assign slot_last = !header_due && (item_is_tile ? (slot_index == 8'd127) : (slot_index == item_count));
 assign slot_source = header_due ? SOURCE_HEADER : item_is_tile ? (slot_index[0] ? SOURCE_BANK_HIGH : SOURCE_BANK_LOW) : (item_buffer ? SOURCE_BUFFER_1 : SOURCE_BUFFER_0);
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        credits <= 3'd4;
+        credits <= 4'd8;
         item_active <= 1'b0;
         item_is_tile <= 1'b0;
         header_due <= 1'b0;
         tile_due <= 1'b0;
         slot_index <= 8'd0;
     end else begin
-        credits <= credits - {2'd0, issue} + {2'd0, credit_q};
+        credits <= credits - {3'd0, issue} + {3'd0, credit_q};
         if (drain_start) begin
             item_active <= 1'b1;
             item_is_tile <= 1'b0;

@@ -78,9 +78,6 @@ name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
 [[macro]]
-name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.v"]
+name = "push_tile"
+lef = "build/pic_engine/tile/push_tile.lef"
+lib = { slow = "build/pic_engine/tile/push_tile_slow.lib", typical = "build/pic_engine/tile/push_tile_typical.lib", fast = "build/pic_engine/tile/push_tile_fast.lib" }

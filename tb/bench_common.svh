@@ -1,7 +1,6 @@
 // verdict
 int errors;
 int error_limit;
-int notes;
 
 // xorshift32, so that every simulator draws the same stimulus
 int unsigned random_state;
@@ -59,7 +58,6 @@ task automatic break_rule(input int rule, input string text);
 endtask
 
 task automatic report_note(input string text);
-    notes = notes + 1;
     $display("NOTE at %0.3f ns: %s", $realtime, text);
 endtask
 
@@ -84,7 +82,7 @@ function automatic string plusarg_text(input string name, input string fallback)
     return fallback;
 endfunction
 
-// macro number m of interface.rst from the end of a macro instance path
+// macro number m of the register map, from the end of a macro instance path
 function automatic int macro_number(input string path);
     string names [0:6];
     names[0] = "u_field.u_ram";

@@ -6,7 +6,7 @@ module push_tile_tb;
 
 localparam int MAX_WORDS = 16384;
 localparam int MAX_ITEMS = 256;
-localparam int MERGE_DEPTH = 4;
+localparam int MERGE_DEPTH = 8;
 localparam int RESET_CYCLES = 64;
 localparam int IDLE_LATENCY = 4;
 localparam int STEADY_MARGIN = 200;
@@ -27,7 +27,7 @@ initial begin
     forever #(period_ns / 2.0) clk = ~clk;
 end
 
-// the bench drives its inputs a tenth of a cycle after the edge and reads outputs there, so that nothing races the design
+// inputs change a tenth of a cycle after the edge, where outputs are read too, so that nothing races the design
 task automatic next_cycle();
     @(posedge clk);
     #(period_ns / 10.0);
@@ -99,15 +99,13 @@ logic [31:0] counts [0:15];
 int input_words;
 int output_words;
 
-// items of the input, and where each unit starts in both files
+// items of the input
 int items;
 int item_start [0:MAX_ITEMS-1];
 int item_length [0:MAX_ITEMS-1];
 int item_kind [0:MAX_ITEMS-1];
 int item_unit [0:MAX_ITEMS-1];
 int unit_particles [0:255];
-int unit_first_item [0:255];
-int unit_first_out [0:255];
 
 task automatic load_case();
     string path;
@@ -125,11 +123,8 @@ task automatic load_case();
     $readmemh({path, ".in.hex"}, in_words, 0, input_words - 1);
     $readmemh({path, ".out.hex"}, out_words, 0, output_words - 1);
 
-    for (index = 0; index < 256; index++) begin
+    for (index = 0; index < 256; index++)
         unit_particles[index] = 0;
-        unit_first_item[index] = -1;
-        unit_first_out[index] = -1;
-    end
     items = 0;
     index = 0;
     while (index < input_words) begin
@@ -143,20 +138,10 @@ task automatic load_case();
         item_kind[items] = header[1:0];
         item_unit[items] = header[15:8];
         item_length[items] = header[1:0] == 2'd0 ? 257 : header[23:16] + 2;
-        if (header[1:0] == 2'd0 && unit_first_item[header[15:8]] < 0)
-            unit_first_item[header[15:8]] = items;
         if (header[1:0] == 2'd1)
             unit_particles[header[15:8]] += header[23:16] + 1;
         index += item_length[items];
         items++;
-    end
-    index = 0;
-    while (index < output_words) begin
-        logic [127:0] header;
-        header = out_words[index][127:0];
-        if (unit_first_out[header[15:8]] < 0)
-            unit_first_out[header[15:8]] = index;
-        index += header[1:0] == 2'd2 ? 129 : header[23:16] + 2;
     end
 endtask
 
@@ -171,8 +156,6 @@ longint open_since;
 // blocks in the order sent, for the throughput figures
 int blocks_sent;
 longint block_sent_cycle [0:MAX_ITEMS-1];
-int block_sent_unit [0:MAX_ITEMS-1];
-int block_sent_count [0:MAX_ITEMS-1];
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -221,8 +204,6 @@ task automatic send_items(input int first, input int last);
         in_valid = 1'b0;
         if (item_kind[item] == 1 && blocks_sent < MAX_ITEMS && epoch == traffic_epoch) begin
             block_sent_cycle[blocks_sent] = now_cycle();
-            block_sent_unit[blocks_sent] = item_unit[item];
-            block_sent_count[blocks_sent] = item_length[item] - 1;
             blocks_sent++;
         end
     end
@@ -230,13 +211,12 @@ task automatic send_items(input int first, input int last);
     in_last = 1'b0;
 endtask
 
-// merge node model: a four-word FIFO that returns one credit for each word that leaves it
+// merge node model: an eight-word FIFO that returns one credit for each word that leaves it
 int fifo_count;
 int drain_percent;
 bit drain_hold;
 int expected_next;
 int expected_end;
-int words_taken;
 int reset_edges;
 int outside_pulses;
 int overflow_pulses;
@@ -301,12 +281,11 @@ always @(posedge clk) begin
         end else begin
             out_credit <= 1'b0;
         end
-        if (out_valid) begin
+        if (out_valid && phase_watch) begin
             if (fifo_count >= MERGE_DEPTH)
                 break_rule(RULE_OVERRUN, "egress word sent without a credit");
             else
                 fifo_count = fifo_count + 1;
-            words_taken++;
         end
         if (outside)
             outside_pulses++;
@@ -315,7 +294,7 @@ always @(posedge clk) begin
         if (units_open > 0 && now_cycle() - open_since > IDLE_LATENCY && idle)
             break_rule(RULE_IDLE, "idle is high while the tile holds a work unit");
     end
-    if (out_valid && reset_edges <= 2)
+    if (out_valid && reset_edges <= 2 && phase_watch)
         check_word({out_last, out_kind, out_data});
 end
 
@@ -357,8 +336,8 @@ task automatic apply_reset(input int cycles, input real phase);
     next_cycle();
 endtask
 
-task automatic restart_from_unit(input int unit);
-    expected_next = unit_first_out[unit];
+task automatic restart_checks();
+    expected_next = 0;
     expected_end = output_words;
 endtask
 
@@ -395,7 +374,7 @@ task automatic check_totals();
 endtask
 
 task automatic run_whole_case(input int limit);
-    restart_from_unit(item_unit[0]);
+    restart_checks();
     fork
         send_items(0, items);
     join_none
@@ -484,10 +463,6 @@ task automatic check_bist_results(input int failing_macro, input int failing_add
     end
 endtask
 
-task automatic test_traffic(input int limit);
-    run_whole_case(limit);
-endtask
-
 task automatic test_workload();
     run_whole_case(200000);
     print_throughput();
@@ -546,13 +521,14 @@ task automatic test_reset();
     points[3] = 3100;
     points[4] = 5600;
     for (int point = 0; point < 5; point++) begin
-        restart_from_unit(item_unit[0]);
+        restart_checks();
         fork
             send_items(0, items);
         join_none
         repeat (points[point]) next_cycle();
         apply_reset(RESET_CYCLES, 0.25 + 0.1 * point);
     end
+
     // the first word comes in the first cycle after the reset has ended
     run_whole_case(200000);
 endtask
@@ -560,7 +536,7 @@ endtask
 // DR-8: reset while the pipeline waits with its clock gate closed behind a stalled egress
 task automatic test_gated_reset();
     drain_hold = 1'b1;
-    restart_from_unit(item_unit[0]);
+    restart_checks();
     fork
         send_items(0, items);
     join_none
@@ -571,7 +547,7 @@ task automatic test_gated_reset();
     drain_hold = 1'b0;
 
     // reset again in the middle of the first long block, with the egress stalled once more
-    restart_from_unit(item_unit[0]);
+    restart_checks();
     fork
         send_items(0, items);
     join_none
@@ -595,7 +571,6 @@ end
 
 initial begin
     errors = 0;
-    notes = 0;
     clear_rules();
     error_limit = 20;
     random_state = plusarg_number("seed", 1) * 32'h9e3779b9 + 32'h1234567;
@@ -619,7 +594,6 @@ initial begin
     drain_hold = 1'b0;
     expected_next = 0;
     expected_end = 0;
-    words_taken = 0;
     reset_edges = 0;
     outside_pulses = 0;
     overflow_pulses = 0;
@@ -646,7 +620,7 @@ initial begin
 
     case (test_name)
         "workload": test_workload();
-        "traffic": test_traffic(300000);
+        "traffic": run_whole_case(300000);
         "stall": test_stall();
         "bist": test_bist();
         "reset": test_reset();

@@ -1,0 +1,106 @@
+{
+  "top": "pic_engine",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/mem_collar_sp.v",
+    "rtl/mem_collar_tp.v",
+    "rtl/mul18.v",
+    "rtl/mul_array.v",
+    "rtl/hold_chain.v",
+    "rtl/rsqrt_table.v",
+    "rtl/gather.v",
+    "rtl/boris.v",
+    "rtl/mover.v",
+    "rtl/zigzag.v",
+    "rtl/deposit.v",
+    "rtl/push_pipe.v",
+    "rtl/tile_ingress.v",
+    "rtl/tile_ctrl.v",
+    "rtl/tile_egress.v",
+    "rtl/mbist_ctrl.v",
+    "rtl/push_tile.v",
+    "rtl/sync_cell.v",
+    "rtl/reset_sync.v",
+    "rtl/cdc_handshake.v",
+    "rtl/ingress_parser.v",
+    "rtl/dispatcher.v",
+    "rtl/row_bus.v",
+    "rtl/egress_merge.v",
+    "rtl/egress_packer.v",
+    "rtl/apb_regs.v",
+    "rtl/core_regs.v",
+    "rtl/bist_top.v",
+    "rtl/pic_engine.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pic_engine_tb",
+    "files": [
+      "tb/pic_engine_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload +case=top_workload +multipliers=6",
+      "+test=traffic +case=top_fewblocks +ready_percent=70 +gap_percent=10 +seed=2",
+      "+test=traffic +case=top_sequential +seed=3",
+      "+test=ninth +case=top_ninth",
+      "+test=framing +case=top_framing +ready_percent=80 +seed=4",
+      "+test=bist +case=top_fewblocks",
+      "+test=bist +stuck_macro=u_tile_3.u_pbuf_1.u_ram +stuck_addr=200 +stuck_bit=77 +stuck_value=1",
+      "+test=bist_busy +case=top_fewblocks",
+      "+test=egress_hold +case=top_fewblocks +seed=5",
+      "+test=reset_core +case=top_fewblocks +seed=6",
+      "+test=reset_apb +case=top_fewblocks +pclk_ns=9.97 +seed=7",
+      "+test=reset_both +case=top_fewblocks +pclk_phase_ns=3.71 +seed=8"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pic_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "push_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": {
+    "figure": "particle_slots",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

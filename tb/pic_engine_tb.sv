@@ -1,0 +1,1151 @@
+`timescale 1ns/1ps
+
+module pic_engine_tb;
+
+`include "bench_common.svh"
+
+localparam int MAX_BEATS = 32768;
+localparam int MAX_GATES = 64;
+localparam int TILES = 8;
+localparam int MAX_TILE_BLOCKS = 64;
+localparam int RESET_CYCLES = 64;
+localparam int APB_RESET_CYCLES = 8;
+localparam int STEADY_MARGIN = 200;
+localparam int BIST_LIMIT = 12000;
+localparam int RULE_RESET_WINDOW = 0;
+localparam int RULE_HOLD = 1;
+localparam int RULE_READY_RATE = 2;
+localparam int RULE_PHASE = 3;
+
+// a core access that completes this long after rst_n fell may still carry data, since the APB side sees
+// the core reset only through the core synchronizer and its own one
+localparam real RESET_NOTICE_NS = 50.0;
+
+localparam logic [11:0] ID = 12'h000;
+localparam logic [11:0] BIST_CTRL = 12'h004;
+localparam logic [11:0] STATUS = 12'h008;
+localparam logic [11:0] STATUS_CLEAR = 12'h00C;
+localparam logic [11:0] OUTSIDE_COUNT = 12'h010;
+localparam logic [11:0] OVERFLOW_TILES = 12'h014;
+localparam logic [11:0] BIST_CYCLES = 12'h018;
+localparam logic [11:0] BIST_RESULT = 12'h100;
+localparam logic [31:0] ID_VALUE = 32'h50494301;
+
+// clocks
+real period_ns;
+real pclk_ns;
+logic clk;
+logic pclk;
+logic rst_n;
+logic presetn;
+
+initial begin
+    period_ns = plusarg_real("period_ns", 1.0);
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+end
+
+initial begin
+    real phase;
+    pclk_ns = plusarg_real("pclk_ns", 10.0);
+    phase = plusarg_real("pclk_phase_ns", 0.29);
+    pclk = 1'b0;
+    #(phase);
+    forever #(pclk_ns / 2.0) pclk = ~pclk;
+end
+
+// inputs change a tenth of a cycle after the edge, where outputs are read too, so that nothing races the design
+task automatic next_cycle();
+    @(posedge clk);
+    #(period_ns / 10.0);
+endtask
+
+function automatic longint now_cycle();
+    return longint'($realtime / period_ns - 0.5);
+endfunction
+
+// design ports
+logic ing_valid;
+wire ing_ready;
+logic [255:0] ing_data;
+logic ing_last;
+wire egr_valid;
+logic egr_ready;
+wire [255:0] egr_data;
+wire egr_last;
+logic apb_psel;
+logic apb_penable;
+logic apb_pwrite;
+logic [11:0] apb_paddr;
+logic [31:0] apb_pwdata;
+wire [31:0] apb_prdata;
+wire apb_pready;
+wire apb_pslverr;
+logic test_mode;
+logic test_scan_en;
+logic [33:0] test_scan_in;
+wire [33:0] test_scan_out;
+
+pic_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .ing_valid(ing_valid),
+    .ing_ready(ing_ready),
+    .ing_data(ing_data),
+    .ing_last(ing_last),
+    .egr_valid(egr_valid),
+    .egr_ready(egr_ready),
+    .egr_data(egr_data),
+    .egr_last(egr_last),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .test_mode(test_mode),
+    .test_scan_en(test_scan_en),
+    .test_scan_in(test_scan_in),
+    .test_scan_out(test_scan_out)
+);
+
+// case files
+string test_name;
+string case_name;
+logic [256:0] ingress [0:MAX_BEATS-1];
+logic [256:0] egress [0:MAX_BEATS-1];
+logic [39:0] gates [0:MAX_GATES-1];
+logic [31:0] counts [0:31];
+int ingress_beats;
+int gate_count;
+int reset_beat;
+int tile_offset [0:TILES-1];
+int tile_length [0:TILES-1];
+
+// role of each ingress beat, from the headers
+bit beat_payload_more [0:MAX_BEATS-1];
+bit beat_block_end [0:MAX_BEATS-1];
+bit beat_field_start [0:MAX_BEATS-1];
+int beat_unit [0:MAX_BEATS-1];
+
+task automatic load_case();
+    string path;
+    int beat;
+    path = {plusarg_text("case_dir", "tests/cases"), "/", case_name};
+    for (int index = 0; index < 32; index++)
+        counts[index] = 32'hffffffff;
+    $readmemh({path, ".counts.hex"}, counts);
+    ingress_beats = counts[0];
+    gate_count = counts[8];
+    reset_beat = counts[9];
+    if (counts[0] == 32'hffffffff || counts[0] > MAX_BEATS || counts[1] > MAX_BEATS || counts[8] > MAX_GATES) begin
+        report_error({"case ", case_name, " is missing or too large"});
+        finish_bench();
+    end
+    $readmemh({path, ".ingress.hex"}, ingress, 0, ingress_beats - 1);
+    if (counts[1] > 0)
+        $readmemh({path, ".egress.hex"}, egress, 0, counts[1] - 1);
+    if (gate_count > 0)
+        $readmemh({path, ".gates.hex"}, gates, 0, gate_count - 1);
+    for (int tile = 0; tile < TILES; tile++) begin
+        tile_offset[tile] = counts[10 + tile];
+        tile_length[tile] = counts[18 + tile];
+    end
+
+    // the length of an item follows from its header, whatever ing_last says
+    beat = 0;
+    while (beat < ingress_beats) begin
+        logic [255:0] header;
+        int length;
+        header = ingress[beat][255:0];
+        length = header[1:0] == 2'd0 ? 129 : header[1:0] == 2'd1 ? 1 + (header[23:16] + 2) / 2 : 1;
+        for (int index = 0; index < length && beat + index < ingress_beats; index++) begin
+            beat_payload_more[beat + index] = index > 0 && index < length - 1;
+            beat_block_end[beat + index] = header[1:0] == 2'd1 && index == length - 1;
+            beat_field_start[beat + index] = header[1:0] == 2'd0 && index == 0;
+            beat_unit[beat + index] = header[15:8];
+        end
+        beat += length;
+    end
+endtask
+
+// engine state as the bench sees it
+int traffic_epoch;
+int ingress_gap_percent;
+int egress_ready_percent;
+bit egress_hold;
+bit unit_closed [0:255];
+int units_open;
+int offered_beat;
+longint first_accept_cycle;
+longint last_egress_cycle;
+int beats_accepted;
+longint ready_mark;
+longint first_ready_after_mark;
+
+// blocks as they were taken and as they left, per unit and per tile
+int unit_blocks_in [0:255];
+longint block_in_cycle [0:255][0:31];
+int tile_blocks [0:TILES-1];
+longint tile_block_cycle [0:TILES-1][0:MAX_TILE_BLOCKS-1];
+int tile_block_unit [0:TILES-1][0:MAX_TILE_BLOCKS-1];
+int tile_block_index [0:TILES-1][0:MAX_TILE_BLOCKS-1];
+int tile_block_count [0:TILES-1][0:MAX_TILE_BLOCKS-1];
+int unit_blocks_out [0:255];
+
+task automatic clear_traffic();
+    traffic_epoch++;
+    units_open = 0;
+    beats_accepted = 0;
+    first_accept_cycle = -1;
+    for (int unit = 0; unit < 256; unit++) begin
+        unit_closed[unit] = 1'b0;
+        unit_blocks_in[unit] = 0;
+        unit_blocks_out[unit] = 0;
+    end
+    for (int tile = 0; tile < TILES; tile++)
+        tile_blocks[tile] = 0;
+endtask
+
+// sender: beats in file order, a gated beat only after its unit has closed
+task automatic send_beats(input int first, input int last);
+    int epoch;
+    int gate;
+    bit taken;
+    epoch = traffic_epoch;
+    gate = 0;
+    for (int beat = first; beat < last && epoch == traffic_epoch; beat++) begin
+        while (gate < gate_count && gates[gate][39:8] < beat)
+            gate++;
+        if (gate < gate_count && gates[gate][39:8] == beat)
+            while (!unit_closed[gates[gate][7:0]] && epoch == traffic_epoch)
+                next_cycle();
+        while (chance(ingress_gap_percent) && epoch == traffic_epoch) begin
+            ing_valid = 1'b0;
+            next_cycle();
+        end
+        if (epoch != traffic_epoch)
+            break;
+        offered_beat = beat;
+        ing_valid = 1'b1;
+        ing_data = ingress[beat][255:0];
+        ing_last = ingress[beat][256];
+        do begin
+            taken = ing_ready;
+            next_cycle();
+        end while (!taken && epoch == traffic_epoch);
+        if (epoch == traffic_epoch)
+            ing_valid = 1'b0;
+    end
+    if (epoch == traffic_epoch) begin
+        ing_valid = 1'b0;
+        ing_last = 1'b0;
+    end
+endtask
+
+// reset windows: ing_ready and egr_valid are low from the third rising edge after rst_n falls until the
+// third after it rises, and a held egress beat stays offered until then
+int low_edges;
+int high_edges;
+int last_low_run;
+bit must_be_low;
+bit stream_watch;
+logic previous_valid;
+logic previous_ready;
+logic [256:0] previous_beat;
+bit payload_pending;
+int payload_beat;
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        low_edges = low_edges + 1;
+        high_edges = 0;
+    end else begin
+        if (high_edges == 0 && low_edges > 0)
+            last_low_run = low_edges;
+        high_edges = high_edges + 1;
+        low_edges = 0;
+    end
+    must_be_low = stream_watch && ((!rst_n && low_edges >= 4) || (rst_n && high_edges <= 3 && last_low_run >= 4));
+    if (must_be_low) begin
+        assert (!ing_ready) else break_rule(RULE_RESET_WINDOW, "ing_ready is high inside the reset window of rst_n");
+        assert (!egr_valid) else break_rule(RULE_RESET_WINDOW, "egr_valid is high inside the reset window of rst_n");
+    end
+    if (stream_watch && previous_valid && !previous_ready && !must_be_low)
+        assert (egr_valid && {egr_last, egr_data} === previous_beat)
+        else break_rule(RULE_HOLD, "an egress beat changed or was withdrawn before it was taken");
+    if (stream_watch && payload_pending && !must_be_low)
+        assert (!ing_ready)
+        else break_rule(RULE_READY_RATE, $sformatf("ing_ready is high in the cycle after payload beat %0d was taken", payload_beat));
+    payload_pending = 1'b0;
+    if (!rst_n && low_edges == 4)
+        drop_open_item();
+
+    if (ready_mark >= 0 && first_ready_after_mark < 0 && ing_ready)
+        first_ready_after_mark = now_cycle();
+    if (ing_valid && ing_ready && stream_watch && !must_be_low) begin
+        beats_accepted++;
+        if (first_accept_cycle < 0)
+            first_accept_cycle = now_cycle();
+        payload_pending = beat_payload_more[offered_beat];
+        payload_beat = offered_beat;
+        if (beat_field_start[offered_beat])
+            units_open++;
+        if (beat_block_end[offered_beat] && unit_blocks_in[beat_unit[offered_beat]] < 32) begin
+            block_in_cycle[beat_unit[offered_beat]][unit_blocks_in[beat_unit[offered_beat]]] = now_cycle();
+            unit_blocks_in[beat_unit[offered_beat]]++;
+        end
+    end
+    if (egr_valid && egr_ready && stream_watch && !must_be_low)
+        take_egress_beat({egr_last, egr_data});
+
+    previous_valid = egr_valid;
+    previous_ready = egr_ready;
+    previous_beat = {egr_last, egr_data};
+    egr_ready <= !egress_hold && chance(egress_ready_percent);
+end
+
+// receiver: items per tile, in the order the model gives for that tile
+int tile_next [0:TILES-1];
+bit item_open;
+int item_tile;
+int item_left;
+int item_kind;
+int item_unit;
+int egress_taken;
+
+task automatic drop_open_item();
+    item_open = 1'b0;
+endtask
+
+task automatic take_egress_beat(input logic [256:0] beat);
+    int index;
+    egress_taken++;
+    last_egress_cycle = now_cycle();
+    if (!item_open) begin
+        item_tile = beat[29:27];
+        item_kind = beat[1:0];
+        item_unit = beat[15:8];
+        item_left = item_kind == 1 ? 1 + (beat[23:16] + 2) / 2 : item_kind == 2 ? 65 : 1;
+        item_open = 1'b1;
+        if (item_kind != 1 && item_kind != 2)
+            report_error($sformatf("egress header of kind %0d", item_kind));
+        if (item_kind == 1 && tile_blocks[item_tile] < MAX_TILE_BLOCKS) begin
+            tile_block_cycle[item_tile][tile_blocks[item_tile]] = now_cycle();
+            tile_block_unit[item_tile][tile_blocks[item_tile]] = item_unit;
+            tile_block_index[item_tile][tile_blocks[item_tile]] = unit_blocks_out[item_unit];
+            tile_block_count[item_tile][tile_blocks[item_tile]] = beat[23:16] + 1;
+            tile_blocks[item_tile]++;
+            unit_blocks_out[item_unit]++;
+        end
+    end
+    if (tile_next[item_tile] >= tile_length[item_tile]) begin
+        report_error($sformatf("tile %0d sent beat %h after its last expected one", item_tile, beat));
+    end else begin
+        index = tile_offset[item_tile] + tile_next[item_tile];
+        if (beat !== egress[index])
+            report_error($sformatf("tile %0d egress beat %0d: got last %b %h, expected last %b %h", item_tile,
+                tile_next[item_tile], beat[256], beat[255:0], egress[index][256], egress[index][255:0]));
+        tile_next[item_tile]++;
+    end
+    item_left--;
+    if (item_left == 0) begin
+        item_open = 1'b0;
+        if (item_kind == 2) begin
+            unit_closed[item_unit] = 1'b1;
+            if (units_open > 0)
+                units_open--;
+        end
+    end
+endtask
+
+function automatic bit egress_complete();
+    for (int tile = 0; tile < TILES; tile++)
+        if (tile_next[tile] < tile_length[tile])
+            return 1'b0;
+    return 1'b1;
+endfunction
+
+task automatic restart_receiver();
+    for (int tile = 0; tile < TILES; tile++)
+        tile_next[tile] = 0;
+    item_open = 1'b0;
+endtask
+
+task automatic wait_egress(input int limit);
+    int waited;
+    waited = 0;
+    while (!egress_complete() && waited < limit) begin
+        next_cycle();
+        waited++;
+    end
+    for (int tile = 0; tile < TILES; tile++)
+        if (tile_next[tile] < tile_length[tile])
+            report_error($sformatf("tile %0d stopped after %0d of %0d egress beats", tile, tile_next[tile], tile_length[tile]));
+endtask
+
+// stream outputs come from flip-flops, so they move only at a rising edge of clk
+realtime last_clk_edge;
+bit phase_watch;
+
+always @(posedge clk)
+    last_clk_edge = $realtime;
+
+always @(ing_ready or egr_valid)
+    if (phase_watch && $realtime != last_clk_edge)
+        break_rule(RULE_PHASE, $sformatf("ing_ready or egr_valid changed %0.3f ns after the last rising edge of clk",
+            $realtime - last_clk_edge));
+
+// APB master
+int apb_gap_max;
+bit apb_busy;
+realtime apb_started;
+realtime apb_finished;
+
+// inputs change a tenth of a period after a pclk edge, and pready is read in the middle of the cycle
+task automatic next_pclk();
+    @(posedge pclk);
+    #(pclk_ns / 10.0);
+endtask
+
+task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit completed);
+    int waited;
+    bit ready;
+    while (apb_busy)
+        next_pclk();
+    apb_busy = 1'b1;
+    completed = 1'b0;
+    error = 1'b0;
+    read_data = 32'd0;
+    ready = 1'b0;
+    next_pclk();
+    repeat (random_below(apb_gap_max + 1)) next_pclk();
+    if (presetn) begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = address;
+        apb_pwdata = data;
+        apb_started = $realtime;
+        next_pclk();
+        if (presetn) begin
+            apb_penable = 1'b1;
+            waited = 0;
+            do begin
+                #(pclk_ns / 2.0);
+                ready = apb_pready;
+                if (ready) begin
+                    error = apb_pslverr;
+                    read_data = apb_prdata;
+                end
+                next_pclk();
+                waited++;
+            end while (presetn && !ready && waited < 400);
+            if (presetn && ready) begin
+                completed = 1'b1;
+                apb_finished = $realtime;
+            end else if (presetn) begin
+                report_error($sformatf("APB access to %h got no pready in 400 cycles", address));
+            end
+        end
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_busy = 1'b0;
+endtask
+
+task automatic apb_read(input logic [11:0] address, output logic [31:0] value, output bit error);
+    bit completed;
+    apb_transfer(1'b0, address, 32'd0, value, error, completed);
+    if (!completed)
+        report_error($sformatf("APB read of %h did not complete", address));
+endtask
+
+task automatic apb_write(input logic [11:0] address, input logic [31:0] value, output bit error);
+    logic [31:0] unused;
+    bit completed;
+    apb_transfer(1'b1, address, value, unused, error, completed);
+    if (!completed)
+        report_error($sformatf("APB write of %h did not complete", address));
+endtask
+
+task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    bit error;
+    apb_read(address, value, error);
+    if (error || (value & mask) !== (expected & mask))
+        report_error($sformatf("read of %h gave %h with pslverr %b, expected %h under mask %h", address, value, error,
+            expected, mask));
+endtask
+
+task automatic expect_write(input logic [11:0] address, input logic [31:0] value, input bit expected_error);
+    bit error;
+    apb_write(address, value, error);
+    if (error !== expected_error)
+        report_error($sformatf("write of %h to %h gave pslverr %b, expected %b", value, address, error, expected_error));
+endtask
+
+// register reads beside the streams, judged only where timing cannot change the answer
+bit background_on;
+bit background_running;
+
+task automatic background_apb();
+    logic [11:0] unlisted [0:3];
+    unlisted[0] = 12'h01C;
+    unlisted[1] = 12'h0FC;
+    unlisted[2] = 12'h200;
+    unlisted[3] = 12'hFFC;
+    background_running = 1'b1;
+    while (background_on) begin
+        logic [31:0] value;
+        bit error;
+        bit completed;
+        bit open_before;
+        case (random_below(4))
+            0: begin
+                apb_transfer(1'b0, ID, 32'd0, value, error, completed);
+                if (completed && (error || value !== ID_VALUE))
+                    report_error($sformatf("ID read gave %h with pslverr %b", value, error));
+            end
+            1: begin
+                logic [11:0] address;
+                address = unlisted[random_below(4)];
+                apb_transfer(1'b0, address, 32'd0, value, error, completed);
+                if (completed && (error || value !== 32'd0))
+                    report_error($sformatf("unlisted address %h read %h with pslverr %b", address, value, error));
+            end
+            2: begin
+                apb_transfer(1'b1, unlisted[random_below(4)], random_word(), value, error, completed);
+                if (completed && error)
+                    report_error("a write to an unlisted address set pslverr");
+            end
+            default: begin
+                open_before = units_open > 0;
+                apb_transfer(1'b0, STATUS, 32'd0, value, error, completed);
+                if (completed && error)
+                    report_error("STATUS read set pslverr while the core ran");
+                if (completed && !error && value[4])
+                    report_error("STATUS shows bist_running during traffic");
+                if (completed && !error && open_before && units_open > 0 && !value[7])
+                    report_error("STATUS shows engine_busy low while a work unit is open");
+            end
+        endcase
+    end
+    background_running = 1'b0;
+endtask
+
+task automatic start_background();
+    background_on = 1'b1;
+    fork
+        background_apb();
+    join_none
+endtask
+
+task automatic stop_background();
+    background_on = 1'b0;
+    while (background_running)
+        next_pclk();
+endtask
+
+// end-of-run registers, from the case counts and what the bench did
+bit bist_done_expected;
+bit bist_pass_expected;
+
+task automatic check_end_registers();
+    logic [31:0] status;
+    status = 32'd0;
+    status[1] = counts[5] != 0;
+    status[2] = counts[6] != 0;
+    status[3] = counts[3] != 0;
+    status[5] = bist_done_expected;
+    status[6] = bist_done_expected && bist_pass_expected;
+    repeat (20) next_cycle();
+    expect_read(STATUS, status, 32'h000000ff);
+    expect_read(OUTSIDE_COUNT, counts[3], 32'hffffffff);
+    expect_read(OVERFLOW_TILES, counts[5], 32'h000000ff);
+    expect_read(ID, ID_VALUE, 32'hffffffff);
+endtask
+
+// resets
+task automatic on_core_reset();
+    traffic_epoch++;
+    ing_valid = 1'b0;
+    ing_last = 1'b0;
+    bist_done_expected = 1'b0;
+    bist_pass_expected = 1'b0;
+endtask
+
+// both resets are held for exactly their minimum lengths, and the shorter one ends first
+task automatic hold_resets(input bit core, input bit apb);
+    realtime core_length;
+    realtime apb_length;
+    core_length = core ? RESET_CYCLES * period_ns : 0.0;
+    apb_length = apb ? APB_RESET_CYCLES * pclk_ns : 0.0;
+    if (apb_length < core_length) begin
+        #(apb_length);
+        presetn = 1'b1;
+        #(core_length - apb_length);
+        rst_n = 1'b1;
+    end else begin
+        #(core_length);
+        rst_n = 1'b1;
+        #(apb_length - core_length);
+        presetn = 1'b1;
+    end
+endtask
+
+// resets fall a fraction of a cycle after a clk edge
+task automatic pulse_resets(input bit core, input bit apb, input real phase);
+    @(posedge clk);
+    #(phase * period_ns);
+    if (core) begin
+        rst_n = 1'b0;
+        on_core_reset();
+    end
+    if (apb)
+        presetn = 1'b0;
+    hold_resets(core, apb);
+endtask
+
+// after a reset the sender starts again with the case from its first beat
+task automatic start_case(input int first, input int last);
+    clear_traffic();
+    restart_receiver();
+    fork
+        send_beats(first, last);
+    join_none
+endtask
+
+task automatic run_case(input int limit);
+    start_case(0, ingress_beats);
+    wait_egress(limit);
+endtask
+
+// figures
+task automatic print_rate();
+    real span;
+    span = real'(last_egress_cycle - first_accept_cycle);
+    if (counts[2] > 0)
+        $display("FIGURE cycles_per_particle %0.3f", span / real'(counts[2]));
+endtask
+
+task automatic print_throughput();
+    real pairs [$];
+    real interval;
+    real gap_sum;
+    int gaps;
+    int multipliers;
+    int busy_tiles;
+    pairs.delete();
+    gap_sum = 0.0;
+    gaps = 0;
+    busy_tiles = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+        if (tile_blocks[tile] > 0)
+            busy_tiles++;
+        for (int block = 1; block < tile_blocks[tile]; block++) begin
+            int unit;
+            int index;
+            unit = tile_block_unit[tile][block];
+            index = tile_block_index[tile][block];
+            if (unit == tile_block_unit[tile][block - 1] && index < unit_blocks_in[unit]
+                    && block_in_cycle[unit][index] + STEADY_MARGIN <= tile_block_cycle[tile][block - 1]) begin
+                pairs.push_back(real'(tile_block_cycle[tile][block] - tile_block_cycle[tile][block - 1])
+                    / real'(tile_block_count[tile][block]));
+            end
+        end
+    end
+    if (busy_tiles != TILES)
+        report_error($sformatf("only %0d tiles pushed blocks in the workload", busy_tiles));
+    if (pairs.size() == 0) begin
+        report_error("no pair of blocks ran in steady state, so the particle interval was not measured");
+        return;
+    end
+    interval = median(pairs);
+    for (int tile = 0; tile < TILES; tile++)
+        for (int block = 1; block < tile_blocks[tile]; block++)
+            if (tile_block_unit[tile][block] != tile_block_unit[tile][block - 1]) begin
+                gap_sum += real'(tile_block_cycle[tile][block] - tile_block_cycle[tile][block - 1])
+                    - interval * real'(tile_block_count[tile][block]);
+                gaps++;
+            end
+    $display("FIGURE particle_interval %0.3f", interval);
+    if (gaps > 0)
+        $display("FIGURE unit_gap_cycles %0d", int'(gap_sum / real'(gaps)));
+    else
+        report_error("no tile ran two units, so unit_gap_cycles was not measured");
+    multipliers = plusarg_number("multipliers", 0);
+    if (multipliers == 0) begin
+        report_error("+multipliers is needed to judge the interval");
+    end else begin
+        // the schedule gives ceil(55 / NUM_MULTIPLIERS) cycles a particle
+        if (interval < real'(ceil_divide(55, multipliers)) - 0.01 || interval >= real'(ceil_divide(55, multipliers)) + 0.5)
+            report_error($sformatf("interval %0.3f does not follow from %0d multipliers", interval, multipliers));
+        $display("FIGURE multipliers %0d", multipliers);
+    end
+endtask
+
+// BIST over APB
+task automatic wait_bist_done(output int polls);
+    logic [31:0] status;
+    bit error;
+    polls = 0;
+    do begin
+        repeat (50) next_pclk();
+        apb_read(STATUS, status, error);
+        polls++;
+    end while ((error || !status[5]) && polls < 100);
+    if (!status[5])
+        report_error("BIST did not finish");
+endtask
+
+task automatic check_bist_results(input int failing_tile, input int failing_macro, input int failing_address);
+    logic [31:0] cycles;
+    bit error;
+    expect_read(STATUS, {25'd0, failing_tile < 0, 2'b10, 4'd0}, 32'h00000070);
+    apb_read(BIST_CYCLES, cycles, error);
+    if (error || cycles == 0 || cycles > BIST_LIMIT)
+        report_error($sformatf("BIST_CYCLES reads %0d with pslverr %b", cycles, error));
+    $display("FIGURE bist_cycles %0d", cycles);
+    for (int tile = 0; tile < TILES; tile++)
+        for (int macro = 0; macro < 7; macro++)
+            if (tile == failing_tile && macro == failing_macro)
+                expect_read(BIST_RESULT + 4 * (8 * tile + macro), 32'h100 | failing_address, 32'h000001ff);
+            else
+                expect_read(BIST_RESULT + 4 * (8 * tile + macro), 32'd0, 32'h000001ff);
+endtask
+
+// a BIST start that is refused, and ingress that goes on after it
+task automatic expect_bist_refused();
+    logic [31:0] status;
+    bit error;
+    expect_write(BIST_CTRL, 32'd1, 1'b1);
+    apb_read(STATUS, status, error);
+    if (error || status[4])
+        report_error($sformatf("STATUS %h with pslverr %b after a refused BIST start", status, error));
+endtask
+
+// tests
+task automatic test_workload();
+    start_background();
+    run_case(300000);
+    stop_background();
+    check_end_registers();
+    print_throughput();
+    print_rate();
+endtask
+
+task automatic test_traffic();
+    start_background();
+    run_case(300000);
+    stop_background();
+    check_end_registers();
+    print_rate();
+endtask
+
+// DR-5: egr_ready low while every tile fills its merge FIFO and stalls
+task automatic test_egress_hold();
+    egress_hold = 1'b1;
+    start_background();
+    start_case(0, ingress_beats);
+    repeat (20000) next_cycle();
+    if (egress_taken != 0)
+        report_error("egress beats were taken while egr_ready was low");
+    egress_hold = 1'b0;
+    egress_ready_percent = 40;
+    wait_egress(300000);
+    stop_background();
+    check_end_registers();
+endtask
+
+// DR-2: nine field tiles deadlock the engine, and rst_n recovers it
+task automatic test_ninth();
+    logic [31:0] status;
+    bit error;
+    int quiet;
+    start_case(0, reset_beat);
+    quiet = 0;
+    while (quiet < 3000) begin
+        longint accepted_before;
+        accepted_before = beats_accepted;
+        next_cycle();
+        quiet = beats_accepted == accepted_before ? quiet + 1 : 0;
+    end
+    if (egress_taken != 0)
+        report_error("the stalled engine sent egress beats");
+    apb_read(STATUS, status, error);
+    if (error || status[0] !== counts[7][0] || !status[7])
+        report_error($sformatf("STATUS %h with pslverr %b in the deadlock, expected field_waiting and engine_busy", status, error));
+    pulse_resets(1'b1, 1'b0, 0.4);
+    next_cycle();
+    start_case(reset_beat, ingress_beats);
+    wait_egress(200000);
+    check_end_registers();
+endtask
+
+// framing errors, then the register map
+task automatic test_framing();
+    logic [31:0] status;
+    bit error;
+    run_case(200000);
+    check_end_registers();
+    expect_write(STATUS_CLEAR, 32'h4, 1'b0);
+    expect_read(STATUS, {28'd0, counts[3] != 0, 1'b0, counts[5] != 0, 1'b0}, 32'h0000000e);
+    expect_write(STATUS_CLEAR, 32'he, 1'b0);
+    expect_read(STATUS, 32'd0, 32'h0000000e);
+    expect_read(OUTSIDE_COUNT, 32'd0, 32'hffffffff);
+    expect_read(12'h01C, 32'd0, 32'hffffffff);
+    expect_read(12'h200, 32'd0, 32'hffffffff);
+    expect_read(12'hFFC, 32'd0, 32'hffffffff);
+    expect_write(12'h020, 32'hffffffff, 1'b0);
+    expect_read(12'h020, 32'd0, 32'hffffffff);
+    expect_read(ID, ID_VALUE, 32'hffffffff);
+    apb_read(STATUS, status, error);
+    if (error || status[7:0] !== 8'd0)
+        report_error($sformatf("STATUS %h after the clear", status));
+endtask
+
+// BIST with ingress offered all through it, and a start while BIST runs
+task automatic test_bist();
+    logic [31:0] status;
+    logic [31:0] cycles;
+    bit error;
+    int polls;
+    int failing_tile;
+    int failing_macro;
+    int failing_address;
+    string stuck;
+    longint written;
+    stuck = plusarg_text("stuck_macro", "");
+    failing_tile = -1;
+    failing_macro = -1;
+    failing_address = 0;
+    if (stuck != "") begin
+        failing_tile = tile_number(stuck);
+        failing_macro = macro_number(stuck);
+        failing_address = plusarg_number("stuck_addr", 0);
+        if (failing_tile < 0 || failing_macro < 0)
+            report_error({"+stuck_macro=", stuck, " names no macro of the engine"});
+    end
+    expect_read(STATUS, 32'd0, 32'h000000ff);
+    expect_write(BIST_CTRL, 32'd1, 1'b0);
+    written = now_cycle();
+    ready_mark = written;
+    first_ready_after_mark = -1;
+    if (failing_tile < 0)
+        start_case(0, ingress_beats);
+    apb_read(STATUS, status, error);
+    if (error || !status[4] || status[5])
+        report_error($sformatf("STATUS %h with pslverr %b while BIST runs", status, error));
+    expect_write(BIST_CTRL, 32'd1, 1'b1);
+    wait_bist_done(polls);
+    bist_done_expected = 1'b1;
+    bist_pass_expected = failing_tile < 0;
+    check_bist_results(failing_tile, failing_macro, failing_address);
+    if (failing_tile >= 0)
+        return;
+
+    // ing_ready stays low until every tile is done, and the start came at most one APB handshake before the write ended
+    apb_read(BIST_CYCLES, cycles, error);
+    if (first_ready_after_mark >= 0 && first_ready_after_mark < written + cycles - 64)
+        report_error($sformatf("ing_ready rose %0d cycles after the BIST start was written, and BIST ran %0d",
+            first_ready_after_mark - written, cycles));
+    ready_mark = -1;
+    wait_egress(300000);
+    check_end_registers();
+endtask
+
+// DR-7 and a start while a tile holds only a field tile
+task automatic test_bist_busy();
+    int polls;
+    start_case(0, 129);
+    repeat (600) next_cycle();
+    expect_bist_refused();
+
+    // the rest of the case with the egress stalled, so that finished work waits in the tiles and the merge
+    egress_hold = 1'b1;
+    fork
+        send_beats(129, ingress_beats);
+    join_none
+    repeat (12000) next_cycle();
+    expect_bist_refused();
+    egress_hold = 1'b0;
+    wait_egress(300000);
+
+    // idle now, so BIST runs, and the same units go through afterwards
+    expect_write(BIST_CTRL, 32'd1, 1'b0);
+    start_case(0, ingress_beats);
+    wait_bist_done(polls);
+    bist_done_expected = 1'b1;
+    bist_pass_expected = 1'b1;
+    wait_egress(300000);
+    check_end_registers();
+endtask
+
+// an egress beat held by egr_ready low when rst_n falls
+task automatic hold_egress_beat();
+    int waited;
+    egress_hold = 1'b1;
+    waited = 0;
+    repeat (2) next_cycle();
+    while (!egr_valid && waited < 2000) begin
+        next_cycle();
+        waited++;
+    end
+    if (!egr_valid)
+        report_error("no egress beat was offered to hold across the reset");
+endtask
+
+bit restarted;
+
+task automatic mid_traffic_core_reset(input real phase, input bit with_apb);
+    start_case(0, ingress_beats);
+    while (egress_taken < counts[1] / 2)
+        next_cycle();
+    hold_egress_beat();
+
+    // a new work unit is offered in the first cycle after rst_n rises
+    restarted = 1'b0;
+    fork
+        begin
+            wait (!rst_n);
+            wait (rst_n);
+            next_cycle();
+            start_case(0, ingress_beats);
+            repeat (3) next_cycle();
+            egress_hold = 1'b0;
+            restarted = 1'b1;
+        end
+    join_none
+    pulse_resets(1'b1, with_apb, phase);
+    wait (restarted);
+endtask
+
+bit reset_done;
+
+task automatic sweep_core_reset(input bit core, input bit apb);
+    realtime length;
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    int refused;
+    int late;
+    refused = 0;
+    late = 0;
+    apb_transfer(1'b0, STATUS, 32'd0, value, error, completed);
+    length = apb_finished - apb_started;
+    $display("resets at %0d points across a %0.1f ns core register access", int'(length / period_ns) + 4, length);
+    for (int offset = 0; offset < int'(length / period_ns) + 4; offset++) begin
+        realtime fall;
+        fall = 0;
+        reset_done = 1'b0;
+        fork
+            begin
+                while (!apb_psel)
+                    next_cycle();
+                #(offset * period_ns + 0.37);
+                fall = $realtime;
+                pulse_resets(core, apb, 0.37);
+                reset_done = 1'b1;
+            end
+        join_none
+        apb_transfer(1'b0, STATUS, 32'd0, value, error, completed);
+        wait (reset_done);
+        if (core && !apb) begin
+            if (completed && error)
+                refused++;
+            else if (completed && apb_finished > fall)
+                late++;
+            if (!completed)
+                report_error($sformatf("core access with rst_n at %0d ns did not complete", offset));
+            else if (error && value !== 32'd0)
+                report_error("a core read with pslverr returned data");
+            else if (!error && apb_finished > fall + RESET_NOTICE_NS)
+                report_error($sformatf("core access in flight %0.1f ns after rst_n fell completed without pslverr",
+                    apb_finished - fall));
+        end
+        repeat (10) next_pclk();
+        expect_read(STATUS, {25'd0, bist_done_expected && bist_pass_expected, bist_done_expected, 5'd0}, 32'h000000ff);
+        expect_read(ID, ID_VALUE, 32'hffffffff);
+    end
+    if (core && !apb)
+        $display("core accesses with rst_n asserted in flight: %0d refused, %0d completed with data within %0.0f ns",
+            refused, late, RESET_NOTICE_NS);
+endtask
+
+// rst_n alone in mid-traffic, then in each clk cycle of a core register access
+task automatic test_reset_core();
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    egress_ready_percent = 70;
+    mid_traffic_core_reset(0.37, 1'b0);
+    apb_gap_max = 0;
+
+    // an access to a core register right after the reset ends may still be refused, but it completes
+    apb_transfer(1'b0, STATUS, 32'd0, value, error, completed);
+    if (!completed || (error && value !== 32'd0))
+        report_error($sformatf("core read after rst_n: completed %b pslverr %b data %h", completed, error, value));
+    apb_gap_max = 3;
+    wait_egress(300000);
+    check_end_registers();
+    sweep_core_reset(1'b1, 1'b0);
+endtask
+
+// presetn alone: the core keeps working, and the APB side answers in the first cycle after the reset
+task automatic test_reset_apb();
+    logic [31:0] value;
+    bit error;
+    int polls;
+    egress_ready_percent = 70;
+    start_background();
+    start_case(0, ingress_beats);
+    while (egress_taken < counts[1] / 2)
+        next_cycle();
+    while (!(apb_psel && apb_penable))
+        next_pclk();
+
+    // presetn abandons the background access, and the next one starts in the first cycle after it
+    background_on = 1'b0;
+    pulse_resets(1'b0, 1'b1, 0.37);
+    apb_gap_max = 0;
+    expect_read(ID, ID_VALUE, 32'hffffffff);
+    stop_background();
+    apb_gap_max = 3;
+    apb_read(STATUS, value, error);
+    if (error || !value[7])
+        report_error($sformatf("STATUS %h with pslverr %b after presetn, with units open", value, error));
+    wait_egress(300000);
+    check_end_registers();
+
+    // a BIST start accepted before presetn still runs
+    expect_write(BIST_CTRL, 32'd1, 1'b0);
+    pulse_resets(1'b0, 1'b1, 0.5);
+    wait_bist_done(polls);
+    bist_done_expected = 1'b1;
+    bist_pass_expected = 1'b1;
+    check_bist_results(-1, 0, 0);
+    sweep_core_reset(1'b0, 1'b1);
+endtask
+
+task automatic test_reset_both();
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    egress_ready_percent = 70;
+    mid_traffic_core_reset(0.37, 1'b1);
+    apb_gap_max = 0;
+    apb_transfer(1'b0, ID, 32'd0, value, error, completed);
+    if (!completed || error || value !== ID_VALUE)
+        report_error($sformatf("ID read after both resets: completed %b pslverr %b data %h", completed, error, value));
+    apb_gap_max = 3;
+    wait_egress(300000);
+    check_end_registers();
+    sweep_core_reset(1'b1, 1'b1);
+endtask
+
+// watchdog
+initial begin
+    int limit;
+    limit = plusarg_number("timeout_cycles", 800000);
+    #1;
+    repeat (limit) next_cycle();
+    report_error($sformatf("watchdog: the run did not end within %0d cycles", limit));
+    finish_bench();
+end
+
+initial begin
+    errors = 0;
+    error_limit = 20;
+    random_state = plusarg_number("seed", 1) * 32'h9e3779b9 + 32'h7654321;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    ing_valid = 1'b0;
+    ing_data = 256'd0;
+    ing_last = 1'b0;
+    egr_ready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'd0;
+    apb_pwdata = 32'd0;
+    test_mode = 1'b0;
+    test_scan_en = 1'b0;
+    test_scan_in = 34'd0;
+    traffic_epoch = 0;
+    egress_hold = 1'b0;
+    units_open = 0;
+    offered_beat = 0;
+    first_accept_cycle = -1;
+    last_egress_cycle = 0;
+    beats_accepted = 0;
+    ready_mark = -1;
+    first_ready_after_mark = -1;
+    low_edges = 0;
+    high_edges = 0;
+    last_low_run = 0;
+    must_be_low = 1'b0;
+    stream_watch = 1'b0;
+    previous_valid = 1'b0;
+    previous_ready = 1'b0;
+    previous_beat = 257'd0;
+    payload_pending = 1'b0;
+    clear_rules();
+    item_open = 1'b0;
+    item_tile = 0;
+    item_left = 0;
+    item_kind = 0;
+    item_unit = 0;
+    egress_taken = 0;
+    phase_watch = 1'b0;
+    last_clk_edge = 0.0;
+    apb_busy = 1'b0;
+    apb_started = 0.0;
+    apb_finished = 0.0;
+    background_on = 1'b0;
+    background_running = 1'b0;
+    bist_done_expected = 1'b0;
+    bist_pass_expected = 1'b0;
+    for (int tile = 0; tile < TILES; tile++)
+        tile_next[tile] = 0;
+    test_name = plusarg_text("test", "workload");
+    case_name = plusarg_text("case", "top_workload");
+    ingress_gap_percent = plusarg_number("gap_percent", 0);
+    egress_ready_percent = plusarg_number("ready_percent", 100);
+    apb_gap_max = plusarg_number("apb_gap", 3);
+    load_case();
+    clear_traffic();
+    $display("pic_engine_tb: test %s, case %s, %0d ingress beats", test_name, case_name, ingress_beats);
+
+    // both resets at their minimum lengths from whatever state the design starts in
+    hold_resets(1'b1, 1'b1);
+    stream_watch = 1'b1;
+    repeat (8) next_cycle();
+    phase_watch = 1'b1;
+    repeat (4) next_pclk();
+    expect_read(ID, ID_VALUE, 32'hffffffff);
+
+    case (test_name)
+        "workload": test_workload();
+        "traffic": test_traffic();
+        "egress_hold": test_egress_hold();
+        "ninth": test_ninth();
+        "framing": test_framing();
+        "bist": test_bist();
+        "bist_busy": test_bist_busy();
+        "reset_core": test_reset_core();
+        "reset_apb": test_reset_apb();
+        "reset_both": test_reset_both();
+        default: report_error({"unknown test ", test_name});
+    endcase
+    repeat (10) next_cycle();
+    finish_bench();
+end
+
+endmodule
