@@ -1,0 +1,34 @@
+# Penafiel-PIC: every result is rebuilt from the committed files into build/
+
+SHELL := /bin/bash
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+PYTHON ?= python3
+NUM_CORES ?= 4
+export NUM_CORES
+
+include $(ROOT)/flow/push_tile.mk
+include $(ROOT)/flow/pic_engine.mk
+
+.PHONY: all cases model-check bench early ci
+
+all: push_tile-place pic_engine-place
+
+# reference model and the generated bench cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-check:
+	$(PYTHON) model/test_model.py
+
+# benches and mutants on the RTL, through the sign-off command
+bench:
+	signoff run signoff/push_tile.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_bench/push_tile
+	signoff run signoff/pic_engine.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_bench/pic_engine
+
+# constraints and taps before routing: the tile on its placed DEF, the engine on its netlist
+early: push_tile-place pic_engine-tile-views pic_engine-synth
+	signoff run signoff/push_tile.toml --early $(TILE_STAGES)/3_detail_place.def -j $(NUM_CORES) --out $(BUILD)/signoff_early/push_tile
+	signoff run signoff/pic_engine.toml --early $(PE_NETLIST) -j $(NUM_CORES) --out $(BUILD)/signoff_early/pic_engine
+
+ci: model-check bench push_tile-ci early
