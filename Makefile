@@ -10,7 +10,7 @@ export NUM_CORES
 include $(ROOT)/flow/push_tile.mk
 include $(ROOT)/flow/pic_engine.mk
 
-.PHONY: all cases model-check bench early ci
+.PHONY: all cases model-check bench early ci images
 
 all: push_tile-place pic_engine-place
 
@@ -32,3 +32,10 @@ early: push_tile-place pic_engine-tile-views pic_engine-synth
 	signoff run signoff/pic_engine.toml --early $(PE_NETLIST) -j $(NUM_CORES) --out $(BUILD)/signoff_early/pic_engine
 
 ci: model-check bench push_tile-ci early
+
+# the layout pictures in doc/images, drawn by OpenROAD's viewer without a display
+images: push_tile-place pic_engine-image
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(TILE_KIT) LAYOUT_DEF=$(TILE_STAGES)/3_detail_place.def \
+	  IMAGE_WIDTH=480 IMAGE_FILE=$(ROOT)/doc/images/push_tile_placed.png \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/push_tile/placed_image.tcl > $(BUILD)/images.log 2>&1
+	cp $(PE_BUILD)/pic_engine_placed.png $(ROOT)/doc/images/pic_engine_placed.png
