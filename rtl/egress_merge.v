@@ -18,10 +18,10 @@ module egress_merge #(
     input  wire         chain_last,
     output reg          chain_ready,
 
-    output wire         out_valid,
+    output reg          out_valid,
     output wire [1:0]   out_kind,
     output wire [127:0] out_data,
-    output wire         out_last,
+    output reg          out_last,
     input  wire         out_ready,
 
     output reg          busy
@@ -138,27 +138,52 @@ module egress_merge #(
     reg [7:0] tile_select_q;
     reg [1:0] chain_select_q;
 
-    reg [WIDTH-1:0] out_word;
+    reg [WIDTH-1:0] head_word;
     integer         source;
 
     always @(*) begin
-        out_word = {WIDTH{1'b0}};
+        head_word = {WIDTH{1'b0}};
         for (source = 0; source < TILE_DEPTH; source = source + 1) begin
             if (tile_select_q[source]) begin
-                out_word = out_word | tile_entries[source*WIDTH +: WIDTH];
+                head_word = head_word | tile_entries[source*WIDTH +: WIDTH];
             end
         end
         for (source = 0; source < 2; source = source + 1) begin
             if (chain_select_q[source]) begin
-                out_word = out_word | chain_entries[source*WIDTH +: WIDTH];
+                head_word = head_word | chain_entries[source*WIDTH +: WIDTH];
             end
         end
     end
 
-    assign out_valid = select_chain_q ? chain_available_q : tile_available_q;
-    assign out_last = select_chain_q ? chain_last_q[chain_read_pointer_q] : tile_last_q[tile_read_pointer_q];
-    assign out_kind = out_word[129:128];
-    assign out_data = out_word[127:0];
+    // the selected word moves into an output register, so that the wide select stays inside the node
+    // and the next hop starts from a flip-flop
+    wire head_valid;
+    wire head_last;
+    wire output_free;
+
+    reg [WIDTH-1:0] out_word_q;
+
+    assign head_valid = select_chain_q ? chain_available_q : tile_available_q;
+    assign head_last = select_chain_q ? chain_last_q[chain_read_pointer_q] : tile_last_q[tile_read_pointer_q];
+    assign output_free = ~out_valid | out_ready;
+    assign out_kind = out_word_q[129:128];
+    assign out_data = out_word_q[127:0];
+
+    always @(posedge clk) begin
+        if (output_free) begin
+            out_word_q <= head_word;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n_q) begin
+            out_valid <= 1'b0;
+            out_last <= 1'b0;
+        end else if (output_free) begin
+            out_valid <= head_valid;
+            out_last <= head_last;
+        end
+    end
 
     wire       out_pop;
     wire       tile_pop;
@@ -174,7 +199,7 @@ module egress_merge #(
     wire       last_chain_next;
     reg        select_chain_next;
 
-    assign out_pop = out_valid & out_ready;
+    assign out_pop = head_valid & output_free;
     assign tile_pop = out_pop & ~select_chain_q;
     assign chain_pop = out_pop & select_chain_q;
     assign tile_count_next = tile_count_q + {3'd0, tile_valid} - {3'd0, tile_pop};
@@ -183,9 +208,9 @@ module egress_merge #(
     assign chain_read_pointer_next = chain_read_pointer_q ^ chain_pop;
     assign tile_available_next = (tile_count_next != 4'd0);
     assign chain_available_next = (CHAIN_INPUT != 0) & (chain_count_next != 2'd0);
-    assign locked_next = out_pop ? ~out_last : locked_q;
+    assign locked_next = out_pop ? ~head_last : locked_q;
     assign owner_chain_next = out_pop ? select_chain_q : owner_chain_q;
-    assign last_chain_next = (out_pop & out_last) ? select_chain_q : last_chain_q;
+    assign last_chain_next = (out_pop & head_last) ? select_chain_q : last_chain_q;
 
     always @(*) begin
         if (locked_next) begin
@@ -245,7 +270,7 @@ module egress_merge #(
             tile_select_q[7] <= ~select_chain_next & (tile_read_pointer_next == 3'd7);
             chain_select_q[0] <= select_chain_next & ~chain_read_pointer_next;
             chain_select_q[1] <= select_chain_next & chain_read_pointer_next;
-            busy <= tile_valid | tile_available_q | chain_available_q | locked_q;
+            busy <= tile_valid | tile_available_q | chain_available_q | locked_q | out_valid;
         end
     end
 

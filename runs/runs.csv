@@ -2,3 +2,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 top-place-1,pic_engine,placement,-130.8,-1151.8,19.7,,,5544,28042,87f4e9e,ideal clocks; flow scripts as in 4fcf37f; trial tile 134.352 x 132.030 um; cross-die paths
 top-place-2,pic_engine,placement,58.8,0.0,20.0,,,5504.7,27971,4fcf37f,ideal clocks; same trial tile; per-tile resets and registered busy chain
 tile-place-1,push_tile,placement,16.4,0.0,,,,8542.5,25238,94cb2da,ideal clocks; NUM_MULTIPLIERS 6; core 133.488 x 131.490 um; area is the synthesized cell and macro area
+tile-place-2,push_tile,placement,23.9,0.0,,,,8562.8,25244,03177ed,clean checkout; core 131.328 x 133.650 um; SLVT 8.5%
+top-place-3,pic_engine,placement,-284.4,-967.6,19.6,,,7467.9,35086,03177ed,clean checkout; eight-word merge queues; column-0 merge output to packer
+top-place-4,pic_engine,placement,156.4,0.0,19.3,,,7792.6,36274,,clean checkout of 03177ed with the merge node's output registered (next commit)
