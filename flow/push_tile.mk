@@ -1,5 +1,6 @@
 PUSH_TILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(PUSH_TILE_ROOT)/tools/tools.mk
+include $(PUSH_TILE_ROOT)/tools/push_tile_layout.mk
 
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -35,10 +36,14 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_SCRIPTS)/config.mk WORK_HOME=$(TILE_BUILD) NUM_CORES=$(NUM_CORES) \
   SDC_FILE=$(TILE_SDC) SYNTH_NETLIST_FILES=$(TILE_NETLIST) FLOW_HOME=$(FLOW_HOME)
 
+TILE_VIEW_DIR := $(TILE_BUILD)/views
+TILE_VIEWS := $(TILE_VIEW_DIR)/push_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEW_DIR)/push_tile_$(corner).lib)
+
 TILE_TIMESTAMP = date '+%s $(1)' >> $(TILE_BUILD)/runtime.txt
 
 .PHONY: push_tile-synth push_tile-floorplan push_tile-place push_tile-equivalence \
-  push_tile-check-floorplan push_tile-ci push_tile-clean
+  push_tile-check-floorplan push_tile-ci push_tile-clean push_tile-cts push_tile-global-route \
+  push_tile-route push_tile-final push_tile-gds push_tile-views push_tile-image push_tile-layout
 
 push_tile-synth: $(TILE_NETLIST)
 push_tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
@@ -46,6 +51,14 @@ push_tile-place: $(TILE_REPORTS)/place_timing.txt
 push_tile-equivalence: $(TILE_BUILD)/equivalence/passed
 push_tile-check-floorplan: $(TILE_REPORTS)/floorplan_check.txt
 push_tile-ci: push_tile-place push_tile-check-floorplan push_tile-equivalence
+push_tile-cts: $(TILE_REPORTS)/clock_cts.txt
+push_tile-global-route: $(TILE_RESULTS)/5_1_grt.odb
+push_tile-route: $(TILE_RESULTS)/5_route.odb
+push_tile-final: $(TILE_REPORTS)/final_summary.txt $(TILE_REPORTS)/clock_final.txt
+push_tile-gds: $(TILE_RESULTS)/6_final.gds
+push_tile-views: $(TILE_VIEWS)
+push_tile-image: $(TILE_BUILD)/push_tile.png
+push_tile-layout: push_tile-final push_tile-gds push_tile-views push_tile-image
 
 # plain names when this file is the makefile itself
 ifeq ($(notdir $(firstword $(MAKEFILE_LIST))),push_tile.mk)
@@ -57,6 +70,15 @@ equivalence: push_tile-equivalence
 check-floorplan: push_tile-check-floorplan
 ci: push_tile-ci
 clean: push_tile-clean
+.PHONY: cts global-route route final gds views image layout
+cts: push_tile-cts
+global-route: push_tile-global-route
+route: push_tile-route
+final: push_tile-final
+gds: push_tile-gds
+views: push_tile-views
+image: push_tile-image
+layout: push_tile-layout
 endif
 
 $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) $(TOOLS_DIR)/synth.tcl
@@ -99,6 +121,95 @@ $(TILE_REPORTS)/floorplan_check.txt: $(TILE_RESULTS)/3_place.odb $(PUSH_TILE_ROO
 	  --config $(TILE_SCRIPTS)/config.mk --lef-dir $(TILE_KIT)/lef > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
+
+# clock tree and later stages time and repair the slow and fast corners
+TILE_ORFS_LATE = $(TILE_ORFS) TILE_CORNERS="slow fast" $(TILE_CLOCK_TREE_OPTIONS)
+TILE_FAST_LIBS = $(subst _SS_,_FF_,$(TILE_CELL_LIBS)) $(TILE_MACRO_LIBS)
+TILE_TYPICAL_LIBS = $(subst _SS_,_TT_,$(TILE_CELL_LIBS)) $(TILE_MACRO_LIBS)
+TILE_SLOW_LIBS = $(TILE_CELL_LIBS) $(TILE_MACRO_LIBS)
+TILE_REPORT_ENV = RESULTS_DIR=$(TILE_RESULTS) REPORTS_DIR=$(TILE_REPORTS) SDC_FILE=$(TILE_SDC) \
+  SLOW_LIBERTY="$(TILE_SLOW_LIBS)" TYPICAL_LIBERTY="$(TILE_TYPICAL_LIBS)" FAST_LIBERTY="$(TILE_FAST_LIBS)" \
+  PLATFORM_DIR=$(TILE_KIT) COMMON_FLOW_DIR=$(TILE_COMMON)
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_SCRIPTS)/clock_tree_setup.tcl \
+  $(TILE_SCRIPTS)/clock_tree_repair.tcl
+	$(call TILE_TIMESTAMP,clock tree start)
+	$(TILE_ORFS_LATE) do-cts
+	$(call TILE_TIMESTAMP,clock tree end)
+
+$(TILE_REPORTS)/clock_cts.txt: $(TILE_RESULTS)/4_cts.odb $(TILE_SCRIPTS)/clock_report.tcl
+	$(TILE_REPORT_ENV) STAGE_DATABASE=$(TILE_RESULTS)/4_cts.odb CLOCK_REPORT=$@ \
+	  $(LAYOUT) $(TILE_SCRIPTS)/clock_report.tcl > $(TILE_REPORTS)/clock_cts.log 2>&1 \
+	  || { tail -20 $(TILE_REPORTS)/clock_cts.log; exit 1; }
+	cat $@
+
+# the router writes a congestion report only where it leaves an overflow
+TILE_CONGESTION := $(TILE_REPORTS)/asap7/push_tile/base/congestion.rpt
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_SCRIPTS)/routing_layers.tcl \
+  $(TILE_SCRIPTS)/global_route_stage.tcl
+	$(call TILE_TIMESTAMP,global route start)
+	rm -f $(TILE_CONGESTION)
+	$(TILE_ORFS_LATE) do-5_1_grt
+	$(call TILE_TIMESTAMP,global route end)
+	@if grep -qs 'violation type' $(TILE_CONGESTION); then \
+	  echo "global route overflow on $$(grep -c 'violation type' $(TILE_CONGESTION)) gcell edges, listed in $(TILE_CONGESTION)"; \
+	  rm -f $@; exit 1; fi
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(TILE_SCRIPTS)/detail_route_checks.tcl \
+  $(TILE_SCRIPTS)/fill_checks.tcl
+	$(call TILE_TIMESTAMP,detailed route start)
+	$(TILE_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call TILE_TIMESTAMP,detailed route end)
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(call TILE_TIMESTAMP,final start)
+	$(TILE_ORFS_LATE) do-finish
+	$(call TILE_TIMESTAMP,final end)
+
+# extracted timing of the routed tile, one SPEF read into each corner
+TILE_SPEF := $(TILE_RESULTS)/push_tile.spef
+$(TILE_REPORTS)/final_summary.txt: $(TILE_RESULTS)/6_final.odb $(TILE_SCRIPTS)/final_timing.tcl
+	$(TILE_REPORT_ENV) STAGE_DATABASE=$(TILE_RESULTS)/6_final.odb SPEF_FILE=$(TILE_SPEF) \
+	  $(LAYOUT) $(TILE_SCRIPTS)/final_timing.tcl > $(TILE_REPORTS)/final_timing.log 2>&1 \
+	  || { tail -20 $(TILE_REPORTS)/final_timing.log; exit 1; }
+	cat $@
+
+$(TILE_REPORTS)/clock_final.txt: $(TILE_REPORTS)/final_summary.txt $(TILE_SCRIPTS)/clock_report.tcl
+	$(TILE_REPORT_ENV) STAGE_DATABASE=$(TILE_RESULTS)/6_final.odb SPEF_FILE=$(TILE_SPEF) CLOCK_REPORT=$@ \
+	  $(LAYOUT) $(TILE_SCRIPTS)/clock_report.tcl > $(TILE_REPORTS)/clock_final.log 2>&1 \
+	  || { tail -20 $(TILE_REPORTS)/clock_final.log; exit 1; }
+	cat $@
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	$(call TILE_TIMESTAMP,gds start)
+	$(TILE_ORFS_LATE) do-gds
+	$(call TILE_TIMESTAMP,gds end)
+
+# hand-off views for the engine: the abstract, and one timing view a corner,
+# each written in a session of its own
+TILE_VIEW_LIBS_slow = $(TILE_SLOW_LIBS)
+TILE_VIEW_LIBS_typical = $(TILE_TYPICAL_LIBS)
+TILE_VIEW_LIBS_fast = $(TILE_FAST_LIBS)
+
+$(TILE_VIEW_DIR)/push_tile.lef: $(TILE_RESULTS)/6_final.odb $(PUSH_TILE_ROOT)/flow/abstract.tcl
+	mkdir -p $(TILE_VIEW_DIR)
+	VIEW=lef VIEW_FILE=$@ BLOCK_DATABASE=$(TILE_RESULTS)/6_final.odb LIBERTY_FILES="" \
+	  $(LAYOUT) $(PUSH_TILE_ROOT)/flow/abstract.tcl > $(TILE_VIEW_DIR)/lef.log 2>&1 \
+	  || { tail -20 $(TILE_VIEW_DIR)/lef.log; exit 1; }
+
+$(TILE_VIEW_DIR)/push_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_REPORTS)/final_summary.txt $(TILE_SDC) \
+  $(PUSH_TILE_ROOT)/flow/abstract.tcl
+	mkdir -p $(TILE_VIEW_DIR)
+	VIEW=$* VIEW_FILE=$@ BLOCK_DATABASE=$(TILE_RESULTS)/6_final.odb BLOCK_SDC=$(TILE_SDC) \
+	  BLOCK_SPEF=$(TILE_SPEF) PLATFORM_DIR=$(TILE_KIT) LIBERTY_FILES="$(TILE_VIEW_LIBS_$*)" \
+	  $(LAYOUT) $(PUSH_TILE_ROOT)/flow/abstract.tcl > $(TILE_VIEW_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(TILE_VIEW_DIR)/$*.log; exit 1; }
+
+$(TILE_BUILD)/push_tile.png: $(TILE_RESULTS)/6_final.odb $(TILE_SCRIPTS)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(TILE_KIT) LAYOUT_DEF=$(TILE_RESULTS)/6_final.def \
+	  IMAGE_WIDTH=500 IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(TILE_SCRIPTS)/layout_image.tcl \
+	  > $(TILE_BUILD)/image.log 2>&1 || { tail -20 $(TILE_BUILD)/image.log; exit 1; }
 
 # the placed netlist against the RTL, with scan shift off and the scan
 # outputs taken off both sides

@@ -33,3 +33,8 @@ model = ["tb/macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+
+[files]
+synth = "build/push_tile/synth/push_tile.v"
+def = "build/push_tile/results/asap7/push_tile/base/6_final.def"
+gds = "build/push_tile/results/asap7/push_tile/base/6_final.gds"

@@ -46,5 +46,33 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/placement_checks.tcl
 
+# from the clock tree on, both corners are timed and repaired, with the
+# macros' typical views in each. push_tile.mk names the corners for those
+# stages alone, so that placement stays on the slow corner.
+export CORNERS = $(TILE_CORNERS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# clock tree: the macros are clocked ahead of their input registers by
+# MACRO_CLOCK_ADVANCE ps at the slow corner (50 ps of macro hold and 8 ps of
+# hold uncertainty, rounded up)
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/clock_tree_setup.tcl
+export MACRO_CLOCK_ADVANCE = 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export TILE_CONSTRAINTS = $(SDC_FILE)
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/clock_tree_repair.tcl
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# hold is repaired to 10 ps, because hold inside a block reads a few ps
+# worse in flat timing across the engine than in the block alone
+export HOLD_SLACK_MARGIN = 10
+
+# routing: the layer reserves are read with the floorplan, so placement
+# sees them too
+export FASTROUTE_TCL = $(TILE_FLOW_DIR)/routing_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route_stage.tcl
+export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/detail_route_checks.tcl
+export POST_FILLCELL_TCL = $(TILE_FLOW_DIR)/fill_checks.tcl
+
 # reports
 export SKIP_REPORT_METRICS = 1
