@@ -5,3 +5,4 @@ tile-place-1,push_tile,placement,16.4,0.0,,,,8542.5,25238,94cb2da,ideal clocks; 
 tile-place-2,push_tile,placement,23.9,0.0,,,,8562.8,25244,03177ed,clean checkout; core 131.328 x 133.650 um; SLVT 8.5%
 top-place-3,pic_engine,placement,-284.4,-967.6,19.6,,,7467.9,35086,03177ed,clean checkout; eight-word merge queues; column-0 merge output to packer
 top-place-4,pic_engine,placement,156.4,0.0,19.3,,,7792.6,36274,6db2913,clean checkout; merge node output registered
+tile-route-1,push_tile,final,35.9,0.0,9.3,0,0,4296,27241,729626f,slow corner setup; fast corner hold; whole sign-off passed all but record
