@@ -13,14 +13,44 @@ if {$view eq "lef"} {
     # the input drivers of the block's constraints would be counted into
     # every arc of the model, so the constraints are read without them
     set ::timing_view 1
+
+    # a block with a built tree gives its insertion delay to the clock
+    # pin's tree arcs, and its port budgets count from that tree
+    set clock_net [[$block findBTerm clk] getNet]
+    set tree_built 0
+    foreach iterm [$clock_net getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE" && [regexp {^(BUF|INV|CKBUF|CKINV)} \
+                [[[$iterm getInst] getMaster] getName]]} {
+            set tree_built 1
+        }
+    }
+    set ::clock_tree_built $tree_built
     read_sdc $::env(BLOCK_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
-    if {[info exists ::env(BLOCK_SPEF)]} {
+    if {$tree_built} {
         set_propagated_clock [all_clocks]
+    }
+
+    # parasitics from the block's own extraction, from its wires, or from
+    # its placement
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {[info exists ::env(BLOCK_SPEF)]} {
         read_spef $::env(BLOCK_SPEF)
+    } elseif {$routed} {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        set spef [file rootname $::env(VIEW_FILE)].spef
+        write_spef $spef
+        read_spef $spef
     } else {
         estimate_parasitics -placement
     }
+    puts "timing view: clock tree [expr {$tree_built ? "built" : "ideal"}], [expr {$routed ? "routed" : "placed"}] block"
     write_timing_model -library_name ${name}_$view -cell_name $name $::env(VIEW_FILE)
     puts "timing view: $name at the $view corner, written to $::env(VIEW_FILE)"
 }

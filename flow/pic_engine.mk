@@ -2,6 +2,7 @@ PIC_ENGINE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ifndef SYNTHESIS
 include $(PIC_ENGINE_ROOT)/tools/tools.mk
 endif
+include $(PIC_ENGINE_ROOT)/tools/pic_engine_layout.mk
 
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -32,8 +33,9 @@ pe_cell_libs = $(foreach vt,$(PE_VTS),\
   $(PE_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 PE_MACRO_LIBS := $(PE_KIT)/lib/NLDM/fakeram_256x128.lib $(PE_KIT)/lib/NLDM/fakeregfile_64x64.lib
 
-# views of the placed tile
-PE_TILE_DATABASE ?= $(PIC_ENGINE_ROOT)/build/push_tile/results/asap7/push_tile/base/3_place.odb
+# views of the tile, routed where its flow has got that far, else placed
+PE_TILE_RESULTS := $(PIC_ENGINE_ROOT)/build/push_tile/results/asap7/push_tile/base
+PE_TILE_DATABASE ?= $(firstword $(wildcard $(PE_TILE_RESULTS)/6_final.odb) $(PE_TILE_RESULTS)/3_place.odb)
 PE_TILE_SDC ?= $(PIC_ENGINE_ROOT)/constraints/push_tile.flow.sdc
 PE_TILE := $(PE_BUILD)/tile
 TILE_LEF ?= $(PE_TILE)/push_tile.lef
@@ -51,6 +53,13 @@ PE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(PE_SDC) SYNTH_NETLIST_FILES=$(PE_NETLIST) FLOW_HOME=$(FLOW_HOME) \
   TILE_LEF=$(TILE_LEF) TILE_SLOW_LIB=$(TILE_SLOW_LIB)
 
+# from the clock tree on, both corners with the tiles' slow and fast views
+PE_TILE_GDS ?= $(dir $(PE_TILE_DATABASE))6_final.gds
+PE_ORFS_CORNERS = $(PE_ORFS) CORNERS="slow fast" TILE_GDS=$(PE_TILE_GDS) \
+  CTS_ARGS="$(PE_KEEP_TREE)" ENGINE_TREE_OPTIONS="$(PE_TREE_OPTIONS)" ENGINE_CLOCK_LAYERS_TCL=$(PE_CLOCK_LAYERS_TCL) \
+  SLOW_LIB_FILES="$(call pe_cell_libs,SS) $(PE_TILE)/push_tile_slow.lib" \
+  FAST_LIB_FILES="$(call pe_cell_libs,FF) $(PE_TILE)/push_tile_fast.lib"
+
 # supply bumps over the engine, VDD and VSS each on a square grid, VSS
 # offset by half a pitch
 PE_BUMP_PITCH := 50
@@ -59,7 +68,9 @@ PE_BUMP_PAD := 16
 PE_TIMESTAMP = mkdir -p $(PE_BUILD) && date '+%s $(1)' >> $(PE_BUILD)/runtime.txt
 
 .PHONY: pic_engine-tile-views pic_engine-synth pic_engine-floorplan pic_engine-place \
-  pic_engine-timing pic_engine-power-sources pic_engine-image pic_engine-ci pic_engine-clean
+  pic_engine-timing pic_engine-power-sources pic_engine-image pic_engine-ci pic_engine-clean \
+  pic_engine-cts pic_engine-grt pic_engine-congestion pic_engine-route pic_engine-final \
+  pic_engine-routed-image
 
 pic_engine-tile-views: $(PE_TILE_VIEWS)
 pic_engine-synth: $(PE_NETLIST)
@@ -69,6 +80,12 @@ pic_engine-timing: $(PE_REPORTS)/func/place_summary.txt $(PE_REPORTS)/flow/place
 pic_engine-power-sources: $(PE_BUILD)/power_sources.toml
 pic_engine-image: $(PE_BUILD)/pic_engine_placed.png
 pic_engine-ci: pic_engine-timing pic_engine-power-sources
+pic_engine-cts: $(PE_RESULTS)/4_cts.odb
+pic_engine-grt: $(PE_RESULTS)/5_1_grt.odb
+pic_engine-congestion: $(PE_BUILD)/pic_engine_congestion.png
+pic_engine-route: $(PE_RESULTS)/5_route.odb
+pic_engine-final: $(PE_RESULTS)/6_final.gds
+pic_engine-routed-image: $(PE_BUILD)/pic_engine_routed.png
 
 $(PE_TILE)/push_tile.lef: $(PE_TILE_DATABASE) $(PIC_ENGINE_ROOT)/flow/abstract.tcl
 	mkdir -p $(PE_TILE)
@@ -98,7 +115,12 @@ $(PE_NETLIST): $(PE_RTL) $(PE_SDC) $(TILE_SLOW_LIB) $(TOOLS_DIR)/synth.tcl
 $(PE_RESULTS)/1_synth.odb: $(PE_NETLIST) $(PE_FLOW)/config.mk $(TILE_LEF)
 	$(PE_ORFS) do-yosys do-1_synth
 
-$(PE_RESULTS)/2_floorplan.odb: $(PE_RESULTS)/1_synth.odb $(wildcard $(PE_FLOW)/*.tcl $(PE_COMMON)/*.tcl)
+# scripts of the stages after placement
+PE_LATE_SCRIPTS := $(addprefix $(PE_FLOW)/,clock_tree.tcl clock_balance.tcl post_clock_tree.tcl \
+  global_route_stage.tcl congestion_image.tcl)
+
+$(PE_RESULTS)/2_floorplan.odb: $(PE_RESULTS)/1_synth.odb \
+  $(filter-out $(PE_LATE_SCRIPTS),$(wildcard $(PE_FLOW)/*.tcl $(PE_COMMON)/*.tcl))
 	$(call PE_TIMESTAMP,floorplan start)
 	$(PE_ORFS) do-floorplan
 	$(call PE_TIMESTAMP,floorplan end)
@@ -130,6 +152,42 @@ $(PE_BUILD)/pic_engine_placed.png: $(PE_RESULTS)/3_place.odb $(PE_FLOW)/layout_i
 	  LAYOUT_DEF=$(PE_STAGES)/3_detail_place.def IMAGE_WIDTH=1200 IMAGE_FILE=$@ \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PE_FLOW)/layout_image.tcl \
 	  > $(PE_BUILD)/image.log 2>&1 || { tail -20 $(PE_BUILD)/image.log; exit 1; }
+
+$(PE_RESULTS)/4_cts.odb: $(PE_RESULTS)/3_place.odb $(PE_FLOW)/clock_tree.tcl $(PE_FLOW)/clock_balance.tcl \
+  $(PE_FLOW)/post_clock_tree.tcl $(PE_TILE_VIEWS)
+	$(call PE_TIMESTAMP,clock tree start)
+	$(PE_ORFS_CORNERS) do-cts
+	$(call PE_TIMESTAMP,clock tree end)
+
+$(PE_RESULTS)/5_1_grt.odb: $(PE_RESULTS)/4_cts.odb $(PE_FLOW)/global_route_stage.tcl
+	$(call PE_TIMESTAMP,global route start)
+	$(PE_ORFS_CORNERS) do-5_1_grt
+	$(call PE_TIMESTAMP,global route end)
+
+$(PE_RESULTS)/5_route.odb: $(PE_RESULTS)/5_1_grt.odb
+	$(call PE_TIMESTAMP,detailed route start)
+	$(PE_ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call PE_TIMESTAMP,detailed route end)
+
+$(PE_RESULTS)/6_final.gds: $(PE_RESULTS)/5_route.odb
+	$(call PE_TIMESTAMP,finish start)
+	$(PE_ORFS_CORNERS) do-finish do-gds
+	$(call PE_TIMESTAMP,finish end)
+
+# the congestion map comes from a global route of the placement after the
+# clock tree, repeated where the picture is drawn, so that it exists also
+# when the flow's global route stops on overflow
+$(PE_BUILD)/pic_engine_congestion.png: $(PE_RESULTS)/4_cts.odb $(PE_FLOW)/congestion_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PE_KIT) TILE_LEF=$(TILE_LEF) \
+	  LAYOUT_DEF=$(PE_STAGES)/4_clock_tree.def IMAGE_WIDTH=1200 IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PE_FLOW)/congestion_image.tcl \
+	  > $(PE_BUILD)/congestion_image.log 2>&1 || { tail -20 $(PE_BUILD)/congestion_image.log; exit 1; }
+
+$(PE_BUILD)/pic_engine_routed.png: $(PE_RESULTS)/6_final.gds $(PE_FLOW)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PE_KIT) TILE_LEF=$(TILE_LEF) \
+	  LAYOUT_DEF=$(PE_RESULTS)/6_final.def IMAGE_WIDTH=800 IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PE_FLOW)/layout_image.tcl \
+	  > $(PE_BUILD)/routed_image.log 2>&1 || { tail -20 $(PE_BUILD)/routed_image.log; exit 1; }
 
 pic_engine-clean:
 	rm -rf $(PE_BUILD)

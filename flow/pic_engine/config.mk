@@ -57,3 +57,27 @@ export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW_DIR)/placement_checks.tcl
 # reports
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(ENGINE_FLOW_DIR)/upper_layer_rc.tcl
+
+# clock tree, built by the hook and kept by the tree step, whose options
+# come from the make call
+export PRE_CTS_TCL = $(ENGINE_FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/post_clock_tree.tcl
+export ENGINE_SDC_FILE := $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 5
+
+# routing. The hook after global route evens out the clock branches again
+# and then repairs timing, so the stage's own repair is left out
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW_DIR)/global_route_stage.tcl
+
+# the tiles' layout comes from their own GDS. The kit's memories have no
+# layout, and until the tile is routed it has none either, so the merge
+# leaves those cells empty
+export TILE_GDS ?=
+export ADDITIONAL_GDS = $(wildcard $(TILE_GDS))
+ifeq ($(wildcard $(TILE_GDS)),)
+export GDS_ALLOW_EMPTY = fake.*|push_tile
+else
+export GDS_ALLOW_EMPTY = fake.*
+endif

@@ -1,0 +1,268 @@
+source $::env(ENGINE_FLOW_DIR)/geometry.tcl
+source $::env(COMMON_FLOW_DIR)/scan.tcl
+
+set block [ord::get_db_block]
+set geometry [engine_geometry]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc place_clock_cell {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc gated_registers {gate} {
+    set registers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend registers [$iterm getInst]
+        }
+    }
+    return $registers
+}
+
+# registers and clock gates behind the combinational logic of a net, in one
+# direction. Nets wider than a bus enable are left out, so the scan enable
+# and the resets do not pull in the whole design
+proc registers_beside {nets direction} {
+    set found [dict create]
+    set seen [dict create]
+    set pending $nets
+    while {[llength $pending] > 0} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen $net] || [llength [$net getITerms]] > 600} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                continue
+            }
+            if {[$master isBlock]} {
+                continue
+            }
+            if {[$master isSequential]} {
+                dict set found $inst 1
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
+                    lappend pending [$other getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# sinks of the clock port
+set clock_net [[$block findBTerm clk] getNet]
+set tile_pins {}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend tile_pins $iterm
+    } else {
+        lappend sinks $iterm
+    }
+}
+
+# registers on the paths of the core clock's ports. The test enables are
+# held in every sign-off mode and the tiles' own scan ports reach no register
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk pclk presetn test_mode test_scan_en} || [regexp {^apb_} $name]} {
+        continue
+    }
+    if {[regexp {^test_scan_(in|out)\[([0-9]+)\]$} $name -> side chain] && $chain < 32} {
+        continue
+    }
+    lappend port_nets [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
+}
+set port_registers [dict create]
+foreach direction {forward backward} {
+    set nets [lmap entry $port_nets {
+        if {[lindex $entry 1] ne $direction} continue
+        lindex $entry 0
+    }]
+    foreach inst [registers_beside $nets $direction] {
+        dict set port_registers $inst 1
+    }
+}
+
+# each sink joins the port branch or the rest of the band, or the corridor
+# branch of its column. Clock gates and plain registers of a branch hang
+# on separate roots, because the tree builder does not balance the trees
+# behind the gates against the registers beside them
+set band_width [dict get $geometry band_width]
+set middle_y [expr {[dict get $geometry die_height] / 2}]
+set column_pitch [dict get $geometry column_pitch]
+set groups [dict create]
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    set members [expr {$gate ? [gated_registers $inst] : [list $inst]}]
+    set on_port_path 0
+    foreach member $members {
+        if {[dict exists $port_registers $member]} {
+            set on_port_path 1
+        }
+    }
+    lassign [inst_center $inst] x y
+    if {$x < $band_width} {
+        set group [expr {$on_port_path ? "ports" : "band"}]
+    } else {
+        set group [expr {$y < $middle_y ? "south" : "north"}]_[expr {min(3, ($x - $band_width) / $column_pitch)}]
+    }
+    if {!$gate} {
+        append group _plain
+    }
+    dict lappend groups $group $iterm
+}
+
+# each tile pin has a driver of its own, because its delay is set apart
+# from the registers of its column
+foreach iterm $tile_pins {
+    dict set groups tile_[scan [[$iterm getInst] getName] u_tile_%d] [list $iterm]
+}
+dict for {group members} $groups {
+    puts "clock tree: $group holds [llength $members] sinks"
+}
+
+# trunk from the clock pin along the central channel, a repeater and a tap
+# in the window of each column
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set root [place_clock_cell BUFx16f_ASAP7_75t_R clkbuf_trunk_root [dbu 4.0] $trunk_y]
+[$root findITerm A] connect $clock_net
+foreach iterm $sinks {
+    $iterm disconnect
+}
+foreach iterm $tile_pins {
+    $iterm disconnect
+}
+set trunk_net [new_clock_net clk_trunk]
+[$root findITerm Y] connect $trunk_net
+
+set taps_group [$block findGroup clock_taps]
+set column 0
+foreach window [dict get $geometry tap_windows] {
+    lassign $window left bottom right top
+    set middle_x [expr {($left + $right) / 2}]
+    set window_y [expr {($bottom + $top) / 2}]
+    set repeater [place_clock_cell BUFx16f_ASAP7_75t_R clkbuf_trunk_$column \
+        [expr {$middle_x - [dbu 2.0]}] $window_y]
+    [$repeater findITerm A] connect $trunk_net
+    set trunk_net [new_clock_net clk_trunk_$column]
+    [$repeater findITerm Y] connect $trunk_net
+    $taps_group addInst $repeater
+
+    # the tap carries the column's load, so the trunk drives only the next
+    # window
+    set tap [place_clock_cell BUFx16f_ASAP7_75t_R clkbuf_trunk_tap_$column [expr {$middle_x + [dbu 2.0]}] $window_y]
+    [$tap findITerm A] connect $trunk_net
+    $taps_group addInst $tap
+    set tap_net [new_clock_net clk_trunk_tap_$column]
+    [$tap findITerm Y] connect $tap_net
+
+    # the corridor branches cross the tiles on M7, so their buffers stand
+    # in the corridors straight below and above the window
+    foreach side {south north} y [list [expr {[dict get $geometry south_y] / 2}] \
+        [expr {([dict get $geometry north_top] + [dict get $geometry die_height]) / 2}]] {
+        foreach group [list ${side}_$column ${side}_${column}_plain] {
+            if {![dict exists $groups $group]} {
+                continue
+            }
+            set branch [place_clock_cell BUFx12f_ASAP7_75t_R clkbuf_branch_$group $middle_x $y]
+            [$branch findITerm A] connect $tap_net
+            dict set roots $group $branch
+        }
+    }
+    foreach tile [list $column [expr {$column + 4}]] y [list [expr {$bottom + [dbu 1.0]}] [expr {$top - [dbu 2.0]}]] {
+        set driver [place_clock_cell BUFx24_ASAP7_75t_R clkbuf_tile_$tile $middle_x $y]
+        [$driver findITerm A] connect $tap_net
+        $taps_group addInst $driver
+        dict set roots tile_$tile $driver
+    }
+    incr column
+}
+
+# the band's branches start at the root, beside the clock pin
+foreach group {ports ports_plain band band_plain} {
+    if {![dict exists $groups $group]} {
+        continue
+    }
+    set x_sum 0
+    set y_sum 0
+    foreach iterm [dict get $groups $group] {
+        lassign [inst_center [$iterm getInst]] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    set count [llength [dict get $groups $group]]
+    set branch [place_clock_cell BUFx12f_ASAP7_75t_R clkbuf_branch_$group \
+        [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+    [$branch findITerm A] connect [[$root findITerm Y] getNet]
+    dict set roots $group $branch
+}
+
+# layers of the trunk, a setting of the layout tool
+source $::env(ENGINE_CLOCK_LAYERS_TCL)
+
+# each branch drives its sinks, and the tree builder grows a tree on it
+set tree_nets {}
+dict for {group driver} $roots {
+    set net [new_clock_net clk_$group]
+    [$driver findITerm Y] connect $net
+    foreach iterm [dict get $groups $group] {
+        $iterm connect $net
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend tree_nets [[$inst findITerm GCLK] getNet]
+        }
+    }
+    if {![string match tile_* $group]} {
+        lappend tree_nets $net
+    }
+}
+global_connect
+
+# pclk stays in the band. Its branch is evened out with the core clock's,
+# because in shift both clocks come in phase and are timed together
+set apb_port_net [[$block findBTerm pclk] getNet]
+set apb_sinks [$apb_port_net getITerms]
+set apb_pin [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+set branch [place_clock_cell BUFx12f_ASAP7_75t_R clkbuf_branch_apb [dbu 4.0] [$apb_pin yMin]]
+[$branch findITerm A] connect $apb_port_net
+set apb_net [new_clock_net clk_apb]
+[$branch findITerm Y] connect $apb_net
+foreach iterm $apb_sinks {
+    set inst [$iterm getInst]
+    set dont_touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $apb_net
+    $inst setDoNotTouch $dont_touch
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+lappend tree_nets $apb_net
+global_connect
+
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] {*}$::env(ENGINE_TREE_OPTIONS)
+
+source $::env(ENGINE_FLOW_DIR)/clock_balance.tcl
+set_propagated_clock [all_clocks]
+balance_branches placement $::env(REPORTS_DIR)/clock_branches.txt
