@@ -63,9 +63,9 @@ set_input_delay {*}$core -min 0 [get_ports test_scan_in*]
 set_output_delay {*}$core -max 100 [get_ports test_scan_out*]
 set_output_delay {*}$core -min 0 [get_ports test_scan_out*]
 
-# resets, with a zero delay that only gives each its clock
-set_input_delay -clock clk 0 [get_ports rst_n]
-set_input_delay -clock pclk 0 [get_ports presetn]
+# resets, with a zero delay from the mean arrival that only gives each its clock
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
 
 # each reset is asynchronous to its clock and enters only the first stage of its synchronizer, so the
 # path is bounded instead of timed, and its hold check is cut
@@ -78,7 +78,7 @@ set_false_path -hold -from [get_ports presetn] -to $apb_reset_sync
 
 # clk and pclk are asynchronous and every path between them passes a synchronizer or is held by one,
 # so the path is bounded to one core period instead of timed, and its hold check is cut
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -56,8 +56,12 @@ set_output_delay {*}$apb -max 5000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # scan chains
-set_input_delay {*}$core -max 4000 [get_ports test_scan_in*]
-set_input_delay {*}$core -min 0 [get_ports test_scan_in*]
+set_input_delay {*}$core -max 4000 [get_ports {test_scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {test_scan_in[*]}]
+
+# chain 33 starts on the APB registers, so its input counts from pclk's mean arrival
+set_input_delay {*}$apb -max 4000 [get_ports {test_scan_in[33]}]
+set_input_delay {*}$apb -min 0 [get_ports {test_scan_in[33]}]
 set_output_delay {*}$core -max 4000 [get_ports test_scan_out*]
 set_output_delay {*}$core -min 0 [get_ports test_scan_out*]
 
