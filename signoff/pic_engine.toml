@@ -1,4 +1,4 @@
-include = "signoff/pic_engine.limits.toml"
+include = ["signoff/pic_engine.limits.toml", "signoff/pic_engine.power.toml"]
 design = "designs/pic_engine.json"
 
 [[mode]]
@@ -81,3 +81,13 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 name = "push_tile"
 lef = "build/pic_engine/tile/push_tile.lef"
 lib = { slow = "build/pic_engine/tile/push_tile_slow.lib", typical = "build/pic_engine/tile/push_tile_typical.lib", fast = "build/pic_engine/tile/push_tile_fast.lib" }
+gds = "build/push_tile/results/asap7/push_tile/base/6_final.gds"
+
+[files]
+synth = "build/pic_engine/synth/pic_engine.v"
+def = "build/pic_engine/results/asap7/pic_engine/base/6_final.def"
+gds = "build/pic_engine/results/asap7/pic_engine/base/6_final.gds"
+
+[[rebuilt]]
+committed = "signoff/pic_engine.power.toml"
+built = "build/pic_engine/power_sources.toml"
