@@ -74,7 +74,7 @@
       "+test=traffic +case=top_sequential +seed=3",
       "+test=ninth +case=top_ninth",
       "+test=framing +case=top_framing +ready_percent=80 +seed=4",
-      "+test=bist +case=top_fewblocks",
+      "+test=bist +stuck_macro=u_ram +stuck_addr=21 +stuck_bit=60 +stuck_value=1",
       "+test=bist +stuck_macro=u_tile_3.u_pbuf_1.u_ram +stuck_addr=200 +stuck_bit=77 +stuck_value=1",
       "+test=bist_busy +case=top_fewblocks",
       "+test=egress_hold +case=top_fewblocks +seed=5",

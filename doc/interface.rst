@@ -261,7 +261,8 @@ offset   name              access  domain    content
 0x014    OVERFLOW_TILES    RO      core      bit t: tile t has had a unit with over 2,048 particles
 0x018    BIST_CYCLES       RO      core      clk cycles of the last BIST run, start to done
 0x100    BIST_RESULT[n]    RO      core      n = 8 t + m at 0x100 + 4 n: bit 8 fail, bits 7:0 first
-                                             failing address of macro m of tile t
+                                             failing address of macro m of tile t; zero from an
+                                             accepted BIST start until ``bist_done``, and for m = 7
 =======  ================  ======  ========  ====================================================
 
 STATUS bits: 0 ``field_waiting`` (live), 1 ``count_overflow`` (sticky), 2 ``framing_error`` (sticky),

@@ -213,12 +213,55 @@ def near_edge_records(rng, count):
     return records
 
 
+def seed_index(field_tile, record):
+    """Entry of the reciprocal square root table that the push of the record reads."""
+    t = pm.gather(field_tile, record.x, record.y)[3:6]
+    a = 65536 + sum(pm.mul(value, value, 16) for value in t)
+    ex = 1 if a >= 262144 else 0
+    return ((a >> (2 * ex)) - 65536) >> 12
+
+
+def seed_table_field(rng):
+    """A random field in which some nodes have a t of one magnitude in each component, with 1 + t^2 in each
+    bin of the seed table."""
+    targets = [(k << 12) + 2048 for k in range(48)]
+    targets += [196608 + (k << 14) + 8192 for k in range(36)]
+    nodes = list(random_field(rng, cells(0.03), (1 << 17) - 1).nodes)
+    places = [(i, j) for j in range(1, 14) for i in range(1, 14)]
+    rng.shuffle(places)
+    on_nodes = []
+    for target, (i, j) in zip(targets, places):
+        low, high = 0, (1 << 17) - 1
+        while low < high:
+            middle = (low + high + 1) // 2
+            if 3 * pm.mul(middle, middle, 16) <= target:
+                low = middle
+            else:
+                high = middle - 1
+        node = nodes[16 * j + i]
+        sign = rng.choice((1, -1))
+        nodes[16 * j + i] = Node(node.ex, node.ey, node.ez, sign * low, low, -sign * low)
+        on_nodes.append((i, j))
+    return FieldTile(nodes), on_nodes
+
+
 def tile_corner():
     rng = random.Random(202)
     exact = corner_records(rng)
     items = unit_items(0x21, zero_field(), [exact])
     field_tile = random_field(rng, cells(0.03), 65536)
     items += unit_items(0x22, field_tile, split_blocks(near_edge_records(rng, 512), [256, 256]))
+
+    # unit 0x23 starts particles on nodes whose t reads every entry of the seed table, for 1 + t^2 below 4
+    # and from 4 up, with t up to 2 in each component
+    strong_field, on_nodes = seed_table_field(rng)
+    strong = [Record(i * CELL, j * CELL, rng.randint(-cells(0.4), cells(0.4)), rng.randint(-cells(0.4), cells(0.4)),
+                     rng.randint(-cells(0.4), cells(0.4)), random_weight(rng), rng.getrandbits(16), rng.getrandbits(3))
+              for i, j in on_nodes]
+    strong += [random_record(rng, cells(0.4)) for _ in range(256 - len(strong))]
+    items += unit_items(0x23, strong_field, [strong])
+    reached = {seed_index(strong_field, record) for record in strong[:len(on_nodes)]}
+    assert reached == set(range(48)), sorted(set(range(48)) - reached)
     tile = write_tile_case("tile_corner", items)
     assert tile.counters.outside == 0
     for record, word in zip(exact, tile.egress[0].words):
@@ -501,31 +544,69 @@ def top_ninth():
     write_engine_case("top_ninth", stream, engine, reset_beat=reset_beat)
 
 
+def outside_variant(rng, record):
+    """A copy of the record that breaks a sender limit, which mostly leaves it not pushed."""
+    choice = rng.randrange(4)
+    if choice == 0:
+        return replace(record, x=rng.randrange(pm.POSITION_LIMIT, 1 << 18))
+    if choice == 1:
+        return replace(record, y=rng.randrange(pm.POSITION_LIMIT, 1 << 18))
+    if choice == 2:
+        return replace(record, ux=rng.choice((1, -1)) * rng.randint(CELL, (1 << 17) - 1))
+    return replace(record, x=rng.randrange(0, CELL // 8), ux=-rng.randint(CELL // 4, CELL - 1))
+
+
 def top_framing():
     rng = random.Random(1010)
     unit, field_tile, blocks = workload_units(rng, 1, 5, [0x90])[0]
     stray = [random_record(rng, cells(0.5)) for _ in range(256)]
+    for index in (1, 3):
+        blocks[index] = [outside_variant(rng, record) if position % 9 == 4 else record
+                         for position, record in enumerate(blocks[index])]
+
+    # unit 0x91 passes 2,048 particles in tile 1, its field reads every entry of the seed table, and its
+    # first block starts a particle on each such node and has records that are not pushed
+    big_unit, _, big_records = workload_units(rng, 1, 8, [0x91])[0]
+    big_field, on_nodes = seed_table_field(rng)
+    big_blocks = big_records + [[random_record(rng, cells(0.5)) for _ in range(3)]]
+    big_blocks[0] = [replace(record, x=i * CELL, y=j * CELL) for record, (i, j) in zip(big_blocks[0], on_nodes)] + [
+        outside_variant(rng, record) if position % 5 == 2 else record
+        for position, record in enumerate(big_blocks[0][len(on_nodes):])]
+    assert {seed_index(big_field, record) for record in big_blocks[0][:len(on_nodes)]} == set(range(48))
+
+    def big_block(index):
+        return pm.block_item(big_unit, big_blocks[index], index == len(big_blocks) - 1)
+
     stream = Stream()
     stream.add(pm.field_item(unit, field_tile))
     stream.add(pm.block_item(unit, blocks[0], False))
+    stream.add(pm.field_item(big_unit, big_field))
+    stream.add(big_block(0))
     stream.add_beats([(Header(pm.KIND_RESERVED, unit=unit).pack(), 1)])
     stream.add(pm.block_item(unit, blocks[1], False))
+    stream.add(big_block(1))
     stream.add(pm.block_item(0x99, stray, False))
 
     early = pm.item_beats(pm.block_item(unit, blocks[2], False))
     early[40] = (early[40][0], 1)
     stream.add_beats(early)
+    stream.add(big_block(2))
     stream.add_beats([(Header(pm.KIND_CURRENT, unit=unit, last=1).pack(), 1)])
 
     late = pm.item_beats(pm.block_item(unit, blocks[3], False))
     late[-1] = (late[-1][0], 0)
     stream.add_beats(late)
+    stream.add(big_block(3))
     stream.add(pm.block_item(unit, blocks[4], True))
+    for index in range(4, len(big_blocks)):
+        stream.add(big_block(index))
 
     engine = run_engine(stream)
-    check_assignment(engine, [0])
+    check_assignment(engine, [0, 1])
     assert engine.status.framing_error
     assert len(engine.tiles[0].egress) == 6
+    assert engine.tiles[0].counters.outside > 0 and engine.tiles[1].counters.outside > 0
+    assert engine.status.overflow_tiles == 0x02
     write_engine_case("top_framing", stream, engine)
 
 

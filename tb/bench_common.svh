@@ -82,31 +82,36 @@ function automatic string plusarg_text(input string name, input string fallback)
     return fallback;
 endfunction
 
-// macro number m of the register map, from the end of a macro instance path
+// instance of macro m of the register map, as a path ends
+function automatic string macro_name(input int index);
+    case (index)
+        0: return "u_field.u_ram";
+        1: return "u_pbuf_0.u_ram";
+        2: return "u_pbuf_1.u_ram";
+        3: return "u_bank_0.u_ram";
+        4: return "u_bank_1.u_ram";
+        5: return "u_bank_2.u_ram";
+        default: return "u_bank_3.u_ram";
+    endcase
+endfunction
+
+function automatic bit ends_with(input string text, input string suffix);
+    if (suffix.len() == 0 || text.len() < suffix.len())
+        return 1'b0;
+    return text.substr(text.len() - suffix.len(), text.len() - 1) == suffix;
+endfunction
+
 function automatic int macro_number(input string path);
-    string names [0:6];
-    names[0] = "u_field.u_ram";
-    names[1] = "u_pbuf_0.u_ram";
-    names[2] = "u_pbuf_1.u_ram";
-    names[3] = "u_bank_0.u_ram";
-    names[4] = "u_bank_1.u_ram";
-    names[5] = "u_bank_2.u_ram";
-    names[6] = "u_bank_3.u_ram";
-    for (int index = 0; index < 7; index++) begin
-        int length;
-        length = names[index].len();
-        if (path.len() >= length && path.substr(path.len() - length, path.len() - 1) == names[index])
+    for (int index = 0; index < 7; index++)
+        if (ends_with(path, macro_name(index)))
             return index;
-    end
     return -1;
 endfunction
 
-// tile number t from a path that starts with u_tile_t
-function automatic int tile_number(input string path);
-    for (int index = 0; index + 7 < path.len(); index++)
-        if (path.substr(index, index + 6) == "u_tile_")
-            return path.getc(index + 7) - "0";
-    return -1;
+// the macro models plant their fault in every instance whose path ends with +stuck_macro, and the banks
+// hold only 64 words
+function automatic bit macro_stuck(input string instance_path, input int macro, input string stuck, input int address);
+    return ends_with(instance_path, stuck) && (macro < 3 || address < 64);
 endfunction
 
 function automatic int ceil_divide(input int value, input int divisor);

@@ -5,6 +5,9 @@ module pic_engine_tb;
 `include "bench_common.svh"
 
 localparam int MAX_BEATS = 32768;
+localparam int SPARE_BEAT = MAX_BEATS - 1;
+localparam int MAX_CASE_ITEMS = 512;
+localparam int UNIT_PARTICLE_LIMIT = 2048;
 localparam int MAX_GATES = 64;
 localparam int TILES = 8;
 localparam int MAX_TILE_BLOCKS = 64;
@@ -132,6 +135,15 @@ bit beat_block_end [0:MAX_BEATS-1];
 bit beat_field_start [0:MAX_BEATS-1];
 int beat_unit [0:MAX_BEATS-1];
 
+// items of the case, and the units whose currents the interface does not guarantee
+int case_items;
+int case_item_first [0:MAX_CASE_ITEMS-1];
+int case_item_beats [0:MAX_CASE_ITEMS-1];
+int case_item_kind [0:MAX_CASE_ITEMS-1];
+int case_item_unit [0:MAX_CASE_ITEMS-1];
+int unit_particles [0:255];
+bit unit_over_limit [0:255];
+
 task automatic load_case();
     string path;
     int beat;
@@ -142,7 +154,7 @@ task automatic load_case();
     ingress_beats = counts[0];
     gate_count = counts[8];
     reset_beat = counts[9];
-    if (counts[0] == 32'hffffffff || counts[0] > MAX_BEATS || counts[1] > MAX_BEATS || counts[8] > MAX_GATES) begin
+    if (counts[0] == 32'hffffffff || counts[0] >= MAX_BEATS || counts[1] > MAX_BEATS || counts[8] > MAX_GATES) begin
         report_error({"case ", case_name, " is missing or too large"});
         finish_bench();
     end
@@ -157,12 +169,31 @@ task automatic load_case();
     end
 
     // the length of an item follows from its header, whatever ing_last says
+    for (int unit = 0; unit < 256; unit++) begin
+        unit_particles[unit] = 0;
+        unit_over_limit[unit] = 1'b0;
+    end
+    case_items = 0;
     beat = 0;
     while (beat < ingress_beats) begin
         logic [255:0] header;
         int length;
         header = ingress[beat][255:0];
         length = header[1:0] == 2'd0 ? 129 : header[1:0] == 2'd1 ? 1 + (header[23:16] + 2) / 2 : 1;
+        if (case_items < MAX_CASE_ITEMS) begin
+            case_item_first[case_items] = beat;
+            case_item_beats[case_items] = length;
+            case_item_kind[case_items] = header[1:0];
+            case_item_unit[case_items] = header[15:8];
+            case_items++;
+        end
+        if (header[1:0] == 2'd0)
+            unit_particles[header[15:8]] = 0;
+        if (header[1:0] == 2'd1) begin
+            unit_particles[header[15:8]] += header[23:16] + 1;
+            if (unit_particles[header[15:8]] > UNIT_PARTICLE_LIMIT)
+                unit_over_limit[header[15:8]] = 1'b1;
+        end
         for (int index = 0; index < length && beat + index < ingress_beats; index++) begin
             beat_payload_more[beat + index] = index > 0 && index < length - 1;
             beat_block_end[beat + index] = header[1:0] == 2'd1 && index == length - 1;
@@ -317,6 +348,7 @@ int item_left;
 int item_kind;
 int item_unit;
 int egress_taken;
+int overflow_mismatches;
 
 task automatic drop_open_item();
     item_open = 1'b0;
@@ -347,7 +379,10 @@ task automatic take_egress_beat(input logic [256:0] beat);
         report_error($sformatf("tile %0d sent beat %h after its last expected one", item_tile, beat));
     end else begin
         index = tile_offset[item_tile] + tile_next[item_tile];
-        if (beat !== egress[index])
+        if (beat !== egress[index] && item_kind == 2 && item_left <= 64 && unit_over_limit[item_unit]
+                && beat[256] === egress[index][256])
+            overflow_mismatches++;
+        else if (beat !== egress[index])
             report_error($sformatf("tile %0d egress beat %0d: got last %b %h, expected last %b %h", item_tile,
                 tile_next[item_tile], beat[256], beat[255:0], egress[index][256], egress[index][255:0]));
         tile_next[item_tile]++;
@@ -570,6 +605,9 @@ task automatic check_end_registers();
     expect_read(OUTSIDE_COUNT, counts[3], 32'hffffffff);
     expect_read(OVERFLOW_TILES, counts[5], 32'h000000ff);
     expect_read(ID, ID_VALUE, 32'hffffffff);
+    if (overflow_mismatches != 0)
+        report_note($sformatf("%0d current beats differ in units of more than 2,048 particles, whose currents are not guaranteed",
+            overflow_mismatches));
 endtask
 
 // resets
@@ -705,18 +743,38 @@ task automatic wait_bist_done(output int polls);
         report_error("BIST did not finish");
 endtask
 
-task automatic check_bist_results(input int failing_tile, input int failing_macro, input int failing_address);
+// macro faults that the models plant, from the plusargs
+string stuck_text;
+int stuck_address;
+
+function automatic bit result_fails(input int tile, input int macro);
+    if (stuck_text == "")
+        return 1'b0;
+    return macro_stuck($sformatf("pic_engine_tb.dut.u_tile_%0d.%s", tile, macro_name(macro)), macro, stuck_text,
+        stuck_address);
+endfunction
+
+function automatic int failing_results();
+    int failing;
+    failing = 0;
+    for (int tile = 0; tile < TILES; tile++)
+        for (int macro = 0; macro < 7; macro++)
+            failing += result_fails(tile, macro);
+    return failing;
+endfunction
+
+task automatic check_bist_results();
     logic [31:0] cycles;
     bit error;
-    expect_read(STATUS, {25'd0, failing_tile < 0, 2'b10, 4'd0}, 32'h00000070);
+    expect_read(STATUS, {25'd0, failing_results() == 0, 2'b10, 4'd0}, 32'h00000070);
     apb_read(BIST_CYCLES, cycles, error);
     if (error || cycles == 0 || cycles > BIST_LIMIT)
         report_error($sformatf("BIST_CYCLES reads %0d with pslverr %b", cycles, error));
     $display("FIGURE bist_cycles %0d", cycles);
     for (int tile = 0; tile < TILES; tile++)
         for (int macro = 0; macro < 7; macro++)
-            if (tile == failing_tile && macro == failing_macro)
-                expect_read(BIST_RESULT + 4 * (8 * tile + macro), 32'h100 | failing_address, 32'h000001ff);
+            if (result_fails(tile, macro))
+                expect_read(BIST_RESULT + 4 * (8 * tile + macro), 32'h100 | stuck_address, 32'h000001ff);
             else
                 expect_read(BIST_RESULT + 4 * (8 * tile + macro), 32'd0, 32'h000001ff);
 endtask
@@ -789,17 +847,36 @@ task automatic test_ninth();
     check_end_registers();
 endtask
 
-// framing errors, then the register map
+// framing errors, then the register map, with each sticky bit cleared on its own
 task automatic test_framing();
     logic [31:0] status;
+    logic [31:0] sticky;
     bit error;
     run_case(200000);
     check_end_registers();
+    sticky = {28'd0, counts[3] != 0, counts[6] != 0, counts[5] != 0, 1'b0};
+
     expect_write(STATUS_CLEAR, 32'h4, 1'b0);
-    expect_read(STATUS, {28'd0, counts[3] != 0, 1'b0, counts[5] != 0, 1'b0}, 32'h0000000e);
-    expect_write(STATUS_CLEAR, 32'he, 1'b0);
+    sticky[2] = 1'b0;
+    expect_read(STATUS, sticky, 32'h0000000e);
+    expect_read(OUTSIDE_COUNT, counts[3], 32'hffffffff);
+
+    // overflow alone, which leaves OVERFLOW_TILES as it is
+    expect_write(STATUS_CLEAR, 32'h2, 1'b0);
+    sticky[1] = 1'b0;
+    expect_read(STATUS, sticky, 32'h0000000e);
+    expect_read(OUTSIDE_COUNT, counts[3], 32'hffffffff);
+    expect_read(OVERFLOW_TILES, counts[5], 32'hffffffff);
+
+    // bits without a sticky flag behind them change nothing
+    expect_write(STATUS_CLEAR, 32'hfffffff1, 1'b0);
+    expect_read(STATUS, sticky, 32'h0000000e);
+    expect_read(OUTSIDE_COUNT, counts[3], 32'hffffffff);
+
+    expect_write(STATUS_CLEAR, 32'h8, 1'b0);
     expect_read(STATUS, 32'd0, 32'h0000000e);
     expect_read(OUTSIDE_COUNT, 32'd0, 32'hffffffff);
+    expect_read(OVERFLOW_TILES, counts[5], 32'hffffffff);
     expect_read(12'h01C, 32'd0, 32'hffffffff);
     expect_read(12'h200, 32'd0, 32'hffffffff);
     expect_read(12'hFFC, 32'd0, 32'hffffffff);
@@ -811,59 +888,220 @@ task automatic test_framing();
         report_error($sformatf("STATUS %h after the clear", status));
 endtask
 
-// BIST with ingress offered all through it, and a start while BIST runs
-task automatic test_bist();
+// BIST with the case offered all through it, and a start while BIST runs
+longint bist_ready_delay;
+
+task automatic bist_with_ingress();
     logic [31:0] status;
     logic [31:0] cycles;
     bit error;
     int polls;
-    int failing_tile;
-    int failing_macro;
-    int failing_address;
-    string stuck;
     longint written;
-    stuck = plusarg_text("stuck_macro", "");
-    failing_tile = -1;
-    failing_macro = -1;
-    failing_address = 0;
-    if (stuck != "") begin
-        failing_tile = tile_number(stuck);
-        failing_macro = macro_number(stuck);
-        failing_address = plusarg_number("stuck_addr", 0);
-        if (failing_tile < 0 || failing_macro < 0)
-            report_error({"+stuck_macro=", stuck, " names no macro of the engine"});
-    end
-    expect_read(STATUS, 32'd0, 32'h000000ff);
+    expect_read(STATUS, 32'd0, 32'h00000090);
     expect_write(BIST_CTRL, 32'd1, 1'b0);
     written = now_cycle();
     ready_mark = written;
     first_ready_after_mark = -1;
-    if (failing_tile < 0)
-        start_case(0, ingress_beats);
+    start_case(0, ingress_beats);
     apb_read(STATUS, status, error);
     if (error || !status[4] || status[5])
         report_error($sformatf("STATUS %h with pslverr %b while BIST runs", status, error));
     expect_write(BIST_CTRL, 32'd1, 1'b1);
     wait_bist_done(polls);
     bist_done_expected = 1'b1;
-    bist_pass_expected = failing_tile < 0;
-    check_bist_results(failing_tile, failing_macro, failing_address);
-    if (failing_tile >= 0)
-        return;
+    bist_pass_expected = 1'b1;
+    check_bist_results();
 
     // ing_ready stays low until every tile is done, and the start came at most one APB handshake before the write ended
     apb_read(BIST_CYCLES, cycles, error);
     if (first_ready_after_mark >= 0 && first_ready_after_mark < written + cycles - 64)
         report_error($sformatf("ing_ready rose %0d cycles after the BIST start was written, and BIST ran %0d",
             first_ready_after_mark - written, cycles));
+    bist_ready_delay = first_ready_after_mark >= 0 ? first_ready_after_mark - written : -1;
     ready_mark = -1;
     wait_egress(300000);
     check_end_registers();
 endtask
 
-// DR-7 and a start while a tile holds only a field tile
-task automatic test_bist_busy();
+task automatic test_bist();
+    logic [31:0] status;
+    bit error;
     int polls;
+    int shown;
+    if (stuck_text == "") begin
+        bist_with_ingress();
+        return;
+    end
+    if (failing_results() == 0)
+        report_error({"+stuck_macro=", stuck_text, " names no macro of the engine"});
+    expect_read(STATUS, 32'd0, 32'h000000ff);
+    expect_write(BIST_CTRL, 32'd1, 1'b0);
+    apb_read(STATUS, status, error);
+    if (error || !status[4] || status[5])
+        report_error($sformatf("STATUS %h with pslverr %b while BIST runs", status, error));
+    expect_write(BIST_CTRL, 32'd1, 1'b1);
+    wait_bist_done(polls);
+    bist_done_expected = 1'b1;
+    bist_pass_expected = 1'b0;
+    check_bist_results();
+
+    // a second run, during which the failures of the first are no longer shown
+    expect_write(BIST_CTRL, 32'd1, 1'b0);
+    shown = 0;
+    for (int tile = 0; tile < TILES && shown < 8; tile++)
+        for (int macro = 0; macro < 7 && shown < 8; macro++)
+            if (result_fails(tile, macro)) begin
+                expect_read(BIST_RESULT + 4 * (8 * tile + macro), 32'd0, 32'hffffffff);
+                shown++;
+            end
+    apb_read(STATUS, status, error);
+    if (error || !status[4] || status[5])
+        report_error($sformatf("STATUS %h with pslverr %b after the result reads, which should fall inside the run",
+            status, error));
+    wait_bist_done(polls);
+    check_bist_results();
+endtask
+
+// a start while each tile alone holds a unit with its field tile loaded and no block yet, so that nothing
+// else in the engine is busy. The units of the case go to tiles 0 to 7 in turn, as they do after any
+// multiple of eight units.
+task automatic busy_in_each_tile();
+    logic [31:0] status;
+    bit error;
+    clear_traffic();
+    restart_receiver();
+    for (int item = 0; item < case_items; item++) begin
+        int unit;
+        int waited;
+        if (case_item_kind[item] != 0)
+            continue;
+        unit = case_item_unit[item];
+        send_beats(case_item_first[item], case_item_first[item] + case_item_beats[item]);
+        repeat (100) next_cycle();
+        apb_read(STATUS, status, error);
+        if (error || !status[7])
+            report_error($sformatf("STATUS %h with pslverr %b while only the tile of unit %0h holds work", status, error, unit));
+        expect_bist_refused();
+        for (int block = item + 1; block < case_items && !(case_item_kind[block] == 0 && case_item_unit[block] == unit); block++)
+            if (case_item_kind[block] == 1 && case_item_unit[block] == unit)
+                send_beats(case_item_first[block], case_item_first[block] + case_item_beats[block]);
+        waited = 0;
+        while (!unit_closed[unit] && waited < 50000) begin
+            next_cycle();
+            waited++;
+        end
+        if (!unit_closed[unit])
+            report_error($sformatf("the current tile of unit %0h did not leave", unit));
+    end
+    wait_egress(10000);
+    repeat (100) next_cycle();
+    apb_read(STATUS, status, error);
+    if (error || status[7])
+        report_error($sformatf("STATUS %h with pslverr %b after every unit has left", status, error));
+endtask
+
+// a single beat offered until it is taken, outside the case
+longint single_taken_cycle;
+
+task automatic offer_single_beat(input logic [256:0] beat);
+    bit taken;
+    single_taken_cycle = -1;
+    offered_beat = SPARE_BEAT;
+    ing_valid = 1'b1;
+    ing_data = beat[255:0];
+    ing_last = beat[256];
+    do begin
+        taken = ing_ready;
+        next_cycle();
+    end while (!taken);
+    single_taken_cycle = now_cycle();
+    ing_valid = 1'b0;
+    ing_last = 1'b0;
+endtask
+
+// a BIST start against the header beat of a block for a unit that is not open, offered at each cycle around
+// the moment the request reaches the core. Its payload beat waits for the end of the write, so a header
+// taken before the check keeps the engine busy and the start is refused, and one that is not taken by then
+// waits until BIST ends. The block is dropped either way.
+task automatic bist_meets_beat();
+    logic [255:0] header;
+    int refused;
+    int accepted;
+    header = 256'd0;
+    header[1:0] = 2'd1;
+    header[15:8] = 8'hee;
+    header[23:16] = 8'd1;
+    refused = 0;
+    accepted = 0;
+    for (int offset = 0; offset < 150 && accepted == 0; offset++) begin
+        logic [31:0] unused;
+        logic [31:0] cycles;
+        bit error;
+        bit refusal;
+        bit completed;
+        int polls;
+        int waited;
+        longint done;
+        cycles = 0;
+        single_taken_cycle = -1;
+        fork
+            begin
+                while (!apb_psel)
+                    next_cycle();
+                repeat (offset) next_cycle();
+                offer_single_beat({1'b0, header});
+            end
+        join_none
+        apb_transfer(1'b1, BIST_CTRL, 32'd1, unused, refusal, completed);
+        done = now_cycle();
+        if (!completed)
+            report_error("BIST start against an ingress beat did not complete");
+        if (refusal) begin
+            refused++;
+            if (single_taken_cycle < 0 || single_taken_cycle > done)
+                report_error($sformatf("BIST start refused at offset %0d, but the header beat was not taken before", offset));
+        end else begin
+            accepted++;
+
+            // a start timed from the previous run to reach the core while the results are read out. One
+            // that comes later finds the block of the header waiting, so it is refused as well.
+            if (bist_ready_delay > 0) begin
+                int gap;
+                gap = apb_gap_max;
+                apb_gap_max = 0;
+                while (now_cycle() < done + bist_ready_delay - 60 - offset)
+                    next_cycle();
+                expect_write(BIST_CTRL, 32'd1, 1'b1);
+                apb_gap_max = gap;
+            end
+            wait_bist_done(polls);
+            apb_read(BIST_CYCLES, cycles, error);
+        end
+        waited = 0;
+        while (single_taken_cycle < 0 && waited < 2000) begin
+            next_cycle();
+            waited++;
+        end
+        if (single_taken_cycle < 0)
+            report_error($sformatf("the header beat offered at offset %0d was never taken", offset));
+        else if (!refusal && single_taken_cycle < done + cycles - 100)
+            report_error($sformatf("BIST started at offset %0d, but its header beat was taken %0d cycles after the write, and BIST ran %0d",
+                offset, single_taken_cycle - done, cycles));
+        offer_single_beat({1'b1, 256'd0});
+        repeat (100) next_cycle();
+    end
+    $display("BIST start against an ingress beat: %0d starts refused, then %0d accepted", refused, accepted);
+    if (refused == 0 || accepted == 0)
+        report_error("the sweep did not reach both outcomes of a BIST start against an ingress beat");
+    bist_done_expected = 1'b1;
+    bist_pass_expected = 1'b1;
+    expect_read(STATUS, 32'h00000004, 32'h00000084);
+    expect_write(STATUS_CLEAR, 32'h4, 1'b0);
+endtask
+
+// DR-7: starts refused while a tile holds only a field tile, while finished work waits behind a stalled
+// egress, and while each tile alone holds a unit; then runs with ingress offered and against one beat
+task automatic test_bist_busy();
     start_case(0, 129);
     repeat (600) next_cycle();
     expect_bist_refused();
@@ -878,13 +1116,9 @@ task automatic test_bist_busy();
     egress_hold = 1'b0;
     wait_egress(300000);
 
-    // idle now, so BIST runs, and the same units go through afterwards
-    expect_write(BIST_CTRL, 32'd1, 1'b0);
-    start_case(0, ingress_beats);
-    wait_bist_done(polls);
-    bist_done_expected = 1'b1;
-    bist_pass_expected = 1'b1;
-    wait_egress(300000);
+    busy_in_each_tile();
+    bist_with_ingress();
+    bist_meets_beat();
     check_end_registers();
 endtask
 
@@ -979,6 +1213,43 @@ task automatic sweep_core_reset(input bit core, input bit apb);
             refused, late, RESET_NOTICE_NS);
 endtask
 
+// presetn in each clk cycle of a BIST start that the core refuses. The access is abandoned or completes
+// with pslverr, nothing starts, and the next access is answered.
+task automatic sweep_apb_reset_start();
+    realtime length;
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    int finished;
+    finished = 0;
+    apb_transfer(1'b1, BIST_CTRL, 32'd1, value, error, completed);
+    if (!completed || !error)
+        report_error($sformatf("BIST start with a field tile held: completed %b pslverr %b", completed, error));
+    length = apb_finished - apb_started;
+    for (int offset = 0; offset < int'(length / period_ns) + 4; offset++) begin
+        reset_done = 1'b0;
+        fork
+            begin
+                while (!apb_psel)
+                    next_cycle();
+                #(offset * period_ns + 0.37);
+                pulse_resets(1'b0, 1'b1, 0.37);
+                reset_done = 1'b1;
+            end
+        join_none
+        apb_transfer(1'b1, BIST_CTRL, 32'd1, value, error, completed);
+        wait (reset_done);
+        if (completed) begin
+            finished++;
+            if (!error)
+                report_error($sformatf("BIST start with presetn at %0d cycles completed without pslverr", offset));
+        end
+        repeat (10) next_pclk();
+        expect_read(STATUS, 32'h00000080, 32'h00000090);
+    end
+    $display("presetn across %0d refused BIST starts: %0d completed before it", int'(length / period_ns) + 4, finished);
+endtask
+
 // rst_n alone in mid-traffic, then in each clk cycle of a core register access
 task automatic test_reset_core();
     logic [31:0] value;
@@ -1030,8 +1301,19 @@ task automatic test_reset_apb();
     wait_bist_done(polls);
     bist_done_expected = 1'b1;
     bist_pass_expected = 1'b1;
-    check_bist_results(-1, 0, 0);
+    check_bist_results();
     sweep_core_reset(1'b0, 1'b1);
+
+    // presetn across BIST starts that the core holds for its busy check and refuses, because a tile holds a
+    // field tile
+    start_case(0, 129);
+    repeat (600) next_cycle();
+    sweep_apb_reset_start();
+    fork
+        send_beats(129, ingress_beats);
+    join_none
+    wait_egress(300000);
+    check_end_registers();
 endtask
 
 task automatic test_reset_both();
@@ -1048,6 +1330,23 @@ task automatic test_reset_both();
     wait_egress(300000);
     check_end_registers();
     sweep_core_reset(1'b1, 1'b1);
+
+    // scan mode passes the raw resets around their synchronizers. It ends while they are held, and the
+    // engine then runs the case as after any reset.
+    test_mode = 1'b1;
+    fork
+        begin
+            repeat (RESET_CYCLES / 2) next_cycle();
+            test_mode = 1'b0;
+        end
+    join_none
+    pulse_resets(1'b1, 1'b1, 0.5);
+    if (test_mode)
+        report_error("test_mode was still high when the resets ended");
+    next_cycle();
+    start_case(0, ingress_beats);
+    wait_egress(300000);
+    check_end_registers();
 endtask
 
 // watchdog
@@ -1103,6 +1402,7 @@ initial begin
     item_kind = 0;
     item_unit = 0;
     egress_taken = 0;
+    overflow_mismatches = 0;
     phase_watch = 1'b0;
     last_clk_edge = 0.0;
     apb_busy = 1'b0;
@@ -1116,6 +1416,8 @@ initial begin
         tile_next[tile] = 0;
     test_name = plusarg_text("test", "workload");
     case_name = plusarg_text("case", "top_workload");
+    stuck_text = plusarg_text("stuck_macro", "");
+    stuck_address = plusarg_number("stuck_addr", 0);
     ingress_gap_percent = plusarg_number("gap_percent", 0);
     egress_ready_percent = plusarg_number("ready_percent", 100);
     apb_gap_max = plusarg_number("apb_gap", 3);

@@ -446,6 +446,10 @@ task automatic run_bist(output int cycles);
 endtask
 
 task automatic check_bist_results(input int failing_macro, input int failing_address);
+    // select 7 names no macro, and must leave the results alone
+    next_cycle();
+    bist_sel = 3'd7;
+    repeat (4) next_cycle();
     for (int macro = 0; macro < 7; macro++) begin
         next_cycle();
         bist_sel = macro;
