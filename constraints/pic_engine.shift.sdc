@@ -56,10 +56,14 @@ set_output_delay {*}$apb -max 5000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # scan chains
-set_input_delay {*}$core -max 4000 [get_ports {test_scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {test_scan_in[*]}]
-
-# chain 33 starts on the APB registers, so its input counts from pclk's mean arrival
+# chains 0 to 32 start on core registers, and chain 33 on the APB registers, so its input counts from
+# pclk's mean arrival
+set core_scan_in {}
+for {set chain 0} {$chain < 33} {incr chain} {
+    lappend core_scan_in [get_ports "test_scan_in\[$chain\]"]
+}
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
 set_input_delay {*}$apb -max 4000 [get_ports {test_scan_in[33]}]
 set_input_delay {*}$apb -min 0 [get_ports {test_scan_in[33]}]
 set_output_delay {*}$core -max 4000 [get_ports test_scan_out*]
