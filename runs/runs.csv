@@ -7,3 +7,4 @@ top-place-3,pic_engine,placement,-284.4,-967.6,19.6,,,7467.9,35086,03177ed,clean
 top-place-4,pic_engine,placement,156.4,0.0,19.3,,,7792.6,36274,6db2913,clean checkout; merge node output registered
 tile-route-1,push_tile,final,35.9,0.0,9.3,0,0,4296,27241,729626f,slow corner setup; fast corner hold; whole sign-off passed all but record
 tile-signoff-1,push_tile,signoff,44.1,0.0,9.0,0,0,4295.8,27241,d3aded1,whole sign-off run: SIGNOFF PASS
+top-route-1,pic_engine,final,85.6,0.0,5.1,269 edges with free tracks,0,10660,70558,cc830ad,run F; flow constraints as in d3aded1; routed tile
