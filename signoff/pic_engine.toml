@@ -91,3 +91,13 @@ gds = "build/pic_engine/results/asap7/pic_engine/base/6_final.gds"
 [[rebuilt]]
 committed = "signoff/pic_engine.power.toml"
 built = "build/pic_engine/power_sources.toml"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_33"]
+reason = "lockup latch where chain 33 passes from the APB registers on pclk to the core registers on clk in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB address is a byte address whose two low bits are ignored, and no register has a writable bit above bit 3"

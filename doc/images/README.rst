@@ -1,7 +1,7 @@
 Layout pictures
 ===============
 
-The pictures in this folder are drawn by ``make images`` from the placed layouts in ``build/`` and are not
-edited by hand. ``push_tile_placed.png`` shows the push tile after detailed placement, without its supply
-grid. ``pic_engine_placed.png`` shows the engine's placement density, since single cells are below a pixel at
-that size.
+The pictures in this folder are drawn by ``make images`` from the layouts in ``build/`` and are not edited
+by hand. ``push_tile_placed.png`` shows the push tile after detailed placement and ``push_tile_routed.png``
+after routing, without the supply grid. ``pic_engine_placed.png`` and ``pic_engine_routed.png`` show the
+engine, with its placement density, since single cells are below a pixel at that size.

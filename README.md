@@ -7,39 +7,39 @@ each work unit to a free tile by credit, and returns pushed particles and finish
 256-bit egress stream. Each tile gathers the field at a particle, applies the Boris rotation, moves the
 particle, splits its path into charge-conserving segments and deposits the current into its own banks.
 
-![Placed push tile](doc/images/push_tile_placed.png)
+![Routed push tile](doc/images/push_tile_routed.png)
 
-The push tile after detailed placement: the field memory and both particle buffers stand along the inner
-(north) edge, the four current banks as two back-to-back pairs, data pins on the south edge and the clock at
-the centre of the north edge. The engine's placement is in `doc/images/pic_engine_placed.png`.
+The routed push tile: the field memory and both particle buffers stand along the inner (north) edge, the
+four current banks as two back-to-back pairs in the south band, the data pins on the south edge and the clock
+at the centre of the north edge. The routed engine is in `doc/images/pic_engine_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels, the model, both benches, the constraints of all
-three modes and the layout of both levels through detailed placement exist and pass their checks. Clock
-trees, routing, GDS and the whole sign-off run are the next work. Figures below come from commit `780cdbc`
-unless a row names another.
+The push tile is **signed off**: a whole run of the sign-off command on it, rebuilt from a clean checkout of
+`d3aded1`, ended in SIGNOFF PASS (`runs/tile-signoff-1.rst`). The engine is **not signed off**: it is routed,
+with a GDS that merges the eight tiles, but its whole sign-off run has not passed, and the items still open
+stand in `signoff/pending`. Figures come from the commit that each row names.
 
-| target (specification) | measured | from |
+| target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV, tile placed | worst setup slack +16.4 ps, TNS 0 (ideal clocks, typical-only SRAM views, so an estimate) | tile placement, `make push_tile-place`, `94cb2da` |
-| core clock 1.0 GHz, engine placed | worst setup slack +58.8 ps in `func`, +40.7 ps under the flow's constraints (ideal clocks, trial tile view) | `runs/top-place-2.rst`, `4fcf37f` |
-| particle interval x multipliers at most 60 | 10 x 6 = 60 | engine bench `test=workload`, tile bench `test=workload` |
-| full BIST within 12,000 core cycles | 10,362 (engine, over APB, all tiles together); 10,247 (one tile) | engine and tile benches `test=bist` |
-| push tile utilization 52% | 53.0% placed (52.0% before repair) | `scripts/check_floorplan.py` on the placed tile |
-| SLVT at most 35% of cells | 6.6% (tile), 2.1% (engine) | placement reports |
-| four scan chains a tile within 5% | 1,323 to 1,324 cells, 0.06% | `scripts/check_floorplan.py` |
-| placed tile cells about 28,000 | 25,238 besides about 3,100 taps, at `NUM_MULTIPLIERS` = 6 | tile placement |
-| top logic about 12,000 cells | 27,971 placed (about 20,900 synthesized), see below | `runs/top-place-2.rst` |
-| channels between tiles within 12 um | 6 um between columns, 8 um central channel | engine floorplan |
-| static IR drop within 3% | not measured yet | |
-| setup and hold at every corner and mode with extracted parasitics | not measured yet: no clock tree or routing | |
+| core clock 1.0 GHz at SS, 0.63 V, 100 C with OCV; hold also at FF (tile) | setup +44.1 ps at SS, hold +9.0 ps at FF, with extracted parasitics, in every mode | tile sign-off, `d3aded1` |
+| the same, engine | setup +85.6 ps at SS, hold +5.1 ps at FF, by the flow's own extracted timing | `runs/top-route-1.rst`, `cc830ad` |
+| APB 100 MHz asynchronous, scan shift 100 MHz | all three modes timed; crossings bounded at 1.0 ns | tile sign-off |
+| uncertainty 30 ps setup, 8 ps hold; stream 400 ps, APB 5 ns, test 4 ns | held by the sign-off `sdc` check (tile) and the early check (both levels) | CI |
+| particle interval x multipliers at most 60 | 10 x 6 = 60 | engine bench `test=workload`, `3924412` |
+| full BIST within 12,000 core cycles | 10,362 (engine, over APB, all tiles together); 10,247 (one tile) | benches, `3924412` |
+| push tile utilization 52% | 54.3% routed (53.0% placed, 52.0% before repair) | tile sign-off; open |
+| channels between tiles within 12 um | 6 um between columns, 8 um central channel | `scripts/check_targets.py` |
+| SLVT at most 35% of cells | 8.5% (tile), 0.5% (engine top) | placement reports, `03177ed`, `6db2913` |
+| static IR drop within 3% per rail (1% tile, 2% top) | tile 0.65% (4.5 mV) at 82.0 mW; engine not measured yet | tile sign-off |
+| four scan chains a tile within 5%, two at the top, 34 at west-edge pins | 1,324 cells in each tile chain; top chains of 7,804 and 7,805 cells; all 34 shifted through in simulation | `make checks-scan checks-targets`, `d3aded1` |
+| about 28,000 cells a tile, 12,000 top | tile 23,247 synthesized, 27,241 placed; top 31,308 synthesized (open, see below) | tile sign-off; `runs/top-place-3.rst` |
 
 `NUM_MULTIPLIERS` is 6. The first synthesis gave 21,008, 22,196 and 23,054 cells for a tile at four, five and
-six multipliers, and the placed tile at six holds 25,238 cells besides its taps, the nearest of the three to
-the planned 28,000. The top logic is larger than its estimate because the interface's storage (eight-word
-queues for each tile in the merge nodes, the skid buffers, the row-bus stages and the port registers) holds
-about 9,000 registers by itself; it stays below the synthesis ceiling.
+six multipliers; at six the placed tile came nearest the planned 28,000 and meets the throughput goal exactly
+(`runs/tile-place-1.rst`). The top logic is far above its estimate: the eight-word queue that each merge node
+keeps for its tile (DR-17), the chain and output registers of the merge nodes, the row-bus stages and the port
+registers hold about 15,600 registers by themselves.
 
 ## Closed and open
 
@@ -48,34 +48,39 @@ Closed:
   integration notes in `doc/`;
 - the bit-accurate model and the generated cases in `tests/cases/`;
 - the RTL of both levels at full size, one module per file;
-- both benches pass all their runs on the RTL (`signoff run ... --only lock,design,bench`), and the tile's
-  mutants pass;
-- constraints of both levels in `func`, `bist` and `shift`, and the early sign-off passes at both levels;
-- both levels placed on their floorplans, with scan swapped and stitched, and the placed tile proved equal to
-  its RTL.
+- both benches pass all their runs on the RTL, with mutants in CI (engine 30 of 30 and 19 of 20 in control
+  logic, tile 30 of 30 and 18 of 20, each survivor explained in the bench commit) and coverage of 100% (tile)
+  and 99.4% of lines (engine);
+- constraints of both levels in `func`, `bist` and `shift`;
+- the push tile through sign-off: SIGNOFF PASS;
+- the engine routed, with its GDS.
 
-Open:
-- clock trees, routing, fill, GDS and the hand-off views of both levels;
-- a whole sign-off run at each level, gate-level simulation, coverage, crossings and power;
-- the project's own scripts for scan shift, four-state simulation, flat timing and the targets that the
-  sign-off command does not measure;
-- the engine's mutant survivors, if any, each with a better test.
+Open (`signoff/pending` lists each with its figure):
+- a whole sign-off run of the engine, which has not passed;
+- tile utilization of 54.3% against 52%: the outline is derived at 52% before the clock tree and hold repair;
+- the top logic's size, 31,308 synthesized cells against the plan's ceiling of 24,000;
+- the engine's 24,817 hold buffers, which come from a clock tree about 700 ps deep;
+- flat timing across both levels with extracted parasitics (`make checks-flat`): in `func` at the slow
+  corner setup is met by 35.9 ps and hold missed by 17.6 ps across the tile boundary; the other modes and
+  corners were not reached.
 
 ## Running it
 
 The sign-off command `signoff`, installed on the machine, is a tool that this project needs: it judges every
-level, and only its SIGNOFF PASS counts as signed off. The tests that CI runs are
+level, and only its SIGNOFF PASS counts as signed off. CI runs `.ci/run`, which calls
 
 ```
 signoff run signoff/push_tile.toml --only lock,design,bench,mutants
 signoff run signoff/pic_engine.toml --only lock,design,bench,mutants
-make push_tile-ci
-make early
+make push_tile-ci      # the tile's flow through placement, its checks and the equivalence proof
+make early             # the early sign-off of both levels
 ```
 
-`make` rebuilds everything into `build/` from the committed files. `python3 model/gen_cases.py` regenerates
-the bench cases. The programs behind synthesis, layout, simulation and equivalence, their versions and the
-step each one runs are listed in `tools/README.rst`.
+`make push_tile-layout` builds the tile to GDS and its views, `make pic_engine-final` the engine, and
+`signoff run signoff/NAME.toml` judges a level. The project's own checks are `make checks-scan checks-reset
+checks-targets checks-flat`. `python3 model/gen_cases.py` regenerates the bench cases. The programs behind
+synthesis, layout, simulation and equivalence, their versions and the step that each one runs are listed in
+`tools/README.rst`.
 
 ## Layout of the repository
 
@@ -85,7 +90,7 @@ step each one runs are listed in `tools/README.rst`.
 | `tb/` | the two benches and the simulation models of both SRAM macros |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, pin, macro, scan and placement scripts of both levels |
+| `flow/` | floorplan, power grid, pin, macro, scan, clock tree and routing scripts of both levels |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configurations, the locked limits and the open items |
 | `runs/` | the table of layout runs and a record of each run that decided something |
