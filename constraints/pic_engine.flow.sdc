@@ -59,9 +59,11 @@ set_input_delay {*}$core -min 0 [get_ports test_scan_in*]
 set_output_delay {*}$core -max 100 [get_ports test_scan_out*]
 set_output_delay {*}$core -min 0 [get_ports test_scan_out*]
 
-# resets, with a zero delay from the mean arrival that only gives each its clock
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# resets, with a short delay from the mean arrival that gives each its clock
+set_input_delay {*}$core -max 100 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$apb -max 100 [get_ports presetn]
+set_input_delay {*}$apb -min 0 [get_ports presetn]
 
 # each reset is asynchronous to its clock and enters only the first stage of its synchronizer, so the
 # path is bounded instead of timed, and its hold check is cut

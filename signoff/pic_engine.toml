@@ -31,6 +31,18 @@ modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# both resets are bounded by a maximum delay to their synchronizers in func and bist, and carry only a
+# short delay from their clock's mean arrival
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "presetn"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.1]
+
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
