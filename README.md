@@ -31,7 +31,7 @@ stand in `signoff/pending`. Figures come from the commit that each row names.
 | push tile utilization 52% | 54.3% routed (53.0% placed, 52.0% before repair) | tile sign-off; open |
 | channels between tiles within 12 um | 6 um between columns, 8 um central channel | `scripts/check_targets.py` |
 | SLVT at most 35% of cells | 8.5% (tile), 0.5% (engine top) | placement reports, `03177ed`, `6db2913` |
-| static IR drop within 3% per rail (1% tile, 2% top) | tile 0.65% (4.5 mV) at 82.0 mW; engine not measured yet | tile sign-off |
+| static IR drop within 3% per rail (1% tile, 2% top) | tile 0.65% (4.5 mV) at 82.0 mW; engine 2.24% on VDD and 2.57% on VSS against its 2% share (open) | tile sign-off; engine's first whole run, `d3aded1` |
 | four scan chains a tile within 5%, two at the top, 34 at west-edge pins | 1,324 cells in each tile chain; top chains of 7,804 and 7,805 cells; all 34 shifted through in simulation | `make checks-scan checks-targets`, `d3aded1` |
 | about 28,000 cells a tile, 12,000 top | tile 23,247 synthesized, 27,241 placed; top 31,308 synthesized (open, see below) | tile sign-off; `runs/top-place-3.rst` |
 
@@ -60,6 +60,7 @@ Open (`signoff/pending` lists each with its figure):
 - tile utilization of 54.3% against 52%: the outline is derived at 52% before the clock tree and hold repair;
 - the top logic's size, 31,308 synthesized cells against the plan's ceiling of 24,000;
 - the engine's 24,817 hold buffers, which come from a clock tree about 700 ps deep;
+- the engine's IR drop, 2.24% on VDD and 2.57% on VSS against its 2% share;
 - flat timing across both levels with extracted parasitics (`make checks-flat`): in `func` at the slow
   corner setup is met by 35.9 ps and hold missed by 17.6 ps across the tile boundary; the other modes and
   corners were not reached.
