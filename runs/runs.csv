@@ -8,3 +8,4 @@ top-place-4,pic_engine,placement,156.4,0.0,19.3,,,7792.6,36274,6db2913,clean che
 tile-route-1,push_tile,final,35.9,0.0,9.3,0,0,4296,27241,729626f,slow corner setup; fast corner hold; whole sign-off passed all but record
 tile-signoff-1,push_tile,signoff,44.1,0.0,9.0,0,0,4295.8,27241,d3aded1,whole sign-off run: SIGNOFF PASS
 top-route-1,pic_engine,final,85.6,0.0,5.1,269 edges with free tracks,0,10660,70558,cc830ad,run F; flow constraints as in d3aded1; routed tile
+top-signoff-1,pic_engine,signoff,,,,,,,,d3aded1,whole run stopped before a verdict; timing stopped on a shift SDC error; ir 2.24% VDD and 2.57% VSS

@@ -56,11 +56,14 @@ Closed:
 - the engine routed, with its GDS.
 
 Open (`signoff/pending` lists each with its figure):
-- a whole sign-off run of the engine, which has not passed;
+- a whole sign-off run of the engine, which has not passed (`runs/top-signoff-1.rst`: stopped before a
+  verdict, timing stopped on a shift constraint since fixed);
 - tile utilization of 54.3% against 52%: the outline is derived at 52% before the clock tree and hold repair;
 - the top logic's size, 31,308 synthesized cells against the plan's ceiling of 24,000;
 - the engine's 24,817 hold buffers, which come from a clock tree about 700 ps deep;
 - the engine's IR drop, 2.24% on VDD and 2.57% on VSS against its 2% share;
+- coverage is measured (tile 100% of lines and branches, engine 99.4% and 98.9%) but is not yet run in CI, and
+  RTL freeze has not been declared;
 - flat timing across both levels with extracted parasitics (`make checks-flat`): in `func` at the slow
   corner setup is met by 35.9 ps and hold missed by 17.6 ps across the tile boundary; the other modes and
   corners were not reached.
