@@ -26,8 +26,11 @@ export ADDITIONAL_LIBS = $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan: floorplan.tcl derives DIE_AREA and CORE_AREA from the netlist at
-# this utilization (cells, taps and macros over the core)
+# this utilization of the routed tile (cells, taps and macros over the core).
+# The tree, hold buffers and repair grew the cell area by 9.9% from the scan
+# netlist to the routed tile in run tile-route-1.
 export CORE_UTILIZATION = 52
+export TILE_LAYOUT_GROWTH = 10
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pin_placement.tcl
 export MACRO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/macro_placement.tcl

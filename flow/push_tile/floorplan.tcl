@@ -49,12 +49,15 @@ set tap_area [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
 set tap_distance 25.0
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# the clock tree, hold buffers and timing repair add TILE_LAYOUT_GROWTH
+# percent to the cell area, so the core is sized for the routed tile
+set routed_cell_area [expr {$cell_area * (1.0 + $::env(TILE_LAYOUT_GROWTH) / 100.0)}]
+set core_area [expr {($routed_cell_area + $macro_area) / $utilization}]
 for {set pass 0} {$pass < 3} {incr pass} {
     set side [expr {sqrt($core_area)}]
     set rows [expr {$side / [microns $row_height]}]
     set taps [expr {$rows * ($side / (2 * $tap_distance) + 3.5)}]
-    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+    set core_area [expr {($routed_cell_area + $macro_area + $taps * $tap_area) / $utilization}]
 }
 
 # a margin of one row height and one M5 step keeps the rails and straps off
@@ -81,9 +84,10 @@ set die [list 0 0 [microns [expr {$core_right + $margin_x}]] [microns [expr {$co
 set core_area_um2 [expr {[microns [expr {$core_right - $margin_x}]] * [microns [expr {$core_top - $margin_y}]]}]
 
 puts [format "outline: cells %.1f um2, macros %.1f um2, about %.0f taps" $cell_area $macro_area $taps]
-puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%% before repair" \
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%% before repair, %.1f%% expected when routed" \
     [lindex $die 2] [lindex $die 3] [expr {[lindex $core 2] - [lindex $core 0]}] [expr {[lindex $core 3] - [lindex $core 1]}] \
-    [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / $core_area_um2}]]
+    [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / $core_area_um2}] \
+    [expr {100.0 * ($routed_cell_area + $macro_area + $taps * $tap_area) / $core_area_um2}]]
 
 set ::env(DIE_AREA) $die
 set ::env(CORE_AREA) $core
