@@ -1,3 +1,6 @@
+# the port budgets count from the engine's own registers, as in the engine's timing
+set ::flat_timing 1
+
 source [file join [file dirname [info script]] pic_engine.bist.sdc]
 
 # every collar selects its controller for the whole run, and the value is set on the kept buffer

@@ -1,3 +1,6 @@
+# the port budgets count from the engine's own registers, as in the engine's timing
+set ::flat_timing 1
+
 source [file join [file dirname [info script]] pic_engine.shift.sdc]
 
 # the macros inside the tiles have typical views only, so their delays take twice the derate of the cells

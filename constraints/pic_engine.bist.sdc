@@ -31,8 +31,9 @@ if {![info exists ::timing_view]} {
 
 # port budgets, counted from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set apb [at_mean_arrival pclk]
+source [file join [file dirname [info script]] port_reference.tcl]
+set core [port_reference clk]
+set apb [port_reference pclk]
 
 # ingress stream
 set ingress_in [get_ports {ing_valid ing_data* ing_last}]
