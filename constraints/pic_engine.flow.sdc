@@ -75,11 +75,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn] -to $apb_rese
 set_false_path -hold -from [get_ports presetn] -to $apb_reset_sync
 
 # clk and pclk are asynchronous and every path between them passes a synchronizer or is held by one,
-# so the path is bounded to one core period instead of timed, and its hold check is cut
+# so the path is bounded to one core period instead of timed. Its hold check stays, with both clocks in
+# phase, because mode shift runs them together and times every path between them
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # test enables, left free so that the layout repairs hold on the shift paths as well
 set test_enables [get_ports {test_mode test_scan_en}]

@@ -13,8 +13,12 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* \
-  DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# the platform's list is replaced: flip-flops without a scan twin, latches
+# and falling-edge cells stay out, and of the weak xp cells only the HB delay
+# cells are allowed, for hold repair
+override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* \
+  INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* OAI*xp*_ASAP7* \
+  XNOR2xp*_ASAP7* XOR2xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # tiles by their abstract and slow view
 export TILE_LEF ?= $(WORK_HOME)/tile/push_tile.lef
