@@ -1,50 +1,44 @@
 # Port budgets count from the mean clock arrival at the engine's own registers. Flat timing also loads every
 # tile's registers, which the engine's own timing sees only as blocks, so there the tiles are left out of the
-# mean and the register nearest it becomes the reference. Elsewhere this is the sign-off's own reference.
+# mean and the engine register nearest it becomes the reference. Elsewhere this is the sign-off's reference.
 proc port_reference {clock} {
-    if {![info exists ::flat_timing] || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    if {![info exists ::flat_timing]} {
         return [at_mean_arrival $clock]
     }
-    lassign [::clock_arrival::measure $clock] name pins means
-    if {[dict size $pins] == 0} {
-        return [at_mean_arrival $clock]
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        error "port_reference: flat timing runs in the layout program, whose register arrivals are not loaded"
     }
 
-    # engine registers and their mean at each corner
-    set own {}
-    set times {}
-    dict for {pin corners} $pins {
-        if {[string match u_tile_* [get_full_name $pin]]} {
-            continue
+    # largest distance from the mean over the corners, for each engine register
+    set distance {}
+    dict for {corner arrivals} [::clock_arrival::sinks $clock] {
+        set engine {}
+        dict for {pin time} $arrivals {
+            if {![string match u_tile_* [get_full_name $pin]]} {
+                dict set engine $pin $time
+            }
         }
-        dict set own $pin $corners
-        dict for {corner time} $corners {
-            dict lappend times $corner $time
+        if {[dict size $engine] == 0} {
+            error "port_reference: no register of $clock outside the tiles"
+        }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $engine]] / [dict size $engine]}]
+        dict for {pin time} $engine {
+            set gap [expr {abs($time - $mean)}]
+            if {![dict exists $distance $pin] || [dict get $distance $pin] < $gap} {
+                dict set distance $pin $gap
+            }
         }
     }
-    if {[dict size $own] == 0} {
-        error "port_reference: no register of $name outside the tiles"
+    if {[dict size $distance] == 0} {
+        return [list -clock $clock]
     }
-    set means [dict map {corner values} $times {
-        expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-    }]
 
-    # nearest rising-edge flip-flop at every corner
-    set ranked {}
-    dict for {pin corners} $own {
-        if {![string match DFF* [get_property [get_cells -of_objects $pin] ref_name]] &&
-            ![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            continue
+    set nearest ""
+    dict for {pin gap} $distance {
+        if {$nearest eq "" || $gap < $best} {
+            set nearest $pin
+            set best $gap
         }
-        set off 0.0
-        dict for {corner time} $corners {
-            set off [expr {max($off, abs($time - [dict get $means $corner]))}]
-        }
-        lappend ranked [list $off [get_full_name $pin] $pin]
     }
-    if {[llength $ranked] == 0} {
-        error "port_reference: no flip-flop of $name outside the tiles"
-    }
-    set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
-    return [list -clock $name -reference_pin $pin]
+    return [list -clock $clock -reference_pin $nearest]
 }

@@ -34,6 +34,16 @@ if {[llength $tiles] != 8} {
     fail "[llength $tiles] push_tile instances, not 8"
 }
 
+# the constraints pick their port reference from clock arrivals, so the
+# wires are read first, and again after the constraints' loads
+proc read_parasitics {tiles} {
+    read_spef $::env(ENGINE_SPEF)
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+    }
+}
+read_parasitics $tiles
+
 # the port budgets count from the tree's mean arrival once a tree exists
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) == 1}]
 tee -quiet -variable sdc_output [list read_sdc $::env(SDC_FILE)]
@@ -48,10 +58,7 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-read_spef $::env(ENGINE_SPEF)
-foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
-}
+read_parasitics $tiles
 
 set report [open $::env(REPORT) w]
 puts $report "flat timing, mode $::env(MODE), corner $::env(CORNER)"
