@@ -11,9 +11,41 @@ include $(ROOT)/flow/push_tile.mk
 include $(ROOT)/flow/pic_engine.mk
 include $(ROOT)/scripts/checks.mk
 
-.PHONY: all cases model-check bench early ci images
+.PHONY: all cases model-check bench early ci images handoff signoff
 
-all: push_tile-place pic_engine-place
+# both levels to GDS, and the hand-off views of each
+all: handoff
+
+# the engine's flow takes the routed tile's views, which exist only once the
+# tile's flow has run, so the levels are built by make in turn
+HANDOFF := $(BUILD)/handoff
+handoff:
+	$(MAKE) push_tile-layout
+	$(MAKE) pic_engine-layout
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/push_tile $(HANDOFF)/pic_engine
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/push_tile/push_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/push_tile/push_tile.v
+	cp $(TILE_SPEF) $(HANDOFF)/push_tile/push_tile.spef
+	cp $(TILE_VIEWS) $(HANDOFF)/push_tile/
+	cp constraints/push_tile.func.sdc constraints/push_tile.bist.sdc constraints/push_tile.shift.sdc $(HANDOFF)/push_tile/
+	cp $(PE_RESULTS)/6_final.gds $(HANDOFF)/pic_engine/pic_engine.gds
+	cp $(PE_RESULTS)/6_final.v $(HANDOFF)/pic_engine/pic_engine.v
+	cp $(PE_RESULTS)/6_final.spef $(HANDOFF)/pic_engine/pic_engine.spef
+	cp $(PE_VIEWS) $(HANDOFF)/pic_engine/
+	cp constraints/pic_engine.func.sdc constraints/pic_engine.bist.sdc constraints/pic_engine.shift.sdc \
+	  constraints/port_reference.tcl $(HANDOFF)/pic_engine/
+	@ls $(HANDOFF)/*
+
+# every level from its sources to GDS, then the sign-off command on each level
+# and the project's own checks. Every step runs, and any failure fails the target.
+signoff:
+	$(MAKE) handoff
+	status=0; \
+	signoff run signoff/push_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/push_tile || status=1; \
+	signoff run signoff/pic_engine.toml -j $(NUM_CORES) --out $(BUILD)/signoff/pic_engine || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # reference model and the generated bench cases
 cases:
@@ -22,10 +54,10 @@ cases:
 model-check:
 	$(PYTHON) model/test_model.py
 
-# benches and mutants on the RTL, through the sign-off command
+# benches, coverage and mutants on the RTL, through the sign-off command
 bench:
-	signoff run signoff/push_tile.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_bench/push_tile
-	signoff run signoff/pic_engine.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_bench/pic_engine
+	signoff run signoff/push_tile.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_bench/push_tile
+	signoff run signoff/pic_engine.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff_bench/pic_engine
 
 # constraints and taps before routing: the tile on its placed DEF, the engine on its netlist
 early: push_tile-place pic_engine-tile-views pic_engine-synth

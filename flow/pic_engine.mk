@@ -65,12 +65,16 @@ PE_ORFS_CORNERS = $(PE_ORFS) CORNERS="slow fast" TILE_GDS=$(PE_TILE_GDS) \
 PE_BUMP_PITCH := 50
 PE_BUMP_PAD := 16
 
+# the engine's own hand-off views
+PE_VIEW_DIR := $(PE_BUILD)/views
+PE_VIEWS := $(PE_VIEW_DIR)/pic_engine.lef $(foreach role,slow typical fast,$(PE_VIEW_DIR)/pic_engine_$(role).lib)
+
 PE_TIMESTAMP = mkdir -p $(PE_BUILD) && date '+%s $(1)' >> $(PE_BUILD)/runtime.txt
 
 .PHONY: pic_engine-tile-views pic_engine-synth pic_engine-floorplan pic_engine-place \
   pic_engine-timing pic_engine-power-sources pic_engine-image pic_engine-ci pic_engine-clean \
   pic_engine-cts pic_engine-grt pic_engine-congestion pic_engine-route pic_engine-final \
-  pic_engine-routed-image
+  pic_engine-routed-image pic_engine-views pic_engine-layout
 
 pic_engine-tile-views: $(PE_TILE_VIEWS)
 pic_engine-synth: $(PE_NETLIST)
@@ -86,6 +90,8 @@ pic_engine-congestion: $(PE_BUILD)/pic_engine_congestion.png
 pic_engine-route: $(PE_RESULTS)/5_route.odb
 pic_engine-final: $(PE_RESULTS)/6_final.gds
 pic_engine-routed-image: $(PE_BUILD)/pic_engine_routed.png
+pic_engine-views: $(PE_VIEWS)
+pic_engine-layout: pic_engine-final pic_engine-views pic_engine-routed-image
 
 $(PE_TILE)/push_tile.lef: $(PE_TILE_DATABASE) $(PIC_ENGINE_ROOT)/flow/abstract.tcl
 	mkdir -p $(PE_TILE)
@@ -188,6 +194,23 @@ $(PE_BUILD)/pic_engine_routed.png: $(PE_RESULTS)/6_final.gds $(PE_FLOW)/layout_i
 	  LAYOUT_DEF=$(PE_RESULTS)/6_final.def IMAGE_WIDTH=800 IMAGE_FILE=$@ \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PE_FLOW)/layout_image.tcl \
 	  > $(PE_BUILD)/routed_image.log 2>&1 || { tail -20 $(PE_BUILD)/routed_image.log; exit 1; }
+
+# hand-off views of the engine, each corner in a session of its own with the
+# tiles' views of that corner
+$(PE_VIEW_DIR)/pic_engine.lef: $(PE_RESULTS)/6_final.gds $(PIC_ENGINE_ROOT)/flow/abstract.tcl
+	mkdir -p $(PE_VIEW_DIR)
+	VIEW=lef VIEW_FILE=$@ BLOCK_DATABASE=$(PE_RESULTS)/6_final.odb LIBERTY_FILES="" \
+	  $(LAYOUT) $(PIC_ENGINE_ROOT)/flow/abstract.tcl > $(PE_VIEW_DIR)/lef.log 2>&1 \
+	  || { tail -20 $(PE_VIEW_DIR)/lef.log; exit 1; }
+
+$(PE_VIEW_DIR)/pic_engine_%.lib: $(PE_RESULTS)/6_final.gds $(PE_SDC) $(PE_TILE)/push_tile_%.lib \
+  $(PIC_ENGINE_ROOT)/flow/abstract.tcl
+	mkdir -p $(PE_VIEW_DIR)
+	VIEW=$* VIEW_FILE=$@ BLOCK_DATABASE=$(PE_RESULTS)/6_final.odb BLOCK_SDC=$(PE_SDC) \
+	  BLOCK_SPEF=$(PE_RESULTS)/6_final.spef PLATFORM_DIR=$(PE_KIT) \
+	  LIBERTY_FILES="$(call pe_cell_libs,$(PE_CORNER_$*)) $(PE_TILE)/push_tile_$*.lib" \
+	  $(LAYOUT) $(PIC_ENGINE_ROOT)/flow/abstract.tcl > $(PE_VIEW_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(PE_VIEW_DIR)/$*.log; exit 1; }
 
 pic_engine-clean:
 	rm -rf $(PE_BUILD)
