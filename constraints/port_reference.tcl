@@ -5,13 +5,24 @@ proc port_reference {clock} {
     if {![info exists ::flat_timing]} {
         return [at_mean_arrival $clock]
     }
-    if {[info commands ::clock_arrival::sinks] eq ""} {
-        error "port_reference: flat timing runs in the layout program, whose register arrivals are not loaded"
+
+    # each register's clock arrival at each corner, from the procs that the sign-off's file gives the
+    # session it runs in
+    set by_corner {}
+    if {[info commands ::clock_arrival::sinks] ne ""} {
+        set by_corner [::clock_arrival::sinks $clock]
+    } else {
+        lassign [::clock_arrival::measure $clock] name pins means
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict set by_corner $corner $pin $time
+            }
+        }
     }
 
     # largest distance from the mean over the corners, for each engine register
     set distance {}
-    dict for {corner arrivals} [::clock_arrival::sinks $clock] {
+    dict for {corner arrivals} $by_corner {
         set engine {}
         dict for {pin time} $arrivals {
             if {![string match u_tile_* [get_full_name $pin]]} {
