@@ -91,7 +91,7 @@ pic_engine-route: $(PE_RESULTS)/5_route.odb
 pic_engine-final: $(PE_RESULTS)/6_final.gds
 pic_engine-routed-image: $(PE_BUILD)/pic_engine_routed.png
 pic_engine-views: $(PE_VIEWS)
-pic_engine-layout: pic_engine-final pic_engine-views pic_engine-routed-image
+pic_engine-layout: pic_engine-final pic_engine-views pic_engine-routed-image pic_engine-power-sources
 
 $(PE_TILE)/push_tile.lef: $(PE_TILE_DATABASE) $(PIC_ENGINE_ROOT)/flow/abstract.tcl
 	mkdir -p $(PE_TILE)
