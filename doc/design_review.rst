@@ -26,7 +26,8 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - high
      - The stream capacity is stated as one word a cycle each way. ``NUM_MULTIPLIERS`` is held within 4 to
        6, and a work unit holds at least five full blocks.
-     - top ``test=workload`` meets the throughput goal, top ``test=fewblocks`` reports the lower figure
+     - top ``workload`` on ``top_workload`` meets the throughput goal, top ``traffic`` on ``top_fewblocks``
+       reports the lower figure
    * - DR-2
      - Units sent one after another queue behind each tile's third block, and the engine runs at about a
        fifth of its rate. With nine open units the ninth field tile waits for a free tile while the blocks
@@ -35,7 +36,7 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - The sender rules (Penafiel-PIC interface, section Sender rules) limit the open units to eight, send
        blocks round robin one a unit, and set a minimum unit size. ``field_waiting`` shows a field tile
        that waits.
-     - top ``test=sequential``, top ``test=ninth``
+     - top ``traffic`` on ``top_sequential``, top ``ninth`` on ``top_ninth``
    * - DR-3
      - Jz deposited at the midpoint of the whole path misses a node. A move from (2.9, 5.5) to (3.5, 6.1)
        has segments in cells (2, 5) and (3, 6), but its midpoint (3.2, 5.8) lies in cell (3, 5), whose node
@@ -43,7 +44,7 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - high
      - Jz is deposited at the midpoint of each segment, half of q w vz each. This takes 7 multiplies, 55 in
        all, which is still ten cycles at six multipliers.
-     - tile ``test=corner``
+     - tile ``traffic`` on ``tile_corner``
    * - DR-4
      - A unit loads its field tile and first block back to back before the first push, so the tile idles
        about 580 cycles at each boundary. An interval taken over a whole run exceeds ten cycles with one or
@@ -51,14 +52,14 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - medium
      - The throughput figure is the steady-state interval inside work units, and the boundary cost is
        reported beside it as ``unit_gap_cycles``.
-     - top ``test=workload`` prints both figures
+     - top ``workload`` on ``top_workload`` and tile ``workload`` on ``tile_basic`` print both figures
    * - DR-5
      - The tile registered ``out_ready`` at its pin and saw it a cycle late. It either sent one word every
        two cycles or launched two words after the merge node had filled and lost one.
      - high
      - The egress link is credit-based. Each merge node holds eight words for its tile (four at first, see
        DR-17) and sends an ``out_credit`` pulse for each word that leaves.
-     - top ``test=egress_stall``
+     - top ``egress_hold`` on ``top_fewblocks``, tile ``stall`` on ``tile_basic``
    * - DR-6
      - A 21-bit sum holds eight full-scale products. A full block in one cell crossing into the next puts
        512 contributions of about 2^17 on a common node, 2^26 against 2^20, and the current is wrong with
@@ -66,7 +67,7 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - high
      - The contribution's least significant bit is set from the largest particle count of a unit, and
        ``tile_ctrl`` raises ``count_overflow`` for a unit beyond it.
-     - tile ``test=onecell``
+     - tile ``traffic`` on ``tile_onecell``, top ``framing`` on ``top_framing``
    * - DR-7
      - BIST could start while a current tile still waited in the banks behind a stalled egress, with every
        credit home. Nothing stopped ingress or credits during BIST, so a field tile could be written through
@@ -74,13 +75,13 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - high
      - A start while the engine is busy completes with ``apb_pslverr`` and starts nothing. During BIST no
        credit is granted and ``ing_ready`` stays low.
-     - top ``test=bist_busy``, top ``test=bist``
+     - top ``bist_busy`` on ``top_fewblocks``
    * - DR-8
      - A synchronous reset acts only on a clock edge. A pipeline stalled behind a closed clock gate kept its
        stale valid bit through reset and deposited it into the next unit.
      - high
      - ``clock_gate`` ORs the synchronized reset into the gate's enable.
-     - tile ``test=reset_stall``
+     - tile ``gated_reset`` on ``tile_short``
    * - DR-9
      - The collar select is a register, and ASAP7 flip-flops give only an inverted output, so a case value
        on its output pin could have the wrong polarity and force BIST in ``func``. With the select held in
@@ -123,14 +124,14 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - high
      - A tile counts as busy from the first word of its field tile until its current tile has left, and any
        word in the top counts too. Ingress is stopped before the busy check.
-     - top ``test=bist_busy``
+     - top ``bist_busy`` on ``top_fewblocks``
    * - DR-15
      - An asynchronous assertion of a reset forced the stream handshake outputs low at any phase of
        ``clk``, so the neighbour could see them change inside its setup window.
      - medium
      - The assertion of each reset is synchronized as well as its release. Outputs then change only
        at a clock edge and is timed to its port.
-     - top ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``, ``test=reset_handshake``
+     - top ``reset_core``, ``reset_apb`` and ``reset_both``, each on ``top_fewblocks``
    * - DR-16
      - The sender rules did not say when a unit closes. A sender that counted a unit closed at its last block
        could send a ninth field tile, which then blocked the ingress for about 2,230 cycles until a tile was
@@ -138,7 +139,7 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - medium
      - The rules now state that a unit stays open until its current tile has left, and that the sender goes
        on with the blocks of the other units meanwhile.
-     - top ``test=workload``, top ``test=ninth``
+     - top ``workload`` on ``top_workload``
    * - DR-17
      - The four-word queue of DR-5 did not cover the loop from a spent egress credit to its return, which is
        seven cycles. One tile sent four words every seven cycles, and the egress, which carries one item at a
@@ -146,7 +147,7 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
        sustained workload measured a particle interval of 13.9.
      - high
      - The merge node holds eight words for each tile and the tile starts with eight credits.
-     - top ``test=workload``
+     - top ``workload`` on ``top_workload``
 
 The first review also checked these items and found them sound: the 56 macros and 236,000 cells, the
 record, field and current word widths, the parity banking, the multiply count against the throughput goal,

@@ -566,9 +566,10 @@ full BIST                   at most 12,000 ``clk`` cycles                    ``F
 static IR drop              1% tile, 2% top                                  sign-off ``ir``
 ==========================  ===============================================  ==============================================
 
-``particle_interval`` is the steady-state interval inside work units. The tile bench prints
-``particle_interval`` and ``multipliers`` from ``test=basic`` and ``bist_cycles`` from ``test=bist``. The top
-bench prints all three throughput figures from ``test=workload`` and ``bist_cycles`` from ``test=bist``.
+``particle_interval`` is the steady-state interval inside work units. Each bench prints the three throughput
+figures from its ``workload`` run and ``bist_cycles`` from every run that completes a BIST. Sign-off takes a
+figure from the workload run, or else from the first run that prints it, which for ``bist_cycles`` is
+``bist`` on ``tile_short`` in the tile bench and ``bist`` with ``stuck_macro=u_ram`` in the top bench.
 
 Verification
 ------------
@@ -595,7 +596,36 @@ The design review is kept in Penafiel-PIC design review, which names the run tha
 Test plan
 ~~~~~~~~~
 
-Runs are selected by the ``test`` plusarg.
+A run is named by its ``test`` and ``case`` plusargs. The design files list each run with the rest of its
+plusargs, which set the merge drain or ``egr_ready`` rate, the ingress gaps, the seed and any planted macro
+fault.
+
+Every tile run holds the tile to these rules from its first reset on:
+
+* the tile returns no more credits than it was given items and sends no egress word without a merge credit
+  (eight words),
+* ``idle`` is high after reset, low while a work unit is held, and high again once a case has left,
+* outputs change only at a rising edge of ``clk`` and pulse no more after the third cycle of reset,
+* egress words equal the model's in order (the header's tile field aside), and the ``outside`` and
+  ``count_overflow`` pulses of a whole case match the model's counts.
+
+Every top run starts with both resets at their minimum lengths and an ID read, and then holds the engine to
+these rules:
+
+* ``ing_ready`` and ``egr_valid`` change only at a rising edge of ``clk``, and an egress beat is neither
+  changed nor withdrawn before it is taken,
+* ``ing_ready`` is low in the cycle after each payload beat of an item except the last,
+* ``ing_ready`` and ``egr_valid`` are low from the third rising edge of ``clk`` after ``rst_n`` falls until
+  the third after it rises,
+* the egress beats of each tile equal the model's in order, in any order between tiles,
+* a run that carries traffic ends with STATUS, OUTSIDE_COUNT, OVERFLOW_TILES and ID read against the case.
+
+The top's ``workload``, ``traffic``, ``egress_hold`` and ``reset_apb`` runs also read registers beside the
+streams. ID and unlisted addresses must read correctly, writes to unlisted addresses must not set
+``apb_pslverr``, and a STATUS read must not set it either, must not show ``bist_running`` and must show
+``engine_busy`` while a unit is open. In both benches a current word of a unit of more than 2,048 particles
+that differs from the model is counted and reported apart, because the interface does not guarantee those
+currents.
 
 .. list-table::
    :header-rows: 1
@@ -606,96 +636,153 @@ Runs are selected by the ``test`` plusarg.
      - checks
      - review cases
    * - tile
-     - ``basic``
-     - full blocks over several units, each record and current node against the model, steady-state interval
-     - none
+     - ``workload`` on ``tile_basic``
+     - Two units of six full blocks with the merge node draining every cycle. ``particle_interval`` must lie
+       from ceil(55 / ``multipliers``) to less than half a cycle above it, and ``unit_gap_cycles`` and
+       ``multipliers`` are printed.
+     - DR-4
    * - tile
-     - ``corner``
-     - paths across a cell corner, currents node by node
+     - ``traffic`` on ``tile_corner``
+     - Moves across cell corners and edges in every direction, among them (2.9, 5.5) to (3.5, 6.1), moves
+       of zero, the largest legal moves, and particles on nodes whose fields reach every bin of the seed
+       table, with a slow drain and ingress gaps.
      - DR-3
    * - tile
-     - ``outside``
-     - particles outside cells 0 to 14 or too fast: error bit, no deposit, ``outside`` pulse
+     - ``traffic`` on ``tile_outside``
+     - Records on either side of each limit of the not-pushed rule, and blocks in which most records break
+       the sender rules. A record that is not pushed must come out with its error bit and add no current, and
+       ``outside`` must pulse as often as the model counts such records.
      - none
    * - tile
-     - ``onecell``
-     - a full block in one cell and a unit above 2,048 particles: forwarding, sums, ``count_overflow``
+     - ``traffic`` on ``tile_onecell``
+     - A full block in one cell, whose currents need the forwarded sum on every node, and two units above
+       2,048 particles, which must give exactly two ``count_overflow`` pulses.
      - DR-6
    * - tile
-     - ``short``
-     - blocks of 1 to 255 records, odd counts, units of one block
+     - ``traffic`` on ``tile_short``
+     - Blocks of 1 to 255 records, units of one block and of one record, error bits set on input that must
+       pass through, and unused field-word bits that must be ignored, with a slow drain and ingress gaps.
      - none
    * - tile
-     - ``reset_stall``
-     - ``rst_n`` at minimum length while the pipeline is stalled with its gate closed, then a new unit against
-       the model
+     - ``stall`` on ``tile_basic``
+     - The merge node stops draining for spans of 1,000 to 4,000 cycles between spans of 500 to 4,500, and
+       every word must still come out right and within its credits.
+     - DR-5
+   * - tile
+     - ``bist`` on ``tile_short``
+     - ``bist_done`` falls at the start and rises within 20,000 cycles, every macro passes with a first
+       failing address of zero, and ``bist_cycles`` is printed. The case then runs on memories that hold BIST
+       patterns, ``bist_done`` stays high through it, and a second BIST passes.
+     - none
+   * - tile
+     - ``bist`` with ``stuck_macro=u_field.u_ram``
+     - Bit 127 of address 255 of the field memory stuck at 1. Macro 0 must fail with first failing address
+       255, and the other six must pass.
+     - none
+   * - tile
+     - ``bist`` with ``stuck_macro=u_pbuf_1.u_ram``
+     - Bit 100 of address 200 of particle buffer 1 stuck at 0. Macro 2 must fail at address 200, and the other
+       six must pass.
+     - none
+   * - tile
+     - ``bist`` with ``stuck_macro=u_bank_2.u_ram``
+     - Bit 5 of address 37 of current bank 2 stuck at 1. Macro 5 must fail at address 37, and the other six
+       must pass.
+     - none
+   * - tile
+     - ``reset`` on ``tile_short``
+     - ``rst_n`` for 64 cycles at five points of the traffic, falling and rising between edges of ``clk``. The
+       words before each reset are checked, and after the last one the whole case, sent from the first cycle
+       after the reset, must match the model.
+     - none
+   * - tile
+     - ``gated_reset`` on ``tile_short``
+     - ``rst_n`` while pushed blocks wait behind a stalled egress with ``idle`` low, and again in the middle
+       of the first long block with the egress stalled. The whole case must then match the model, so a valid
+       bit kept through reset shows as a wrong current.
      - DR-8
-   * - tile
-     - ``bist``
-     - March C- on all seven macros, pass, ``bist_cycles``
-     - none
-   * - tile
-     - ``bist_stuck``
-     - a stuck bit planted in one macro model, its macro and first failing address reported
-     - none
    * - top
-     - ``workload``
-     - eight tiles busy, five or more blocks a unit, throughput figures and activity for power
-     - DR-1, DR-4, DR-16
+     - ``workload`` on ``top_workload``
+     - 32 units of five full blocks in rounds of eight, each field tile after the first eight sent only once
+       the unit eight places before it has closed. All eight tiles must push, ``particle_interval`` must lie
+       from ceil(55 / ``multipliers``) to less than half a cycle above it, and ``unit_gap_cycles`` and
+       ``cycles_per_particle`` are printed. Its activity gives the power figure.
+     - DR-1, DR-4, DR-16, DR-17
    * - top
-     - ``sequential``
-     - units sent one after another, correct results at the lower rate
-     - DR-2
-   * - top
-     - ``fewblocks``
-     - units of fewer than five blocks, correct results, lower figure
+     - ``traffic`` on ``top_fewblocks``
+     - One unit of two full blocks in each tile, with ``egr_ready`` at random and ingress gaps, and
+       ``cycles_per_particle`` printed.
      - DR-1
    * - top
-     - ``ninth``
-     - a ninth field tile after the last blocks of eight units waits with ``field_waiting`` set and is served
-       once a current tile has left, then a ninth while blocks are due deadlocks and ``rst_n`` recovers
-     - DR-2, DR-16
+     - ``traffic`` on ``top_sequential``
+     - Two units of five full blocks sent one after the other, and ``cycles_per_particle`` printed.
+     - DR-2
    * - top
-     - ``framing``
-     - ``ing_last`` against the header, kinds 2 and 3, a block for a unit that is not open, ``framing_error``
+     - ``ninth`` on ``top_ninth``
+     - Nine field tiles and the first blocks of eight units. Once no beat has been taken for 3,000 cycles, no
+       egress beat may have left and STATUS must show ``field_waiting`` and ``engine_busy``. ``rst_n`` then
+       recovers the engine, and a unit of five blocks sent after it must match the model.
+     - DR-2
+   * - top
+     - ``framing`` on ``top_framing``
+     - Headers of kinds 2 and 3, a block for a unit that is not open, ``ing_last`` set inside a block and
+       clear at a block's end, records that break the not-pushed rule and a unit above 2,048 particles, all
+       dropped or flagged as the model gives. Each sticky STATUS bit is then cleared alone (bit 3 with
+       OUTSIDE_COUNT, bit 1 leaving OVERFLOW_TILES), other bits of STATUS_CLEAR change nothing, and unlisted
+       addresses read zero and ignore writes.
+     - DR-6
+   * - top
+     - ``bist`` with ``stuck_macro=u_ram``
+     - A stuck bit at address 21 of all 56 macros. During the run STATUS shows ``bist_running`` and a second
+       start is refused with ``apb_pslverr``. After it ``bist_done`` is set without ``bist_pass``, BIST_CYCLES
+       lies from 1 to 12,000, and every result fails at address 21. A second run clears the results at its
+       start and reports them again.
      - none
    * - top
-     - ``egress_stall``
-     - ``egr_ready`` held low for long spans while all tiles drain, each word checked
-     - DR-5
-   * - top
-     - ``bist``
-     - full BIST over APB, ingress offered throughout and not taken, ``bist_cycles``, traffic resumes after
-     - DR-7
-   * - top
-     - ``bist_stuck``
-     - a stuck bit in one macro of one tile, reported over APB
+     - ``bist`` with ``stuck_macro=u_tile_3.u_pbuf_1.u_ram``
+     - A stuck bit at address 200 of particle buffer 1 in tile 3 alone, with the same checks, one failing
+       result and 55 passing ones.
      - none
    * - top
-     - ``bist_busy``
-     - starts refused with ``apb_pslverr`` after a field tile alone, with egress stalled after a unit, with
-       words in the top, with a beat in the start's cycle, and while BIST runs
+     - ``bist_busy`` on ``top_fewblocks``
+     - Starts refused with ``apb_pslverr``, and ``bist_running`` clear after them, with a field tile alone in
+       the engine, with finished work held behind ``egr_ready`` low, and with each tile in turn holding only
+       its field tile (``engine_busy`` set, and clear once every unit has left). A start on the idle engine
+       then runs with the case offered throughout. ``ing_ready`` stays low for the length of the run, a
+       second start is refused, every macro passes, and the case completes afterwards. Last, the header of a
+       block for a unit that is not open is offered at successive cycles of a start. A start may be refused
+       only if the header was taken before it, the header must otherwise wait until BIST ends, and the sweep
+       must reach both outcomes.
      - DR-7, DR-14
    * - top
-     - ``reset_core``
-     - ``rst_n`` alone at minimum length in mid-traffic, outputs change only at ``clk`` edges, an access in the
-       first cycle after it
+     - ``egress_hold`` on ``top_fewblocks``
+     - ``egr_ready`` low for 20,000 cycles while every tile fills its merge queue, with no beat taken, then
+       ``egr_ready`` at 40% until every beat has left and matched the model.
+     - DR-5
+   * - top
+     - ``reset_core`` on ``top_fewblocks``
+     - ``rst_n`` alone at minimum length halfway through the egress, with a beat held by ``egr_ready`` low.
+       The case is offered again from the first cycle after the reset and must complete, and a core register
+       read right after it must complete, with zero data if refused. ``rst_n`` is then asserted in each
+       ``clk`` cycle of a STATUS read. Every read must complete, a refused one with zero data, one that ends
+       more than 50 ns after ``rst_n`` fell must be refused, and STATUS and ID must read correctly after it.
      - DR-15
    * - top
-     - ``reset_apb``
-     - ``presetn`` alone at minimum length during an access, the core keeps working, an access in the first
-       cycle after it
+     - ``reset_apb`` on ``top_fewblocks``
+     - ``presetn`` alone at minimum length during an access in mid-traffic, with ``pclk`` drifting against
+       ``clk``. An ID read in the first ``pclk`` cycle after it is answered, STATUS shows ``engine_busy``, and
+       the traffic completes. A BIST start written before ``presetn`` still runs and passes. ``presetn`` is
+       then asserted in each ``clk`` cycle of a STATUS read and of a BIST start that the core refuses while a
+       tile holds a field tile, and nothing may start.
      - DR-15
    * - top
-     - ``reset_both``
-     - both resets together at minimum length
-     - DR-15
-   * - top
-     - ``reset_handshake``
-     - each reset in each cycle of an APB access to a core register
+     - ``reset_both`` on ``top_fewblocks``
+     - Both resets together at minimum length halfway through the egress, with a beat held, the case offered
+       again from the first cycle after ``rst_n`` rises and an ID read right after. Both resets are then
+       asserted in each ``clk`` cycle of a STATUS read, and last held while ``test_mode`` falls, after which
+       the case runs again.
      - DR-15
 
-The reset runs also check that ``ing_ready`` and ``egr_valid`` fall and rise at the edges that the interface
-manual gives, and that ``apb_pready`` changes only at ``pclk`` edges. Sign-off's gate-level runs start each
-run from random and all-ones states, which covers the resets from a random start state. Cases DR-9 to DR-13
-are covered by timing, layout and floorplan checks, as the design review lists.
+Sign-off repeats every run on the netlists from random and all-ones start states, which covers the first reset
+from a random state. Cases DR-9 to DR-13 are covered by timing, layout and floorplan checks, as the design
+review lists.
