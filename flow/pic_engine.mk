@@ -112,7 +112,7 @@ $(PE_NETLIST): $(PE_RTL) $(PE_SDC) $(TILE_SLOW_LIB) $(TOOLS_DIR)/synth.tcl
 	$(call PE_TIMESTAMP,synthesis start)
 	DESIGN_NAME=pic_engine SYNTH_DIR=$(PE_SYNTH) NUM_CORES=$(NUM_CORES) \
 	  SYNTH_LIBS="$(PE_LIBS)" SYNTH_DONT_USE="$(PE_SYNTH_DONT_USE)" \
-	  SYNTH_SOURCES="$(PE_RTL)" SYNTH_PARAMETERS="" SYNTH_KEEP_CELLS="" \
+	  SYNTH_SOURCES="$(PE_RTL)" SYNTH_PARAMETERS="" SYNTH_KEEP_CELLS="*u_bypass" \
 	  SYNTH_SDC=$(PE_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	  $(SYNTHESIS) > $(PE_SYNTH)/synth.log 2>&1 || { tail -20 $(PE_SYNTH)/synth.log; exit 1; }
 	$(call PE_TIMESTAMP,synthesis end)

@@ -14,7 +14,16 @@ module reset_sync (
         .q   (reset_n_synced)
     );
 
-    // scan takes the raw reset so the tester controls it directly
-    assign reset_n_out = test_mode ? reset_n_in : reset_n_synced;
+    // scan takes the raw reset so the tester controls it directly. The raw reset passes only this kept
+    // gate, so that case analysis on test_mode cuts it from the logic in the functional modes.
+    wire reset_n_bypass;
+
+    AND2x2_ASAP7_75t_R u_bypass (
+        .A (test_mode),
+        .B (reset_n_in),
+        .Y (reset_n_bypass)
+    );
+
+    assign reset_n_out = reset_n_bypass | (~test_mode & reset_n_synced);
 
 endmodule
