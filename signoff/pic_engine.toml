@@ -60,12 +60,6 @@ modes = ["func", "bist"]
 reason = "each reset is asserted and released through a two-stage synchronizer in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode passes each raw reset around its synchronizer, so the tester drives both resets directly while it shifts"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_register_cdc.src_request_q", "u_register_cdc.dst_ack_q", "u_register_cdc.dst_alive_q"]
 reason = "request, acknowledge and alive flags of the register handshake, each through its own two-stage synchronizer"
