@@ -9,3 +9,5 @@ tile-route-1,push_tile,final,35.9,0.0,9.3,0,0,4296,27241,729626f,slow corner set
 tile-signoff-1,push_tile,signoff,44.1,0.0,9.0,0,0,4295.8,27241,d3aded1,whole sign-off run: SIGNOFF PASS
 top-route-1,pic_engine,final,85.6,0.0,5.1,269 edges with free tracks,0,10660,70558,cc830ad,run F; flow constraints as in d3aded1; routed tile
 top-signoff-1,pic_engine,signoff,,,,,,,,d3aded1,whole run stopped before a verdict; timing stopped on a shift SDC error; ir 2.24% VDD and 2.57% VSS
+tile-route-2,push_tile,final,16.5,0.0,5.5,0,0,4245.8,27083,6017c16,outline sized for 52% routed; flow's slow setup and fast hold; routed utilization 51.7%
+tile-signoff-2,push_tile,signoff,23.3,0.0,4.8,0,0,4245.8,27083,6017c16,whole sign-off run: every check passed but record (outline moved the figures); record renewed by a partial run

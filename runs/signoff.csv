@@ -3,16 +3,16 @@ push_tile,bench_bist_cycles,10247
 push_tile,bench_multipliers,6
 push_tile,bench_particle_interval,10
 push_tile,bench_unit_gap_cycles,532
-push_tile,cell_area_um2,4295.81
-push_tile,core_area_um2,17552
-push_tile,die_area_um2,17738.8
+push_tile,cell_area_um2,4245.8
+push_tile,core_area_um2,18363.7
+push_tile,die_area_um2,18554.5
 push_tile,excepted_endpoints,0
 push_tile,exceptions,4
-push_tile,hold_slack_ns,0.009007
+push_tile,hold_slack_ns,0.004777
 push_tile,particle_slots,60
 push_tile,period_ns,1
 push_tile,power_mw,82.0421
-push_tile,setup_slack_ns,0.044126
+push_tile,setup_slack_ns,0.023261
 push_tile,synth_cells,23247
 push_tile,timed_endpoints,34410
 push_tile,wire_length_um,242227
