@@ -27,7 +27,7 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - The stream capacity is stated as one word a cycle each way. ``NUM_MULTIPLIERS`` is held within 4 to
        6, and a work unit holds at least five full blocks.
      - top ``workload`` on ``top_workload`` meets the throughput goal, top ``traffic`` on ``top_fewblocks``
-       reports the lower figure
+       reports the lower figure and holds it above the case's floor
    * - DR-2
      - Units sent one after another queue behind each tile's third block, and the engine runs at about a
        fifth of its rate. With nine open units the ninth field tile waits for a free tile while the blocks
@@ -36,7 +36,7 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - The sender rules (Penafiel-PIC interface, section Sender rules) limit the open units to eight, send
        blocks round robin one a unit, and set a minimum unit size. ``field_waiting`` shows a field tile
        that waits.
-     - top ``traffic`` on ``top_sequential``, top ``ninth`` on ``top_ninth``
+     - top ``traffic`` on ``top_sequential`` (rate held above its floor), top ``ninth`` on ``top_ninth``
    * - DR-3
      - Jz deposited at the midpoint of the whole path misses a node. A move from (2.9, 5.5) to (3.5, 6.1)
        has segments in cells (2, 5) and (3, 6), but its midpoint (3.2, 5.8) lies in cell (3, 5), whose node
@@ -67,7 +67,8 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - high
      - The contribution's least significant bit is set from the largest particle count of a unit, and
        ``tile_ctrl`` raises ``count_overflow`` for a unit beyond it.
-     - tile ``traffic`` on ``tile_onecell``, top ``framing`` on ``top_framing``
+     - tile ``traffic`` on ``tile_onecell``, top ``framing`` on ``top_framing``, both comparing the wrapped
+       sums node by node
    * - DR-7
      - BIST could start while a current tile still waited in the banks behind a stalled egress, with every
        credit home. Nothing stopped ingress or credits during BIST, so a field tile could be written through
@@ -131,7 +132,8 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - medium
      - The assertion of each reset is synchronized as well as its release. Outputs then change only
        at a clock edge and is timed to its port.
-     - top ``reset_core``, ``reset_apb`` and ``reset_both``, each on ``top_fewblocks``
+     - top ``reset_core``, ``reset_apb`` and ``reset_both``, each on ``top_fewblocks``, with the stream
+       outputs checked against ``clk`` edges and the APB outputs against ``pclk`` edges
    * - DR-16
      - The sender rules did not say when a unit closes. A sender that counted a unit closed at its last block
        could send a ninth field tile, which then blocked the ingress for about 2,230 cycles until a tile was
@@ -139,7 +141,8 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - medium
      - The rules now state that a unit stays open until its current tile has left, and that the sender goes
        on with the blocks of the other units meanwhile.
-     - top ``workload`` on ``top_workload``
+     - top ``workload`` on ``top_workload``, top ``ninth`` on ``top_ninth`` (a ninth field tile after the last
+       blocks of eight units waits with ``field_waiting`` set)
    * - DR-17
      - The four-word queue of DR-5 did not cover the loop from a spent egress credit to its return, which is
        seven cycles. One tile sent four words every seven cycles, and the egress, which carries one item at a

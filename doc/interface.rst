@@ -138,7 +138,8 @@ The sender must keep to these rules. The engine does not check them.
 * The particle blocks of the open units are sent in round robin, one block a unit. While a unit waits for its
   current tile, the sender goes on with the blocks of the other units.
 * A work unit holds at least five full blocks (1,280 particles) and at most 2,048 particles. A unit with more
-  sets ``count_overflow``; its currents are then not guaranteed.
+  sets ``count_overflow``, and its current sums may have wrapped. They are still the push arithmetic's sums
+  modulo 2^21.
 * The unit numbers of the open units differ. A block whose unit is not open in any tile is dropped and sets
   ``framing_error``.
 * A particle must lie in cells 1 to 13 before the push, and move less than one cell in each axis.

@@ -445,7 +445,7 @@ def add_rounds(stream, units):
                     stream.add(pm.block_item(unit, blocks[index], index == len(blocks) - 1))
 
 
-def write_engine_case(name, stream, engine, reset_beat=0):
+def write_engine_case(name, stream, engine, reset_beat=0, waiting_beat=0):
     status = engine.status
     egress_lines = []
     offsets = []
@@ -473,6 +473,7 @@ def write_engine_case(name, stream, engine, reset_beat=0):
     ]
     entries += [(f"egress_offset_tile{t}", offsets[t]) for t in range(pm.TILES)]
     entries += [(f"egress_beats_tile{t}", lengths[t]) for t in range(pm.TILES)]
+    entries.append(("waiting_beat", waiting_beat))
     write_counts(os.path.join(OUTPUT, f"{name}.counts.hex"), entries)
     print(f"{name}: {status.particles} particles, {units} units, {len(stream.beats)} ingress beats, "
           f"{len(egress_lines)} egress beats, outside {status.outside_count}, framing_error {status.framing_error}, "
@@ -532,16 +533,21 @@ def top_ninth():
     assert stalled.stalled and stalled.status.field_waiting
     assert all(not tile.egress for tile in stalled.tiles)
 
+    # after the reset, eight units of five blocks as the workload sends them, and a ninth field tile right
+    # after their last blocks, which waits until a tile is free. The tile of the first unit frees first, as the
+    # model assumes.
     reset_beat = len(stream.beats)
     after = Stream()
-    for unit, field_tile, blocks in workload_units(rng, 1, 5, [0x80]):
-        for item in unit_items(unit, field_tile, blocks):
-            after.add(item)
+    units = workload_units(rng, 9, 5, [0x80 + index for index in range(9)])
+    add_rounds(after, units[:pm.TILES])
+    waiting_beat = reset_beat + len(after.beats)
+    for item in unit_items(*units[pm.TILES]):
+        after.add(item)
     engine = run_engine(after)
-    check_assignment(engine, [0])
+    check_assignment(engine, list(range(pm.TILES)) + [0])
     stream.add_beats(after.beats)
     engine.status.field_waiting = stalled.status.field_waiting
-    write_engine_case("top_ninth", stream, engine, reset_beat=reset_beat)
+    write_engine_case("top_ninth", stream, engine, reset_beat=reset_beat, waiting_beat=waiting_beat)
 
 
 def outside_variant(rng, record):

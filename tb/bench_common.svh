@@ -57,10 +57,6 @@ task automatic break_rule(input int rule, input string text);
     rule_breaks[rule]++;
 endtask
 
-task automatic report_note(input string text);
-    $display("NOTE at %0.3f ns: %s", $realtime, text);
-endtask
-
 function automatic int unsigned plusarg_number(input string name, input int unsigned fallback);
     int unsigned value;
     if ($value$plusargs({name, "=%d"}, value))

@@ -7,7 +7,6 @@ module pic_engine_tb;
 localparam int MAX_BEATS = 32768;
 localparam int SPARE_BEAT = MAX_BEATS - 1;
 localparam int MAX_CASE_ITEMS = 512;
-localparam int UNIT_PARTICLE_LIMIT = 2048;
 localparam int MAX_GATES = 64;
 localparam int TILES = 8;
 localparam int MAX_TILE_BLOCKS = 64;
@@ -19,6 +18,11 @@ localparam int RULE_RESET_WINDOW = 0;
 localparam int RULE_HOLD = 1;
 localparam int RULE_READY_RATE = 2;
 localparam int RULE_PHASE = 3;
+localparam int RULE_APB_PHASE = 4;
+
+// a field tile that waits for a free tile must be taken whole within this many cycles after the first unit
+// closes: 256 for its beats at the ingress rate, and the rest for the dispatcher to see the free tile
+localparam int SERVE_CYCLES = 400;
 
 // a core access that completes this long after rst_n fell may still carry data, since the APB side sees
 // the core reset only through the core synchronizer and its own one
@@ -128,6 +132,7 @@ int gate_count;
 int reset_beat;
 int tile_offset [0:TILES-1];
 int tile_length [0:TILES-1];
+int waiting_beat;
 
 // role of each ingress beat, from the headers
 bit beat_payload_more [0:MAX_BEATS-1];
@@ -135,14 +140,15 @@ bit beat_block_end [0:MAX_BEATS-1];
 bit beat_field_start [0:MAX_BEATS-1];
 int beat_unit [0:MAX_BEATS-1];
 
-// items of the case, and the units whose currents the interface does not guarantee
+// items of the case, and the tile of each unit as the expected egress gives it (-1 for none, -2 for more
+// than one)
 int case_items;
 int case_item_first [0:MAX_CASE_ITEMS-1];
 int case_item_beats [0:MAX_CASE_ITEMS-1];
 int case_item_kind [0:MAX_CASE_ITEMS-1];
 int case_item_unit [0:MAX_CASE_ITEMS-1];
-int unit_particles [0:255];
-bit unit_over_limit [0:255];
+int case_item_count [0:MAX_CASE_ITEMS-1];
+int unit_tile [0:255];
 
 task automatic load_case();
     string path;
@@ -154,6 +160,7 @@ task automatic load_case();
     ingress_beats = counts[0];
     gate_count = counts[8];
     reset_beat = counts[9];
+    waiting_beat = counts[26];
     if (counts[0] == 32'hffffffff || counts[0] >= MAX_BEATS || counts[1] > MAX_BEATS || counts[8] > MAX_GATES) begin
         report_error({"case ", case_name, " is missing or too large"});
         finish_bench();
@@ -169,10 +176,6 @@ task automatic load_case();
     end
 
     // the length of an item follows from its header, whatever ing_last says
-    for (int unit = 0; unit < 256; unit++) begin
-        unit_particles[unit] = 0;
-        unit_over_limit[unit] = 1'b0;
-    end
     case_items = 0;
     beat = 0;
     while (beat < ingress_beats) begin
@@ -185,14 +188,8 @@ task automatic load_case();
             case_item_beats[case_items] = length;
             case_item_kind[case_items] = header[1:0];
             case_item_unit[case_items] = header[15:8];
+            case_item_count[case_items] = header[23:16] + 1;
             case_items++;
-        end
-        if (header[1:0] == 2'd0)
-            unit_particles[header[15:8]] = 0;
-        if (header[1:0] == 2'd1) begin
-            unit_particles[header[15:8]] += header[23:16] + 1;
-            if (unit_particles[header[15:8]] > UNIT_PARTICLE_LIMIT)
-                unit_over_limit[header[15:8]] = 1'b1;
         end
         for (int index = 0; index < length && beat + index < ingress_beats; index++) begin
             beat_payload_more[beat + index] = index > 0 && index < length - 1;
@@ -201,6 +198,21 @@ task automatic load_case();
             beat_unit[beat + index] = header[15:8];
         end
         beat += length;
+    end
+
+    for (int unit = 0; unit < 256; unit++)
+        unit_tile[unit] = -1;
+    for (int tile = 0; tile < TILES; tile++) begin
+        beat = tile_offset[tile];
+        while (beat < tile_offset[tile] + tile_length[tile]) begin
+            logic [255:0] header;
+            header = egress[beat][255:0];
+            if (unit_tile[header[15:8]] == -1 || unit_tile[header[15:8]] == tile)
+                unit_tile[header[15:8]] = tile;
+            else
+                unit_tile[header[15:8]] = -2;
+            beat += header[1:0] == 2'd2 ? 65 : 1 + (header[23:16] + 2) / 2;
+        end
     end
 endtask
 
@@ -217,6 +229,9 @@ longint last_egress_cycle;
 int beats_accepted;
 longint ready_mark;
 longint first_ready_after_mark;
+longint first_close_cycle;
+int watched_beat;
+longint watched_taken_cycle;
 
 // blocks as they were taken and as they left, per unit and per tile
 int unit_blocks_in [0:255];
@@ -233,6 +248,9 @@ task automatic clear_traffic();
     units_open = 0;
     beats_accepted = 0;
     first_accept_cycle = -1;
+    first_close_cycle = -1;
+    watched_beat = -1;
+    watched_taken_cycle = -1;
     for (int unit = 0; unit < 256; unit++) begin
         unit_closed[unit] = 1'b0;
         unit_blocks_in[unit] = 0;
@@ -324,6 +342,8 @@ always @(posedge clk) begin
             first_accept_cycle = now_cycle();
         payload_pending = beat_payload_more[offered_beat];
         payload_beat = offered_beat;
+        if (offered_beat == watched_beat)
+            watched_taken_cycle = now_cycle();
         if (beat_field_start[offered_beat])
             units_open++;
         if (beat_block_end[offered_beat] && unit_blocks_in[beat_unit[offered_beat]] < 32) begin
@@ -348,7 +368,7 @@ int item_left;
 int item_kind;
 int item_unit;
 int egress_taken;
-int overflow_mismatches;
+int current_group;
 
 task automatic drop_open_item();
     item_open = 1'b0;
@@ -364,6 +384,7 @@ task automatic take_egress_beat(input logic [256:0] beat);
         item_unit = beat[15:8];
         item_left = item_kind == 1 ? 1 + (beat[23:16] + 2) / 2 : item_kind == 2 ? 65 : 1;
         item_open = 1'b1;
+        current_group = 0;
         if (item_kind != 1 && item_kind != 2)
             report_error($sformatf("egress header of kind %0d", item_kind));
         if (item_kind == 1 && tile_blocks[item_tile] < MAX_TILE_BLOCKS) begin
@@ -379,9 +400,8 @@ task automatic take_egress_beat(input logic [256:0] beat);
         report_error($sformatf("tile %0d sent beat %h after its last expected one", item_tile, beat));
     end else begin
         index = tile_offset[item_tile] + tile_next[item_tile];
-        if (beat !== egress[index] && item_kind == 2 && item_left <= 64 && unit_over_limit[item_unit]
-                && beat[256] === egress[index][256])
-            overflow_mismatches++;
+        if (item_kind == 2 && item_left <= 64 && beat[256] === egress[index][256])
+            check_current_beat(beat[255:0], egress[index][255:0]);
         else if (beat !== egress[index])
             report_error($sformatf("tile %0d egress beat %0d: got last %b %h, expected last %b %h", item_tile,
                 tile_next[item_tile], beat[256], beat[255:0], egress[index][256], egress[index][255:0]));
@@ -392,10 +412,28 @@ task automatic take_egress_beat(input logic [256:0] beat);
         item_open = 1'b0;
         if (item_kind == 2) begin
             unit_closed[item_unit] = 1'b1;
+            if (first_close_cycle < 0)
+                first_close_cycle = now_cycle();
             if (units_open > 0)
                 units_open--;
         end
     end
+endtask
+
+// a current beat holds one 2x2 group of nodes, and each node is judged on its own
+task automatic check_current_beat(input logic [255:0] got, input logic [255:0] expected);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+        logic [63:0] got_node;
+        logic [63:0] expected_node;
+        got_node = got[64 * quarter +: 64];
+        expected_node = expected[64 * quarter +: 64];
+        if (got_node !== expected_node)
+            report_error($sformatf("tile %0d unit %0h node (%0d, %0d): got jx %0d jy %0d jz %0d bit 63 %b, expected jx %0d jy %0d jz %0d",
+                item_tile, item_unit, 2 * (current_group % 8) + quarter % 2, 2 * (current_group / 8) + quarter / 2,
+                $signed(got_node[20:0]), $signed(got_node[41:21]), $signed(got_node[62:42]), got_node[63],
+                $signed(expected_node[20:0]), $signed(expected_node[41:21]), $signed(expected_node[62:42])));
+    end
+    current_group++;
 endtask
 
 function automatic bit egress_complete();
@@ -434,6 +472,18 @@ always @(ing_ready or egr_valid)
     if (phase_watch && $realtime != last_clk_edge)
         break_rule(RULE_PHASE, $sformatf("ing_ready or egr_valid changed %0.3f ns after the last rising edge of clk",
             $realtime - last_clk_edge));
+
+// and the APB outputs only at a rising edge of pclk. Scan mode passes the raw resets around their
+// synchronizers, so the rule holds only with test_mode low.
+realtime last_pclk_edge;
+
+always @(posedge pclk)
+    last_pclk_edge = $realtime;
+
+always @(apb_pready or apb_pslverr or apb_prdata)
+    if (phase_watch && !test_mode && $realtime != last_pclk_edge)
+        break_rule(RULE_APB_PHASE, $sformatf("apb_pready, apb_pslverr or apb_prdata changed %0.3f ns after the last rising edge of pclk",
+            $realtime - last_pclk_edge));
 
 // APB master
 int apb_gap_max;
@@ -605,9 +655,6 @@ task automatic check_end_registers();
     expect_read(OUTSIDE_COUNT, counts[3], 32'hffffffff);
     expect_read(OVERFLOW_TILES, counts[5], 32'h000000ff);
     expect_read(ID, ID_VALUE, 32'hffffffff);
-    if (overflow_mismatches != 0)
-        report_note($sformatf("%0d current beats differ in units of more than 2,048 particles, whose currents are not guaranteed",
-            overflow_mismatches));
 endtask
 
 // resets
@@ -665,12 +712,70 @@ task automatic run_case(input int limit);
     wait_egress(limit);
 endtask
 
+// the least span of a case, from the first beat taken to the last beat out. The engine moves at most one word
+// a cycle into the tiles, a tile pushes at most one particle an interval after the particle has arrived, a
+// block waits for the buffer whose previous block must first have been pushed, and a current tile leaves after
+// the last push of its unit, at one word a cycle. Every latency is left out, so the real span is longer.
+function automatic longint least_span(input int interval);
+    longint words;
+    longint span;
+    longint push_end [0:TILES-1];
+    longint buffer_free [0:TILES-1][0:1];
+    int blocks [0:TILES-1];
+    words = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+        push_end[tile] = 0;
+        buffer_free[tile][0] = 0;
+        buffer_free[tile][1] = 0;
+        blocks[tile] = 0;
+    end
+    for (int item = 0; item < case_items; item++) begin
+        int tile;
+        longint start;
+        tile = unit_tile[case_item_unit[item]];
+        if (tile < 0 || case_item_kind[item] > 1)
+            continue;
+        if (case_item_kind[item] == 0) begin
+            words += 257;
+        end else begin
+            start = words > buffer_free[tile][blocks[tile] % 2] ? words : buffer_free[tile][blocks[tile] % 2];
+            words = start + 1 + case_item_count[item];
+            push_end[tile] = (push_end[tile] > start + 1 ? push_end[tile] : start + 1) + case_item_count[item] * interval;
+            buffer_free[tile][blocks[tile] % 2] = push_end[tile];
+            blocks[tile]++;
+        end
+    end
+    span = 0;
+    for (int tile = 0; tile < TILES; tile++)
+        if (blocks[tile] > 0 && push_end[tile] + 128 > span)
+            span = push_end[tile] + 128;
+    return span;
+endfunction
+
 // figures
 task automatic print_rate();
     real span;
+    longint least;
+    int interval;
     span = real'(last_egress_cycle - first_accept_cycle);
-    if (counts[2] > 0)
-        $display("FIGURE cycles_per_particle %0.3f", span / real'(counts[2]));
+    if (counts[2] == 0 || first_accept_cycle < 0) begin
+        report_error("no particle was taken, so cycles_per_particle was not measured");
+        return;
+    end
+    $display("FIGURE cycles_per_particle %0.3f", span / real'(counts[2]));
+
+    // six multipliers, the most that the plan allows, give the shortest interval, so the bound holds for
+    // every count that it allows. A record that is not pushed may take no interval.
+    interval = ceil_divide(55, plusarg_number("multipliers", 6));
+    if (counts[3] != 0) begin
+        report_error("the case has records that are not pushed, so cycles_per_particle cannot be bounded");
+        return;
+    end
+    least = least_span(interval);
+    $display("cycles_per_particle must be at least %0.3f at an interval of %0d cycles", real'(least) / real'(counts[2]),
+        interval);
+    if (span < real'(least))
+        report_error($sformatf("the case took %0.0f cycles, fewer than the least possible %0d", span, least));
 endtask
 
 task automatic print_throughput();
@@ -822,7 +927,62 @@ task automatic test_egress_hold();
     check_end_registers();
 endtask
 
-// DR-2: nine field tiles deadlock the engine, and rst_n recovers it
+// DR-16: a ninth field tile sent after the last blocks of eight open units waits with field_waiting set, and
+// is taken once the first of those units has closed
+task automatic watch_waiting_field();
+    logic [31:0] status;
+    bit error;
+    int reads;
+    int seen;
+    longint offered;
+    string served;
+    if (waiting_beat <= reset_beat || waiting_beat + 128 >= ingress_beats || !beat_field_start[waiting_beat]) begin
+        report_error($sformatf("beat %0d of the case does not start a waiting field tile", waiting_beat));
+        return;
+    end
+    watched_beat = waiting_beat + 128;
+    offered = now_cycle();
+    while (!(ing_valid && offered_beat == waiting_beat) && now_cycle() < offered + 100000)
+        next_cycle();
+    if (!(ing_valid && offered_beat == waiting_beat)) begin
+        report_error("the ninth field tile was never offered");
+        return;
+    end
+    offered = now_cycle();
+
+    // no unit may have closed yet, or the field tile would not need to wait
+    if (first_close_cycle >= 0)
+        report_error("a unit closed before the ninth field tile was offered");
+    reads = 0;
+    seen = 0;
+    while (watched_taken_cycle < 0 && now_cycle() < offered + 50000) begin
+        apb_read(STATUS, status, error);
+        reads++;
+        if (!error && status[0])
+            seen++;
+    end
+    if (watched_taken_cycle < 0) begin
+        report_error("the ninth field tile was not taken within 50,000 cycles of its offer");
+        return;
+    end
+    if (first_close_cycle >= 0 && first_close_cycle <= watched_taken_cycle)
+        served = $sformatf("%0d cycles after the first unit closed", watched_taken_cycle - first_close_cycle);
+    else
+        served = "before any unit closed";
+    $display("ninth field tile: offered at cycle %0d and taken whole %0d cycles later, %s; %0d of %0d STATUS reads showed field_waiting",
+        offered, watched_taken_cycle - offered, served, seen, reads);
+    if (seen == 0)
+        report_error("no STATUS read showed field_waiting while the ninth field tile waited");
+    if (first_close_cycle >= 0 && watched_taken_cycle > first_close_cycle + SERVE_CYCLES)
+        report_error($sformatf("the ninth field tile was taken whole %0d cycles after the first unit closed",
+            watched_taken_cycle - first_close_cycle));
+    apb_read(STATUS, status, error);
+    if (error || status[0])
+        report_error($sformatf("STATUS %h with pslverr %b after the ninth field tile was taken", status, error));
+endtask
+
+// DR-2: nine field tiles deadlock the engine, and rst_n recovers it. The case then sends eight units and a
+// ninth field tile after their last blocks, as in DR-16.
 task automatic test_ninth();
     logic [31:0] status;
     bit error;
@@ -843,6 +1003,7 @@ task automatic test_ninth();
     pulse_resets(1'b1, 1'b0, 0.4);
     next_cycle();
     start_case(reset_beat, ingress_beats);
+    watch_waiting_field();
     wait_egress(200000);
     check_end_registers();
 endtask
@@ -1383,6 +1544,9 @@ initial begin
     offered_beat = 0;
     first_accept_cycle = -1;
     last_egress_cycle = 0;
+    first_close_cycle = -1;
+    watched_beat = -1;
+    watched_taken_cycle = -1;
     beats_accepted = 0;
     ready_mark = -1;
     first_ready_after_mark = -1;
@@ -1402,9 +1566,10 @@ initial begin
     item_kind = 0;
     item_unit = 0;
     egress_taken = 0;
-    overflow_mismatches = 0;
+    current_group = 0;
     phase_watch = 1'b0;
     last_clk_edge = 0.0;
+    last_pclk_edge = 0.0;
     apb_busy = 1'b0;
     apb_started = 0.0;
     apb_finished = 0.0;

@@ -10,6 +10,8 @@ localparam int MERGE_DEPTH = 8;
 localparam int RESET_CYCLES = 64;
 localparam int IDLE_LATENCY = 4;
 localparam int STEADY_MARGIN = 200;
+localparam int BIST_LIMIT = 12000;
+localparam int BIST_WATCHDOG = 20000;
 localparam int RULE_CREDITS = 0;
 localparam int RULE_QUIET = 1;
 localparam int RULE_OVERRUN = 2;
@@ -105,7 +107,6 @@ int item_start [0:MAX_ITEMS-1];
 int item_length [0:MAX_ITEMS-1];
 int item_kind [0:MAX_ITEMS-1];
 int item_unit [0:MAX_ITEMS-1];
-int unit_particles [0:255];
 
 task automatic load_case();
     string path;
@@ -123,8 +124,6 @@ task automatic load_case();
     $readmemh({path, ".in.hex"}, in_words, 0, input_words - 1);
     $readmemh({path, ".out.hex"}, out_words, 0, output_words - 1);
 
-    for (index = 0; index < 256; index++)
-        unit_particles[index] = 0;
     items = 0;
     index = 0;
     while (index < input_words) begin
@@ -138,8 +137,6 @@ task automatic load_case();
         item_kind[items] = header[1:0];
         item_unit[items] = header[15:8];
         item_length[items] = header[1:0] == 2'd0 ? 257 : header[23:16] + 2;
-        if (header[1:0] == 2'd1)
-            unit_particles[header[15:8]] += header[23:16] + 1;
         index += item_length[items];
         items++;
     end
@@ -220,14 +217,31 @@ int expected_end;
 int reset_edges;
 int outside_pulses;
 int overflow_pulses;
-int overflow_mismatches;
 bit in_current;
-bit current_unchecked;
 int current_unit;
+int current_word;
 int blocks_out;
 longint block_out_cycle [0:MAX_ITEMS-1];
 int block_out_unit [0:MAX_ITEMS-1];
 int block_out_count [0:MAX_ITEMS-1];
+
+// a current word holds two nodes of one 2x2 group, and each node is judged on its own
+task automatic check_current_word(input logic [127:0] got, input logic [127:0] expected);
+    int group;
+    group = current_word / 2;
+    for (int a = 0; a < 2; a++) begin
+        logic [63:0] got_node;
+        logic [63:0] expected_node;
+        got_node = got[64 * a +: 64];
+        expected_node = expected[64 * a +: 64];
+        if (got_node !== expected_node)
+            report_error($sformatf("unit %0h node (%0d, %0d): got jx %0d jy %0d jz %0d bit 63 %b, expected jx %0d jy %0d jz %0d",
+                current_unit, 2 * (group % 8) + a, 2 * (group / 8) + current_word % 2,
+                $signed(got_node[20:0]), $signed(got_node[41:21]), $signed(got_node[62:42]), got_node[63],
+                $signed(expected_node[20:0]), $signed(expected_node[41:21]), $signed(expected_node[62:42])));
+    end
+    current_word++;
+endtask
 
 task automatic check_word(input logic [130:0] got);
     logic [130:0] expected;
@@ -243,7 +257,7 @@ task automatic check_word(input logic [130:0] got);
         compared[29:27] = expected[29:27];
         in_current = expected[1:0] == 2'd2;
         current_unit = expected[15:8];
-        current_unchecked = in_current && unit_particles[current_unit] > 2048;
+        current_word = 0;
         if (expected[1:0] == 2'd1 && blocks_out < MAX_ITEMS) begin
             block_out_cycle[blocks_out] = now_cycle();
             block_out_unit[blocks_out] = expected[15:8];
@@ -251,13 +265,11 @@ task automatic check_word(input logic [130:0] got);
             blocks_out++;
         end
     end
-    if (compared !== expected) begin
-        if (current_unchecked && compared[130:128] === expected[130:128] && expected[129:128] == 2'd2)
-            overflow_mismatches++;
-        else
-            report_error($sformatf("egress word %0d: got last %b kind %0d %h, expected last %b kind %0d %h",
-                expected_next, got[130], got[129:128], got[127:0], expected[130], expected[129:128], expected[127:0]));
-    end
+    if (expected[129:128] == 2'd2 && compared[130:128] === expected[130:128])
+        check_current_word(compared[127:0], expected[127:0]);
+    else if (compared !== expected)
+        report_error($sformatf("egress word %0d: got last %b kind %0d %h, expected last %b kind %0d %h",
+            expected_next, got[130], got[129:128], got[127:0], expected[130], expected[129:128], expected[127:0]));
     if (got[130] && in_current && units_open > 0)
         units_open = units_open - 1;
     expected_next++;
@@ -320,7 +332,6 @@ task automatic clear_state();
     blocks_sent = 0;
     blocks_out = 0;
     in_current = 1'b0;
-    current_unchecked = 1'b0;
     outside_pulses = 0;
     overflow_pulses = 0;
 endtask
@@ -368,9 +379,6 @@ task automatic check_totals();
         report_error($sformatf("outside pulsed %0d times, expected %0d", outside_pulses, counts[3]));
     if (overflow_pulses != counts[6])
         report_error($sformatf("count_overflow pulsed %0d times, expected %0d", overflow_pulses, counts[6]));
-    if (overflow_mismatches != 0)
-        report_note($sformatf("%0d current words differ in units of more than 2,048 particles, whose currents are not guaranteed",
-            overflow_mismatches));
 endtask
 
 task automatic run_whole_case(input int limit);
@@ -436,13 +444,16 @@ task automatic run_bist(output int cycles);
     if (bist_done)
         report_error("bist_done did not fall at the start of a run");
     waited = 4;
-    while (!bist_done && waited < 20000) begin
+    while (!bist_done && waited < BIST_WATCHDOG) begin
         next_cycle();
         waited++;
     end
     cycles = waited;
     if (!bist_done)
-        report_error("BIST did not finish within 20,000 cycles");
+        report_error($sformatf("BIST did not finish within %0d cycles", BIST_WATCHDOG));
+    else if (cycles > BIST_LIMIT)
+        report_error($sformatf("BIST took %0d cycles from the edge that took bist_start to bist_done, over the limit of %0d",
+            cycles, BIST_LIMIT));
 endtask
 
 task automatic check_bist_results(input int failing_macro, input int failing_address);
@@ -601,10 +612,9 @@ initial begin
     reset_edges = 0;
     outside_pulses = 0;
     overflow_pulses = 0;
-    overflow_mismatches = 0;
     in_current = 1'b0;
-    current_unchecked = 1'b0;
     current_unit = 0;
+    current_word = 0;
     blocks_sent = 0;
     blocks_out = 0;
     phase_watch = 1'b0;
