@@ -14,7 +14,8 @@ needs beyond it.
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout and the installed tools.
+``make`` (or ``make handoff``) builds both levels from a clean checkout and the installed tools, and gathers
+the views of each level in ``build/handoff/push_tile`` and ``build/handoff/pic_engine``.
 
 ==========  ===============================================  =================================================
 view        push tile                                        engine
@@ -25,7 +26,7 @@ LEF         abstract with pins and obstructions to M6        abstract with pins 
 Liberty     SS, TT and FF                                    SS, TT and FF
 netlist     final Verilog of the tile                        final Verilog of the top, with the tiles as
                                                              instances of ``push_tile``
-SPEF        one for each corner                              one for each corner, the top's nets only
+SPEF        one, for every corner                            one, for every corner, the top's nets only
 SDC         ``func``, ``bist`` and ``shift``                 ``func``, ``bist`` and ``shift``
 ==========  ===============================================  =================================================
 
@@ -35,8 +36,13 @@ that has only that corner loaded, from an SDC without driving cells. A view writ
 loaded carries the slow clock-to-output into the fast corner and hides hold faults at the next level, and a
 driving cell would be counted into each arc.
 
-The tile's views are used by the engine's sign-off run. The engine's views are meant for the chip, which
-places 16 engines.
+The kit has one set of extraction rules, so one SPEF serves every corner. The tile's views are used by the
+engine's sign-off run. The engine's views are meant for the chip, which places 16 engines.
+
+The mode constraints take their port references from the sign-off command's constraint helpers
+(``/opt/signoff/sdc.tcl``, sourced by each SDC), and the engine's also from ``port_reference.tcl``, which is
+handed over beside them. A chip flow that reads these SDC files needs both, or must replace each
+``-reference_pin`` with the mean clock arrival at the port registers that its own tree gives.
 
 Port budgets
 ------------

@@ -230,38 +230,58 @@ rule (a tap every 25 um in a checkerboard, and one at each end of a row segment)
 also 2,560 placement sites. The estimate then gives 52.1%. The first synthesis replaces the cell estimate, and
 ``NUM_MULTIPLIERS`` is chosen to bring the placed tile near the planned size.
 
+The floorplan script now derives the outline from the synthesized netlist, with every flip-flop counted as
+its scan cell, and from the growth that layout adds to the cells. The clock tree, hold buffers and timing
+repair added 9.9% to the cell area from the scan netlist to the routed tile (run ``tile-route-1``), which at
+first read 54.3% routed against an outline derived for 52% before that growth. The outline is therefore sized
+for the routed tile, with ``TILE_LAYOUT_GROWTH`` at 10%.
+
+=====================================================  ===================
+item (frozen RTL, ``NUM_MULTIPLIERS`` = 6)             figure
+=====================================================  ===================
+synthesized cells                                      23,247
+cell area as synthesized, flip-flops as scan cells     3,903.8 um2
+cell area routed (tile sign-off, ``cell_area_um2``)    4,245.8 um2
+macro area, three 256x128 and four 64x64               5,149.8 um2
+tap and end cells                                      about 3,100
+core at 52% of the routed tile                         135.216 x 135.810 um (18,364 um2)
+tile outline (die of the tile)                         136.080 x 136.350 um (18,555 um2)
+routed utilization (``make checks-targets``)           51.7%
+=====================================================  ===================
+
+The core edges stay on the grid of rows and M4 tracks that the memories need, and one row height and one M5
+step of margin keep the rails and straps off the tile's edge.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
-The 256x128 macro has all its pins on M4 along one long side, which limits it to R0, MY, MX and R180. Two of
-them cannot lie along one 138.24 um edge. The three therefore stand upright along the inner edge of the tile,
-flush with it. The field memory is nearest ``gather``. The four banks stand as two back-to-back pairs beside
-``deposit``, with their pins facing out. Each pin edge faces a channel at least 12 um wide, which holds the
-collars and read registers of the macros on it. A macro that touches no core edge keeps taps in the short rows
-beside it.
+Both macros have all their pins on M4 along one long side, the west side in R0, which limits them to R0, MY,
+MX and R180. Two 256x128 macros cannot lie along one edge of the tile. The three therefore stand upright
+along the inner (north) edge, flush with it. The field memory takes the north-west corner with its pins
+towards the gather channel, and the two particle buffers face each other across the centre channel, which
+also takes the clock pin. The four banks stand as two back-to-back pairs with their pins out, halfway up the
+band below the memories, and the deposit logic fills the channel between the pairs and the band west of them.
+A macro that touches no core edge keeps taps in the short rows beside it.
 
-The coordinates below are in the tile's frame, with the origin at its south-west corner and the inner edge at
-the north (y = 138.24), as the tile is placed in the south row. They give the lower-left corner of each
-macro's outline. The layout scripts in ``flow/`` place the macros by query and are the reference for the exact
-figures.
+The coordinates below are those of the routed tile, in its own frame with the origin at its south-west corner
+and the inner edge at the north (core top y = 136.08), as the tile is placed in the south row. They give the
+lower-left corner of each macro's outline. ``flow/push_tile/macro_placement.tcl`` derives them from the core
+by query.
 
-======  =================  ===========  ======  ======  =============================================
-m       macro              orientation  x (um)  y (um)  pins face
-======  =================  ===========  ======  ======  =============================================
-0       field memory       MY           40.72   54.24   east, centre channel (x 57.44 to 80.80)
-1       particle buffer 0  R0           80.80   54.24   west, centre channel
-2       particle buffer 1  MY           97.52   54.24   east, east channel (x 114.24 to 138.24)
-3       bank 0             R0           12.00   41.12   west, west channel (x 0 to 12.00)
-4       bank 1             MY           20.36   41.12   east, bank channel (x 28.72 to 40.72)
-5       bank 2             R0           12.00   69.12   west, west channel
-6       bank 3             MY           20.36   69.12   east, bank channel
-======  =================  ===========  ======  ======  =============================================
+======  =================  ===========  =======  ======  ================================================
+m       macro              orientation  x (um)   y (um)  pins face
+======  =================  ===========  =======  ======  ================================================
+0       field memory       MY           0.432    52.08   east, gather channel (x 17.15 to 39.31)
+1       particle buffer 0  MY           39.312   52.08   east, centre channel (x 56.03 to 80.35)
+2       particle buffer 1  R0           80.352   52.08   west, centre channel
+3       bank 0             R0           61.776   10.80   west
+4       bank 1             MY           70.136   10.80   east, pair channel (x 78.50 to 102.82)
+5       bank 2             R0           102.816  10.80   west, pair channel
+6       bank 3             MY           111.176  10.80   east, east channel (x 119.54 to 135.65)
+======  =================  ===========  =======  ======  ================================================
 
-The x positions follow from the west edge. The bank column is 16.72 um wide with a 12 um channel on each side,
-so the field memory starts at 40.72 um. The centre channel is placed symmetrically about the tile's clock pin
-at x = 69.12, which enters through it, and is 23.36 um wide for the collars of the field memory and buffer 0.
-The buffers stand back to back east of it, and the channel east of buffer 1 reaches the tile edge. The big
-macros span y 54.24 to 138.24. The bank column is 56 um tall and centred on y = 69.12.
+The centre channel is 24.3 um wide and holds the clock pin at x = 68.04, the middle of the inner edge. The
+pair channel is 24.3 um and the east channel 16.1 um, so every pin edge faces at least 12 um of logic.
 
 ``gather`` sits at the south end of the centre channel, ``deposit`` south-west beside the banks, and the
 multipliers in the middle of the datapath with their operand registers beside them. ``tile_ingress`` and
@@ -291,19 +311,22 @@ applies to the channels between tiles, not to the corridors along the die edge.
 The rows are 8 um apart and the columns 6 um apart. The central channel carries the clock trunk, and the
 column gaps carry no signals.
 
+The extents follow from the routed tile's outline of 136.080 x 136.350 um, with the band, the gaps and the
+rows snapped to the placement sites, the M5 tracks and the rows.
+
 =================  =====================================================
 region             extent (um, origin at the die's south-west corner)
 =================  =====================================================
 keep-out           x 0 to 30, y 0 to 30, halo to 32
-top band           x 0 to 44, y 32 to 320.48
-passage            x 32 to 44, y 0 to 32
-south corridor     x 44 to 614.96, y 0 to 18
-south row          y 18.00 to 156.24
-central channel    y 156.24 to 164.24
-north row          y 164.24 to 302.48
-north corridor     x 44 to 614.96, y 302.48 to 320.48
-tile columns       x = 44 + 144.24 c for c = 0 to 3
-die                614.96 x 320.48
+top band           x 0 to 44.064, y 32 to 316.98
+passage            x 32 to 44.064, y 0 to 32
+south corridor     x 44.064 to 606.96, y 0 to 18.09
+south row          y 18.09 to 154.44
+central channel    y 154.44 to 162.54
+north row          y 162.54 to 298.89
+north corridor     x 44.064 to 606.96, y 298.89 to 316.98
+tile columns       x = 44.064 + 142.128 c for c = 0 to 3, 6.048 um apart
+die                606.960 x 316.980 (192,394 um2)
 =================  =====================================================
 
 The south row is placed R0, with its data pins on its south edge, and the north row MX, with them on its north
@@ -425,7 +448,8 @@ tile ports, outside             600 ps                    60% of the period
 tile ports, inside              370 ps                    40% of the period less the setup uncertainty
 crossings, asynchronous inputs  1.0 ns maximum delay      specification
 port register spread            30 ps about the mean      kept on one balanced branch for each interface
-tile insertion delay            about 235 ps              estimate until the tile's timing view exists
+tile insertion delay            275 ps, slow corner       the routed tile's slow timing view (first
+                                                          estimate 235 ps)
 macro clock advance             60 ps                     50 ps macro hold plus 8 ps hold uncertainty
 SRAM read path                  about 300 ps              of 1,030 ps available
 forwarding loop                 about 500 ps              of 970 ps available
@@ -439,7 +463,7 @@ Clock trees
 ~~~~~~~~~~~
 
 The top clock trunk runs from ``clk`` at the middle of the west edge along the central channel. A balanced tap
-at each column (x = 113.12, 257.36, 401.60 and 545.84) drives the two tile clock pins of that column and
+at the middle of each column (x = 112.1, 254.2, 396.4 and 538.5) drives the two tile clock pins of that column and
 branches over the tiles on M7 to the corridor registers. The band's registers hang on a separate branch from
 the trunk's root, balanced to the corridor registers. Each tile's tree starts at its clock pin.
 
@@ -487,7 +511,22 @@ from the bumps through the thin M9 and M8 straps. The limit is therefore divided
 at the typical corner's 0.7 V) and 2% in the top grid (14 mV).
 
 Drop is computed with the specification's macro power of 8 mW for each 256x128 and 3 mW for each 64x64 macro,
-36 mW for each tile and 288 mW for the engine's macros. The whole engine is estimated at about 0.4 W.
+36 mW for each tile and 288 mW for the engine's macros. The whole engine was estimated at about 0.4 W. The
+workload's activity gives 81.5 mW for each routed tile and 0.68 W for the engine, about 3.5 W/mm2.
+
+======  =====================  =====================  ==================================================
+layer   width (um)             pitch of a net (um)    role
+======  =====================  =====================  ==================================================
+M7      0.544                  5.4                    straps over the tiles, landing on their M6 pins
+M8      2.0                    6.0                    straps over the whole die
+M9      2.0                    6.0                    straps over the whole die, fed at the bumps
+======  =====================  =====================  ==================================================
+
+The first grid had M7 straps at a 10.8 um pitch and 1.6 um M8 and M9 straps at 8 um, and dropped 2.24% on VDD
+and 2.57% on VSS at the workload's power. Repeating the drop analysis on that layout with rebuilt grids put
+the loss in the M7 straps and their vias to the tiles' pins: halving the M7 pitch gave 1.31% and 2.01%, and
+the wider M8 and M9 straps as well 1.13% and 1.32%. Each bump feeds every strap of its net under its 16 um
+pad at four points.
 
 Test
 ----
@@ -606,26 +645,37 @@ Every tile run holds the tile to these rules from its first reset on:
   (eight words),
 * ``idle`` is high after reset, low while a work unit is held, and high again once a case has left,
 * outputs change only at a rising edge of ``clk`` and pulse no more after the third cycle of reset,
-* egress words equal the model's in order (the header's tile field aside), and the ``outside`` and
-  ``count_overflow`` pulses of a whole case match the model's counts.
+* egress words equal the model's in order (the header's tile field aside), each node of a current word
+  judged on its own, and the ``outside`` and ``count_overflow`` pulses of a whole case match the model's
+  counts.
 
 Every top run starts with both resets at their minimum lengths and an ID read, and then holds the engine to
 these rules:
 
 * ``ing_ready`` and ``egr_valid`` change only at a rising edge of ``clk``, and an egress beat is neither
   changed nor withdrawn before it is taken,
+* ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` change only at a rising edge of ``pclk`` while
+  ``test_mode`` is low,
 * ``ing_ready`` is low in the cycle after each payload beat of an item except the last,
 * ``ing_ready`` and ``egr_valid`` are low from the third rising edge of ``clk`` after ``rst_n`` falls until
   the third after it rises,
-* the egress beats of each tile equal the model's in order, in any order between tiles,
+* the egress beats of each tile equal the model's in order, in any order between tiles, each node of a
+  current beat judged on its own,
 * a run that carries traffic ends with STATUS, OUTSIDE_COUNT, OVERFLOW_TILES and ID read against the case.
 
 The top's ``workload``, ``traffic``, ``egress_hold`` and ``reset_apb`` runs also read registers beside the
 streams. ID and unlisted addresses must read correctly, writes to unlisted addresses must not set
 ``apb_pslverr``, and a STATUS read must not set it either, must not show ``bist_running`` and must show
-``engine_busy`` while a unit is open. In both benches a current word of a unit of more than 2,048 particles
-that differs from the model is counted and reported apart, because the interface does not guarantee those
-currents.
+``engine_busy`` while a unit is open. The currents of units of more than 2,048 particles are judged like any
+others, because the sums wrap modulo 2^21 and their result does not depend on the order of the updates.
+
+The top's ``workload`` and ``traffic`` runs hold ``cycles_per_particle`` to a floor that the case itself sets.
+The bench walks the case's items in order and takes the least time that the stated limits allow: one word a
+cycle into the tiles, one particle an interval in each tile once the particle has arrived, a block sent only
+into a buffer whose previous block has been pushed, and a current tile of 129 words after the last push of
+its unit. The interval is that of six multipliers, the most that the plan allows, which give the shortest
+interval. Every latency is left out, so the real figure is always higher. The interface states no latency,
+so no ceiling is judged.
 
 .. list-table::
    :header-rows: 1
@@ -656,7 +706,8 @@ currents.
    * - tile
      - ``traffic`` on ``tile_onecell``
      - A full block in one cell, whose currents need the forwarded sum on every node, and two units above
-       2,048 particles, which must give exactly two ``count_overflow`` pulses.
+       2,048 particles, which must give exactly two ``count_overflow`` pulses. The sums of the second pass
+       2^20 and wrap, and every node must equal the model's.
      - DR-6
    * - tile
      - ``traffic`` on ``tile_short``
@@ -670,9 +721,10 @@ currents.
      - DR-5
    * - tile
      - ``bist`` on ``tile_short``
-     - ``bist_done`` falls at the start and rises within 20,000 cycles, every macro passes with a first
-       failing address of zero, and ``bist_cycles`` is printed. The case then runs on memories that hold BIST
-       patterns, ``bist_done`` stays high through it, and a second BIST passes.
+     - ``bist_done`` falls at the start and rises at most 12,000 cycles after the edge that took
+       ``bist_start``, every macro passes with a first failing address of zero, and ``bist_cycles`` is
+       printed. The case then runs on memories that hold BIST patterns, ``bist_done`` stays high through it,
+       and a second BIST passes within the same limit.
      - none
    * - tile
      - ``bist`` with ``stuck_macro=u_field.u_ram``
@@ -705,31 +757,37 @@ currents.
      - ``workload`` on ``top_workload``
      - 32 units of five full blocks in rounds of eight, each field tile after the first eight sent only once
        the unit eight places before it has closed. All eight tiles must push, ``particle_interval`` must lie
-       from ceil(55 / ``multipliers``) to less than half a cycle above it, and ``unit_gap_cycles`` and
-       ``cycles_per_particle`` are printed. Its activity gives the power figure.
+       from ceil(55 / ``multipliers``) to less than half a cycle above it, ``unit_gap_cycles`` is printed, and
+       ``cycles_per_particle`` is printed and must not fall below its floor of 1.35. Its activity gives the
+       power figure.
      - DR-1, DR-4, DR-16, DR-17
    * - top
      - ``traffic`` on ``top_fewblocks``
-     - One unit of two full blocks in each tile, with ``egr_ready`` at random and ingress gaps, and
-       ``cycles_per_particle`` printed.
+     - One unit of two full blocks in each tile, with ``egr_ready`` at random and ingress gaps.
+       ``cycles_per_particle`` is printed and must not fall below its floor of 2.22.
      - DR-1
    * - top
      - ``traffic`` on ``top_sequential``
-     - Two units of five full blocks sent one after the other, and ``cycles_per_particle`` printed.
+     - Two units of five full blocks sent one after the other. ``cycles_per_particle`` is printed and must
+       not fall below its floor of 8.35. The floor is high because the second unit queues behind the first
+       unit's last block, which waits for a buffer until three blocks of the first unit have been pushed.
      - DR-2
    * - top
      - ``ninth`` on ``top_ninth``
      - Nine field tiles and the first blocks of eight units. Once no beat has been taken for 3,000 cycles, no
        egress beat may have left and STATUS must show ``field_waiting`` and ``engine_busy``. ``rst_n`` then
-       recovers the engine, and a unit of five blocks sent after it must match the model.
-     - DR-2
+       recovers the engine. Eight units of five blocks follow, and a ninth field tile is offered right after
+       their last blocks, before any of them has closed. STATUS is read while it waits, and at least one read
+       must show ``field_waiting``. The field tile must be taken whole within 400 cycles after the first unit
+       closes, ``field_waiting`` must then read clear, and all nine units must match the model.
+     - DR-2, DR-16
    * - top
      - ``framing`` on ``top_framing``
      - Headers of kinds 2 and 3, a block for a unit that is not open, ``ing_last`` set inside a block and
        clear at a block's end, records that break the not-pushed rule and a unit above 2,048 particles, all
-       dropped or flagged as the model gives. Each sticky STATUS bit is then cleared alone (bit 3 with
-       OUTSIDE_COUNT, bit 1 leaving OVERFLOW_TILES), other bits of STATUS_CLEAR change nothing, and unlisted
-       addresses read zero and ignore writes.
+       dropped or flagged as the model gives. The currents of that unit must equal the model's sums. Each
+       sticky STATUS bit is then cleared alone (bit 3 with OUTSIDE_COUNT, bit 1 leaving OVERFLOW_TILES),
+       other bits of STATUS_CLEAR change nothing, and unlisted addresses read zero and ignore writes.
      - DR-6
    * - top
      - ``bist`` with ``stuck_macro=u_ram``
