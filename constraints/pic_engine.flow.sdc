@@ -66,13 +66,12 @@ set_input_delay {*}$apb -max 100 [get_ports presetn]
 set_input_delay {*}$apb -min 0 [get_ports presetn]
 
 # each reset is asynchronous to its clock and enters only the first stage of its synchronizer, so the
-# path is bounded instead of timed, and its hold check is cut
+# path is bounded instead of timed. Its hold check stays, because mode shift times both resets as inputs
+# of the tester's clock
 set core_reset_sync [get_pins -hierarchical *u_rst_sync_core.u_sync.stage1_q*/D]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
-set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
 set apb_reset_sync [get_pins -hierarchical *u_rst_sync_apb.u_sync.stage1_q*/D]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_sync
-set_false_path -hold -from [get_ports presetn] -to $apb_reset_sync
 
 # clk and pclk are asynchronous and every path between them passes a synchronizer or is held by one,
 # so the path is bounded to one core period instead of timed. Its hold check stays, with both clocks in
@@ -86,6 +85,8 @@ set_input_delay {*}$core -max 400 $test_enables
 set_input_delay {*}$core -min 0 $test_enables
 
 # both change only while the tester shifts at 10 ns and are held by case analysis in the other modes,
-# so the layout gives their setup ten core periods (sign-off times them in mode shift alone)
-set_multicycle_path -setup 10 -from $test_enables
-set_multicycle_path -hold 9 -from $test_enables
+# so the layout gives their setup ten core periods (sign-off times them in mode shift alone). Both
+# multipliers count launching clk periods, because counted in pclk periods at an APB register the hold
+# check would stand 81 ns after the launch
+set_multicycle_path -setup -start 10 -from $test_enables
+set_multicycle_path -hold -start 9 -from $test_enables

@@ -68,7 +68,9 @@ export PRE_CTS_TCL = $(ENGINE_FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/post_clock_tree.tcl
 export ENGINE_SDC_FILE := $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 5
+# hold is repaired to 15 ps: the routed engine read up to 9 ps less hold
+# slack with extracted parasitics than the flow's last repair on global routes
+export HOLD_SLACK_MARGIN = 15
 
 # routing. The hook after global route evens out the clock branches again
 # and then repairs timing, so the stage's own repair is left out
