@@ -5,6 +5,9 @@ endif
 include $(PIC_ENGINE_ROOT)/tools/pic_engine_layout.mk
 
 NUM_CORES ?= 4
+
+# synthesis and layout repeat exactly only at a fixed thread count
+PE_FLOW_CORES := 6
 FLOW_HOME ?= /opt/orfs/flow
 
 PE_FLOW := $(PIC_ENGINE_ROOT)/flow/pic_engine
@@ -49,7 +52,7 @@ PE_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* IC
 PE_LIBS := $(call pe_cell_libs,SS) $(TILE_SLOW_LIB)
 
 PE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PE_FLOW)/config.mk WORK_HOME=$(PE_BUILD) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(PE_FLOW)/config.mk WORK_HOME=$(PE_BUILD) NUM_CORES=$(PE_FLOW_CORES) \
   SDC_FILE=$(PE_SDC) SYNTH_NETLIST_FILES=$(PE_NETLIST) FLOW_HOME=$(FLOW_HOME) \
   TILE_LEF=$(TILE_LEF) TILE_SLOW_LIB=$(TILE_SLOW_LIB)
 
@@ -110,7 +113,7 @@ $(PE_NETLIST): $(PE_RTL) $(PE_SDC) $(TILE_SLOW_LIB) $(TOOLS_DIR)/synth.tcl
 	rm -rf $(PE_SYNTH)
 	mkdir -p $(PE_SYNTH)
 	$(call PE_TIMESTAMP,synthesis start)
-	DESIGN_NAME=pic_engine SYNTH_DIR=$(PE_SYNTH) NUM_CORES=$(NUM_CORES) \
+	DESIGN_NAME=pic_engine SYNTH_DIR=$(PE_SYNTH) NUM_CORES=$(PE_FLOW_CORES) \
 	  SYNTH_LIBS="$(PE_LIBS)" SYNTH_DONT_USE="$(PE_SYNTH_DONT_USE)" \
 	  SYNTH_SOURCES="$(PE_RTL)" SYNTH_PARAMETERS="" SYNTH_KEEP_CELLS="*u_bypass" \
 	  SYNTH_SDC=$(PE_SDC) SYNTH_SDC_DIR=/opt/signoff \

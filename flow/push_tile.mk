@@ -3,6 +3,9 @@ include $(PUSH_TILE_ROOT)/tools/tools.mk
 include $(PUSH_TILE_ROOT)/tools/push_tile_layout.mk
 
 NUM_CORES ?= 4
+
+# synthesis and layout repeat exactly only at a fixed thread count
+TILE_FLOW_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 
 TILE_SCRIPTS := $(PUSH_TILE_ROOT)/flow/push_tile
@@ -33,7 +36,7 @@ TILE_MACRO_LIBS := $(TILE_KIT)/lib/NLDM/fakeram_256x128.lib $(TILE_KIT)/lib/NLDM
 TILE_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
 
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TILE_SCRIPTS)/config.mk WORK_HOME=$(TILE_BUILD) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(TILE_SCRIPTS)/config.mk WORK_HOME=$(TILE_BUILD) NUM_CORES=$(TILE_FLOW_CORES) \
   SDC_FILE=$(TILE_SDC) SYNTH_NETLIST_FILES=$(TILE_NETLIST) FLOW_HOME=$(FLOW_HOME)
 
 TILE_VIEW_DIR := $(TILE_BUILD)/views
@@ -86,7 +89,7 @@ $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) $(TOOLS_DIR)/synth.tcl
 	rm -rf $(TILE_SYNTH)
 	mkdir -p $(TILE_SYNTH)
 	$(call TILE_TIMESTAMP,synthesis start)
-	DESIGN_NAME=push_tile SYNTH_DIR=$(TILE_SYNTH) NUM_CORES=$(NUM_CORES) \
+	DESIGN_NAME=push_tile SYNTH_DIR=$(TILE_SYNTH) NUM_CORES=$(TILE_FLOW_CORES) \
 	  SYNTH_LIBS="$(TILE_CELL_LIBS) $(TILE_MACRO_LIBS)" SYNTH_DONT_USE="$(TILE_SYNTH_DONT_USE)" \
 	  SYNTH_SOURCES="$(TILE_RTL)" SYNTH_PARAMETERS="$(TILE_PARAMETERS)" \
 	  SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_KEEP_CELLS="*u_bist_sel_buf" \
