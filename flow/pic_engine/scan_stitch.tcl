@@ -29,10 +29,50 @@ proc clock_port {inst} {
     flow_fail "no clock port found behind [$inst getName]"
 }
 
-# no chain ends on a register that samples a port or on the first stage
-# of a synchronizer
+# no chain ends on a register that samples a port or on a stage of a
+# synchronizer, so that the pairs below stay together
 proc may_end_chain {inst} {
-    return [expr {![samples_port $inst] && ![string match {*.stage1_q*} [$inst getName]]}]
+    return [expr {![samples_port $inst] && ![string match {*.stage[12]_q*} [$inst getName]]}]
+}
+
+# the first stage of a synchronizer must feed its second stage alone, so the
+# second stage follows it in the chain, taken from wherever it was ordered
+proc pair_synchronizers {chains} {
+    set second {}
+    foreach chain $chains {
+        foreach inst $chain {
+            if {[string match {*.stage2_q*} [$inst getName]]} {
+                dict set second [$inst getName] $inst
+            }
+        }
+    }
+    set chains [lmap chain $chains {
+        lmap inst $chain {
+            if {[string match {*.stage2_q*} [$inst getName]]} continue
+            set inst
+        }
+    }]
+    set paired {}
+    foreach chain $chains {
+        set result {}
+        foreach inst $chain {
+            lappend result $inst
+            set name [$inst getName]
+            if {[string match {*.stage1_q*} $name]} {
+                set partner [string map {.stage1_q .stage2_q} $name]
+                if {![dict exists $second $partner]} {
+                    flow_fail "no second stage $partner for $name"
+                }
+                lappend result [dict get $second $partner]
+                dict unset second $partner
+            }
+        }
+        lappend paired $result
+    }
+    if {[dict size $second] > 0} {
+        flow_fail "second stages without a first: [dict keys $second]"
+    }
+    return $paired
 }
 
 # a chain runs out along the outer half of its band and corridor and comes
@@ -116,11 +156,11 @@ set band_width [dict get $geometry band_width]
 set south_chain [route_order $south $split_y 0 [dict get $geometry south_y] $band_width 1]
 set north_chain [route_order $north $split_y [dict get $geometry north_top] [dict get $geometry die_height] \
     $band_width -1]
-set south_chain [fix_chain_end $south_chain]
-set north_chain [fix_chain_end $north_chain]
-
 set apb_chain [lmap entry [lsort -integer -decreasing -index 1 \
     [lmap inst $apb_cells {list $inst [lindex [inst_center $inst] 1]}]] {lindex $entry 0}]
+lassign [pair_synchronizers [list $south_chain $north_chain $apb_chain]] south_chain north_chain apb_chain
+set south_chain [fix_chain_end $south_chain]
+set north_chain [fix_chain_end $north_chain]
 
 connect_chain $south_chain {test_scan_in[32]} {test_scan_out[32]}
 
