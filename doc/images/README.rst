@@ -6,5 +6,6 @@ by hand. ``push_tile_placed.png`` shows the push tile after detailed placement a
 after routing, without the supply grid. ``pic_engine_placed.png`` and ``pic_engine_routed.png`` show the
 engine, with its placement density, since single cells are below a pixel at that size.
 
-The pictures committed here were drawn from the layouts of commit ``a1f5cf8``: the tile at 52% routed
-utilization and the engine with its second grid, the kept reset bypass and the hold repair of that commit.
+The pictures committed here were drawn from the layouts of commit ``017a9f1``: the tile at 52% routed
+utilization and the engine with its second grid, the kept reset bypass, the hold repair and the scan order of
+that commit.
