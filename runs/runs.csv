@@ -11,3 +11,8 @@ top-route-1,pic_engine,final,85.6,0.0,5.1,269 edges with free tracks,0,10660,705
 top-signoff-1,pic_engine,signoff,,,,,,,,d3aded1,whole run stopped before a verdict; timing stopped on a shift SDC error; ir 2.24% VDD and 2.57% VSS
 tile-route-2,push_tile,final,16.5,0.0,5.5,0,0,4245.8,27083,6017c16,outline sized for 52% routed; flow's slow setup and fast hold; routed utilization 51.7%
 tile-signoff-2,push_tile,signoff,23.3,0.0,4.8,0,0,4245.8,27083,6017c16,whole sign-off run: every check passed but record (outline moved the figures); record renewed by a partial run
+top-route-2G,pic_engine,final,,,,edges over the reduced capacity with free tracks,0,,74180,9ecc45d,second grid; tile of tile-route-2; 37070 repair buffers
+top-route-2H,pic_engine,final,,,,edges over the reduced capacity with free tracks,0,,68644,0fda07c,HB delay cells allowed; hold timed between clk and pclk; 31579 repair buffers
+top-route-2I,pic_engine,final,3.8,0.0,3.5,edges over the reduced capacity with free tracks,0,,70399,f24974f,kept reset bypass; multicycles in clk periods; reset hold timed; margin 15 ps; flat timing figures
+top-signoff-2,pic_engine,signoff,160.6,0.0,-101.5,,,,68644,d3836aa,whole run stopped at 75 min; crossings failed on presetn and the shift entry; hold missed on APB inputs and resets
+top-signoff-3,pic_engine,signoff,5.9,0.0,5.4,,,,70399,a1f5cf8,whole run stopped at 18 min; crossings failed on the scan order after the APB reset synchronizer
