@@ -292,7 +292,9 @@ Resets
 ``rst_n`` resets everything in the ``clk`` domain, the tiles included, and ``presetn`` everything in the
 ``pclk`` domain. Each reset's assertion and its release pass a two-stage synchronizer in its own domain, so
 every output changes only at a clock edge. The minimum length of ``rst_n`` is 64 ``clk`` cycles and that of
-``presetn`` 8 ``pclk`` cycles. The clocks run during reset.
+``presetn`` 8 ``pclk`` cycles. The clocks run during reset. With ``test_mode`` high, each reset passes around
+its synchronizer instead and acts at the next rising edge of its clock, so that a tester drives the registers'
+reset directly.
 
 ``rst_n`` alone drops every item in flight in the engine, clears every tile, its banks' state and the
 dispatcher's credits to their start values, and clears STATUS, OUTSIDE_COUNT, OVERFLOW_TILES and the BIST
