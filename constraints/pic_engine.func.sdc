@@ -58,8 +58,17 @@ set_output_delay {*}$apb -min 0 $apb_out
 
 # scan chains carry nothing outside shift, and the tester drives them at 10 ns there, so here they
 # keep only a short outside budget that holds every port timed
-set_input_delay {*}$core -max 100 [get_ports test_scan_in*]
-set_input_delay {*}$core -min 0 [get_ports test_scan_in*]
+set core_scan_in {}
+for {set chain 0} {$chain < 33} {incr chain} {
+    lappend core_scan_in [get_ports "test_scan_in\[$chain\]"]
+}
+set_input_delay {*}$core -max 100 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+
+# chain 33 starts on the APB registers, so its input counts from pclk's mean arrival and keeps its hold
+# check, which is cut between the two clocks
+set_input_delay {*}$apb -max 100 [get_ports {test_scan_in[33]}]
+set_input_delay {*}$apb -min 0 [get_ports {test_scan_in[33]}]
 set_output_delay {*}$core -max 100 [get_ports test_scan_out*]
 set_output_delay {*}$core -min 0 [get_ports test_scan_out*]
 
