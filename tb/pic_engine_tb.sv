@@ -1477,6 +1477,75 @@ task automatic test_reset_apb();
     check_end_registers();
 endtask
 
+// test_mode high: each reset passes around its synchronizer and acts at the next rising edge of its clock.
+// That moves the stream window of rst_n, so the bench checks the outputs here itself.
+task automatic test_reset_bypass();
+    bit seen;
+    stream_watch = 1'b0;
+    test_mode = 1'b1;
+    pulse_resets(1'b1, 1'b1, 0.5);
+    repeat (4) next_pclk();
+    apb_gap_max = 0;
+    expect_read(STATUS, 32'd0, 32'h000000ff);
+    expect_read(ID, ID_VALUE, 32'hffffffff);
+
+    // presetn in the setup phase and in each cycle of the access phase of an ID read. The read before leaves
+    // the ID on apb_prdata and this one would answer two edges after the access phase begins, so a reset
+    // that acts late shows on apb_prdata or apb_pready.
+    for (int cycles = 0; cycles < 3; cycles++) begin
+        next_pclk();
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = ID;
+        repeat (cycles) begin
+            next_pclk();
+            apb_penable = 1'b1;
+        end
+        #(0.3 * pclk_ns);
+        presetn = 1'b0;
+        for (int cycle = 1; cycle <= APB_RESET_CYCLES; cycle++) begin
+            next_pclk();
+            apb_penable = 1'b1;
+            if ({apb_pready, apb_pslverr, apb_prdata} !== 34'd0)
+                report_error($sformatf("test mode, presetn %0d cycles into an ID read: pready %b pslverr %b prdata %h at pclk edge %0d after it fell",
+                    cycles, apb_pready, apb_pslverr, apb_prdata, cycle));
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        #(0.3 * pclk_ns);
+        presetn = 1'b1;
+        expect_read(ID, ID_VALUE, 32'hffffffff);
+    end
+
+    // rst_n alone, from an idle engine whose ing_ready is seen high first
+    seen = 1'b0;
+    repeat (4) begin
+        next_cycle();
+        seen |= ing_ready;
+    end
+    if (!seen)
+        report_error("test mode: ing_ready stayed low on the idle engine before rst_n fell");
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    on_core_reset();
+    for (int cycle = 1; cycle <= RESET_CYCLES; cycle++) begin
+        next_cycle();
+        if (ing_ready !== 1'b0 || egr_valid !== 1'b0)
+            report_error($sformatf("test mode: ing_ready %b egr_valid %b at clk edge %0d after rst_n fell", ing_ready,
+                egr_valid, cycle));
+    end
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    seen = 1'b0;
+    repeat (8) begin
+        next_cycle();
+        seen |= ing_ready;
+    end
+    if (!seen)
+        report_error("test mode: ing_ready stayed low for 8 cycles after rst_n rose");
+endtask
+
 task automatic test_reset_both();
     logic [31:0] value;
     bit error;
@@ -1508,6 +1577,7 @@ task automatic test_reset_both();
     start_case(0, ingress_beats);
     wait_egress(300000);
     check_end_registers();
+    test_reset_bypass();
 endtask
 
 // watchdog
@@ -1609,6 +1679,7 @@ initial begin
         "reset_core": test_reset_core();
         "reset_apb": test_reset_apb();
         "reset_both": test_reset_both();
+        "reset_bypass": test_reset_bypass();
         default: report_error({"unknown test ", test_name});
     endcase
     repeat (10) next_cycle();
