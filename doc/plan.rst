@@ -610,6 +610,26 @@ figures from its ``workload`` run and ``bist_cycles`` from every run that comple
 figure from the workload run, or else from the first run that prints it, which for ``bist_cycles`` is
 ``bist`` on ``tile_short`` in the tile bench and ``bist`` with ``stuck_macro=u_ram`` in the top bench.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``695e919``, the last change to ``rtl/``, after both levels had been routed,
+taken to GDS and judged by whole sign-off runs in all three modes. From then on a change to ``rtl/`` needs a
+reason from a report, a review or a failing test, named in its commit. The frozen RTL gives these figures, from
+which the outline can join the limits as a goal:
+
+=============================================  ==========================================================
+item                                           figure
+=============================================  ==========================================================
+push tile, synthesized cells                   23,247
+push tile, cell area                           3,903.8 um2 synthesized (flip-flops as scan cells),
+                                               4,245.8 um2 routed
+push tile, macro area                          5,149.8 um2 (three 256x128 and four 64x64)
+push tile outline at 52% routed utilization    136.080 x 136.350 um, core 135.216 x 135.810 um
+engine top, synthesized cells                  30,886
+engine die                                     606.960 x 316.980 um
+=============================================  ==========================================================
+
 Verification
 ------------
 
@@ -838,7 +858,14 @@ so no ceiling is judged.
      - Both resets together at minimum length halfway through the egress, with a beat held, the case offered
        again from the first cycle after ``rst_n`` rises and an ID read right after. Both resets are then
        asserted in each ``clk`` cycle of a STATUS read, and last held while ``test_mode`` falls, after which
-       the case runs again.
+       the case runs again. The run ends with ``test_mode`` high and the stream rules off. Both resets are
+       pulsed, and STATUS and ID must then read correctly. ``presetn`` falls in the setup phase and in each
+       cycle of the access phase of an ID read, and ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` must
+       be low from the first rising edge of ``pclk`` after it falls. A reset that acts two edges late fails
+       this check, because the read before leaves the ID on ``apb_prdata`` and a read in its access phase
+       would be answered first. An ID read follows each. ``rst_n`` alone must hold ``ing_ready`` and
+       ``egr_valid`` low from the first rising edge of ``clk``, and ``ing_ready`` must rise again within
+       eight cycles after it. This last part also runs alone as ``reset_bypass``.
      - DR-15
 
 Sign-off repeats every run on the netlists from random and all-ones start states, which covers the first reset
