@@ -16,3 +16,4 @@ top-route-2H,pic_engine,final,,,,edges over the reduced capacity with free track
 top-route-2I,pic_engine,final,3.8,0.0,3.5,edges over the reduced capacity with free tracks,0,,70399,f24974f,kept reset bypass; multicycles in clk periods; reset hold timed; margin 15 ps; flat timing figures
 top-signoff-2,pic_engine,signoff,160.6,0.0,-101.5,,,,68644,d3836aa,whole run stopped at 75 min; crossings failed on presetn and the shift entry; hold missed on APB inputs and resets
 top-signoff-3,pic_engine,signoff,5.9,0.0,5.4,,,,70399,a1f5cf8,whole run stopped at 18 min; crossings failed on the scan order after the APB reset synchronizer
+top-signoff-4,pic_engine,signoff,25.8,0.0,7.9,edges over the reduced capacity with free tracks,0,192390,70527,017a9f1,whole run: 28 passed; constrained failed (fixed in 187a205 and passed in a partial run); levels and record failed on the run's setting; IR 1.17%/1.05% in a partial run with the tile's power
