@@ -50,3 +50,13 @@ with the macros 57 to 61 ps ahead of the register mean (``make push_tile-final``
 Setup slack fell by 21 ps. The worst paths at the slow corner in ``func`` now run inside the multipliers, from
 an operand register to the middle stage (``u_mul_array.g_mul[0].b_q`` to ``u_mul.mid_q``). Why these paths
 lost slack with the wider core was not analysed; the tile meets timing with that margin.
+
+A second whole run on the same tile, from a checkout at ``e4e2d64`` with the renewed record and the new benches, ended in SIGNOFF
+PASS in 12 minutes 44 seconds at ``-j 4``:
+
+.. code-block:: text
+
+   figures: bench_particle_interval=10 bench_unit_gap_cycles=532 bench_multipliers=6 bench_bist_cycles=10247
+            synth_cells=23247 die_area_um2=18555 core_area_um2=18364 cell_area_um2=4245.8 power_mw=81.471
+            setup_slack_ns=0.023261 hold_slack_ns=0.004777 timed_endpoints=34410 particle_slots=60
+   SIGNOFF PASS push_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

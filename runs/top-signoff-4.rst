@@ -76,6 +76,9 @@ and commit), gave each tile its own run's 81.5 mW:
 
 Against the first whole run's 2.24% and 2.57%, the second grid brings both rails well inside the top's 2%.
 
+After the tile's own whole run in the main checkout had ended in SIGNOFF PASS on the same GDS
+(``runs/tile-route-2.rst``), ``--only levels`` there passed 1 of 1.
+
 ``record`` failed because ``runs/signoff.csv`` holds no figures of the engine yet. They are written by a whole
 run with ``--record`` in the main checkout, which was not started: at 142 minutes it would not have ended
 within this pass.
@@ -83,4 +86,4 @@ within this pass.
 The run's other figures: ``bench_bist_cycles=10362``, ``bench_cycles_per_particle=1.571``,
 ``bench_unit_gap_cycles=1937``, ``synth_cells=30878``, die 192,390 um2, cell area 9,964 um2 at the top and
 723,820 um of signal wire. The engine is therefore not signed off. What remains is one whole run in the main
-checkout at the current commit, with ``--record``, after the tile's own whole run.
+checkout at the current commit, with ``--record``.
