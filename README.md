@@ -63,8 +63,8 @@ Closed:
 - the bit-accurate model and the generated cases in `tests/cases/`;
 - the RTL of both levels at full size, one module per file, frozen as of `695e919`;
 - both benches pass all their runs on the RTL, with coverage and mutants in CI (tile 100% of lines and
-  branches, 30 of 30 and 18 of 20 mutants in control logic; engine 99.4% of lines and 98.9% of branches, 29 of
-  30 and 18 of 20);
+  branches, 30 of 30 and 18 of 20 mutants in control logic; engine 99.4% of lines and 98.9% of branches, 30 of
+  30 and 19 of 20, in a CI run on a clean clone of `3a38121`);
 - constraints of both levels in `func`, `bist` and `shift`;
 - both levels routed to GDS, with a whole sign-off run each in all three modes (tile: SIGNOFF PASS; engine:
   28 checks passed, the three that failed are below);
@@ -81,7 +81,8 @@ Open (`signoff/pending` lists each with its figure):
 - the top logic's size, 30,886 synthesized cells against the plan's ceiling of 24,000;
 - the engine's 20,075 hold buffers of 70,527 cells: scan paths between neighbouring cells and input ports
   whose budget reference gets no reconvergence credit, over a top tree about 650 ps deep;
-- two engine mutants in the reset bypass survived the benches of `44004e2`; the `reset_both` run now drives `test_mode` high and catches both when applied by hand (`3a38121`), and sign-off's own draw has not run on it yet;
+- the engine's control mutant 94 (a collar's BIST write enable stuck at 1) still survives, as explained when
+  the bench landed; the two reset-bypass mutants that survived `44004e2` are caught since `3a38121`;
 - CI takes about 30 minutes on an idle machine against the aim of 20, most of it in the engine's mutants;
 - a weakness the bench review found and left: the ninth-field-tile run limits how late the field tile may be
   taken but, as the interface allows, does not require it to wait for a current tile to leave.
