@@ -7,7 +7,7 @@ tile of the same checkout) and judged with ``signoff run signoff/pic_engine.toml
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits beside that checkout, so nothing was compared)
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      1 of 1 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
