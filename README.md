@@ -22,7 +22,8 @@ utilization ended in SIGNOFF PASS at commit `e4e2d64`, whose tile layout is that
 lvs, crossings, gatesim and mutants, and failed three that are not about the layout. One constraint was fixed
 in `187a205` and passed in a partial run on the same layout, and `levels` passes in the main checkout beside
 the tile's own run; `record` needs a whole run there with `--record`, which this pass did not make. The items still open stand in
-`signoff/pending`. Figures come from the commit that each row names.
+`signoff/pending`. This README describes main as of `25fb618`; its figures come from the commit that each
+row names.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
@@ -84,6 +85,10 @@ Open (`signoff/pending` lists each with its figure):
 - the engine's control mutant 94 (a collar's BIST write enable stuck at 1) still survives, as explained when
   the bench landed; the two reset-bypass mutants that survived `44004e2` are caught since `3a38121`;
 - CI takes about 30 minutes on an idle machine against the aim of 20, most of it in the engine's mutants;
+- checks not run or partly run: the clock-pin slew measurement does not apply, since no SDC limits
+  transition on clock paths (`make checks-targets` reports it as N/A); the engine's drc ran on 391 of its
+  1,952 windows, as the command samples a large die; the BIST run on the netlists is the sign-off's
+  gate-level run of the `bist` runs, and the project has no script of its own for it;
 - a weakness the bench review found and left: the ninth-field-tile run limits how late the field tile may be
   taken but, as the interface allows, does not require it to wait for a current tile to leave.
 
