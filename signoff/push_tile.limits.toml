@@ -36,3 +36,7 @@ max = 60.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+[[goal]]
+figure = "die_area_um2"
+max = 18555.0
