@@ -11,8 +11,8 @@ push_tile,exceptions,4
 push_tile,hold_slack_ns,0.004777
 push_tile,particle_slots,60
 push_tile,period_ns,1
-push_tile,power_mw,82.0421
+push_tile,power_mw,81.4708
 push_tile,setup_slack_ns,0.023261
 push_tile,synth_cells,23247
 push_tile,timed_endpoints,34410
-push_tile,wire_length_um,242227
+push_tile,wire_length_um,242093
