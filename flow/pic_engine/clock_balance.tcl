@@ -121,10 +121,40 @@ proc remove_delay_cell {root} {
     }
 }
 
-# branches are evened out by delay cells ahead of their branch buffer, at
-# the slow corner. A tile pin is aimed earlier than the registers by the
-# tile's insertion delay, so that the tile's port registers and the
-# corridor registers clock together. A branch that is late loses cells
+# parent node of a branch buffer or node: the node that drives its delay
+# chain, or nothing
+proc clock_parent {inst} {
+    set chain [delay_chain $inst]
+    set first [expr {[llength $chain] > 0 ? [lindex $chain end] : $inst}]
+    set driver [driver_iterm [[input_iterm $first] getNet]]
+    if {$driver ne "" && [regexp {^clkbuf_(node_.+|trunk_tap_[0-9]+)$} [[$driver getInst] getName]]} {
+        return [$driver getInst]
+    }
+    return ""
+}
+
+# changes the delay chain ahead of a branch buffer or node by a number of
+# cells, and gives the change that was made
+proc change_chain {inst count} {
+    if {$count > 0} {
+        for {set index 0} {$index < $count} {incr index} {
+            add_delay_cell $inst
+        }
+        return $count
+    }
+    set count [expr {max($count, -[llength [delay_chain $inst]])}]
+    for {set index 0} {$index < -$count} {incr index} {
+        remove_delay_cell $inst
+    }
+    return $count
+}
+
+# branches are evened out by delay cells at the slow corner. A tile pin is
+# aimed earlier than the registers by the tile's insertion delay, so that
+# the tile's port registers and the corridor registers clock together. The
+# cells that every branch below a node needs stand ahead of that node, so
+# that neighbouring branches share them as common clock path, and each
+# branch buffer keeps only the rest. A branch that is late loses cells
 # where it has some, so the tree is no later than its slowest branch
 proc balance_branches {parasitics report_file} {
     set block [ord::get_db_block]
@@ -132,19 +162,35 @@ proc balance_branches {parasitics report_file} {
     puts [format "clock tree: the tile's insertion delay is %.1f ps" $tile_delay]
     set roots [dict create]
     set sinks [dict create]
+    set nodes [dict create]
     foreach inst [$block getInsts] {
-        if {[regexp {^clkbuf_(branch_(.+)|(tile_[0-9]+))$} [$inst getName] -> - branch tile]} {
-            set name [expr {$branch ne "" ? $branch : $tile}]
-            dict set roots $name $inst
-            dict set sinks $name [branch_sinks $inst]
-            dict set offsets $name [expr {$tile ne "" ? $tile_delay : 0.0}]
+        set name [$inst getName]
+        if {[regexp {^clkbuf_(branch_(.+)|(tile_[0-9]+))$} $name -> - branch tile]} {
+            set leaf [expr {$branch ne "" ? $branch : $tile}]
+            dict set roots $leaf $inst
+            dict set sinks $leaf [branch_sinks $inst]
+            dict set offsets $leaf [expr {$tile ne "" ? $tile_delay : 0.0}]
+        } elseif {[regexp {^clkbuf_(node_.+|trunk_tap_[0-9]+)$} $name]} {
+            dict set nodes $name $inst
         }
     }
     foreach inst [$block getInsts] {
-        if {[regexp {^clkbuf_(branch|tile|delay)} [$inst getName]]} {
+        if {[regexp {^clkbuf_(branch|tile|delay|node|trunk_tap)} [$inst getName]]} {
             $inst setDoNotTouch 0
         }
     }
+
+    # the tree of nodes above the branch buffers
+    set parents [dict create]
+    set children [dict create]
+    foreach element [concat [dict values $roots] [dict values $nodes]] {
+        set parent [clock_parent $element]
+        dict set parents [$element getName] $parent
+        if {$parent ne ""} {
+            dict lappend children [$parent getName] $element
+        }
+    }
+    set node_order [lsort -command [list compare_depth $parents] [dict values $nodes]]
 
     set cell_delay 22.0
     for {set round 0} {$round < 6} {incr round} {
@@ -153,7 +199,9 @@ proc balance_branches {parasitics report_file} {
         dict for {name root} $roots {
             set arrival [branch_arrival [dict get $sinks $name] slow]
             dict set arrivals $name $arrival
-            set earliest [expr {$arrival + [dict get $offsets $name] - [llength [delay_chain $root]] * $cell_delay}]
+            set cells [path_cells $root $parents]
+            dict set path_before $name $cells
+            set earliest [expr {$arrival + [dict get $offsets $name] - $cells * $cell_delay}]
             set target [expr {max($target, $earliest)}]
         }
         if {$round > 0} {
@@ -166,34 +214,51 @@ proc balance_branches {parasitics report_file} {
             }
         }
         set previous $arrivals
-        set changed [dict create]
+
+        # cells wanted by each branch, and by each node the least of its
+        # children's, the deepest nodes first
+        set wanted [dict create]
         dict for {name root} $roots {
             set short [expr {$target - [dict get $offsets $name] - [dict get $arrivals $name]}]
-            set count [expr {int(round($short / $cell_delay))}]
-            if {$count > 0} {
-                for {set index 0} {$index < $count} {incr index} {
-                    add_delay_cell $root
-                }
-                dict set changed $name $count
-            } elseif {$count < 0} {
-                set count [expr {max($count, -[llength [delay_chain $root]])}]
-                for {set index 0} {$index < -$count} {incr index} {
-                    remove_delay_cell $root
-                }
-                if {$count < 0} {
-                    dict set changed $name $count
-                }
+            dict set wanted [$root getName] [expr {int(round($short / $cell_delay))}]
+        }
+        foreach node $node_order {
+            if {![dict exists $children [$node getName]]} {
+                continue
+            }
+            set least {}
+            foreach child [dict get $children [$node getName]] {
+                lappend least [dict get $wanted [$child getName]]
+            }
+            set least [tcl::mathfunc::min {*}$least]
+            dict set wanted [$node getName] $least
+            foreach child [dict get $children [$node getName]] {
+                dict set wanted [$child getName] [expr {[dict get $wanted [$child getName]] - $least}]
             }
         }
-        puts [format "clock tree: round %d on %s parasitics, aim %.1f ps, %d branches changed, %.1f ps a cell" \
-            $round $parasitics $target [dict size $changed] $cell_delay]
-        if {[dict size $changed] == 0} {
+        set total_change 0
+        dict for {name count} $wanted {
+            if {$count != 0} {
+                incr total_change [expr {abs([change_chain [$block findInst $name] $count])}]
+            }
+        }
+
+        set changed [dict create]
+        dict for {name root} $roots {
+            set difference [expr {[path_cells $root $parents] - [dict get $path_before $name]}]
+            if {$difference != 0} {
+                dict set changed $name $difference
+            }
+        }
+        puts [format "clock tree: round %d on %s parasitics, aim %.1f ps, %d branches changed by %d cells, %.1f ps a cell" \
+            $round $parasitics $target [dict size $changed] $total_change $cell_delay]
+        if {$total_change == 0} {
             break
         }
     }
 
     foreach inst [$block getInsts] {
-        if {[regexp {^clkbuf_(trunk|tile|branch|delay)} [$inst getName]]} {
+        if {[regexp {^clkbuf_(trunk|tile|branch|delay|node)} [$inst getName]]} {
             $inst setDoNotTouch 1
         }
     }
@@ -205,8 +270,34 @@ proc balance_branches {parasitics report_file} {
     dict for {name root} $roots {
         set pins [dict get $sinks $name]
         set fast [expr {[llength [sta::scenes]] > 1 ? [branch_arrival $pins fast] : 0.0}]
-        puts $report [format "%-14s %5d sinks  arrival %7.1f ps slow, %7.1f ps fast  delay cells %d" $name \
-            [llength $pins] [branch_arrival $pins slow] $fast [llength [delay_chain $root]]]
+        puts $report [format "%-14s %5d sinks  arrival %7.1f ps slow, %7.1f ps fast  delay cells %d own, %d shared" \
+            $name [llength $pins] [branch_arrival $pins slow] $fast [llength [delay_chain $root]] \
+            [expr {[path_cells $root $parents] - [llength [delay_chain $root]]}]]
+    }
+    dict for {name node} $nodes {
+        puts $report [format "%-22s delay cells %d" $name [llength [delay_chain $node]]]
     }
     close $report
+}
+
+# delay cells on the path from the top node down to a branch buffer
+proc path_cells {inst parents} {
+    set cells 0
+    while {$inst ne ""} {
+        incr cells [llength [delay_chain $inst]]
+        set inst [dict get $parents [$inst getName]]
+    }
+    return $cells
+}
+
+proc node_depth {inst parents} {
+    set depth 0
+    while {[set inst [dict get $parents [$inst getName]]] ne ""} {
+        incr depth
+    }
+    return $depth
+}
+
+proc compare_depth {parents a b} {
+    return [expr {[node_depth $b $parents] - [node_depth $a $parents]}]
 }

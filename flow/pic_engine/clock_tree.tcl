@@ -1,5 +1,6 @@
 source $::env(ENGINE_FLOW_DIR)/geometry.tcl
 source $::env(COMMON_FLOW_DIR)/scan.tcl
+source $::env(ENGINE_FLOW_DIR)/clock_groups.tcl
 
 set block [ord::get_db_block]
 set geometry [engine_geometry]
@@ -18,53 +19,6 @@ proc place_clock_cell {master name x y} {
     return $inst
 }
 
-proc gated_registers {gate} {
-    set registers {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend registers [$iterm getInst]
-        }
-    }
-    return $registers
-}
-
-# registers and clock gates behind the combinational logic of a net, in one
-# direction. Nets wider than a bus enable are left out, so the scan enable
-# and the resets do not pull in the whole design
-proc registers_beside {nets direction} {
-    set found [dict create]
-    set seen [dict create]
-    set pending $nets
-    while {[llength $pending] > 0} {
-        set net [lindex $pending end]
-        set pending [lrange $pending 0 end-1]
-        if {$net eq "NULL" || [dict exists $seen $net] || [llength [$net getITerms]] > 600} {
-            continue
-        }
-        dict set seen $net 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-                continue
-            }
-            if {[$master isBlock]} {
-                continue
-            }
-            if {[$master isSequential]} {
-                dict set found $inst 1
-                continue
-            }
-            foreach other [$inst getITerms] {
-                if {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
-                    lappend pending [$other getNet]
-                }
-            }
-        }
-    }
-    return [dict keys $found]
-}
-
 # sinks of the clock port
 set clock_net [[$block findBTerm clk] getNet]
 set tile_pins {}
@@ -77,58 +31,11 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 
-# registers on the paths of the core clock's ports. The test enables are
-# held in every sign-off mode and the tiles' own scan ports reach no register
-set port_nets {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name in {clk pclk presetn test_mode test_scan_en} || [regexp {^apb_} $name]} {
-        continue
-    }
-    if {[regexp {^test_scan_(in|out)\[([0-9]+)\]$} $name -> side chain] && $chain < 32} {
-        continue
-    }
-    lappend port_nets [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
-}
-set port_registers [dict create]
-foreach direction {forward backward} {
-    set nets [lmap entry $port_nets {
-        if {[lindex $entry 1] ne $direction} continue
-        lindex $entry 0
-    }]
-    foreach inst [registers_beside $nets $direction] {
-        dict set port_registers $inst 1
-    }
-}
-
-# each sink joins the port branch or the rest of the band, or the corridor
-# branch of its column. Clock gates and plain registers of a branch hang
-# on separate roots, because the tree builder does not balance the trees
-# behind the gates against the registers beside them
-set band_width [dict get $geometry band_width]
-set middle_y [expr {[dict get $geometry die_height] / 2}]
-set column_pitch [dict get $geometry column_pitch]
+# each sink's branch, as the scan order took it
+set port_registers [port_registers]
 set groups [dict create]
 foreach iterm $sinks {
-    set inst [$iterm getInst]
-    set gate [string match ICG* [[$inst getMaster] getName]]
-    set members [expr {$gate ? [gated_registers $inst] : [list $inst]}]
-    set on_port_path 0
-    foreach member $members {
-        if {[dict exists $port_registers $member]} {
-            set on_port_path 1
-        }
-    }
-    lassign [inst_center $inst] x y
-    if {$x < $band_width} {
-        set group [expr {$on_port_path ? "ports" : "band"}]
-    } else {
-        set group [expr {$y < $middle_y ? "south" : "north"}]_[expr {min(3, ($x - $band_width) / $column_pitch)}]
-    }
-    if {!$gate} {
-        append group _plain
-    }
-    dict lappend groups $group $iterm
+    dict lappend groups [clock_group [$iterm getInst] $port_registers $geometry] $iterm
 }
 
 # each tile pin has a driver of its own, because its delay is set apart
@@ -176,6 +83,16 @@ foreach window [dict get $geometry tap_windows] {
     set tap_net [new_clock_net clk_trunk_tap_$column]
     [$tap findITerm Y] connect $tap_net
 
+    # the column's registers hang on a node of their own beside the tap, so
+    # that the delay which sets them apart from the tiles is shared by all
+    # four corridor branches and gives common clock path to their neighbours
+    set node [place_clock_cell BUFx16f_ASAP7_75t_R clkbuf_node_column_$column $middle_x \
+        [expr {$window_y - [dbu 1.5]}]]
+    [$node findITerm A] connect $tap_net
+    $taps_group addInst $node
+    set node_net [new_clock_net clk_trunk_node_column_$column]
+    [$node findITerm Y] connect $node_net
+
     # the corridor branches cross the tiles on M7, so their buffers stand
     # in the corridors straight below and above the window
     foreach side {south north} y [list [expr {[dict get $geometry south_y] / 2}] \
@@ -185,7 +102,7 @@ foreach window [dict get $geometry tap_windows] {
                 continue
             }
             set branch [place_clock_cell BUFx12f_ASAP7_75t_R clkbuf_branch_$group $middle_x $y]
-            [$branch findITerm A] connect $tap_net
+            [$branch findITerm A] connect $node_net
             dict set roots $group $branch
         }
     }
@@ -198,7 +115,12 @@ foreach window [dict get $geometry tap_windows] {
     incr column
 }
 
-# the band's branches start at the root, beside the clock pin
+# the band's branches start at a node of their own at the root, beside
+# the clock pin, for the same reason
+set band_node [place_clock_cell BUFx16f_ASAP7_75t_R clkbuf_node_band [dbu 8.0] $trunk_y]
+[$band_node findITerm A] connect [[$root findITerm Y] getNet]
+set band_net [new_clock_net clk_trunk_node_band]
+[$band_node findITerm Y] connect $band_net
 foreach group {ports ports_plain band band_plain} {
     if {![dict exists $groups $group]} {
         continue
@@ -213,7 +135,7 @@ foreach group {ports ports_plain band band_plain} {
     set count [llength [dict get $groups $group]]
     set branch [place_clock_cell BUFx12f_ASAP7_75t_R clkbuf_branch_$group \
         [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
-    [$branch findITerm A] connect [[$root findITerm Y] getNet]
+    [$branch findITerm A] connect $band_net
     dict set roots $group $branch
 }
 

@@ -7,7 +7,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+# hold is repaired once, on the global routes, where the branches have been
+# evened out again on the wires that they take
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 source $::env(ENGINE_FLOW_DIR)/geometry.tcl
 source $::env(COMMON_FLOW_DIR)/scan.tcl
+source $::env(ENGINE_FLOW_DIR)/clock_groups.tcl
 
 # the flow skips its first placement because the pins are placed. This one
 # gives the places by which the chains are ordered
@@ -78,28 +79,89 @@ proc pair_synchronizers {chains} {
 # a chain runs out along the outer half of its band and corridor and comes
 # back along the inner half. The position along it is the distance from
 # the split row along the band, and then east along the corridor
-proc route_order {cells split_y corridor_y1 corridor_y2 band_width direction} {
+proc route_position {x y split_y corridor_y1 corridor_y2 band_width direction} {
     set corridor_middle [expr {($corridor_y1 + $corridor_y2) / 2}]
     set corner [expr {abs($corridor_middle - $split_y)}]
+    if {$y >= $corridor_y1 && $y <= $corridor_y2} {
+        set position [expr {$corner + $x}]
+        set outer [expr {$direction * ($y - $corridor_middle) < 0}]
+    } else {
+        set position [expr {abs($y - $split_y)}]
+        set outer [expr {$x < $band_width / 2}]
+    }
+    return [list $position $outer]
+}
+
+# cells of one clock group, each next the nearest of those left
+proc nearest_order {cells x y} {
+    set left [lmap inst $cells {concat [list $inst] [inst_center $inst]}]
+    set order {}
+    while {[llength $left] > 0} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach entry $left {
+            set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $left $best] inst x y
+        lappend order $inst
+        set left [lreplace $left $best $best]
+    }
+    return $order
+}
+
+# the chain keeps the registers of one clock gate, or the plain registers
+# of one clock branch, together, so that a shift path mostly joins two
+# registers on one leaf of the tree and gets the common clock path's credit
+# for hold. The groups follow the route by their centres
+proc grouped_route_order {cells split_y corridor_y1 corridor_y2 band_width direction} {
+    set groups [dict create]
+    foreach inst $cells {
+        dict lappend groups [scan_clock_key $inst] $inst
+    }
     set out {}
     set back {}
-    foreach inst $cells {
-        lassign [inst_center $inst] x y
-        if {$y >= $corridor_y1 && $y <= $corridor_y2} {
-            set position [expr {$corner + $x}]
-            set outer [expr {$direction * ($y - $corridor_middle) < 0}]
-        } else {
-            set position [expr {abs($y - $split_y)}]
-            set outer [expr {$x < $band_width / 2}]
+    dict for {key members} $groups {
+        set x_sum 0
+        set y_sum 0
+        foreach inst $members {
+            lassign [inst_center $inst] x y
+            incr x_sum $x
+            incr y_sum $y
         }
+        set count [llength $members]
+        lassign [route_position [expr {$x_sum / $count}] [expr {$y_sum / $count}] \
+            $split_y $corridor_y1 $corridor_y2 $band_width $direction] position outer
         if {$outer} {
-            lappend out [list $inst $position]
+            lappend out [list $key $position]
         } else {
-            lappend back [list $inst $position]
+            lappend back [list $key $position]
         }
     }
-    set order [concat [lsort -real -index 1 $out] [lsort -real -decreasing -index 1 $back]]
-    return [lmap entry $order {lindex $entry 0}]
+    set order {}
+    set x 0
+    set y $split_y
+    foreach entry [concat [lsort -real -index 1 $out] [lsort -real -decreasing -index 1 $back]] {
+        set members [nearest_order [dict get $groups [lindex $entry 0]] $x $y]
+        lappend order {*}$members
+        lassign [inst_center [lindex $members end]] x y
+    }
+    return $order
+}
+
+# clock gate of a register, or the branch that its clock takes
+proc scan_clock_key {inst} {
+
+    set driver [driver_iterm [[$inst findITerm CLK] getNet]]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return [clock_group $inst $::scan_port_registers $::scan_geometry]
 }
 
 # moves the last cell that may end the chain to its end
@@ -153,11 +215,12 @@ set north [lmap entry [lrange $by_height $south_count end] {lindex $entry 0}]
 set split_y [lindex [lindex $by_height $south_count] 1]
 
 set band_width [dict get $geometry band_width]
-set south_chain [route_order $south $split_y 0 [dict get $geometry south_y] $band_width 1]
-set north_chain [route_order $north $split_y [dict get $geometry north_top] [dict get $geometry die_height] \
-    $band_width -1]
-set apb_chain [lmap entry [lsort -integer -decreasing -index 1 \
-    [lmap inst $apb_cells {list $inst [lindex [inst_center $inst] 1]}]] {lindex $entry 0}]
+set ::scan_port_registers [port_registers]
+set ::scan_geometry $geometry
+set south_chain [grouped_route_order $south $split_y 0 [dict get $geometry south_y] $band_width 1]
+set north_chain [grouped_route_order $north $split_y [dict get $geometry north_top] \
+    [dict get $geometry die_height] $band_width -1]
+set apb_chain [grouped_route_order $apb_cells [dict get $geometry die_height] 0 0 $band_width 1]
 lassign [pair_synchronizers [list $south_chain $north_chain $apb_chain]] south_chain north_chain apb_chain
 set south_chain [fix_chain_end $south_chain]
 set north_chain [fix_chain_end $north_chain]
