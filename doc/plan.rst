@@ -10,8 +10,11 @@ stream.
 
 A push tile gathers the field at each particle, applies the Boris rotation, moves the particle, splits its
 path into charge-conserving segments and adds their current into the tile's current tile. The push tile is
-hardened once and placed eight times. The engine is about 236,000 cells and 56 SRAM macros as placed, which
-are 28,000 cells and seven macros in each push tile and 12,000 cells of top logic.
+hardened once and placed eight times. The specification estimates the engine at about 236,000 cells and 56
+SRAM macros as placed, which are 28,000 cells and seven macros in each push tile and 12,000 cells of top
+logic. The top logic is planned at about 31,000 synthesized cells with the same function, because the
+eight-word merge queues (DR-17), the merge-node and row-bus stages and the port registers need about 15,600
+registers by themselves.
 
 The ports, registers, stream formats and push arithmetic are specified in Penafiel-PIC interface and are not
 repeated here.
@@ -464,8 +467,20 @@ Clock trees
 
 The top clock trunk runs from ``clk`` at the middle of the west edge along the central channel. A balanced tap
 at the middle of each column (x = 112.1, 254.2, 396.4 and 538.5) drives the two tile clock pins of that column and
-branches over the tiles on M7 to the corridor registers. The band's registers hang on a separate branch from
-the trunk's root, balanced to the corridor registers. Each tile's tree starts at its clock pin.
+a column node beside it, which branches over the tiles on M7 to the corridor registers. The band's registers
+hang on a band node at the trunk's root, balanced to the corridor registers. Each tile's tree starts at its
+clock pin.
+
+The top's registers are about 650 ps deep at the slow corner, because they clock together with the tiles'
+port registers behind the tiles' own trees. That depth is built from delay cells, and the delay cells stand as
+high in the tree as they can. Below each node hang separate branches for the registers behind clock gates and
+for the plain registers, of the ports and the rest of the band, or of the south and north corridor of a
+column, because the tree builder does not balance gated against plain branches. The delay that all branches
+below a node need stands ahead of that node, and each branch keeps only its own remainder of a few cells. A
+path between two branches of one node therefore shares the whole deep part of its clock path, and the 5%
+derate of the non-common part stays small. The same holds between a tile and the corridor registers of its
+column, which share the tap and the delay ahead of it. The branches are evened out at the slow corner after
+the tree is built and again on the global routes, and hold is repaired once, after the second time.
 
 The top's tree reaches each tile's clock pin earlier than the corridor registers by the tile's insertion
 delay, as the tile's timing view gives it. The tile's port registers and the corridor registers are then
@@ -567,7 +582,10 @@ west-edge port pair (``test_scan_in`` and ``test_scan_out``). The chains of the 
 through the passage and those of the north row through the north corridor.
 
 Flip-flops are swapped for ``SDFH`` scan cells after the floorplan and stitched by location after the first
-global placement. ``SDFH`` has only an inverted output. A bit is therefore inverted at each flop of a chain,
+global placement. In the top the order follows the clock tree: the registers behind one clock gate, and the
+plain registers of one branch, stay together in the chain in nearest-neighbour order, and these groups follow
+the chain's route by their centres. A shift path then mostly joins two registers on one leaf of the tree,
+which share their whole clock path for hold. ``SDFH`` has only an inverted output. A bit is therefore inverted at each flop of a chain,
 and the shift test expects each chain's polarity from its length. The collars, the BIST state and the
 synchronizers are on the chains, but no chain ends on a synchronizer's first stage. A lockup latch is placed
 wherever a top chain passes between ``clk`` and ``pclk`` registers.
@@ -592,9 +610,10 @@ Figures and limits
 ==========================  ===============================================  ==============================================
 item                        plan                                             measured by
 ==========================  ===============================================  ==============================================
-placed cells                28,000 a tile, 12,000 top                        placement figures
-synthesized cells           56,000 a tile, 24,000 top, as planned for        sign-off ``size`` (at most 1.5 times)
-                            the size check
+placed cells                28,000 a tile, 12,000 top (the specification's   placement figures
+                            estimates)
+synthesized cells           about 31,000 top                                 synthesis report
+size check                  56,000 a tile, 24,000 top                        sign-off ``size`` (at most 1.5 times)
 tile utilization            52% (cells, taps and macros over the core)       floorplan check script
 tile channels               at most 12 um                                    floorplan check script
 SLVT cells                  at most 35% of cells                             own script
