@@ -5,6 +5,7 @@ endif
 ifndef PE_RESULTS
 include $(CHECKS_ROOT)/flow/pic_engine.mk
 endif
+include $(CHECKS_ROOT)/scripts/chain_map.mk
 include $(CHECKS_ROOT)/tools/checks.mk
 
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
@@ -61,24 +62,39 @@ CHECKS_TILE_CHAIN_REPORT = $(TILE_BUILD)/reports/asap7/push_tile/base/scan_chain
 CHECKS_ENGINE_CHAIN_REPORT = $(PE_BUILD)/reports/asap7/pic_engine/base/scan_chains.txt
 CHECKS_ENGINE_CHAIN_MAP = $(PE_BUILD)/reports/asap7/pic_engine/base/scan_chain_map.txt
 
+# after the shift the bench reads every register that the collar and chain
+# map names, from a map of the simulated netlist unless given another
+CHECKS_TILE_REGISTER_MAP ?= $(CHECKS_TILE)/chain_map/push_tile_chain_map.csv
+CHECKS_ENGINE_REGISTER_MAP ?= $(CHECKS_ENGINE)/chain_map/pic_engine_chain_map.csv
+
 checks-scan: $(CHECKS_TILE)/scan/result.txt $(CHECKS_ENGINE)/scan/result.txt
 
-$(CHECKS_TILE)/scan/result.txt: $(CHECKS_TILE)/layout/netlist.v $(CHECKS_CELL_MODELS) $(CHECKS_SCRIPTS)/scan_shift.py
+$(CHECKS_TILE)/chain_map/push_tile_chain_map.csv: $(CHECKS_TILE)/layout/netlist.v $(CHAIN_MAP_TILE_RTL) \
+  $(CHAIN_MAP_SCRIPT)
+	$(call chain_map_write,push_tile,$<,,$(CHAIN_MAP_TILE_RTL),$@)
+
+$(CHECKS_ENGINE)/chain_map/pic_engine_chain_map.csv: $(CHECKS_ENGINE)/layout/netlist.v $(CHECKS_TILE)/layout/netlist.v \
+  $(CHAIN_MAP_ENGINE_RTL) $(CHAIN_MAP_SCRIPT)
+	$(call chain_map_write,pic_engine,$<,push_tile=$(word 2,$^),$(CHAIN_MAP_ENGINE_RTL),$@)
+
+$(CHECKS_TILE)/scan/result.txt: $(CHECKS_TILE)/layout/netlist.v $(CHECKS_TILE_REGISTER_MAP) $(CHECKS_CELL_MODELS) \
+  $(CHECKS_SCRIPTS)/scan_shift.py
 	rm -rf $(dir $@)
 	python3 $(CHECKS_SCRIPTS)/scan_shift.py prepare --top push_tile --def $(CHECKS_TILE)/layout/layout.def \
 	  --chains 4 --chain-report $(CHECKS_TILE_CHAIN_REPORT) --kit $(CHECKS_KIT) \
-	  --netlist $(CHECKS_TILE)/layout/netlist.v \
+	  --netlist $(CHECKS_TILE)/layout/netlist.v --register-map $(CHECKS_TILE_REGISTER_MAP) \
 	  $(addprefix --model ,$(CHECKS_CELL_MODELS) $(CHECKS_MACRO_MODELS)) --output $(dir $@)
 	$(call checks_scan_run,$(dir $@))
 
 $(CHECKS_ENGINE)/scan/result.txt: $(CHECKS_ENGINE)/layout/netlist.v $(CHECKS_TILE)/layout/netlist.v \
-  $(CHECKS_CELL_MODELS) $(CHECKS_SCRIPTS)/scan_shift.py
+  $(CHECKS_ENGINE_REGISTER_MAP) $(CHECKS_CELL_MODELS) $(CHECKS_SCRIPTS)/scan_shift.py
 	rm -rf $(dir $@)
 	python3 $(CHECKS_SCRIPTS)/scan_shift.py prepare --top pic_engine --def $(CHECKS_ENGINE)/layout/layout.def \
 	  --block push_tile=$(CHECKS_TILE)/layout/layout.def --chains 34 \
 	  --chain-report $(CHECKS_ENGINE_CHAIN_REPORT) --chain-report push_tile=$(CHECKS_TILE_CHAIN_REPORT) \
 	  --chain-map $(CHECKS_ENGINE_CHAIN_MAP) --kit $(CHECKS_KIT) \
 	  --netlist $(CHECKS_TILE)/layout/netlist.v --netlist $(CHECKS_ENGINE)/layout/netlist.v \
+	  --register-map $(CHECKS_ENGINE_REGISTER_MAP) \
 	  $(addprefix --model ,$(CHECKS_CELL_MODELS) $(CHECKS_MACRO_MODELS)) --output $(dir $@)
 	$(call checks_scan_run,$(dir $@))
 

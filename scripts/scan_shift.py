@@ -2,6 +2,7 @@
 """Scan shift simulation of every chain of a level, from the layout's own chains."""
 
 import argparse
+import csv
 import json
 import os
 import re
@@ -12,6 +13,8 @@ from layout_data import ChainTracer, CheckError, Design, kit_lefs, read_lefs  # 
 
 EXTRA_BITS = 64
 SHIFT_PERIOD_NS = 10
+SNAPSHOTS = 32
+IDENTIFIER = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 PORT = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^\s;]+)\s*;", re.M)
 
 
@@ -53,6 +56,38 @@ def flow_map(path):
     return chains
 
 
+def register_map(path, chains, masters):
+    """Collar, BIST and synchronizer registers and lockup latches of the
+    chain map, each with the expression that reads its value in the bench."""
+    if not os.path.exists(path):
+        raise CheckError(f"no chain map {path}")
+    lengths = {chain.number: chain.length for chain in chains}
+    counted = {}
+    entries = []
+    for row in csv.DictReader(open(path)):
+        number = int(row["chain"])
+        if row["element"] == "scan":
+            counted[number] = counted.get(number, 0) + 1
+        if not row["group"] and row["element"] != "lockup":
+            continue
+        master = masters.get(row["cell"])
+        if master is None:
+            raise CheckError(f"the chain map names cell {row['cell']}, which the kit does not have")
+        outputs = [pin for pin, direction in master.directions.items() if direction == "OUTPUT"]
+        path_name = ".".join(part if IDENTIFIER.fullmatch(part) else f"\\{part} "
+                             for part in row["instance"].split("/"))
+        if "QN" in outputs:
+            value = f"~dut.{path_name}.QN"
+        elif "Q" in outputs:
+            value = f"dut.{path_name}.Q"
+        else:
+            raise CheckError(f"{row['cell']} has neither Q nor QN")
+        entries.append((number, int(row["bit"]), int(row["inverted"]), value, row["instance"]))
+    if counted != lengths:
+        raise CheckError("the chain map's chains and lengths differ from the traced chains")
+    return entries
+
+
 def trace_level(args):
     masters = read_lefs(kit_lefs(args.kit))
     design = Design(args.def_file)
@@ -61,7 +96,7 @@ def trace_level(args):
         master, path = entry.split("=", 1)
         blocks[master] = Design(path)
     tracer = ChainTracer(design, masters, blocks)
-    return [tracer.trace(number) for number in range(args.chains)]
+    return [tracer.trace(number) for number in range(args.chains)], masters
 
 
 def check_against_flow(chains, args):
@@ -93,7 +128,7 @@ def check_against_flow(chains, args):
     return faults
 
 
-def write_bench(chains, ports, args):
+def write_bench(chains, ports, registers, args):
     inputs = [(name, width) for direction, name, width in ports if direction == "input"]
     outputs = [(name, width) for direction, name, width in ports if direction == "output"]
     names = {name for _, name, _ in ports}
@@ -112,6 +147,7 @@ def write_bench(chains, ports, args):
     lines.append(f"localparam int CYCLES = {cycles};")
     lines.append(f"localparam int LENGTH [CHAINS] = '{{{lengths}}};")
     lines.append(f"localparam bit INVERTED [CHAINS] = '{{{inverted}}};")
+    lines.append(f"localparam int SNAPSHOTS = {SNAPSHOTS if registers else 0};")
     lines.append("")
     lines.append("reg clk = 1'b0;")
     for name, width in inputs:
@@ -137,7 +173,29 @@ def write_bench(chains, ports, args):
         "int mismatches [CHAINS];",
         "int early [CHAINS];",
         "int first_mismatch [CHAINS];",
+        "int register_reads [CHAINS];",
+        "int register_mismatches [CHAINS];",
         "int failed;",
+        "",
+        "task automatic expect_register(input int chain, input int position, input bit inverted, input logic value,",
+        "    input int cycle, input string name);",
+        "    logic expected;",
+        "    expected = history[chain][cycle - 1 - position] ^ inverted;",
+        "    register_reads[chain]++;",
+        "    if (value !== expected) begin",
+        "        if (register_mismatches[chain] == 0)",
+        "            $display(\"MAP chain %0d: %0s at bit %0d holds %b after cycle %0d, the map predicts %b\",",
+        "                chain, name, position, value, cycle, expected);",
+        "        register_mismatches[chain]++;",
+        "    end",
+        "endtask",
+        "",
+        "task automatic read_registers(input int cycle);",
+    ]
+    for number, position, flipped, value, name in registers:
+        lines.append(f"    expect_register({number}, {position}, 1'b{flipped}, {value}, cycle, \"{name}\");")
+    lines += [
+        "endtask",
         "",
         "initial begin",
     ]
@@ -153,6 +211,8 @@ def write_bench(chains, ports, args):
         "        mismatches[chain] = 0;",
         "        early[chain] = 0;",
         "        first_mismatch[chain] = -1;",
+        "        register_reads[chain] = 0;",
+        "        register_mismatches[chain] = 0;",
         "    end",
         "",
         "    for (int cycle = 1; cycle <= CYCLES; cycle++) begin",
@@ -174,17 +234,24 @@ def write_bench(chains, ports, args):
         "                mismatches[chain]++;",
         "            end",
         "        end",
+        "",
+        "        // the mapped registers are read in the last cycles, when every cell holds a known bit",
+        "        if (cycle > CYCLES - SNAPSHOTS) begin",
+        "            #1;",
+        "            read_registers(cycle);",
+        "        end",
         "    end",
         "",
         "    failed = 0;",
         "    for (int chain = 0; chain < CHAINS; chain++) begin",
-        "        if (mismatches[chain] == 0 && early[chain] == 0)",
-        "            $display(\"SCAN chain %0d: PASS, %0d cells, %0s\", chain, LENGTH[chain],",
-        "                INVERTED[chain] ? \"inverted\" : \"not inverted\");",
+        "        if (mismatches[chain] == 0 && early[chain] == 0 && register_mismatches[chain] == 0)",
+        "            $display(\"SCAN chain %0d: PASS, %0d cells, %0s, %0d register reads\", chain, LENGTH[chain],",
+        "                INVERTED[chain] ? \"inverted\" : \"not inverted\", register_reads[chain]);",
         "        else",
-        "            $display(\"SCAN chain %0d: FAIL, %0d cells, %0d wrong bits from cycle %0d, %0d known bits before cycle %0d\",",
-        "                chain, LENGTH[chain], mismatches[chain], first_mismatch[chain], early[chain], LENGTH[chain]);",
-        "        if (mismatches[chain] != 0 || early[chain] != 0)",
+        "            $display(\"SCAN chain %0d: FAIL, %0d cells, %0d wrong bits from cycle %0d, %0d known bits before cycle %0d, %0d of %0d register reads wrong\",",
+        "                chain, LENGTH[chain], mismatches[chain], first_mismatch[chain], early[chain], LENGTH[chain],",
+        "                register_mismatches[chain], register_reads[chain]);",
+        "        if (mismatches[chain] != 0 || early[chain] != 0 || register_mismatches[chain] != 0)",
         "            failed++;",
         "    end",
         "    if (failed > 0)",
@@ -203,8 +270,12 @@ def write_bench(chains, ports, args):
         for path in args.model + args.netlist + [bench]:
             handle.write(os.path.abspath(path) + "\n")
 
+    mapped = {chain.number: 0 for chain in chains}
+    for number, *_ in registers:
+        mapped[number] += 1
     summary = {"top": args.top, "chains": [{"number": chain.number, "length": chain.length,
-                                            "inversions": chain.inversions, "latches": chain.latches}
+                                            "inversions": chain.inversions, "latches": chain.latches,
+                                            "register_reads": mapped[chain.number] * (SNAPSHOTS if registers else 0)}
                                            for chain in chains]}
     with open(os.path.join(args.output, "chains.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
@@ -214,16 +285,17 @@ def prepare(args):
     for path in args.model + args.netlist:
         if not os.path.exists(path):
             raise CheckError(f"no file {path}")
-    chains = trace_level(args)
+    chains, masters = trace_level(args)
     faults = check_against_flow(chains, args)
     for fault in faults:
         print(f"scan_shift: {fault}")
     if faults:
         return 1
-    write_bench(chains, netlist_ports(args.netlist[-1], args.top), args)
+    registers = register_map(args.register_map, chains, masters) if args.register_map else []
+    write_bench(chains, netlist_ports(args.netlist[-1], args.top), registers, args)
     lengths = sorted({chain.length for chain in chains})
     print(f"scan_shift: {len(chains)} chains of {lengths[0]} to {lengths[-1]} cells traced in "
-          f"{os.path.basename(args.def_file)}")
+          f"{os.path.basename(args.def_file)}, {len(registers)} registers of the chain map to read")
     return 0
 
 
@@ -232,15 +304,25 @@ def judge(args):
     if not os.path.exists(summary_path):
         print(f"scan_shift: no {summary_path}, so the bench was never written")
         return 1
-    expected = len(json.load(open(summary_path))["chains"])
+    summary = json.load(open(summary_path))["chains"]
+    expected = len(summary)
+    reads = {chain["number"]: chain.get("register_reads", 0) for chain in summary}
     if not os.path.exists(args.log):
         print(f"scan_shift: no simulation log {args.log}")
         return 1
     results = {}
     for line in open(args.log, errors="replace"):
+        if line.startswith("MAP chain "):
+            print(line.rstrip())
         match = re.match(r"^SCAN chain (\d+): (PASS|FAIL)", line)
         if match:
-            results[int(match.group(1))] = match.group(2)
+            number = int(match.group(1))
+            verdict = match.group(2)
+            counted = re.search(r"(\d+) register reads", line)
+            if verdict == "PASS" and (counted is None or int(counted.group(1)) != reads.get(number, 0)):
+                print(f"scan_shift: chain {number} should have had {reads.get(number, 0)} register reads")
+                verdict = "FAIL"
+            results[number] = verdict
             print(line.rstrip())
     passed = sum(1 for verdict in results.values() if verdict == "PASS")
     missing = expected - len(results)
@@ -266,6 +348,7 @@ def main():
                        help="the flow's chain report, or BLOCK=report for a block's chains")
     setup.add_argument("--block-copies", type=int, default=8, help="copies of the block on the chains")
     setup.add_argument("--chain-map", help="the flow's chain map, where it writes one")
+    setup.add_argument("--register-map", help="collar and chain map (CSV), whose registers are read after the shift")
     setup.add_argument("--kit", required=True)
     setup.add_argument("--netlist", action="append", required=True, help="netlists, the top's last")
     setup.add_argument("--model", action="append", default=[], help="cell and macro models")
