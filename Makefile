@@ -35,6 +35,7 @@ handoff:
 	cp $(PE_VIEWS) $(HANDOFF)/pic_engine/
 	cp constraints/pic_engine.func.sdc constraints/pic_engine.bist.sdc constraints/pic_engine.shift.sdc \
 	  constraints/port_reference.tcl $(HANDOFF)/pic_engine/
+	$(MAKE) chain-map-handoff CHAIN_MAP_HANDOFF=$(HANDOFF)
 	@ls $(HANDOFF)/*
 
 # every level from its sources to GDS, then the sign-off command on each level
