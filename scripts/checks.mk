@@ -26,7 +26,7 @@ CHECKS_STAGES := 6_final 5_route 4_cts 3_place
 .PHONY: checks checks-scan checks-reset checks-targets checks-flat checks-flat-placed \
   checks-netlists checks-clean FORCE
 
-checks: checks-scan checks-reset checks-targets checks-flat
+checks: checks-scan checks-reset checks-targets checks-flat checks-bist
 
 checks-clean:
 	rm -rf $(CHECKS_BUILD)
@@ -234,3 +234,6 @@ define checks_flat_run
 endef
 
 FORCE:
+
+# BIST over APB on the final netlists of both levels
+include $(CHECKS_SCRIPTS)/bist_netlist.mk
