@@ -4,7 +4,9 @@ Penafiel-PIC design review
 The plan was reviewed before design work against the specification alone. Each case below was worked through
 the plan step by step and shown to fail, except DR-13, which was shown not to be a fault. The plan was fixed
 as the table gives. Cases DR-14 to DR-16 come from a second review of the plan, and DR-17 from the first
-sustained workload on the engine's RTL.
+sustained workload on the engine's RTL. DR-18 and DR-19 come from a review of the eight-word merge queue of
+DR-17, and DR-20 to DR-23 from a review of the engine's clock nodes and scan order, each against the
+specification and the plan alone.
 
 Severity is high where legal use gives wrong results, lost data or a deadlock, and medium where a target is
 missed or a check could pass on a faulty design. Runs are named by their plusargs. Tile runs belong to
@@ -151,6 +153,55 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - high
      - The merge node holds eight words for each tile and the tile starts with eight credits.
      - top ``workload`` on ``top_workload``
+   * - DR-18
+     - The plan counted the credit loop as seven cycles and eight credits as one to spare. Counted by clock
+       edge, a credit spent in one cycle can be spent again in the eighth at the earliest. If the tile
+       registered a returning credit before counting it, one tile would send eight words in nine cycles.
+     - medium
+     - The tile counts a returning credit in the cycle in which it arrives, so the eight credits give one word a
+       cycle with none to spare. The plan now says so.
+     - top ``workload`` on ``top_workload`` (particle interval 10 with eight tiles)
+   * - DR-19
+     - No run failed on the fault that DR-17 fixes. The tile bench's credit rule is only an upper bound, and the
+       top workload's cycles per particle has only a floor, so four credits or a nine-cycle loop passed.
+     - medium
+     - See the test column.
+     - @DR19@
+   * - DR-20
+     - A tile and the corridor registers of its column share only the clock path down to the column's tap.
+       Below it each side has about 275 ps of its own at the slow corner, whose 5% derates the port budgets,
+       counted from the mean arrival, do not hold.
+     - medium
+     - The budgets stay as the specification sets them. The boundary is timed with both levels' derated,
+       propagated arrivals by the engine's sign-off, through the tile's views, and by the flat run through
+       every copy. The plan no longer says that a tile shares the delay below the tap.
+     - engine sign-off ``slack``; ``make checks-flat`` (run ``top-hold-1``)
+   * - DR-21
+     - The branches are evened out at the slow corner only. Delay cells and the tile's own tree of buffers and
+       wire scale differently to the fast corner, which leaves a skew of tens of picoseconds between a tile and
+       its corridor registers at the fast corner, and likewise between the engine and a neighbour's tree.
+     - medium
+     - Hold is repaired at the slow and the fast corner together, with the tile's fast view. The remaining
+       1,714 hold cells between tile outputs and the merge nodes are this skew. The integration notes give
+       the insertion delay of both levels at both corners.
+     - engine sign-off ``slack`` at FF in every mode (run ``top-hold-1``)
+   * - DR-22
+     - A top chain passes between the band node and the column nodes about five times, where about 275 ps of
+       each side's clock path is not shared. Hold on those shift paths is seen only with the scan enable
+       free.
+     - medium
+     - The flow's constraints leave ``test_scan_en`` free, so the single hold repair sees every shift path.
+       No lockup latch is needed at a node crossing.
+     - engine sign-off ``slack`` in ``shift`` at FF; ``make checks-scan`` through all 34 chains (run
+       ``top-hold-1``)
+   * - DR-23
+     - The 60 ps macro clock advance does not meet the macro's 50 ps hold and the 8 ps uncertainty by itself
+       once the 5% derates apply to the macro's own clock branch.
+     - medium
+     - The input register's clock-to-output and the collar's mux supply the rest, and the tile's hold repair
+       covers any shortfall. The plan's claim is corrected.
+     - tile sign-off ``slack`` at FF, and ``macros`` (run ``tile-route-2`` and the tile's whole run at
+       ``c1f736d``)
 
 The first review also checked these items and found them sound: the 56 macros and 236,000 cells, the
 record, field and current word widths, the parity banking, the multiply count against the throughput goal,

@@ -180,8 +180,9 @@ no ready. The egress link from a tile to its merge node is credit-based as well.
 of eight words for its tile and returns one credit pulse for each word that leaves it. A ready registered at
 both ends would arrive two cycles late and would lose words or halve the rate. The loop from a credit that a
 tile spends to the credit coming back is seven cycles (three through the tile's buffer read, one into the
-FIFO, one out of it, and one back through each end's register), so eight credits let one tile send a word
-every cycle. With four, one tile sent four words in seven cycles, and the whole egress, which carries one
+FIFO, one out of it, and one back through each end's register). The tile counts a returning credit in the
+cycle in which it arrives, so the credit can be spent again in the eighth cycle, and eight credits let one
+tile send a word every cycle with no credit to spare. With four, one tile sent four words in seven cycles, and the whole egress, which carries one
 item at a time, fell to about half a word a cycle against the 0.88 that eight tiles at ten cycles need.
 
 BIST results reach the top over one 9-bit result bus in each row, which carries the pass flag and the first
@@ -450,7 +451,7 @@ test ports, outside             4 ns of 10 ns             specification, ``shift
 tile ports, outside             600 ps                    60% of the period
 tile ports, inside              370 ps                    40% of the period less the setup uncertainty
 crossings, asynchronous inputs  1.0 ns maximum delay      specification
-port register spread            30 ps about the mean      kept on one balanced branch for each interface
+port register spread            30 ps about the mean      the band and corridor branches evened out
 tile insertion delay            275 ps, slow corner       the routed tile's slow timing view (first
                                                           estimate 235 ps)
 macro clock advance             60 ps                     50 ps macro hold plus 8 ps hold uncertainty
@@ -478,18 +479,23 @@ for the plain registers, of the ports and the rest of the band, or of the south 
 column, because the tree builder does not balance gated against plain branches. The delay that all branches
 below a node need stands ahead of that node, and each branch keeps only its own remainder of a few cells. A
 path between two branches of one node therefore shares the whole deep part of its clock path, and the 5%
-derate of the non-common part stays small. The same holds between a tile and the corridor registers of its
-column, which share the tap and the delay ahead of it. The branches are evened out at the slow corner after
-the tree is built and again on the global routes, and hold is repaired once, after the second time.
+derate of the non-common part stays small. A tile and the corridor registers of its column share only the
+path down to the tap. Below it the tile has its own tree and the corridor registers their node, branch and
+M7 run, each about 275 ps at the slow corner, so that boundary is timed with both sides' derated arrivals,
+by the engine's sign-off through the tile's views and by the flat run through every copy. The branches are
+evened out at the slow corner after the tree is built and again on the global routes. Delay cells and the
+tile's tree scale differently to the fast corner, so hold is repaired once, after the second evening out, at
+the slow and the fast corner together with the tile's fast view and with the scan enable free, so that the
+repair also sees every shift path.
 
 The top's tree reaches each tile's clock pin earlier than the corridor registers by the tile's insertion
 delay, as the tile's timing view gives it. The tile's port registers and the corridor registers are then
 clocked together, and the 60/40 split holds on both sides of the boundary.
 
 Each macro's clock pin is taken from a point of the tree 60 ps earlier than its input registers. The macro
-needs 50 ps of hold at its inputs and the hold uncertainty adds 8 ps. The advance therefore meets hold before
-any delay of the path itself. The clock-to-output time of the input register and the collar mux then give the
-margin for on-chip variation, and no hold buffers are planned on the macro's inputs. The input path has
+needs 50 ps of hold at its inputs and the hold uncertainty adds 8 ps. The 5% derates take a few picoseconds
+from the advance on the macro's own clock branch, so the clock-to-output time of the input register and the
+collar mux supply the rest, and the tile's hold repair covers any shortfall. The input path has
 1,000 - 30 - 60 - 50 = 860 ps, and the read path gains the 60 ps.
 
 Clock gates are ``ICG`` cells behind ``clock_gate``, with the test enable driven by ``test_mode``.
