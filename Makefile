@@ -26,16 +26,22 @@ handoff:
 	mkdir -p $(HANDOFF)/push_tile $(HANDOFF)/pic_engine
 	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/push_tile/push_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/push_tile/push_tile.v
+	cp $(TILE_RESULTS)/6_final.def $(HANDOFF)/push_tile/push_tile.def
+	cp $(TILE_RESULTS)/6_final.odb $(HANDOFF)/push_tile/push_tile.odb
 	cp $(TILE_SPEF) $(HANDOFF)/push_tile/push_tile.spef
 	cp $(TILE_VIEWS) $(HANDOFF)/push_tile/
 	cp constraints/push_tile.func.sdc constraints/push_tile.bist.sdc constraints/push_tile.shift.sdc $(HANDOFF)/push_tile/
 	cp $(PE_RESULTS)/6_final.gds $(HANDOFF)/pic_engine/pic_engine.gds
 	cp $(PE_RESULTS)/6_final.v $(HANDOFF)/pic_engine/pic_engine.v
+	cp $(PE_RESULTS)/6_final.def $(HANDOFF)/pic_engine/pic_engine.def
+	cp $(PE_RESULTS)/6_final.odb $(HANDOFF)/pic_engine/pic_engine.odb
 	cp $(PE_RESULTS)/6_final.spef $(HANDOFF)/pic_engine/pic_engine.spef
 	cp $(PE_VIEWS) $(HANDOFF)/pic_engine/
 	cp constraints/pic_engine.func.sdc constraints/pic_engine.bist.sdc constraints/pic_engine.shift.sdc \
 	  constraints/port_reference.tcl $(HANDOFF)/pic_engine/
 	$(MAKE) chain-map-handoff CHAIN_MAP_HANDOFF=$(HANDOFF)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/push_tile --root $(ROOT)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/pic_engine --root $(ROOT)
 	@ls $(HANDOFF)/*
 
 # every level from its sources to GDS, then the sign-off command on each level
