@@ -18,3 +18,5 @@ top-signoff-2,pic_engine,signoff,160.6,0.0,-101.5,,,,68644,d3836aa,whole run sto
 top-signoff-3,pic_engine,signoff,5.9,0.0,5.4,,,,70399,a1f5cf8,whole run stopped at 18 min; crossings failed on the scan order after the APB reset synchronizer
 top-signoff-4,pic_engine,signoff,25.8,0.0,7.9,edges over the reduced capacity with free tracks,0,192390,70527,017a9f1,whole run: 28 passed; constrained failed (fixed in 187a205 and passed in a partial run); levels and record failed on the run's setting; IR 1.17%/1.05% in a partial run with the tile's power
 tile-signoff-3,push_tile,signoff,23.3,0.0,4.8,0,0,4245.8,27083,e4e2d64,whole sign-off run: SIGNOFF PASS (tile layout of 6017c16)
+tile-strip-1A,push_tile,global route,10.6,0.0,5.6,54 tracks on 52 edges,,4368.9,28346,595a234,PLACE_DENSITY 0.45; flow stopped on the overflow; setup and hold from a timing session on global routes
+tile-strip-1B,push_tile,final,16.1,0.0,9.4,0,0,4250.1,27047,595a234,particle buffer 1 flush with the east edge; slack and electrical sign-off passed (+23.4 and +9.3 ps); clock insertion 337 ps slow; not adopted
