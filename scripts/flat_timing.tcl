@@ -104,6 +104,17 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts $report [format "setup wns %.1f ps tns %.1f ps" $setup [total_negative_slack -max]]
 puts $report [format "hold wns %.1f ps tns %.1f ps" $hold [total_negative_slack -min]]
+
+# worst paths across the tile boundary, into the tiles and out of them
+foreach direction {input output} {
+    set pins [get_pins -quiet -filter "direction == $direction" [lmap tile $tiles {format %s/* [get_full_name $tile]}]]
+    set figures {}
+    foreach kind {max min} {
+        set path [find_timing_paths -through $pins -path_delay $kind -group_path_count 1]
+        lappend figures [expr {[llength $path] > 0 ? [format %.1f [get_property [lindex $path 0] slack]] : "none"}]
+    }
+    puts $report "tile $direction pins: setup [lindex $figures 0] ps, hold [lindex $figures 1] ps"
+}
 close $report
 
 set stem [regsub {\.txt(\.tmp)?$} $::env(REPORT) ""]
