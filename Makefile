@@ -44,14 +44,15 @@ handoff:
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/pic_engine --root $(ROOT)
 	@ls $(HANDOFF)/*
 
-# every level from its sources to GDS, then the sign-off command on each level
-# and the project's own checks. Every step runs, and any failure fails the target.
+# every level from its sources to GDS, then the sign-off command on each level,
+# which writes its figures to runs/signoff.csv, and the project's own checks.
+# Every step runs, and any failure fails the target.
 signoff:
 	$(MAKE) handoff
 	status=0; \
-	signoff run signoff/push_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/push_tile || status=1; \
-	signoff run signoff/pic_engine.toml -j $(NUM_CORES) --out $(BUILD)/signoff/pic_engine || status=1; \
-	$(MAKE) -k checks || status=1; \
+	signoff run signoff/push_tile.toml --record -j $(NUM_CORES) --out $(BUILD)/signoff/push_tile || status=1; \
+	signoff run signoff/pic_engine.toml --record -j $(NUM_CORES) --out $(BUILD)/signoff/pic_engine || status=1; \
+	$(MAKE) -k checks CHECKS_FINAL=1 || status=1; \
 	exit $$status
 
 # reference model and the generated bench cases
