@@ -28,7 +28,14 @@ netlist     final Verilog of the tile                        final Verilog of th
                                                              instances of ``push_tile``
 SPEF        one, for every corner                            one, for every corner, the top's nets only
 SDC         ``func``, ``bist`` and ``shift``                 ``func``, ``bist`` and ``shift``
+database    DEF, and the layout program's database           DEF, and the layout program's database
+chain map   the tile's four chains                           all 34 chains, through the tile copies
+manifest    ``MANIFEST.txt``                                 ``MANIFEST.txt``
 ==========  ===============================================  =================================================
+
+The manifest lists each file of the level's folder with its size, SHA-256 and contents, and the commit that
+built it. The database is given as DEF for other tools, because the layout program's own database is not
+read by OpenROAD.
 
 The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Setup and hold are signed
 off at SS and FF in all three modes, with 5% derates early and late. Each Liberty view is written in a session
@@ -68,7 +75,10 @@ resets             ``rst_n``, ``presetn``                  none      1.0 ns maxi
                                                                      synchronizer
 =================  ======================================  ========  ==================  ================
 
-``test_mode`` and ``test_scan_en`` are constant within each mode and are held by case analysis.
+``test_mode`` and ``test_scan_en`` are constant within each mode and are held by case analysis. Every input
+is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every output to carry 4 fF, at both levels. The minimum
+input and output delay is 0 ps from the same mean arrival, so a neighbour whose clock arrives later than the
+engine's mean by more than its own clock-to-output breaks hold at the engine's inputs.
 
 Push tile
 ~~~~~~~~~
@@ -83,9 +93,58 @@ row bus, credits, egress words and credit, BIST, status,        ``clk``   600 ps
 ``test_scan_in``, ``test_scan_out``                             ``clk``   6 ns     4 ns    ``shift``
 ==============================================================  ========  =======  ======  ==============
 
-The top's clock tree reaches each tile's clock pin earlier than the corridor registers by the tile's insertion
-delay, as the tile's timing view gives it. The corridor registers and the tile's port registers are then
-clocked together. A tile rebuilt with another insertion delay needs the engine's tree to be rebuilt.
+The tile's mode constraints (``push_tile.func.sdc``, ``push_tile.bist.sdc`` and ``push_tile.shift.sdc`` in
+the hand-off) hold these budgets as input and output delays, with the same driver and load as the engine's.
+The top uses the tile's timing views, whose clock pin carries the tile's insertion delay as its tree arc:
+
+==========  ================================  =====================
+corner      mean insertion at the registers   clock skew
+==========  ================================  =====================
+SS          272.7 ps                          15.3 ps
+TT          196.6 ps
+FF          152.9 ps
+==========  ================================  =====================
+
+These are the tile's figures from its whole sign-off run at ``c1f736d``. The top's clock tree reaches each
+tile's clock pin earlier than the corridor registers by the tile's insertion delay at the slow corner. The
+corridor registers and the tile's port registers are then clocked together. A tile rebuilt with another
+insertion delay needs the engine's tree to be rebuilt.
+
+The flat run confirms the split, because it times every path across the boundary with both levels' own
+derated clock arrivals instead of the budgets. On the layouts of ``ba51815`` the worst paths through the tiles'
+pins were:
+
+=================  ========================  ========================
+paths              slow corner, setup/hold   fast corner, setup/hold
+=================  ========================  ========================
+into the tiles     +118.4 / +96.7 ps         +460.6 / +23.3 ps
+out of the tiles   +91.9 / +47.9 ps          +426.7 / +18.1 ps
+=================  ========================  ========================
+
+Clocking
+--------
+
+The engine has two clock pins on its west edge. ``clk`` (1.0 GHz, and 100 MHz in ``shift``) enters at the
+middle of the edge, in the central channel, and ``pclk`` (100 MHz, asynchronous to ``clk``) enters above it.
+In ``shift`` both clocks run at 10 ns in phase. Each tile has one clock pin, ``clk``, which the engine's
+trunk drives from the tap of the tile's column.
+
+The engine's registers are clocked about 650 ps after ``clk`` at the slow corner, at the same time as the
+tiles' port registers behind the tiles' own trees, so the chip sees the engine's ports at that insertion
+delay. Figures from the sign-off run of the engine at @COMMIT@, at the engine's registers:
+
+==========  ===========================  ===========================  ==========
+corner      ``clk``, mean insertion      ``pclk``, mean insertion     ``clk`` skew
+==========  ===========================  ===========================  ==========
+SS          @CLK_SS@                     @PCLK_SS@                    @SKEW@
+TT          @CLK_TT@                     @PCLK_TT@
+FF          @CLK_FF@                     @PCLK_FF@
+==========  ===========================  ===========================  ==========
+
+The engine's tree is built mostly of delay cells, which speed up from the slow to the fast corner more than a
+tree of clock buffers and wire. A chip tree that meets the engine's insertion at the slow corner with buffers
+reaches the neighbour later than the engine's registers at the fast corner, and the chip must allow for that
+at the stream ports, where the minimum delays are 0 ps.
 
 Flat timing
 -----------
@@ -102,6 +161,30 @@ names only ports and leaf pins, so that the case analysis of ``bist`` reaches th
 wrapper. With clocks propagated, it reports setup and hold slack, unconstrained endpoints and unannotated
 nets, and it fails on any of them. Hold inside a tile reads a few picoseconds worse in the flat run than in
 the tile's run, and the tile keeps that margin.
+
+Power
+-----
+
+The engine has one supply, VDD, and its ground, VSS. Its supply pins are the M9 straps over the whole die,
+2.0 um wide at a 6.0 um pitch for each net, over M8 straps of the same size and M7 straps of 0.544 um at
+5.4 um over the tiles, which land on the tiles' M6 supply pins. A tile has M1 and M2 rails, M5 and M6 straps
+and M6 supply pins along its width. The chip feeds the engine from a bump array, VDD and VSS each on a 50 um
+pitch with VSS offset by half a pitch, and each bump feeds every strap of its net under its 16 um pad. The
+sign-off's drop analysis takes those bumps as the supply sources of the engine, and the tile's supply pins as
+ideal sources for the tile.
+
+The specification allows 3% of static drop on each rail. The drops of the two levels add, so the limit is
+divided as 1% inside the tile and 2% in the engine's grid.
+
+=====================  ========================  ========================  ==========================
+level                  power, workload activity  static drop               run
+=====================  ========================  ========================  ==========================
+push tile              81.5 mW                   0.71% (4.9 mV), limit 1%  tile sign-off, ``c1f736d``
+engine with its tiles  @ENGINE_POWER@            @ENGINE_IR@, limit 2%     engine sign-off, @COMMIT@
+=====================  ========================  ========================  ==========================
+
+The macros are assumed to draw 8 mW for each 256x128 and 3 mW for each 64x64 macro, as the specification
+gives, 36 mW a tile and 288 mW for the engine.
 
 Collar and chain map
 --------------------
@@ -138,9 +221,52 @@ next from its inverted output, so a bit leaves a chain inverted once for each fl
 latch separates ``clk`` and ``pclk`` registers where a top chain passes from one to the other. In ``shift``
 both clocks run at 10 ns in phase, with ``test_mode`` and ``test_scan_en`` high.
 
-The chains are stitched by location after the first global placement, and their exact order is known only
-after layout. The layout flow writes the order of each chain into ``build/`` as a generated chain list, which
-gives each chain's flops in shift order and its length.
+The chains are stitched after the first global placement, so their exact order is known only after layout.
+The hand-off views of each level therefore include its chain map and chain summary
+(``push_tile_chain_map.csv`` and ``push_tile_chain_summary.csv``, ``pic_engine_chain_map.csv`` and
+``pic_engine_chain_summary.csv``). Both are traced from the level's final netlist by
+``scripts/chain_map.py`` and written as CSV with a header row. At the engine a tile's chain is seen through
+the copy that holds it. Its elements are named ``u_tile_t/`` followed by the tile's own instance name, and
+their positions count on from the engine's scan input.
+
+The chain map has one row for each element of a chain, in shift order from the scan input.
+
+============  ==================================================================================
+column        content
+============  ==================================================================================
+chain         chain number k, shifted from ``test_scan_in[k]`` to ``test_scan_out[k]``
+position      place on the chain from 0 at the scan input, lockup latches included
+bit           shift bit that the element holds, from 0 at the scan input, scan cells only; a
+              lockup latch holds the bit of the scan cell before it
+element       ``scan`` or ``lockup``
+instance      instance name in the level's netlist, without escapes
+cell          library cell
+inverted      1 where the element holds the complement of the bit applied at the scan input
+group         ``collar``, ``bist`` or ``synchronizer``, and empty for other registers
+unit          the collar, BIST controller or synchronizer instance that holds the register
+============  ==================================================================================
+
+After n shift cycles an element with bit b holds the value that was applied at the scan input in cycle
+n - b, complemented where ``inverted`` is 1. The scan shift simulation (``make checks-scan``) reads every
+register that the map names in each of the last 32 shift cycles and compares it with this prediction.
+
+The chain summary has one row for each chain: its owner (``u_tile_t``, or the level's own module), scan
+ports, the tile pins that it passes, length in scan cells, lockup latches as position and instance, the
+number of inversions between its scan ports and whether its output is inverted, its collar, BIST and
+synchronizer register counts, and the registers of each unit on it. The layouts of ``ba51815`` give these
+chains (``make chain-map``), and every tile copy has the same four:
+
+=======  ==============  ======  ========  =========  =========  ============  ==============
+chain    owner           length  inverted  collar     BIST       synchronizer  lockup latch
+                                           registers  registers  stages
+=======  ==============  ======  ========  =========  =========  ============  ==============
+4t       ``u_tile_t``    1,324   no        108        0          0
+4t + 1   ``u_tile_t``    1,324   no        23         0          0
+4t + 2   ``u_tile_t``    1,324   no        146        1          0
+4t + 3   ``u_tile_t``    1,324   no        474        153        0
+32       ``pic_engine``  7,804   no        0          0          2
+33       ``pic_engine``  7,805   yes       0          552        8             position 108
+=======  ==============  ======  ========  =========  =========  ============  ==============
 
 Sender rules
 ------------
@@ -167,12 +293,35 @@ busy completes with ``apb_pslverr`` and starts nothing. While BIST runs the engi
 failing address, and BIST_CYCLES gives the length of the run. BIST destroys the contents of all macros, and
 work resumes with new work units.
 
+A full run takes 10,362 ``clk`` cycles from the accepted start to ``bist_done``, the read-out of the results
+included, against the specification's 12,000 (engine sign-off, ``bench_bist_cycles``).
+
+The full BIST is also run on the final netlists (``make checks-bist``). The engine's netlist is simulated
+with each of its eight tile copies as the routed tile's netlist, with the kit's cell models and the project's
+macro models and without delays. Both resets are held for their minimum lengths, ``test_mode`` and
+``test_scan_en`` are held low, and ``clk`` and ``pclk`` run at 1.0 ns and 10 ns out of phase. BIST is
+started over APB on all tiles together, and the run passes when ``bist_pass`` is set in STATUS, all 56
+BIST_RESULT words read zero and BIST_CYCLES is at most 12,000. Two further runs each plant a stuck bit in
+one macro model, one in a current bank of a north-row tile and one in a particle buffer of a south-row
+tile, and each must report exactly that macro as failing, at the first failing address that March C- gives
+for the planted bit, while every other macro passes. A start written while BIST runs, and one written while
+a tile holds a work unit, must both complete with ``apb_pslverr`` and start nothing. Every run is repeated
+with the flip-flops starting random, all at one and all at zero. On the layouts of ``ba51815`` all 15 runs
+passed with 10,362 cycles. On those of ``017a9f1``, where the runs were first made, a tile netlist with one
+collar's fail register tied off failed the planted particle-buffer runs (``runs/bist-netlist-1.rst``).
+
+For scan test the chip holds ``test_mode`` high, which enables every clock gate and bypasses the reset
+synchronizers, and raises ``test_scan_en`` to shift. Both clocks run at 10 ns in phase while shifting, and
+capture uses the functional clocks with ``test_scan_en`` low and ``test_mode`` still high.
+
 Estimates
 ---------
 
 The macros are the kit's abstract SRAMs, ``fakeram_256x128`` and ``fakeregfile_64x64``. The kit gives them
 typical Liberty only, and sign-off derates such instances by 10%. Timing figures through a macro, at all
 corners, are therefore estimates. Both macros are simulated with models written for this design, because the
-kit's model of the two-port macro has the wrong ports. Static IR drop is computed with the specification's
+kit's model of the two-port macro has the wrong ports. The kit has no layout for either macro, so the GDS holds only their
+outlines and pins, and no DRC or LVS run sees inside them. That includes the two-port current banks, whose
+second port exists only in the abstract and the model. Static IR drop is computed with the specification's
 assumed macro power of 8 mW for each 256x128 and 3 mW for each 64x64 macro, and is an estimate to the same
 degree.
