@@ -871,3 +871,15 @@ so no ceiling is judged.
 Sign-off repeats every run on the netlists from random and all-ones start states, which covers the first reset
 from a random state. Cases DR-9 to DR-13 are covered by timing, layout and floorplan checks, as the design
 review lists.
+
+Control mutant 94 of the engine's draw survives both benches and is listed as a survivor. It holds
+``bist_we`` at 1 where the two-port collar of current bank 3 in tile 1 registers its BIST write enable
+(``bist_wen_q <= bist_ce & bist_we`` in ``mem_collar_tp``), and every BIST read of that bank then also writes
+the word it reads. No input at the engine's ports can show this. During a read the controller sends the value
+that the read expects, and March C- has already written that value to the word, which the extra write
+therefore leaves as it was. The macro returns the old content on a read of the word written at the same edge,
+and a planted stuck bit acts on the read data, so the results, BIST_CYCLES and the streams do not change.
+Outside BIST ``bist_ce`` is low and the collar passes the functional write enable. The same holds at the
+tile's ports, and no tile run catches the mutant either. All twelve tile runs pass on a copy of the RTL with
+this change in all four two-port collars. Only the macro's write enable pin shows it, and the tile's own draw
+does not contain it.

@@ -82,8 +82,9 @@ Open (`signoff/pending` lists each with its figure):
 - the top logic's size, 30,886 synthesized cells against the plan's ceiling of 24,000;
 - the engine's 20,075 hold buffers of 70,527 cells: scan paths between neighbouring cells and input ports
   whose budget reference gets no reconvergence credit, over a top tree about 650 ps deep;
-- the engine's control mutant 94 (a collar's BIST write enable stuck at 1) still survives, as explained when
-  the bench landed; the two reset-bypass mutants that survived `44004e2` are caught since `3a38121`;
+- the engine's control mutant 94 (a collar's BIST write enable stuck at 1) survives, since no input at the
+  engine's or the tile's ports can show it (Penafiel-PIC plan, section Test plan); the two reset-bypass
+  mutants that survived `44004e2` are caught since `3a38121`;
 - CI takes about 30 minutes on an idle machine against the aim of 20, most of it in the engine's mutants;
 - checks not run or partly run: the clock-pin slew measurement does not apply, since no SDC limits
   transition on clock paths (`make checks-targets` reports it as N/A); the engine's drc ran on 391 of its
