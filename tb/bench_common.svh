@@ -31,15 +31,23 @@ task automatic clear_rules();
         rule_breaks[rule] = 0;
 endtask
 
+// the verdict is a class method, which is compiled once, where a module task would be copied with its
+// unrolled loop into each of the several hundred error sites and make the bench slow to build
+class verdict;
+    static function void finish();
+        for (int rule = 0; rule < 16; rule++)
+            if (rule_breaks[rule] > 1)
+                $display("ERROR: broken %0d times in all: %s", rule_breaks[rule], rule_texts[rule]);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL with %0d errors", errors);
+        $finish;
+    endfunction
+endclass
+
 task automatic finish_bench();
-    for (int rule = 0; rule < 16; rule++)
-        if (rule_breaks[rule] > 1)
-            $display("ERROR: broken %0d times in all: %s", rule_breaks[rule], rule_texts[rule]);
-    if (errors == 0)
-        $display("BENCH PASS");
-    else
-        $display("BENCH FAIL with %0d errors", errors);
-    $finish;
+    verdict::finish();
 endtask
 
 task automatic report_error(input string text);

@@ -497,57 +497,61 @@ task automatic next_pclk();
     #(pclk_ns / 10.0);
 endtask
 
-task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit error, output bit completed);
-    int waited;
-    bit ready;
-    while (apb_busy)
+// one copy of the transfer for every access, since a class method is not copied into its callers as a
+// module task is
+class apb_master;
+    static task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data, output bit error, output bit completed);
+        int waited;
+        bit ready;
+        while (apb_busy)
+            next_pclk();
+        apb_busy = 1'b1;
+        completed = 1'b0;
+        error = 1'b0;
+        read_data = 32'd0;
+        ready = 1'b0;
         next_pclk();
-    apb_busy = 1'b1;
-    completed = 1'b0;
-    error = 1'b0;
-    read_data = 32'd0;
-    ready = 1'b0;
-    next_pclk();
-    repeat (random_below(apb_gap_max + 1)) next_pclk();
-    if (presetn) begin
-        apb_psel = 1'b1;
-        apb_penable = 1'b0;
-        apb_pwrite = write;
-        apb_paddr = address;
-        apb_pwdata = data;
-        apb_started = $realtime;
-        next_pclk();
+        repeat (random_below(apb_gap_max + 1)) next_pclk();
         if (presetn) begin
-            apb_penable = 1'b1;
-            waited = 0;
-            do begin
-                #(pclk_ns / 2.0);
-                ready = apb_pready;
-                if (ready) begin
-                    error = apb_pslverr;
-                    read_data = apb_prdata;
+            apb_psel = 1'b1;
+            apb_penable = 1'b0;
+            apb_pwrite = write;
+            apb_paddr = address;
+            apb_pwdata = data;
+            apb_started = $realtime;
+            next_pclk();
+            if (presetn) begin
+                apb_penable = 1'b1;
+                waited = 0;
+                do begin
+                    #(pclk_ns / 2.0);
+                    ready = apb_pready;
+                    if (ready) begin
+                        error = apb_pslverr;
+                        read_data = apb_prdata;
+                    end
+                    next_pclk();
+                    waited++;
+                end while (presetn && !ready && waited < 400);
+                if (presetn && ready) begin
+                    completed = 1'b1;
+                    apb_finished = $realtime;
+                end else if (presetn) begin
+                    report_error($sformatf("APB access to %h got no pready in 400 cycles", address));
                 end
-                next_pclk();
-                waited++;
-            end while (presetn && !ready && waited < 400);
-            if (presetn && ready) begin
-                completed = 1'b1;
-                apb_finished = $realtime;
-            end else if (presetn) begin
-                report_error($sformatf("APB access to %h got no pready in 400 cycles", address));
             end
         end
-    end
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_busy = 1'b0;
-endtask
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_busy = 1'b0;
+    endtask
+endclass
 
 task automatic apb_read(input logic [11:0] address, output logic [31:0] value, output bit error);
     bit completed;
-    apb_transfer(1'b0, address, 32'd0, value, error, completed);
+    apb_master::transfer(1'b0, address, 32'd0, value, error, completed);
     if (!completed)
         report_error($sformatf("APB read of %h did not complete", address));
 endtask
@@ -555,7 +559,7 @@ endtask
 task automatic apb_write(input logic [11:0] address, input logic [31:0] value, output bit error);
     logic [31:0] unused;
     bit completed;
-    apb_transfer(1'b1, address, value, unused, error, completed);
+    apb_master::transfer(1'b1, address, value, unused, error, completed);
     if (!completed)
         report_error($sformatf("APB write of %h did not complete", address));
 endtask
@@ -594,25 +598,25 @@ task automatic background_apb();
         bit open_before;
         case (random_below(4))
             0: begin
-                apb_transfer(1'b0, ID, 32'd0, value, error, completed);
+                apb_master::transfer(1'b0, ID, 32'd0, value, error, completed);
                 if (completed && (error || value !== ID_VALUE))
                     report_error($sformatf("ID read gave %h with pslverr %b", value, error));
             end
             1: begin
                 logic [11:0] address;
                 address = unlisted[random_below(4)];
-                apb_transfer(1'b0, address, 32'd0, value, error, completed);
+                apb_master::transfer(1'b0, address, 32'd0, value, error, completed);
                 if (completed && (error || value !== 32'd0))
                     report_error($sformatf("unlisted address %h read %h with pslverr %b", address, value, error));
             end
             2: begin
-                apb_transfer(1'b1, unlisted[random_below(4)], random_word(), value, error, completed);
+                apb_master::transfer(1'b1, unlisted[random_below(4)], random_word(), value, error, completed);
                 if (completed && error)
                     report_error("a write to an unlisted address set pslverr");
             end
             default: begin
                 open_before = units_open > 0;
-                apb_transfer(1'b0, STATUS, 32'd0, value, error, completed);
+                apb_master::transfer(1'b0, STATUS, 32'd0, value, error, completed);
                 if (completed && error)
                     report_error("STATUS read set pslverr while the core ran");
                 if (completed && !error && value[4])
@@ -852,11 +856,17 @@ endtask
 string stuck_text;
 int stuck_address;
 
+bit stuck_map [0:TILES-1][0:6];
+
+task automatic map_stuck_macros();
+    for (int tile = 0; tile < TILES; tile++)
+        for (int macro = 0; macro < 7; macro++)
+            stuck_map[tile][macro] = stuck_text != "" && macro_stuck($sformatf("pic_engine_tb.dut.u_tile_%0d.%s", tile,
+                macro_name(macro)), macro, stuck_text, stuck_address);
+endtask
+
 function automatic bit result_fails(input int tile, input int macro);
-    if (stuck_text == "")
-        return 1'b0;
-    return macro_stuck($sformatf("pic_engine_tb.dut.u_tile_%0d.%s", tile, macro_name(macro)), macro, stuck_text,
-        stuck_address);
+    return stuck_map[tile][macro];
 endfunction
 
 function automatic int failing_results();
@@ -1213,7 +1223,7 @@ task automatic bist_meets_beat();
                 offer_single_beat({1'b0, header});
             end
         join_none
-        apb_transfer(1'b1, BIST_CTRL, 32'd1, unused, refusal, completed);
+        apb_master::transfer(1'b1, BIST_CTRL, 32'd1, unused, refusal, completed);
         done = now_cycle();
         if (!completed)
             report_error("BIST start against an ingress beat did not complete");
@@ -1333,7 +1343,7 @@ task automatic sweep_core_reset(input bit core, input bit apb);
     int late;
     refused = 0;
     late = 0;
-    apb_transfer(1'b0, STATUS, 32'd0, value, error, completed);
+    apb_master::transfer(1'b0, STATUS, 32'd0, value, error, completed);
     length = apb_finished - apb_started;
     $display("resets at %0d points across a %0.1f ns core register access", int'(length / period_ns) + 4, length);
     for (int offset = 0; offset < int'(length / period_ns) + 4; offset++) begin
@@ -1350,7 +1360,7 @@ task automatic sweep_core_reset(input bit core, input bit apb);
                 reset_done = 1'b1;
             end
         join_none
-        apb_transfer(1'b0, STATUS, 32'd0, value, error, completed);
+        apb_master::transfer(1'b0, STATUS, 32'd0, value, error, completed);
         wait (reset_done);
         if (core && !apb) begin
             if (completed && error)
@@ -1383,7 +1393,7 @@ task automatic sweep_apb_reset_start();
     bit completed;
     int finished;
     finished = 0;
-    apb_transfer(1'b1, BIST_CTRL, 32'd1, value, error, completed);
+    apb_master::transfer(1'b1, BIST_CTRL, 32'd1, value, error, completed);
     if (!completed || !error)
         report_error($sformatf("BIST start with a field tile held: completed %b pslverr %b", completed, error));
     length = apb_finished - apb_started;
@@ -1398,7 +1408,7 @@ task automatic sweep_apb_reset_start();
                 reset_done = 1'b1;
             end
         join_none
-        apb_transfer(1'b1, BIST_CTRL, 32'd1, value, error, completed);
+        apb_master::transfer(1'b1, BIST_CTRL, 32'd1, value, error, completed);
         wait (reset_done);
         if (completed) begin
             finished++;
@@ -1421,7 +1431,7 @@ task automatic test_reset_core();
     apb_gap_max = 0;
 
     // an access to a core register right after the reset ends may still be refused, but it completes
-    apb_transfer(1'b0, STATUS, 32'd0, value, error, completed);
+    apb_master::transfer(1'b0, STATUS, 32'd0, value, error, completed);
     if (!completed || (error && value !== 32'd0))
         report_error($sformatf("core read after rst_n: completed %b pslverr %b data %h", completed, error, value));
     apb_gap_max = 3;
@@ -1553,7 +1563,7 @@ task automatic test_reset_both();
     egress_ready_percent = 70;
     mid_traffic_core_reset(0.37, 1'b1);
     apb_gap_max = 0;
-    apb_transfer(1'b0, ID, 32'd0, value, error, completed);
+    apb_master::transfer(1'b0, ID, 32'd0, value, error, completed);
     if (!completed || error || value !== ID_VALUE)
         report_error($sformatf("ID read after both resets: completed %b pslverr %b data %h", completed, error, value));
     apb_gap_max = 3;
@@ -1653,6 +1663,7 @@ initial begin
     case_name = plusarg_text("case", "top_workload");
     stuck_text = plusarg_text("stuck_macro", "");
     stuck_address = plusarg_number("stuck_addr", 0);
+    map_stuck_macros();
     ingress_gap_percent = plusarg_number("gap_percent", 0);
     egress_ready_percent = plusarg_number("ready_percent", 100);
     apb_gap_max = plusarg_number("apb_gap", 3);
