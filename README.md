@@ -65,7 +65,8 @@ Closed:
 - the RTL of both levels at full size, one module per file, frozen as of `695e919`;
 - both benches pass all their runs on the RTL, with coverage and mutants in CI (tile 100% of lines and
   branches, 30 of 30 and 18 of 20 mutants in control logic; engine 99.4% of lines and 98.9% of branches, 30 of
-  30 and 19 of 20, in a CI run on a clean clone of `3a38121`);
+  30 and 19 of 20, in a CI run on a clean clone of `46cf340`);
+- CI runs in 11.5 minutes on six cores beside other work, within the aim of 20 (`runs/ci-time-1.rst`);
 - constraints of both levels in `func`, `bist` and `shift`;
 - both levels routed to GDS, with a whole sign-off run each in all three modes (tile: SIGNOFF PASS; engine:
   28 checks passed, the three that failed are below);
@@ -85,7 +86,6 @@ Open (`signoff/pending` lists each with its figure):
 - the engine's control mutant 94 (a collar's BIST write enable stuck at 1) survives, since no input at the
   engine's or the tile's ports can show it (Penafiel-PIC plan, section Test plan); the two reset-bypass
   mutants that survived `44004e2` are caught since `3a38121`;
-- CI takes about 30 minutes on an idle machine against the aim of 20, most of it in the engine's mutants;
 - checks not run or partly run: the clock-pin slew measurement does not apply, since no SDC limits
   transition on clock paths (`make checks-targets` reports it as N/A); the engine's drc ran on 391 of its
   1,952 windows, as the command samples a large die; the BIST run on the netlists is the sign-off's
