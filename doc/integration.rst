@@ -131,14 +131,14 @@ trunk drives from the tap of the tile's column.
 
 The engine's registers are clocked about 650 ps after ``clk`` at the slow corner, at the same time as the
 tiles' port registers behind the tiles' own trees, so the chip sees the engine's ports at that insertion
-delay. Figures from the sign-off run of the engine at @COMMIT@, at the engine's registers:
+delay. Figures from the sign-off run of the engine at ``1551e8d``, at the engine's registers:
 
 ==========  ===========================  ===========================  ==========
 corner      ``clk``, mean insertion      ``pclk``, mean insertion     ``clk`` skew
 ==========  ===========================  ===========================  ==========
-SS          @CLK_SS@                     @PCLK_SS@                    @SKEW@
-TT          @CLK_TT@                     @PCLK_TT@
-FF          @CLK_FF@                     @PCLK_FF@
+SS          613.5 ps                     626.0 ps                    84.3 ps
+TT          443.1 ps                     431.2 ps
+FF          344.0 ps                     318.3 ps
 ==========  ===========================  ===========================  ==========
 
 The engine's tree is built mostly of delay cells, which speed up from the slow to the fast corner more than a
@@ -180,7 +180,7 @@ divided as 1% inside the tile and 2% in the engine's grid.
 level                  power, workload activity  static drop               run
 =====================  ========================  ========================  ==========================
 push tile              81.5 mW                   0.71% (4.9 mV), limit 1%  tile sign-off, ``c1f736d``
-engine with its tiles  @ENGINE_POWER@            @ENGINE_IR@, limit 2%     engine sign-off, @COMMIT@
+engine with its tiles  671.8 mW            1.05% (7.4 mV), limit 2%     engine sign-off, ``1551e8d``
 =====================  ========================  ========================  ==========================
 
 The macros are assumed to draw 8 mW for each 256x128 and 3 mW for each 64x64 macro, as the specification

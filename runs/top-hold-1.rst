@@ -81,12 +81,12 @@ top cells (``make checks-targets``) 70,527                 49,955
 sign-off setup, SS                  +25.8 ps               +20.4 ps
 sign-off hold, FF                   +7.9 ps                +10.2 ps
 flat setup / hold (slow / fast)     +6.0 / +7.6 ps         +6.0 / +9.3 ps
-top insertion, slow, mean           627 ps                 @LATENCY@
-top clock skew (sign-off)           84 ps                  @SKEW@
+top insertion, slow, mean           627 ps                 613 ps
+top clock skew (sign-off)           84 ps                  84 ps
 ==================================  =====================  =====================
 
 Sign-off figures of ``ba51815`` come from ``signoff run --only timing`` on the routed engine, and the whole
-run's figures from ``runs/top-signoff-5.rst``. The classes after:
+run's figures from ``runs/make-signoff-1.rst``. The classes after:
 
 =========================  ==========  =========================================================
 class                      hold cells  note
