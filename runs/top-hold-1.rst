@@ -32,16 +32,16 @@ The largest groups were shift paths in the merge nodes (1,171 to 1,769 cells eac
 class with both clock paths in full, and ``scripts/hold_paths.py`` takes out the common point and the depth
 below it, on the sign-off's fast-corner parasitics of ``017a9f1``. Times in ps at FF, ``shift`` mode:
 
-=====================  =====  ===========  ====================  ==============  ======
-endpoint               hold   slack        common point          below it,       credit
-                       cells  without                            launch/capture
-=====================  =====  ===========  ====================  ==============  ======
-merge node slot, SI    6      -29.4        ``clkbuf_trunk_root`` 295 / 357       2.7
-merge node slot, SI    5      -29.8        column 0 tap          245 / 296       10.2
-row bus stage, SI      5      -32.6        first trunk repeater  266 / 321       7.7
-parser port register   2      -27.5        ``clkbuf_trunk_root`` 305 / 342       0.0
-merge node from tile   0      +132.1       column 0 tap          438 / 297       10.2
-=====================  =====  ===========  ====================  ==============  ======
+=====================  =====  ===========  =======================  ==============  ======
+endpoint               hold   slack        common point             below it,       credit
+                       cells  without                               launch/capture
+=====================  =====  ===========  =======================  ==============  ======
+merge node slot, SI    6      -29.4        ``clkbuf_trunk_root``    295 / 357       2.7
+merge node slot, SI    5      -29.8        column 0 tap             245 / 296       10.2
+row bus stage, SI      5      -32.6        first trunk repeater     266 / 321       7.7
+parser port register   2      -27.5        ``clkbuf_trunk_root``    305 / 342       0.0
+merge node from tile   0      +132.1       column 0 tap             438 / 297       10.2
+=====================  =====  ===========  =======================  ==============  ======
 
 A shift path between two registers of one merge node had its common point at the trunk's root. Each branch
 of the top carried its own chain of 9 to 24 delay cells (``clock_branches_routed.txt``), so about 300 ps of
@@ -71,19 +71,19 @@ unchanged.
 Results
 -------
 
-==================================  =====================  =====================
-figure                              ``017a9f1``            ``ba51815``
-==================================  =====================  =====================
-hold cells                          20,050                 4,329
-endpoints repaired on global routes 5,621 (after 11,810    1,311
-                                    after the tree)
-top cells (``make checks-targets``) 70,527                 49,955
-sign-off setup, SS                  +25.8 ps               +20.4 ps
-sign-off hold, FF                   +7.9 ps                +10.2 ps
-flat setup / hold (slow / fast)     +6.0 / +7.6 ps         +6.0 / +9.3 ps
-top insertion, slow, mean           627 ps                 613 ps
-top clock skew (sign-off)           84 ps                  84 ps
-==================================  =====================  =====================
+=====================================  =====================  =====================
+figure                                 ``017a9f1``            ``ba51815``
+=====================================  =====================  =====================
+hold cells                             20,050                 4,329
+endpoints repaired on global routes    5,621 (after 11,810    1,311
+                                       after the tree)
+top cells (``make checks-targets``)    70,527                 49,955
+sign-off setup, SS                     +25.8 ps               +20.4 ps
+sign-off hold, FF                      +7.9 ps                +10.2 ps
+flat setup / hold (slow / fast)        +6.0 / +7.6 ps         +6.0 / +9.3 ps
+top insertion, slow, mean              627 ps                 613 ps
+top clock skew (sign-off)              84 ps                  84 ps
+=====================================  =====================  =====================
 
 Sign-off figures of ``ba51815`` come from ``signoff run --only timing`` on the routed engine, and the whole
 run's figures from ``runs/make-signoff-1.rst``. The classes after:
