@@ -15,37 +15,46 @@ at the centre of the north edge. The routed engine is in `doc/images/pic_engine_
 
 ## Status
 
-The push tile is **signed off**: a whole run of the sign-off command on its outline for 52% routed
-utilization ended in SIGNOFF PASS at commit `e4e2d64`, whose tile layout is that of `6017c16`
-(`runs/tile-route-2.rst`). The engine is **not signed off**: its fourth whole run
-(`runs/top-signoff-4.rst`, layout of `017a9f1`) passed 28 checks, among them timing in all three modes, drc,
-lvs, crossings, gatesim and mutants, and failed three that are not about the layout. One constraint was fixed
-in `187a205` and passed in a partial run on the same layout, and `levels` passes in the main checkout beside
-the tile's own run; `record` needs a whole run there with `--record`, which this pass did not make. The items still open stand in
-`signoff/pending`. This README describes main as of `25fb618`; its figures come from the commit that each
-row names.
+The push tile is **signed off**, and the engine is **not signed off** by one check that is not about the
+design. One `make signoff` from a clean checkout of `1551e8d` rebuilt both levels from their sources to GDS,
+ran the sign-off command with `--record` on each level and then every one of the project's scripts
+(`runs/make-signoff-1.rst`). The tile ended in SIGNOFF PASS. The engine passed 30 checks, among them timing in
+all three modes at every corner, drc, lvs, crossings, gatesim, bench, coverage, mutants, power, ir and levels,
+and failed only `record`, because `signoff/pending` still held the row that waited for the recorded run. That
+row has been removed, and `record` has since passed in a partial run against the recorded figures; a whole
+engine run without the row is what remains. Every project script passed. `runs/signoff.csv` holds both
+levels' figures, and `signoff/pending` holds no open item. No release is marked yet. This README describes
+main as of {README_COMMIT}; the figures come from the runs and commits that each row names, and the layouts of
+`1551e8d` are identical to those of `ba51815` (same final DEF at both levels).
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 1.0 GHz at SS, 0.63 V, 100 C with OCV; hold also at FF (tile) | setup +23.3 ps at SS, hold +4.8 ps at FF, with extracted parasitics, in every mode | tile sign-off, `e4e2d64` |
-| the same, engine | setup +25.8 ps at SS, hold +7.9 ps at FF, with extracted parasitics, in every mode | engine sign-off, `017a9f1` with the constraints of `187a205` |
-| the same, across both levels (flat, every tile copy with its SPEF) | setup +6.0 ps at SS, hold +7.6 ps at FF, in all three modes | `make checks-flat`, `017a9f1` |
-| APB 100 MHz asynchronous, scan shift 100 MHz | all three modes timed; crossings bounded at 1.0 ns and passed | sign-off of both levels |
-| uncertainty 30 ps setup, 8 ps hold; stream 400 ps, APB 5 ns, test 4 ns | held by the sign-off `sdc` check at both levels | tile `6017c16`, engine `187a205` |
-| particle interval x multipliers at most 60 | 10 x 6 = 60 | bench `workload`, engine sign-off `017a9f1` |
-| full BIST within 12,000 core cycles | 10,362 (engine, over APB, all tiles together); 10,247 (one tile) | engine sign-off `017a9f1`, tile sign-off `e4e2d64` |
-| push tile utilization 52% | 51.7% routed (cells, taps and macros over a 135.216 x 135.810 um core) | `make checks-targets`, `6017c16` |
-| channels between tiles within 12 um | 6.05 um between columns, 8.10 um central channel | `make checks-targets`, `017a9f1` |
-| SLVT at most 35% of cells | 7.3% (tile), 4.2% (engine top), 6.5% (engine as placed) | `make checks-targets`, `017a9f1` |
-| static IR drop within 3% per rail (1% tile, 2% top) | tile 0.71% (4.9 mV) at 81.5 mW; engine 1.17% on VDD and 1.05% on VSS at 671.9 mW | tile sign-off `6017c16`; engine `--only power,ir`, `017a9f1` |
-| four scan chains a tile within 5%, two at the top, 34 at west-edge pins | 1,324 cells in each tile chain; top chains of 7,804 and 7,805 cells; all 34 shifted through in simulation | `make checks-scan checks-targets`, `017a9f1` |
-| about 28,000 cells a tile, 12,000 top | tile 23,247 synthesized, 27,083 placed; top 30,886 synthesized (open, see below) | tile sign-off `6017c16`; engine synthesis `695e919` |
+| core clock 1.0 GHz at SS, 0.63 V, 100 C with OCV; hold also at FF (tile) | setup +23.3 ps at SS, hold +4.8 ps at FF, with extracted parasitics, in every mode | tile sign-off, `1551e8d` |
+| the same, engine | setup +20.4 ps at SS, hold +10.2 ps at FF, with extracted parasitics, in every mode | engine sign-off, `1551e8d` |
+| the same, across both levels (flat, every tile copy with its SPEF) | setup +6.0 ps at SS, hold +9.3 ps at FF, in all three modes | `make checks-flat` in `make signoff`, `1551e8d` |
+| APB 100 MHz asynchronous, scan shift 100 MHz | all three modes timed; crossings bounded at 1.0 ns and passed | sign-off of both levels, `1551e8d` |
+| uncertainty 30 ps setup, 8 ps hold; stream 400 ps, APB 5 ns, test 4 ns | held by the sign-off `sdc` check at both levels | sign-off of both levels, `1551e8d` |
+| particle interval x multipliers at most 60 | 10 x 6 = 60 | bench `workload`, sign-off of both levels, `1551e8d` |
+| full BIST within 12,000 core cycles | 10,362 (engine, over APB, all tiles together, on the RTL and on the final netlists); 10,247 (one tile) | sign-off of both levels and `make checks-bist`, `1551e8d` |
+| push tile utilization 52% | 51.7% routed (cells, taps and macros over a 135.216 x 135.810 um core) | `make checks-targets`, `1551e8d` |
+| channels between tiles within 12 um | 6.05 um between columns, 8.10 um central channel | `make checks-targets`, `1551e8d` |
+| SLVT at most 35% of cells | 7.3% (tile), 5.0% (engine top), 6.8% (engine as placed) | `make checks-targets`, `1551e8d` |
+| static IR drop within 3% per rail (1% tile, 2% top) | tile 0.71% (4.9 mV) at 81.5 mW; engine 1.05% (7.4 mV) at 671.8 mW | sign-off of both levels, `1551e8d` |
+| four scan chains a tile within 5%, two at the top, 34 at west-edge pins | 1,324 cells in each tile chain; top chains of 7,804 and 7,805 cells; all 34 shifted through in simulation, with every collar, BIST and synchronizer register of the chain map read back | `make checks-scan checks-targets`, `1551e8d` |
+| about 28,000 cells a tile, 12,000 top (estimates) | tile 23,247 synthesized, 27,083 placed; top 30,886 synthesized against the plan's 31,000, 49,955 placed with 4,329 hold cells | sign-off of both levels, `make checks-targets`, `1551e8d` |
 
 `NUM_MULTIPLIERS` is 6. The first synthesis gave 21,008, 22,196 and 23,054 cells for a tile at four, five and
 six multipliers; at six the placed tile came nearest the planned 28,000 and meets the throughput goal exactly
-(`runs/tile-place-1.rst`). The top logic is far above its estimate: the eight-word queue that each merge node
-keeps for its tile (DR-17), the chain and output registers of the merge nodes, the row-bus stages and the port
-registers hold about 15,600 registers by themselves.
+(`runs/tile-place-1.rst`). The top logic is planned at about 31,000 synthesized cells, well above the
+specification's estimate, because the eight-word queue that each merge node keeps for its tile (DR-17), the
+chain and output registers of the merge nodes, the row-bus stages and the port registers hold about 15,600
+registers by themselves.
+
+The engine's hold repair was taken to its cause (`runs/top-hold-1.rst`). Its 20,050 hold cells of `017a9f1`
+sat mostly on shift paths between registers of different clock gates and branches, whose clock paths parted
+at the trunk's root. With the delay shared ahead of a band node and a column node, the top's chains grouped
+by clock gate and branch, and hold repaired once on global routes, the engine holds 4,329 hold cells, and its
+top logic fell from 70,527 to 49,955 placed cells.
 
 ## RTL freeze
 
@@ -59,7 +68,7 @@ section RTL freeze, gives the same figures, from which the outline can join the 
 ## Closed and open
 
 Closed:
-- the interface manual, the plan with its derivations, the design review table (DR-1 to DR-17) and the
+- the interface manual, the plan with its derivations, the design review table (DR-1 to DR-23) and the
   integration notes in `doc/`;
 - the bit-accurate model and the generated cases in `tests/cases/`;
 - the RTL of both levels at full size, one module per file, frozen as of `695e919`;
@@ -68,30 +77,36 @@ Closed:
   30 and 19 of 20, in a CI run on a clean clone of `46cf340`);
 - CI runs in 11.5 minutes on six cores beside other work, within the aim of 20 (`runs/ci-time-1.rst`);
 - constraints of both levels in `func`, `bist` and `shift`;
-- both levels routed to GDS, with a whole sign-off run each in all three modes (tile: SIGNOFF PASS; engine:
-  28 checks passed, the three that failed are below);
-- the project's own checks on the layouts of `017a9f1`, all passing: scan shift through all 34 chains,
-  four-state reset at both levels, the targets (tile utilization 51.7%, channels, SLVT share, chain balance),
-  and flat timing across both levels in all three modes at both corners;
-- `make` builds the hand-off views of both levels, and `make signoff` rebuilds every level and runs the
-  command and the project's checks.
+- the push tile signed off, and the engine passing every check of its design and layout, in one `make
+  signoff` from a clean checkout of `1551e8d`, with a whole run of each level recorded in `runs/signoff.csv`
+  and every project script passing: scan shift through all 34 chains with the chain map read back,
+  four-state reset at both levels, the targets, flat timing across both levels in all three modes at both
+  corners, and the BIST run on the final netlists (`runs/make-signoff-1.rst`);
+- the engine's hold repair at its cause: 4,329 hold cells, from 20,050 (`runs/top-hold-1.rst`);
+- the top logic's size: 30,886 synthesized cells against the plan's estimate of about 31,000;
+- `make` builds the hand-off views of both levels with the collar and chain map and a manifest, and
+  `make signoff` rebuilds every level and runs the command, which records each level's figures, and the
+  project's checks;
+- the tile's empty east strip was studied and the floorplan kept (`runs/tile-strip-1.rst`).
 
-Open (`signoff/pending` lists each with its figure):
-- the engine's sign-off: no whole run has been made at the current commit, and `record` holds no figures of
-  the engine until one is made with `--record` (the last whole run also failed `constrained`, fixed in
-  `187a205` and passed in a partial run, and `levels`, which passes in the main checkout);
-- the top logic's size, 30,886 synthesized cells against the plan's ceiling of 24,000;
-- the engine's 20,075 hold buffers of 70,527 cells: scan paths between neighbouring cells and input ports
-  whose budget reference gets no reconvergence credit, over a top tree about 650 ps deep;
+Open:
+- the engine's SIGNOFF PASS: its whole run at `1551e8d` failed only `record`, on the pending row that the
+  recorded run itself made empty; the row is removed and a whole engine run without it has not been made;
+- release 1.0: it waits for that run, and `signoff run --release` has not been run on either level;
 - the engine's control mutant 94 (a collar's BIST write enable stuck at 1) survives, since no input at the
-  engine's or the tile's ports can show it (Penafiel-PIC plan, section Test plan); the two reset-bypass
-  mutants that survived `44004e2` are caught since `3a38121`;
+  engine's or the tile's ports can show it (Penafiel-PIC plan, section Test plan);
 - checks not run or partly run: the clock-pin slew measurement does not apply, since no SDC limits
-  transition on clock paths (`make checks-targets` reports it as N/A); the engine's drc ran on 391 of its
-  1,952 windows, as the command samples a large die; the BIST run on the netlists is the sign-off's
-  gate-level run of the `bist` runs, and the project has no script of its own for it;
-- a weakness the bench review found and left: the ninth-field-tile run limits how late the field tile may be
-  taken but, as the interface allows, does not require it to wait for a current tile to leave.
+  transition on clock paths (`make checks-targets` reports it as N/A); the engine's drc ran on a sample of its
+  windows, as the command samples a large die; the BIST run on the netlists has no delays, so it does not
+  check timing, which sign-off's and the flat run's timing cover;
+- weaknesses left: the ninth-field-tile run limits how late the field tile may be taken but, as the interface
+  allows, does not require it to wait for a current tile to leave; many repaired hold paths of the engine end
+  with far more slack than they need, which has not been traced; the remaining hold cells between the tiles
+  and the merge nodes come from the fast-corner skew of delay cells against the tile's tree (DR-21).
+
+Limit that misstates the requirements: the locked `cells` figures (56,000 a tile, 24,000 top) are the plan's
+synthesis ceilings, while sign-off reads `cells` as the planned size and allows 1.5 times, and the
+specification estimates 28,000 and 12,000 as placed.
 
 ## Running it
 
@@ -106,10 +121,12 @@ make early             # the early sign-off of both levels
 ```
 
 `make` builds both levels to GDS and gathers each level's hand-off views (GDS, LEF, Liberty for each corner,
-netlist, SPEF and the mode constraints) in `build/handoff/`. `make signoff` does the same from a clean
-checkout, then runs `signoff run` on each level and the project's own checks (`make checks`: scan shift
-through all 34 chains, four-state reset, the targets that the command does not measure, and flat timing
-across both levels in all three modes at both corners), and fails if any of them fails. `python3
+netlist, SPEF, the mode constraints, the database as DEF, the collar and chain map, and a manifest with the
+commit that built them) in `build/handoff/`, as Penafiel-PIC integration notes describe. `make signoff` does
+the same from a clean checkout, then runs `signoff run --record` on each level and the project's own checks
+(`make checks`: scan shift through all 34 chains with the chain map read back, four-state reset, the targets
+that the command does not measure, flat timing across both levels in all three modes at both corners, and
+BIST over APB on the final netlists), and fails if any of them fails. `python3
 model/gen_cases.py` regenerates the bench cases. The programs behind synthesis, layout, simulation and
 equivalence, their versions and the step that each one runs are listed in `tools/README.rst`.
 
