@@ -166,7 +166,8 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
        top workload's cycles per particle has only a floor, so four credits or a nine-cycle loop passed.
      - medium
      - See the test column.
-     - @DR19@
+     - top ``egress_hold`` on ``top_fewblocks`` (a bound on the drain once ``egr_ready`` stays high), tile
+       ``workload`` on ``tile_basic`` (the words of an item on consecutive cycles), run ``bench-dr19-1``
    * - DR-20
      - A tile and the corridor registers of its column share only the clock path down to the column's tap.
        Below it each side has about 275 ps of its own at the slow corner, whose 5% derates the port budgets,

@@ -734,8 +734,10 @@ so no ceiling is judged.
      - ``workload`` on ``tile_basic``
      - Two units of six full blocks with the merge node draining every cycle. ``particle_interval`` must lie
        from ceil(55 / ``multipliers``) to less than half a cycle above it, and ``unit_gap_cycles`` and
-       ``multipliers`` are printed.
-     - DR-4
+       ``multipliers`` are printed. The words of every item must leave on consecutive cycles. The bench
+       returns each credit in the cycle after its word leaves the queue, as the merge node does, so the
+       loop is seven cycles and eight credits cover it.
+     - DR-4, DR-19
    * - tile
      - ``traffic`` on ``tile_corner``
      - Moves across cell corners and edges in every direction, among them (2.9, 5.5) to (3.5, 6.1), moves
@@ -860,8 +862,14 @@ so no ceiling is judged.
    * - top
      - ``egress_hold`` on ``top_fewblocks``
      - ``egr_ready`` low for 20,000 cycles while every tile fills its merge queue, with no beat taken, then
-       ``egr_ready`` at 40% until every beat has left and matched the model.
-     - DR-5
+       ``egr_ready`` at 40% until half the beats have left, and high from then on until every beat has left
+       and matched the model. The W tile words of the I items still to leave when ``egr_ready`` stays high
+       must leave within W + 7 I cycles. Items are not interleaved and eight credits let a tile send a word
+       every cycle, so the words need W cycles, and each item is allowed one credit loop of seven cycles to
+       start. Four credits (four words in seven cycles) need 1.75 W and a nine-cycle loop (eight words in
+       nine) 1.125 W, so both fail while the items average more than 56 words. The run leaves about 2,570
+       words in 13 items.
+     - DR-5, DR-19
    * - top
      - ``reset_core`` on ``top_fewblocks``
      - ``rst_n`` alone at minimum length halfway through the egress, with a beat held by ``egr_ready`` low.

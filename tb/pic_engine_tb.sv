@@ -24,6 +24,12 @@ localparam int RULE_APB_PHASE = 4;
 // closes: 256 for its beats at the ingress rate, and the rest for the dispatcher to see the free tile
 localparam int SERVE_CYCLES = 400;
 
+// once egr_ready stays high, the queued words must leave at one tile word a cycle, which eight credits allow
+// every tile, and each item may take one credit loop of seven cycles more to start. Four credits or a
+// nine-cycle loop take 1.75 or 1.125 cycles a word, which is over the bound while items average more than 56
+// words.
+localparam int DRAIN_ITEM_CYCLES = 7;
+
 // a core access that completes this long after rst_n fell may still carry data, since the APB side sees
 // the core reset only through the core synchronizer and its own one
 localparam real RESET_NOTICE_NS = 50.0;
@@ -150,6 +156,10 @@ int case_item_unit [0:MAX_CASE_ITEMS-1];
 int case_item_count [0:MAX_CASE_ITEMS-1];
 int unit_tile [0:255];
 
+// tile words in each expected egress beat, and the first beat of each item
+int egress_beat_words [0:MAX_BEATS-1];
+bit egress_beat_first [0:MAX_BEATS-1];
+
 task automatic load_case();
     string path;
     int beat;
@@ -206,12 +216,22 @@ task automatic load_case();
         beat = tile_offset[tile];
         while (beat < tile_offset[tile] + tile_length[tile]) begin
             logic [255:0] header;
+            int records;
+            int length;
             header = egress[beat][255:0];
             if (unit_tile[header[15:8]] == -1 || unit_tile[header[15:8]] == tile)
                 unit_tile[header[15:8]] = tile;
             else
                 unit_tile[header[15:8]] = -2;
-            beat += header[1:0] == 2'd2 ? 65 : 1 + (header[23:16] + 2) / 2;
+            records = header[23:16] + 1;
+            length = header[1:0] == 2'd2 ? 65 : 1 + (records + 1) / 2;
+
+            // a header beat and the last beat of an odd block carry one tile word, the others two
+            for (int index = 0; index < length && beat + index < MAX_BEATS; index++) begin
+                egress_beat_first[beat + index] = index == 0;
+                egress_beat_words[beat + index] = index == 0 || (header[1:0] == 2'd1 && index == length - 1 && records % 2 == 1) ? 1 : 2;
+            end
+            beat += length;
         end
     end
 endtask
@@ -447,6 +467,17 @@ task automatic restart_receiver();
     for (int tile = 0; tile < TILES; tile++)
         tile_next[tile] = 0;
     item_open = 1'b0;
+endtask
+
+// tile words and items that have still to leave
+task automatic remaining_egress(output int words, output int items);
+    words = 0;
+    items = item_open;
+    for (int tile = 0; tile < TILES; tile++)
+        for (int index = tile_offset[tile] + tile_next[tile]; index < tile_offset[tile] + tile_length[tile]; index++) begin
+            words += egress_beat_words[index];
+            items += egress_beat_first[index];
+        end
 endtask
 
 task automatic wait_egress(input int limit);
@@ -912,8 +943,13 @@ task automatic test_traffic();
     print_rate();
 endtask
 
-// DR-5: egr_ready low while every tile fills its merge FIFO and stalls
+// DR-5: egr_ready low while every tile fills its merge FIFO and stalls. DR-19: once half the beats have
+// left, egr_ready stays high and the rest must leave at one tile word a cycle.
 task automatic test_egress_hold();
+    longint drain_start;
+    int drain_words;
+    int drain_items;
+    int drain_bound;
     egress_hold = 1'b1;
     start_background();
     start_case(0, ingress_beats);
@@ -922,7 +958,21 @@ task automatic test_egress_hold();
         report_error("egress beats were taken while egr_ready was low");
     egress_hold = 1'b0;
     egress_ready_percent = 40;
+    for (int waited = 0; egress_taken < counts[1] / 2 && waited < 300000; waited++)
+        next_cycle();
+
+    // egr_ready high from the next edge on
+    egress_ready_percent = 100;
+    next_cycle();
+    drain_start = now_cycle();
+    remaining_egress(drain_words, drain_items);
+    drain_bound = drain_words + DRAIN_ITEM_CYCLES * drain_items;
     wait_egress(300000);
+    $display("egress drain: %0d words in %0d items left in %0d cycles, bound %0d", drain_words, drain_items,
+        last_egress_cycle - drain_start, drain_bound);
+    if (last_egress_cycle - drain_start > drain_bound)
+        report_error($sformatf("the egress drain took %0d cycles for %0d words in %0d items, over the bound of %0d",
+            last_egress_cycle - drain_start, drain_words, drain_items, drain_bound));
     stop_background();
     check_end_registers();
 endtask

@@ -221,6 +221,9 @@ bit in_current;
 int current_unit;
 int current_word;
 int blocks_out;
+bit gap_watch;
+bit item_in_flight;
+int item_gaps;
 longint block_out_cycle [0:MAX_ITEMS-1];
 int block_out_unit [0:MAX_ITEMS-1];
 int block_out_count [0:MAX_ITEMS-1];
@@ -285,6 +288,7 @@ always @(posedge clk) begin
 
     if (!rst_n) begin
         fifo_count = 0;
+        item_in_flight = 1'b0;
         out_credit <= 1'b0;
     end else begin
         if (fifo_count > 0 && !drain_hold && chance(drain_percent)) begin
@@ -299,6 +303,17 @@ always @(posedge clk) begin
             else
                 fifo_count = fifo_count + 1;
         end
+
+        // eight credits cover the seven-cycle loop, so with the merge node draining every cycle an item's words
+        // leave on consecutive cycles
+        if (gap_watch && item_in_flight && !out_valid) begin
+            if (item_gaps == 0)
+                report_error("a cycle without an egress word inside an item, with the merge node draining every cycle");
+            item_gaps++;
+        end
+        if (out_valid)
+            item_in_flight = !out_last;
+
         if (outside)
             outside_pulses++;
         if (count_overflow)
@@ -479,7 +494,11 @@ task automatic check_bist_results(input int failing_macro, input int failing_add
 endtask
 
 task automatic test_workload();
+    gap_watch = 1'b1;
     run_whole_case(200000);
+    gap_watch = 1'b0;
+    if (item_gaps > 0)
+        report_error($sformatf("%0d cycles without an egress word inside items", item_gaps));
     print_throughput();
 endtask
 
@@ -617,6 +636,9 @@ initial begin
     current_word = 0;
     blocks_sent = 0;
     blocks_out = 0;
+    gap_watch = 1'b0;
+    item_in_flight = 1'b0;
+    item_gaps = 0;
     phase_watch = 1'b0;
     last_edge = 0.0;
     test_name = plusarg_text("test", "workload");
