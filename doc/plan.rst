@@ -181,9 +181,12 @@ of eight words for its tile and returns one credit pulse for each word that leav
 both ends would arrive two cycles late and would lose words or halve the rate. The loop from a credit that a
 tile spends to the credit coming back is seven cycles (three through the tile's buffer read, one into the
 FIFO, one out of it, and one back through each end's register). The tile counts a returning credit in the
-cycle in which it arrives, so the credit can be spent again in the eighth cycle, and eight credits let one
-tile send a word every cycle with no credit to spare. With four, one tile sent four words in seven cycles, and the whole egress, which carries one
-item at a time, fell to about half a word a cycle against the 0.88 that eight tiles at ten cycles need.
+cycle in which it arrives, so the credit can be spent again in the eighth cycle. Seven credits therefore keep
+one tile sending a word every cycle, and the eighth is one to spare. A credit counted one cycle late still
+gives a word every cycle, with no credit to spare, and one counted two cycles late (a nine-cycle loop) gives
+eight words in nine cycles. With four credits, one tile sent four words in seven cycles, and the whole egress,
+which carries one item at a time, fell to about half a word a cycle against the 0.88 that eight tiles at ten
+cycles need.
 
 BIST results reach the top over one 9-bit result bus in each row, which carries the pass flag and the first
 failing address of the selected tile and macro. The top keeps the results for APB reads. APB reads of
