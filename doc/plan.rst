@@ -181,9 +181,12 @@ of eight words for its tile and returns one credit pulse for each word that leav
 both ends would arrive two cycles late and would lose words or halve the rate. The loop from a credit that a
 tile spends to the credit coming back is seven cycles (three through the tile's buffer read, one into the
 FIFO, one out of it, and one back through each end's register). The tile counts a returning credit in the
-cycle in which it arrives, so the credit can be spent again in the eighth cycle, and eight credits let one
-tile send a word every cycle with no credit to spare. With four, one tile sent four words in seven cycles, and the whole egress, which carries one
-item at a time, fell to about half a word a cycle against the 0.88 that eight tiles at ten cycles need.
+cycle in which it arrives, so the credit can be spent again in the eighth cycle. Seven credits therefore keep
+one tile sending a word every cycle, and the eighth is one to spare. A credit counted one cycle late still
+gives a word every cycle, with no credit to spare, and one counted two cycles late (a nine-cycle loop) gives
+eight words in nine cycles. With four credits, one tile sent four words in seven cycles, and the whole egress,
+which carries one item at a time, fell to about half a word a cycle against the 0.88 that eight tiles at ten
+cycles need.
 
 BIST results reach the top over one 9-bit result bus in each row, which carries the pass flag and the first
 failing address of the selected tile and macro. The top keeps the results for APB reads. APB reads of
@@ -734,8 +737,10 @@ so no ceiling is judged.
      - ``workload`` on ``tile_basic``
      - Two units of six full blocks with the merge node draining every cycle. ``particle_interval`` must lie
        from ceil(55 / ``multipliers``) to less than half a cycle above it, and ``unit_gap_cycles`` and
-       ``multipliers`` are printed.
-     - DR-4
+       ``multipliers`` are printed. The words of every item must leave on consecutive cycles. The bench
+       returns each credit in the cycle after its word leaves the queue, as the merge node does, so the
+       loop is seven cycles and eight credits cover it.
+     - DR-4, DR-19
    * - tile
      - ``traffic`` on ``tile_corner``
      - Moves across cell corners and edges in every direction, among them (2.9, 5.5) to (3.5, 6.1), moves
@@ -860,8 +865,14 @@ so no ceiling is judged.
    * - top
      - ``egress_hold`` on ``top_fewblocks``
      - ``egr_ready`` low for 20,000 cycles while every tile fills its merge queue, with no beat taken, then
-       ``egr_ready`` at 40% until every beat has left and matched the model.
-     - DR-5
+       ``egr_ready`` at 40% until half the beats have left, and high from then on until every beat has left
+       and matched the model. The W tile words of the I items still to leave when ``egr_ready`` stays high
+       must leave within W + 7 I cycles. Items are not interleaved and eight credits let a tile send a word
+       every cycle, so the words need W cycles, and each item is allowed one credit loop of seven cycles to
+       start. Four credits (four words in seven cycles) need 1.75 W and a nine-cycle loop (eight words in
+       nine) 1.125 W, so both fail while the items average more than 56 words. The run leaves about 2,570
+       words in 13 items.
+     - DR-5, DR-19
    * - top
      - ``reset_core`` on ``top_fewblocks``
      - ``rst_n`` alone at minimum length halfway through the egress, with a beat held by ``egr_ready`` low.
