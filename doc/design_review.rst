@@ -2,7 +2,7 @@ Penafiel-PIC design review
 ==========================
 
 The plan was reviewed before design work against the specification alone. Each case below was worked through
-the plan step by step and shown to fail, except DR-13, which was shown not to be a fault. The plan was fixed
+the plan step by step and shown to fail, except DR-13 and DR-18, which were shown not to be faults. The plan was fixed
 as the table gives. Cases DR-14 to DR-16 come from a second review of the plan, and DR-17 from the first
 sustained workload on the engine's RTL. DR-18 and DR-19 come from a review of the eight-word merge queue of
 DR-17, and DR-20 to DR-23 from a review of the engine's clock nodes and scan order, each against the
@@ -157,10 +157,13 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - The plan counted the credit loop as seven cycles and eight credits as one to spare. Counted by clock
        edge, a credit spent in one cycle can be spent again in the eighth at the earliest. If the tile
        registered a returning credit before counting it, one tile would send eight words in nine cycles.
-     - medium
-     - The tile counts a returning credit in the cycle in which it arrives, so the eight credits give one word a
-       cycle with none to spare. The plan now says so.
-     - top ``workload`` on ``top_workload`` (particle interval 10 with eight tiles)
+     - none
+     - Shown not to be a fault. The tile counts a returning credit in the cycle in which it arrives, and a
+       tile built with seven credits still sent a word every cycle, so the eighth is one to spare. A credit
+       counted one cycle late still gives a word every cycle, and only one counted two cycles late gives
+       eight words in nine cycles, which DR-19's checks catch. The plan states the loop so.
+     - top ``egress_hold`` and tile ``workload`` on copies of the tile's egress with seven credits and with a
+       credit counted late, run ``bench-dr19-1``
    * - DR-19
      - No run failed on the fault that DR-17 fixes. The tile bench's credit rule is only an upper bound, and the
        top workload's cycles per particle has only a floor, so four credits or a nine-cycle loop passed.
