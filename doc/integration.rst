@@ -136,7 +136,7 @@ delay. Figures from the sign-off run of the engine at ``1551e8d``, at the engine
 ==========  ===========================  ===========================  ==========
 corner      ``clk``, mean insertion      ``pclk``, mean insertion     ``clk`` skew
 ==========  ===========================  ===========================  ==========
-SS          613.5 ps                     626.0 ps                    84.3 ps
+SS          613.5 ps                     626.0 ps                     84.3 ps
 TT          443.1 ps                     431.2 ps
 FF          344.0 ps                     318.3 ps
 ==========  ===========================  ===========================  ==========

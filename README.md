@@ -24,7 +24,7 @@ and failed only `record`, because `signoff/pending` still held the row that wait
 row has been removed, and `record` has since passed in a partial run against the recorded figures; a whole
 engine run without the row is what remains. Every project script passed. `runs/signoff.csv` holds both
 levels' figures, and `signoff/pending` holds no open item. No release is marked yet. This README describes
-main as of {README_COMMIT}; the figures come from the runs and commits that each row names, and the layouts of
+main as of `05e105c`; the figures come from the runs and commits that each row names, and the layouts of
 `1551e8d` are identical to those of `ba51815` (same final DEF at both levels).
 
 | target (specification) | measured | run, commit |
