@@ -176,12 +176,12 @@ ideal sources for the tile.
 The specification allows 3% of static drop on each rail. The drops of the two levels add, so the limit is
 divided as 1% inside the tile and 2% in the engine's grid.
 
-=====================  ========================  ========================  ==========================
+=====================  ========================  ========================  ============================
 level                  power, workload activity  static drop               run
-=====================  ========================  ========================  ==========================
+=====================  ========================  ========================  ============================
 push tile              81.5 mW                   0.71% (4.9 mV), limit 1%  tile sign-off, ``c1f736d``
-engine with its tiles  671.8 mW            1.05% (7.4 mV), limit 2%     engine sign-off, ``1551e8d``
-=====================  ========================  ========================  ==========================
+engine with its tiles  671.8 mW                  1.05% (7.4 mV), limit 2%  engine sign-off, ``1551e8d``
+=====================  ========================  ========================  ============================
 
 The macros are assumed to draw 8 mW for each 256x128 and 3 mW for each 64x64 macro, as the specification
 gives, 36 mW a tile and 288 mW for the engine.
