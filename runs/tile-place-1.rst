@@ -4,12 +4,12 @@ Push tile placement and the multiplier count
 The first placement of the full push tile decided the multiplier count and the tile outline. Synthesis at the
 slow corner gave these counts for the three counts that the specification allows:
 
-================  =======  ==========  =========
-multipliers       4        5           6
-================  =======  ==========  =========
-interval          14       11          10
-synthesized cells 21,008   22,196      23,054
-================  =======  ==========  =========
+=================  =======  ==========  =========
+multipliers        4        5           6
+=================  =======  ==========  =========
+interval           14       11          10
+synthesized cells  21,008   22,196      23,054
+=================  =======  ==========  =========
 
 At six multipliers the placed tile holds 25,238 cells besides about 3,100 taps, the nearest of the three to the
 planned 28,000, and meets the throughput goal exactly (10 x 6 = 60). ``NUM_MULTIPLIERS`` stays at 6.

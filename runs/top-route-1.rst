@@ -5,14 +5,14 @@ These runs took the engine from placement to a routed database and a GDS with th
 is read at the slow corner and hold at the fast corner, by the flow's own timing script on the extracted
 database; overflow is counted against the router's derated capacity.
 
-==========================================  ===========  =========  ===========  ========  =======  ===  =======
-run                                         stage        setup WNS  setup TNS    hold      overflow DRC  cells
-==========================================  ===========  =========  ===========  ========  =======  ===  =======
-A placed trial tile, flow constraints       clock tree   -621.6 ps  -109,885 ps  -449 ps
-B as A, reset delays from the mean arrival  global route -100.5 ps  -521 ps      -186 ps   632k
-D routed tile, plan floorplan               GDS          +16.7 ps   0            -7.1 ps   77 edges 0    66,250
-F balanced after global route, pclk branch  GDS          +85.6 ps   0            +5.1 ps   269 edges 0   70,558
-==========================================  ===========  =========  ===========  ========  =======  ===  =======
+==========================================  ============  =========  ===========  =======  =========  ===  ======
+run                                         stage         setup WNS  setup TNS    hold     overflow   DRC  cells
+==========================================  ============  =========  ===========  =======  =========  ===  ======
+A placed trial tile, flow constraints       clock tree    -621.6 ps  -109,885 ps  -449 ps
+B as A, reset delays from the mean arrival  global route  -100.5 ps  -521 ps      -186 ps  632k
+D routed tile, plan floorplan               GDS           +16.7 ps   0            -7.1 ps  77 edges   0    66,250
+F balanced after global route, pclk branch  GDS           +85.6 ps   0            +5.1 ps  269 edges  0    70,558
+==========================================  ============  =========  ===========  =======  =========  ===  ======
 
 Run A failed on constraints, not on the tree: ``rst_n`` and ``presetn`` had a zero input delay from the
 ideal clock edge while their registers sat about 700 ps down the tree, and the bounds between ``clk`` and
