@@ -24,7 +24,7 @@ and failed only `record`, because `signoff/pending` still held the row that wait
 row has been removed, and `record` has since passed in a partial run against the recorded figures; a whole
 engine run without the row is what remains. Every project script passed. `runs/signoff.csv` holds both
 levels' figures, and `signoff/pending` holds no open item. No release is marked yet. This README describes
-main as of `05e105c`; the figures come from the runs and commits that each row names, and the layouts of
+main as of `77eec62`; the figures come from the runs and commits that each row names, and the layouts of
 `1551e8d` are identical to those of `ba51815` (same final DEF at both levels).
 
 | target (specification) | measured | run, commit |
@@ -75,7 +75,8 @@ Closed:
 - both benches pass all their runs on the RTL, with coverage and mutants in CI (tile 100% of lines and
   branches, 30 of 30 and 18 of 20 mutants in control logic; engine 99.4% of lines and 98.9% of branches, 30 of
   30 and 19 of 20, in a CI run on a clean clone of `46cf340`);
-- CI runs in 11.5 minutes on six cores beside other work, within the aim of 20 (`runs/ci-time-1.rst`);
+- CI runs in 11.5 minutes on six cores beside other work, within the aim of 20 (`runs/ci-time-1.rst`), and
+  took 9.5 minutes on a clean clone of `43c38d0`, every step passing;
 - constraints of both levels in `func`, `bist` and `shift`;
 - the push tile signed off, and the engine passing every check of its design and layout, in one `make
   signoff` from a clean checkout of `1551e8d`, with a whole run of each level recorded in `runs/signoff.csv`
