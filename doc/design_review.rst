@@ -165,8 +165,9 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
      - top ``egress_hold`` and tile ``workload`` on copies of the tile's egress with seven credits and with a
        credit counted late, run ``bench-dr19-1``
    * - DR-19
-     - No run failed on the fault that DR-17 fixes. The tile bench's credit rule is only an upper bound, and the
-       top workload's cycles per particle has only a floor, so four credits or a nine-cycle loop passed.
+     - No run failed on a credit loop too slow for one word a cycle. The tile bench's credit rule is only an
+       upper bound, and the top workload's cycles per particle has only a floor, so a nine-cycle loop passed
+       every run. Four credits were caught only by the workload's particle interval and the ``ninth`` run.
      - medium
      - See the test column.
      - top ``egress_hold`` on ``top_fewblocks`` (a bound on the drain once ``egr_ready`` stays high), tile
