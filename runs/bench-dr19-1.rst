@@ -96,15 +96,23 @@ A credit registered once before it is counted
 Review case DR-18 expected a tile that registers a returning credit before counting it to send eight words in
 nine cycles. It does not. The RTL's loop is seven cycles (a credit spent in one cycle is spent again in the
 eighth), so seven credits already give one word a cycle and the eighth is spare, as the seven-credit variant
-shows. One more register makes the loop eight cycles, which eight credits still cover, and that variant still sends a
-word every cycle at both levels and gives the RTL's figures in every run. No rate check can fail on it, and the interface
-states no latency from a credit to the word that it pays for, so it is not treated as a fault. The nine-cycle
-loop of DR-19 needs the credit two cycles late, and that is the variant in the table. The plan's paragraph on
-the egress link now says so. DR-18's own row still gives eight words in nine cycles.
+shows. One more register makes the loop eight cycles, which eight credits still cover. That variant passes
+every run with the RTL's drain and gap figures, and no rate check can fail on it. The interface states no
+latency from a credit to the word that it pays for, so it is not treated as a fault. The nine-cycle loop of
+DR-19 needs the credit two cycles late, and that is the variant in the table. The plan's paragraph on the
+egress link now says so, and DR-18 is recorded as shown not to be a fault.
 
-Not run
--------
+Coverage and what was not run
+-----------------------------
 
-Coverage and mutants were not run at either level. Line and branch coverage should not change, because the
-40% phase of ``egress_hold`` stays and no other stimulus changed, but this was not measured. The netlists were
-not simulated with the new checks. Only the two changed runs were simulated on the planted faults.
+Coverage was measured with the sign-off's coverage check (``--only coverage -j 4``) on the benches before and
+after the change. Both give the same figures and the same list of points not reached:
+
+======  ==========================  ==========================
+level   lines                       branches
+======  ==========================  ==========================
+engine  99.432% (1,401 of 1,409)    98.923% (643 of 650)
+tile    100% (720 of 720)           100% (399 of 399)
+======  ==========================  ==========================
+
+The mutant check was not run at either level, and the netlists were not simulated with the new checks.
