@@ -24,7 +24,7 @@ and failed only `record`, because `signoff/pending` still held the row that wait
 row has been removed, and `record` has since passed in a partial run against the recorded figures; a whole
 engine run without the row is what remains. Every project script passed. `runs/signoff.csv` holds both
 levels' figures, and `signoff/pending` holds no open item. No release is marked yet. This README describes
-main as of `77eec62`; the figures come from the runs and commits that each row names, and the layouts of
+main as of `6dcaaf4`; the figures come from the runs and commits that each row names, and the layouts of
 `1551e8d` are identical to those of `ba51815` (same final DEF at both levels).
 
 | target (specification) | measured | run, commit |
@@ -97,8 +97,8 @@ Open:
 - the engine's control mutant 94 (a collar's BIST write enable stuck at 1) survives, since no input at the
   engine's or the tile's ports can show it (Penafiel-PIC plan, section Test plan);
 - checks not run or partly run: the clock-pin slew measurement does not apply, since no SDC limits
-  transition on clock paths (`make checks-targets` reports it as N/A); the engine's drc ran on a sample of its
-  windows, as the command samples a large die; the BIST run on the netlists has no delays, so it does not
+  transition on clock paths (`make checks-targets` reports it as N/A); the engine's drc ran on 391 of its
+  1,952 windows, as the command samples a large die (`make signoff` at `1551e8d`); the BIST run on the netlists has no delays, so it does not
   check timing, which sign-off's and the flat run's timing cover;
 - weaknesses left: the ninth-field-tile run limits how late the field tile may be taken but, as the interface
   allows, does not require it to wait for a current tile to leave; many repaired hold paths of the engine end
