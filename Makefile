@@ -11,7 +11,7 @@ include $(ROOT)/flow/push_tile.mk
 include $(ROOT)/flow/pic_engine.mk
 include $(ROOT)/scripts/checks.mk
 
-.PHONY: all cases model-check bench early ci images handoff signoff
+.PHONY: all cases model-check bench early ci images handoff signoff release
 
 # both levels to GDS, and the hand-off views of each
 all: handoff
@@ -47,13 +47,19 @@ handoff:
 # every level from its sources to GDS, then the sign-off command on each level,
 # which writes its figures to runs/signoff.csv, and the project's own checks.
 # Every step runs, and any failure fails the target.
+SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) handoff
 	status=0; \
-	signoff run signoff/push_tile.toml --record -j $(NUM_CORES) --out $(BUILD)/signoff/push_tile || status=1; \
-	signoff run signoff/pic_engine.toml --record -j $(NUM_CORES) --out $(BUILD)/signoff/pic_engine || status=1; \
+	signoff run signoff/push_tile.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(BUILD)/signoff/push_tile || status=1; \
+	signoff run signoff/pic_engine.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(BUILD)/signoff/pic_engine || status=1; \
 	$(MAKE) -k checks CHECKS_FINAL=1 || status=1; \
 	exit $$status
+
+# the same with the command's release bars on both levels (every check runs,
+# nothing may stand in signoff/pending); run from a clean checkout.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--record --release"
 
 # reference model and the generated bench cases
 cases:
