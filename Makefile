@@ -56,10 +56,11 @@ signoff:
 	$(MAKE) -k checks CHECKS_FINAL=1 || status=1; \
 	exit $$status
 
-# the same with the command's release bars on both levels (every check runs,
-# nothing may stand in signoff/pending); run from a clean checkout.
+# the same with the command's release bars on both levels: every check runs,
+# nothing may stand in signoff/pending, and the figures are compared with the
+# committed runs/signoff.csv, which make signoff writes. Run from a clean checkout.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--record --release"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # reference model and the generated bench cases
 cases:
