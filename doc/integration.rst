@@ -11,6 +11,10 @@ its M9 straps, which the chip's bump array feeds.
 What the ports and registers do is specified in Penafiel-PIC interface. These notes cover what an integrator
 needs beyond it.
 
+The views and figures below are those of release 1.0, commit ``aa5f214``. Its ``make signoff`` and ``make
+release`` from clean checkouts built the same layouts as the runs that the tables name and gave the same
+figures (``runs/release-1.rst``).
+
 Hand-off views
 --------------
 

@@ -658,6 +658,31 @@ engine top, synthesized cells                  30,886
 engine die                                     606.960 x 316.980 um
 =============================================  ==========================================================
 
+Release 1.0
+-----------
+
+Release 1.0 is commit ``aa5f214``. On fresh clones of it with an empty ``build/``, ``make signoff`` and then
+``make release`` rebuilt both levels from their sources to GDS and ended in SIGNOFF PASS at both levels, the
+second under the sign-off command's release bars, and every script of the project passed in both. The run
+record is ``runs/release-1.rst``, and these are its figures against the specification's targets:
+
+==============================================  ===================================================
+target                                          release 1.0
+==============================================  ===================================================
+1.0 GHz at SS with OCV, hold at FF, every mode  tile setup +23.3 ps, hold +4.8 ps; engine setup
+                                                +20.4 ps, hold +10.2 ps
+the same, flat across both levels               setup +6.0 ps at SS, hold +9.3 ps at FF
+particle interval x multipliers at most 60      10 x 6 = 60
+full BIST within 12,000 cycles                  10,362 (engine, RTL and final netlists), 10,247
+                                                (tile)
+tile utilization 52%                            51.7%
+channels between tiles at most 12 um            6.05 um between columns, 8.10 um central
+SLVT at most 35% of cells                       7.3% tile, 5.0% top, 6.8% engine as placed
+static IR drop within 3% a rail                 tile 0.71%, engine 1.05%
+scan chains balanced within 5%                  0.00% tile, 0.01% top; all 34 shifted through
+placed cells (estimates 28,000 and 12,000)      27,083 a tile, 49,955 top with 4,329 hold cells
+==============================================  ===================================================
+
 Verification
 ------------
 
