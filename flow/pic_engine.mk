@@ -60,6 +60,7 @@ PE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PE_TILE_GDS ?= $(dir $(PE_TILE_DATABASE))6_final.gds
 PE_ORFS_CORNERS = $(PE_ORFS) CORNERS="slow fast" TILE_GDS=$(PE_TILE_GDS) \
   CTS_ARGS="$(PE_KEEP_TREE)" ENGINE_TREE_OPTIONS="$(PE_TREE_OPTIONS)" ENGINE_CLOCK_LAYERS_TCL=$(PE_CLOCK_LAYERS_TCL) \
+  ENGINE_HOLD_OPTIONS="$(PE_HOLD_OPTIONS)" \
   SLOW_LIB_FILES="$(call pe_cell_libs,SS) $(PE_TILE)/push_tile_slow.lib" \
   FAST_LIB_FILES="$(call pe_cell_libs,FF) $(PE_TILE)/push_tile_fast.lib"
 

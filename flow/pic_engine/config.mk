@@ -68,9 +68,11 @@ export PRE_CTS_TCL = $(ENGINE_FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/post_clock_tree.tcl
 export ENGINE_SDC_FILE := $(SDC_FILE)
-# hold is repaired to 15 ps: the routed engine read up to 9 ps less hold
-# slack with extracted parasitics than the flow's last repair on global routes
-export HOLD_SLACK_MARGIN = 15
+# hold is repaired to 20 ps, only at the ends that miss it. On global routes
+# the clock branches of different columns are estimated up to 14 ps closer
+# than extraction finds them, and sign-off should keep about 5 ps
+export HOLD_SLACK_MARGIN = 20
+export ENGINE_HOLD_OPTIONS ?=
 
 # routing. The hook after global route evens out the clock branches again
 # and then repairs timing, so the stage's own repair is left out

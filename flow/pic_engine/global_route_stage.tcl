@@ -6,9 +6,11 @@ source $::env(ENGINE_FLOW_DIR)/clock_balance.tcl
 global_route -start_incremental
 set_propagated_clock [all_clocks]
 balance_branches global_routing $::env(REPORTS_DIR)/clock_branches_routed.txt
+
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
-repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30
+repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30 \
+    {*}$::env(ENGINE_HOLD_OPTIONS)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
