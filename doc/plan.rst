@@ -489,7 +489,9 @@ by the engine's sign-off through the tile's views and by the flat run through ev
 evened out at the slow corner after the tree is built and again on the global routes. Delay cells and the
 tile's tree scale differently to the fast corner, so hold is repaired once, after the second evening out, at
 the slow and the fast corner together with the tile's fast view and with the scan enable free, so that the
-repair also sees every shift path.
+repair also sees every shift path. The repair aims at 20 ps and pads only the ends under it, because the
+global-route estimate puts the branches of two columns up to 14 ps closer together than extraction does, and
+about 5 ps are kept for sign-off.
 
 The top's tree reaches each tile's clock pin earlier than the corridor registers by the tile's insertion
 delay, as the tile's timing view gives it. The tile's port registers and the corridor registers are then

@@ -4,20 +4,20 @@ pic_engine,bench_cycles_per_particle,1.571
 pic_engine,bench_multipliers,6
 pic_engine,bench_particle_interval,10
 pic_engine,bench_unit_gap_cycles,1937
-pic_engine,cell_area_um2,8920
+pic_engine,cell_area_um2,8813.71
 pic_engine,core_area_um2,191793
 pic_engine,die_area_um2,192394
 pic_engine,excepted_endpoints,204
 pic_engine,exceptions,19
-pic_engine,hold_slack_ns,0.010227
+pic_engine,hold_slack_ns,0.012606
 pic_engine,max_delays_ns,1
 pic_engine,particle_slots,60
 pic_engine,period_ns,1
-pic_engine,power_mw,671.803
-pic_engine,setup_slack_ns,0.020439
+pic_engine,power_mw,671.696
+pic_engine,setup_slack_ns,0.020739
 pic_engine,synth_cells,30878
 pic_engine,timed_endpoints,98295
-pic_engine,wire_length_um,676545
+pic_engine,wire_length_um,674442
 push_tile,bench_bist_cycles,10247
 push_tile,bench_multipliers,6
 push_tile,bench_particle_interval,10

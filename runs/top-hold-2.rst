@@ -80,9 +80,35 @@ sign-off hold, FF                      +10.2 ps                 +12.6 ps
 flat setup / hold (slow / fast)        +6.0 / +9.3 ps           +6.0 / +9.3 ps
 =====================================  =======================  =======================
 
-The sign-off figures of the change come from ``signoff run --only slack,electrical,corners`` on the routed
-engine, and the flat figures from ``make checks-flat``, both before the change was committed. The figures
-of ``aa5f214`` come from its ``make signoff`` (``runs/release-1.rst``).
+The figures of ``aa5f214`` come from its ``make signoff`` (``runs/release-1.rst``). Those of the change were
+first read from ``signoff run --only slack,electrical,corners`` and ``make checks-flat`` on the main
+checkout's layout, and then the same in ``make signoff NUM_CORES=8`` on a fresh clone of ``ac2107b``, which
+rebuilt both levels and gave the same layout. The top's cell area fell from 8,920.0 to 8,813.7 um2, its wire
+length from 676,545 to 674,442 um, and the engine's power at workload activity from 671.8 to 671.7 mW; the
+static drop stayed at 1.05%.
+
+make signoff
+------------
+
+.. code-block:: text
+
+   SIGNOFF PASS push_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pic_engine: 30 passed; not applicable: frozen, antenna, faults, record
+   34 passed, 0 failed                        (scan shift through every chain, chain map read back)
+   control outputs: 6 passed, 0 failed        (push tile, four-state reset)
+   control outputs: 4 passed, 0 failed        (engine, four-state reset)
+   PASS SLVT share, pic_engine top logic: 2480 of 48546 cells, 5.1%, limit 35%
+   PASS SLVT share, engine as placed: 18192 of 265210 cells, 6.9%, limit 35%
+   7 passed, 0 failed                         (targets)
+   PASS flat func slow: setup 6.0 ps, hold 16.2 ps, 0 drivers without parasitics
+   PASS flat bist slow: setup 6.0 ps, hold 16.2 ps, 0 drivers without parasitics
+   PASS flat shift slow: setup 4556.2 ps, hold 16.2 ps, 0 drivers without parasitics
+   PASS flat func fast: setup 281.5 ps, hold 9.3 ps, 0 drivers without parasitics
+   PASS flat bist fast: setup 281.5 ps, hold 9.3 ps, 0 drivers without parasitics
+   PASS flat shift fast: setup 4808.9 ps, hold 9.3 ps, 0 drivers without parasitics
+   15 passed, 0 failed                        (BIST on the final netlists)
+
+The recorded figures are in ``runs/signoff.csv``. The release bars were not run on this layout.
 
 How the scripts ran
 -------------------
