@@ -20,8 +20,15 @@ at the centre of the north edge. The routed engine is in `doc/images/pic_engine_
 `--record` on each level and then every one of the project's scripts, and `make release` did the same under
 the command's release bars (every check run, nothing pending, the figures compared with the record). Both
 ended in SIGNOFF PASS at both levels, and every script passed (`runs/release-1.rst`). `signoff/pending` is
-empty. Every figure below comes from those two runs at `aa5f214`, and the commits after it on main change only
-documents and run records.
+empty. The table gives release 1.0's figures, from those two runs at `aa5f214`.
+
+Main has moved on from the release by one layout change: the engine's hold repair now pads only the ends
+that miss its margin, which rises from 15 to 20 ps (`runs/top-hold-2.rst`). `make signoff` on a fresh clone
+of `ac2107b`, whose design files main holds, again ended in SIGNOFF PASS at both levels with every script
+passing. The tile is unchanged. The engine holds 2,920 hold cells instead of 4,329 (48,546 placed top cells
+instead of 49,955), and reads setup +20.7 ps and hold +12.6 ps, SLVT shares of 5.1% (top) and 6.9% (engine as
+placed) and 671.7 mW, with the flat run's and the other figures of the table as in the release. The release bars have not been run on that layout, so it is signed off but not
+released.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
@@ -79,7 +86,9 @@ Closed:
   34 chains with the chain map read back, four-state reset at both levels, the targets, flat timing across
   both levels in all three modes at both corners, and the BIST run on the final netlists
   (`runs/release-1.rst`);
-- the engine's hold repair at its cause: 4,329 hold cells, from 20,050 (`runs/top-hold-1.rst`);
+- the engine's hold repair at its cause: 4,329 hold cells, from 20,050 (`runs/top-hold-1.rst`), and then
+  2,920 on main, once the repair stopped padding ends that meet its margin (`runs/top-hold-2.rst`, signed off
+  by `make signoff` at `ac2107b`);
 - the top logic's size: 30,878 synthesized cells against the plan's estimate of about 31,000;
 - `make` builds the hand-off views of both levels with the collar and chain map and a manifest;
 - the tile's empty east strip was studied and the floorplan kept (`runs/tile-strip-1.rst`).
@@ -94,8 +103,9 @@ Open:
   `aa5f214`); the BIST run on the netlists has no delays, so it does not check timing, which sign-off's and
   the flat run's timing cover;
 - weaknesses left: the ninth-field-tile run limits how late the field tile may be taken but, as the interface
-  allows, does not require it to wait for a current tile to leave; most of the engine's hold cells lie on
-  paths far above the repair margin, because the repair also pads ends that meet it; the remaining hold cells
+  allows, does not require it to wait for a current tile to leave; 493 of the engine's hold cells on main lie on
+  egress output paths about 80 ps above the margin, because the flow times the port budgets from one
+  reference register for both corners, where sign-off picks one for each corner; the remaining hold cells
   between the tiles and the merge nodes come from the fast-corner skew of delay cells against the tile's
   tree (DR-21).
 
@@ -121,7 +131,8 @@ commit that built them) in `build/handoff/`, as Penafiel-PIC integration notes d
 the same from a clean checkout, then runs `signoff run --record` on each level and the project's own checks
 (`make checks`: scan shift through all 34 chains with the chain map read back, four-state reset, the targets
 that the command does not measure, flat timing across both levels in all three modes at both corners, and
-BIST over APB on the final netlists), and fails if any of them fails. `make release` runs the same with
+BIST over APB on the final netlists), and fails if any of them fails. The views of release 1.0 come from
+`make` on a checkout of `aa5f214`. `make release` runs the same with
 `--release` in place of `--record`, against the committed `runs/signoff.csv`. `python3
 model/gen_cases.py` regenerates the bench cases. The programs behind synthesis, layout, simulation and
 equivalence, their versions and the step that each one runs are listed in `tools/README.rst`.
