@@ -26,3 +26,4 @@ top-signoff-5,pic_engine,signoff,20.4,0.0,10.2,0,0,192394,49955,1551e8d,make sig
 release-1,push_tile,release,23.3,0.0,4.8,0,0,4245.8,27083,aa5f214,make signoff and then make release from clean checkouts: SIGNOFF PASS in both (28 and 29 passed); every project script passed
 release-1,pic_engine,release,20.4,0.0,10.2,0,0,192394,49955,aa5f214,make signoff and then make release from clean checkouts: SIGNOFF PASS in both (30 and 31 passed); every project script passed; 4329 hold cells
 top-signoff-6,pic_engine,signoff,20.7,0.0,12.6,0,0,192394,48546,ac2107b,make signoff from a clean checkout: SIGNOFF PASS at both levels and every project script passing; hold repaired to 20 ps only at ends that miss it; 2920 hold cells (4329 before)
+drc-seed-2,pic_engine,signoff drc,,,,,0,192394,48546,a4cc7c6,signoff run --only drc --seed 2: another draw of 391 of 1952 windows passed (0 violations; stock-rule markers not judged)

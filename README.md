@@ -79,7 +79,8 @@ Closed:
   checks of DR-19 (tile 100% of lines and branches, all mutants and 18 of 20 in control logic; engine 99.4%
   of lines and 98.9% of branches, all mutants and 19 of 20 in control logic, in release 1.0's sign-off runs);
 - CI runs in 11.5 minutes on six cores beside other work, within the aim of 20 (`runs/ci-time-1.rst`), and
-  took 9.5 minutes on a clean clone of `43c38d0`, every step passing;
+  took 9.0 minutes on a clean clone of `a4cc7c6` with an empty home folder, beside a sign-off run, every
+  step passing;
 - constraints of both levels in `func`, `bist` and `shift`;
 - both levels signed off, and release 1.0 marked, at `aa5f214`: `make signoff` and `make release` from clean
   checkouts, SIGNOFF PASS at both levels in each, with every project script passing: scan shift through all
@@ -100,7 +101,8 @@ Open:
 - checks not run or partly run: the clock-pin slew measurement does not apply, since no SDC limits
   transition on clock paths (`make checks-targets` reports it as N/A); drc ran on the windows that the
   command draws, 391 of the engine's 1,952 and 40 of the tile's 196 (`make signoff` and `make release` at
-  `aa5f214`); the BIST run on the netlists has no delays, so it does not check timing, which sign-off's and
+  `aa5f214`), and another draw of 391 on main's engine layout also passed (`signoff run --only drc --seed 2`
+  at `a4cc7c6`, which may share windows with the first); the BIST run on the netlists has no delays, so it does not check timing, which sign-off's and
   the flat run's timing cover;
 - weaknesses left: the ninth-field-tile run limits how late the field tile may be taken but, as the interface
   allows, does not require it to wait for a current tile to leave; 493 of the engine's hold cells on main lie on
