@@ -27,3 +27,5 @@ release-1,push_tile,release,23.3,0.0,4.8,0,0,4245.8,27083,aa5f214,make signoff a
 release-1,pic_engine,release,20.4,0.0,10.2,0,0,192394,49955,aa5f214,make signoff and then make release from clean checkouts: SIGNOFF PASS in both (30 and 31 passed); every project script passed; 4329 hold cells
 top-signoff-6,pic_engine,signoff,20.7,0.0,12.6,0,0,192394,48546,ac2107b,make signoff from a clean checkout: SIGNOFF PASS at both levels and every project script passing; hold repaired to 20 ps only at ends that miss it; 2920 hold cells (4329 before)
 drc-seed-2,pic_engine,signoff drc,,,,,0,192394,48546,a4cc7c6,signoff run --only drc --seed 2: another draw of 391 of 1952 windows passed (0 violations; stock-rule markers not judged)
+top-hold-2a,pic_engine,signoff timing,20.6,0.0,2.0,0,,192394,47339,aa5f214 + working tree,trial not kept: hold repair only at ends that miss a 15 ps margin; 1707 hold cells inserted; worst hold on a path between columns without hold cells
+top-hold-2b,pic_engine,global route,,,,,,,,aa5f214 + working tree,trial not kept: port budgets' reference chosen again after the branches are evened out on global routes; 2926 hold cells inserted against 2914; no gain

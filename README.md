@@ -95,6 +95,8 @@ Closed:
 - the tile's empty east strip was studied and the floorplan kept (`runs/tile-strip-1.rst`).
 
 Open:
+- main's engine layout (hold repair at 20 ps) is signed off by `make signoff` at `ac2107b` but not released:
+  `make release` has not been run on it, so release 1.0 stays at `aa5f214`;
 - the engine's control mutant 94 (a collar's BIST write enable stuck at 1) survives, since no input at the
   engine's or the tile's ports can show it (Penafiel-PIC plan, section Test plan), and so do the tile's
   control mutants 98 and 100;
@@ -102,8 +104,8 @@ Open:
   transition on clock paths (`make checks-targets` reports it as N/A); drc ran on the windows that the
   command draws, 391 of the engine's 1,952 and 40 of the tile's 196 (`make signoff` and `make release` at
   `aa5f214`), and another draw of 391 on main's engine layout also passed (`signoff run --only drc --seed 2`
-  at `a4cc7c6`, which may share windows with the first); the BIST run on the netlists has no delays, so it does not check timing, which sign-off's and
-  the flat run's timing cover;
+  at `a4cc7c6`, which may share windows with the first); the BIST run on the netlists has no delays, so it
+  does not check timing, which sign-off's and the flat run's timing cover;
 - weaknesses left: the ninth-field-tile run limits how late the field tile may be taken but, as the interface
   allows, does not require it to wait for a current tile to leave; 493 of the engine's hold cells on main lie on
   egress output paths about 80 ps above the margin, because the flow times the port budgets from one
