@@ -22,7 +22,7 @@ tile-strip-1A,push_tile,global route,10.6,0.0,5.6,54 tracks on 52 edges,,4368.9,
 tile-strip-1B,push_tile,final,16.1,0.0,9.4,0,0,4250.1,27047,595a234,particle buffer 1 flush with the east edge; slack and electrical sign-off passed (+23.4 and +9.3 ps); clock insertion 337 ps slow; not adopted
 tile-signoff-4,push_tile,signoff,23.3,0.0,4.8,0,0,4245.8,27083,c1f736d,whole sign-off run with --record and the die-area goal: SIGNOFF PASS (tile layout of 6017c16)
 top-route-3,pic_engine,signoff timing,20.4,0.0,10.2,0,,192394,49955,ba51815,shared delay ahead of clock nodes; chains grouped by clock gate and branch; hold repaired once on global routes; 4329 hold cells (20050 before); cells of the top from make checks-targets
-top-signoff-5,pic_engine,signoff,20.4,0.0,10.2,0,0,192394,49955,1551e8d,make signoff from a clean checkout: tile SIGNOFF PASS; engine 30 passed, record failed on the pending row that the recorded run made empty (removed since, record then passed in a partial run); every project script passed
+top-signoff-5,pic_engine,signoff,20.4,0.0,10.2,0,0,192394,49955,1551e8d,"make signoff from a clean checkout: tile SIGNOFF PASS; engine 30 passed, record failed on the pending row that the recorded run made empty (removed since, record then passed in a partial run); every project script passed"
 release-1,push_tile,release,23.3,0.0,4.8,0,0,4245.8,27083,aa5f214,make signoff and then make release from clean checkouts: SIGNOFF PASS in both (28 and 29 passed); every project script passed
 release-1,pic_engine,release,20.4,0.0,10.2,0,0,192394,49955,aa5f214,make signoff and then make release from clean checkouts: SIGNOFF PASS in both (30 and 31 passed); every project script passed; 4329 hold cells
 top-signoff-6,pic_engine,signoff,20.7,0.0,12.6,0,0,192394,48546,ac2107b,make signoff from a clean checkout: SIGNOFF PASS at both levels and every project script passing; hold repaired to 20 ps only at ends that miss it; 2920 hold cells (4329 before)
