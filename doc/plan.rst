@@ -624,7 +624,8 @@ item                        plan                                             mea
 placed cells                28,000 a tile, 12,000 top (the specification's   placement figures
                             estimates)
 synthesized cells           about 31,000 top                                 synthesis report
-size check                  56,000 a tile, 24,000 top                        sign-off ``size`` (at most 1.5 times)
+size check                  planned size 28,000 a tile, 31,000 top           sign-off ``size`` (at most 1.5 times,
+                                                                             42,000 and 46,500)
 tile utilization            52% (cells, taps and macros over the core)       floorplan check script
 tile channels               at most 12 um                                    floorplan check script
 SLVT cells                  at most 35% of cells                             own script

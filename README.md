@@ -113,10 +113,6 @@ Open:
   between the tiles and the merge nodes come from the fast-corner skew of delay cells against the tile's
   tree (DR-21).
 
-Limit that misstates the requirements: the locked `cells` figures (56,000 a tile, 24,000 top) are the plan's
-synthesis ceilings, while sign-off reads `cells` as the planned size and allows 1.5 times, and the
-specification estimates 28,000 and 12,000 as placed.
-
 ## Running it
 
 The sign-off command `signoff`, installed on the machine, is a tool that this project needs: it judges every
