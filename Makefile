@@ -30,15 +30,13 @@ handoff:
 	cp $(TILE_RESULTS)/6_final.odb $(HANDOFF)/push_tile/push_tile.odb
 	cp $(TILE_SPEF) $(HANDOFF)/push_tile/push_tile.spef
 	cp $(TILE_VIEWS) $(HANDOFF)/push_tile/
-	cp constraints/push_tile.func.sdc constraints/push_tile.bist.sdc constraints/push_tile.shift.sdc $(HANDOFF)/push_tile/
 	cp $(PE_RESULTS)/6_final.gds $(HANDOFF)/pic_engine/pic_engine.gds
 	cp $(PE_RESULTS)/6_final.v $(HANDOFF)/pic_engine/pic_engine.v
 	cp $(PE_RESULTS)/6_final.def $(HANDOFF)/pic_engine/pic_engine.def
 	cp $(PE_RESULTS)/6_final.odb $(HANDOFF)/pic_engine/pic_engine.odb
 	cp $(PE_RESULTS)/6_final.spef $(HANDOFF)/pic_engine/pic_engine.spef
 	cp $(PE_VIEWS) $(HANDOFF)/pic_engine/
-	cp constraints/pic_engine.func.sdc constraints/pic_engine.bist.sdc constraints/pic_engine.shift.sdc \
-	  constraints/port_reference.tcl $(HANDOFF)/pic_engine/
+	$(MAKE) handoff-sdc HANDOFF_DIR=$(HANDOFF)
 	$(MAKE) chain-map-handoff CHAIN_MAP_HANDOFF=$(HANDOFF)
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/push_tile --root $(ROOT)
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/pic_engine --root $(ROOT)

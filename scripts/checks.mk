@@ -26,7 +26,7 @@ CHECKS_STAGES := 6_final 5_route 4_cts 3_place
 .PHONY: checks checks-scan checks-reset checks-targets checks-flat checks-flat-placed \
   checks-netlists checks-clean FORCE
 
-checks: checks-scan checks-reset checks-targets checks-flat checks-bist
+checks: checks-scan checks-reset checks-targets checks-flat checks-bist checks-handoff
 
 checks-clean:
 	rm -rf $(CHECKS_BUILD)
@@ -237,3 +237,6 @@ FORCE:
 
 # BIST over APB on the final netlists of both levels
 include $(CHECKS_SCRIPTS)/bist_netlist.mk
+
+# hand-off constraints, written and read back
+include $(CHECKS_SCRIPTS)/handoff.mk
