@@ -355,6 +355,11 @@ test_scan_in       in     4      scan chain inputs
 test_scan_out      out    4      scan chain outputs
 =================  =====  =====  ================================================================
 
+``rst_n`` is registered at the tile's pin, so the tile enters and leaves reset at the second rising edge of
+``clk`` after ``rst_n`` changes. ``idle`` is low from the second rising edge after ``rst_n`` falls and high at
+the second after it rises, whatever arrives at the inputs meanwhile, because a tile holds nothing after
+reset.
+
 After reset the engine holds one field credit and two block credits for each tile. A tile takes at most one
 word a cycle and is sent only whole items for which it has returned a credit: a field item (header and 256
 words) for a field credit, and a block item (header and count + 1 words) for a block credit. The field

@@ -719,7 +719,8 @@ Every tile run holds the tile to these rules from its first reset on:
 
 * the tile returns no more credits than it was given items and sends no egress word without a merge credit
   (eight words),
-* ``idle`` is high after reset, low while a work unit is held, and high again once a case has left,
+* ``idle`` is low from the second rising edge of ``clk`` after ``rst_n`` falls and high at the second after
+  it rises, low while a work unit is held, and high again once a case has left,
 * outputs change only at a rising edge of ``clk`` and pulse no more after the third cycle of reset,
 * egress words equal the model's in order (the header's tile field aside), each node of a current word
   judged on its own, and the ``outside`` and ``count_overflow`` pulses of a whole case match the model's
@@ -823,7 +824,10 @@ so no ceiling is judged.
      - ``reset`` on ``tile_short``
      - ``rst_n`` for 64 cycles at five points of the traffic, falling and rising between edges of ``clk``. The
        words before each reset are checked, and after the last one the whole case, sent from the first cycle
-       after the reset, must match the model.
+       after the reset, must match the model. After every reset the case starts again in the first cycle,
+       and ``idle`` must still be high at the second edge after ``rst_n`` rises. Last, a BIST start in the
+       first cycle after a further reset, with the case still in the memories, must run within 12,000
+       cycles and every macro must pass.
      - none
    * - tile
      - ``gated_reset`` on ``tile_short``

@@ -17,6 +17,7 @@ localparam int RULE_QUIET = 1;
 localparam int RULE_OVERRUN = 2;
 localparam int RULE_IDLE = 3;
 localparam int RULE_PHASE = 4;
+localparam int RULE_RESET_IDLE = 5;
 
 // clock and reset
 real period_ns;
@@ -337,6 +338,24 @@ always @(out_valid or credit_field or credit_block or idle or bist_done or bist_
     if (phase_watch && $realtime != last_edge)
         break_rule(RULE_PHASE, $sformatf("a tile output changed %0.3f ns after the last rising edge", $realtime - last_edge));
 
+// rst_n passes the tile's pin register, so idle is low after the second rising edge at which rst_n is low and
+// high after the second at which it is high again, whatever the ports carry then
+bit [1:0] reset_history;
+int history_edges;
+
+always @(posedge clk) begin
+    bit sampled;
+    sampled = rst_n;
+    #(period_ns / 10.0);
+    if (history_edges >= 1 && !reset_history[0] && idle)
+        break_rule(RULE_RESET_IDLE, "idle is high after the second rising edge of clk in reset");
+    if (history_edges >= 2 && reset_history[0] && !reset_history[1] && !idle)
+        report_error("idle is low at the second rising edge of clk after rst_n rose");
+    reset_history = {reset_history[0], sampled};
+    if (history_edges < 2)
+        history_edges++;
+end
+
 // sequences
 task automatic clear_state();
     traffic_epoch++;
@@ -451,7 +470,6 @@ endtask
 
 task automatic run_bist(output int cycles);
     int waited;
-    next_cycle();
     bist_start = 1'b1;
     next_cycle();
     bist_start = 1'b0;
@@ -549,6 +567,7 @@ endtask
 // mid-traffic resets at the points listed, each followed by a full pass from the first unit
 task automatic test_reset();
     int points [0:4];
+    int cycles;
     points[0] = 60;
     points[1] = 700;
     points[2] = 2200;
@@ -565,6 +584,11 @@ task automatic test_reset();
 
     // the first word comes in the first cycle after the reset has ended
     run_whole_case(200000);
+
+    // a BIST start in the first cycle after a reset, with the memories still holding the case
+    apply_reset(RESET_CYCLES, 0.5);
+    run_bist(cycles);
+    check_bist_results(-1, 0);
 endtask
 
 // DR-8: reset while the pipeline waits with its clock gate closed behind a stalled egress
@@ -641,6 +665,8 @@ initial begin
     item_gaps = 0;
     phase_watch = 1'b0;
     last_edge = 0.0;
+    reset_history = 2'b11;
+    history_edges = 0;
     test_name = plusarg_text("test", "workload");
     case_name = plusarg_text("case", "tile_basic");
     drain_percent = plusarg_number("drain_percent", 100);
