@@ -951,3 +951,18 @@ Outside BIST ``bist_ce`` is low and the collar passes the functional write enabl
 tile's ports, and no tile run catches the mutant either. All twelve tile runs pass on a copy of the RTL with
 this change in all four two-port collars. Only the macro's write enable pin shows it, and the tile's own draw
 does not contain it.
+
+Control mutant 98 of the tile's draw survives the tile bench and is listed as a survivor. It drops
+``!pipe_busy`` from the term that registers ``idle`` in ``tile_ctrl``, which leaves ``!pipe_busy_d``, so
+``idle`` can change only in the first cycle in which the pipeline is busy, and only while no work unit is
+held and the ingress and egress are empty. No legal input at the tile's ports reaches that state. The
+pipeline starts only on a block start, which needs the banks open, and the banks open only after the unit's
+field tile has arrived. That unit is held until its current tile has left, after its last block and the 129
+words of its current tile have been read out, which is well after its last particle has left the pipeline.
+A field tile is sent only for the tile's one field credit, which returns at the last gather read of the
+previous unit, and the new unit's blocks wait until the previous unit has left. A tile therefore holds at
+most two units, and ``units_held`` never wraps. When the last unit is released the pipeline is already empty, so
+a BIST start checked against ``idle`` then is accepted or refused the same with or without the change. All
+twelve tile runs pass on a copy of the RTL with the change, and the state in which it acts occurs in no cycle
+of them. Only a sender that sends four field tiles without credits wraps the counter, and ``idle`` then
+differs in the first busy cycle.

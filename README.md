@@ -98,8 +98,10 @@ Open:
 - main's engine layout (hold repair at 20 ps) is signed off by `make signoff` at `ac2107b` but not released:
   `make release` has not been run on it, so release 1.0 stays at `aa5f214`;
 - the engine's control mutant 94 (a collar's BIST write enable stuck at 1) survives, since no input at the
-  engine's or the tile's ports can show it (Penafiel-PIC plan, section Test plan), and so do the tile's
-  control mutants 98 and 100;
+  engine's or the tile's ports can show it, and so does the tile's control mutant 98 (`idle` without its
+  `!pipe_busy` term), which only a sender that breaks the credit rule can show (Penafiel-PIC plan, section
+  Test plan); the tile's control mutant 100 (the reset value of the egress `pipe_empty` inverted) is caught
+  by every tile run, which checks `idle` at the second edge after each reset;
 - checks not run or partly run: the clock-pin slew measurement does not apply, since no SDC limits
   transition on clock paths (`make checks-targets` reports it as N/A); drc ran on the windows that the
   command draws, 391 of the engine's 1,952 and 40 of the tile's 196 (`make signoff` and `make release` at
