@@ -719,7 +719,8 @@ Every tile run holds the tile to these rules from its first reset on:
 
 * the tile returns no more credits than it was given items and sends no egress word without a merge credit
   (eight words),
-* ``idle`` is high after reset, low while a work unit is held, and high again once a case has left,
+* ``idle`` is low from the second rising edge of ``clk`` after ``rst_n`` falls and high at the second after
+  it rises, low while a work unit is held, and high again once a case has left,
 * outputs change only at a rising edge of ``clk`` and pulse no more after the third cycle of reset,
 * egress words equal the model's in order (the header's tile field aside), each node of a current word
   judged on its own, and the ``outside`` and ``count_overflow`` pulses of a whole case match the model's
@@ -823,7 +824,10 @@ so no ceiling is judged.
      - ``reset`` on ``tile_short``
      - ``rst_n`` for 64 cycles at five points of the traffic, falling and rising between edges of ``clk``. The
        words before each reset are checked, and after the last one the whole case, sent from the first cycle
-       after the reset, must match the model.
+       after the reset, must match the model. After every reset the case starts again in the first cycle,
+       and ``idle`` must still be high at the second edge after ``rst_n`` rises. Last, a BIST start in the
+       first cycle after a further reset, with the case still in the memories, must run within 12,000
+       cycles and every macro must pass.
      - none
    * - tile
      - ``gated_reset`` on ``tile_short``
@@ -947,3 +951,18 @@ Outside BIST ``bist_ce`` is low and the collar passes the functional write enabl
 tile's ports, and no tile run catches the mutant either. All twelve tile runs pass on a copy of the RTL with
 this change in all four two-port collars. Only the macro's write enable pin shows it, and the tile's own draw
 does not contain it.
+
+Control mutant 98 of the tile's draw survives the tile bench and is listed as a survivor. It drops
+``!pipe_busy`` from the term that registers ``idle`` in ``tile_ctrl``, which leaves ``!pipe_busy_d``, so
+``idle`` can change only in the first cycle in which the pipeline is busy, and only while no work unit is
+held and the ingress and egress are empty. No legal input at the tile's ports reaches that state. The
+pipeline starts only on a block start, which needs the banks open, and the banks open only after the unit's
+field tile has arrived. That unit is held until its current tile has left, after its last block and the 129
+words of its current tile have been read out, which is well after its last particle has left the pipeline.
+A field tile is sent only for the tile's one field credit, which returns at the last gather read of the
+previous unit, and the new unit's blocks wait until the previous unit has left. A tile therefore holds at
+most two units, and ``units_held`` never wraps. When the last unit is released the pipeline is already empty, so
+a BIST start checked against ``idle`` then is accepted or refused the same with or without the change. All
+twelve tile runs pass on a copy of the RTL with the change, and the state in which it acts occurs in no cycle
+of them. Only a sender that sends four field tiles without credits wraps the counter, and ``idle`` then
+differs in the first busy cycle.
