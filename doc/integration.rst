@@ -31,7 +31,7 @@ Liberty     SS, TT and FF                                    SS, TT and FF
 netlist     final Verilog of the tile                        final Verilog of the top, with the tiles as
                                                              instances of ``push_tile``
 SPEF        one, for every corner                            one, for every corner, the top's nets only
-SDC         ``func``, ``bist`` and ``shift``                 ``func``, ``bist`` and ``shift``
+SDC         ``func``, ``bist`` and ``shift``, plain SDC      ``func``, ``bist`` and ``shift``, plain SDC
 database    DEF, and the layout program's database           DEF, and the layout program's database
 chain map   the tile's four chains                           all 34 chains, through the tile copies
 manifest    ``MANIFEST.txt``                                 ``MANIFEST.txt``
@@ -50,16 +50,37 @@ driving cell would be counted into each arc.
 The kit has one set of extraction rules, so one SPEF serves every corner. The tile's views are used by the
 engine's sign-off run. The engine's views are meant for the chip, which places 16 engines.
 
-The mode constraints take their port references from the sign-off command's constraint helpers
-(``/opt/signoff/sdc.tcl``, sourced by each SDC), and the engine's also from ``port_reference.tcl``, which is
-handed over beside them. A chip flow that reads these SDC files needs both, or must replace each
-``-reference_pin`` with the mean clock arrival at the port registers that its own tree gives.
+Constraints
+-----------
+
+The SDC files of the hand-off are written by ``make`` from a timing session on each level's final database,
+with the SS, TT and FF corners loaded (``scripts/write_sdc.tcl``). Each holds the mode's clocks, uncertainty,
+derates, case analysis, drivers and loads, port delays and exceptions as plain SDC, with the reason of each
+exception as a comment. No file names a path of the build machine, sources another file or calls a
+procedure, so a chip's timing tool reads them as they are. They are written from the project's own mode
+constraints in ``constraints/``, which sign-off and the layout flow read and which take their port
+references from the sign-off command's helpers. Those are not handed over.
+
+Every port budget counts from the clock pin of one register of its clock, named by ``-reference_pin``. It is
+the register whose clock arrival lies nearest the mean arrival at the level's registers at every corner,
+and the comment above the port delays names it with its largest distance from the mean. Sign-off chooses
+that register again at each corner, so its figures can differ from a session that reads the written file by
+as much as that distance.
+
+``make checks-handoff``, one of the checks of ``make signoff``, reads each level back in a fresh session that
+has only the level's hand-off folder and the kit's Liberty: the netlist, the SPEF and the written SDC, and
+for the engine the tile's Liberty view of the corner. It times every mode at SS and FF, and fails on a
+warning or error while the SDC is read, a reference pin that names no pin, an unconstrained endpoint, a port
+without its delay, or negative slack. Each session is repeated with the project's own constraints in the
+same program, which separates what the written file changes from what the program times differently from
+sign-off. A copy of the tile's functional SDC whose reference pin names no pin must fail first.
 
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the port registers of their interface, not from the clock port.
-The registers of one interface lie on one branch of the tree, within 30 ps of their mean. Inputs are
+Budgets count from the mean clock arrival at the level's registers of their clock, through the reference
+register of section Constraints, not from the clock port. The port registers of one interface lie on one
+branch of the tree, within 30 ps of their mean. Inputs are
 registered at the port registers and outputs come from flip-flops.
 
 Engine
