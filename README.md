@@ -128,12 +128,12 @@ make early             # the early sign-off of both levels
 ```
 
 `make` builds both levels to GDS and gathers each level's hand-off views (GDS, LEF, Liberty for each corner,
-netlist, SPEF, the mode constraints, the database as DEF, the collar and chain map, and a manifest with the
+netlist, SPEF, the mode constraints as plain SDC written from the final layout, the database as DEF, the collar and chain map, and a manifest with the
 commit that built them) in `build/handoff/`, as Penafiel-PIC integration notes describe. `make signoff` does
 the same from a clean checkout, then runs `signoff run --record` on each level and the project's own checks
 (`make checks`: scan shift through all 34 chains with the chain map read back, four-state reset, the targets
-that the command does not measure, flat timing across both levels in all three modes at both corners, and
-BIST over APB on the final netlists), and fails if any of them fails. The views of release 1.0 come from
+that the command does not measure, flat timing across both levels in all three modes at both corners,
+BIST over APB on the final netlists, and the read-back of the written SDCs from the hand-off folder alone), and fails if any of them fails. The views of release 1.0 come from
 `make` on a checkout of `aa5f214`. `make release` runs the same with
 `--release` in place of `--record`, against the committed `runs/signoff.csv`. `python3
 model/gen_cases.py` regenerates the bench cases. The programs behind synthesis, layout, simulation and
