@@ -82,10 +82,8 @@ early: push_tile-place pic_engine-tile-views pic_engine-synth
 ci: model-check bench push_tile-ci early
 
 # the layout pictures in doc/images, drawn by OpenROAD's viewer without a display
-images: push_tile-place push_tile-image pic_engine-image pic_engine-routed-image
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(TILE_KIT) LAYOUT_DEF=$(TILE_STAGES)/3_detail_place.def \
-	  IMAGE_WIDTH=480 IMAGE_FILE=$(ROOT)/doc/images/push_tile_placed.png \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/push_tile/placed_image.tcl > $(BUILD)/images.log 2>&1
+images: push_tile-placed-image push_tile-image pic_engine-image pic_engine-routed-image
+	cp $(TILE_BUILD)/push_tile_placed.png $(ROOT)/doc/images/push_tile_placed.png
 	cp $(TILE_BUILD)/push_tile.png $(ROOT)/doc/images/push_tile_routed.png
 	cp $(PE_BUILD)/pic_engine_placed.png $(ROOT)/doc/images/pic_engine_placed.png
 	cp $(PE_BUILD)/pic_engine_routed.png $(ROOT)/doc/images/pic_engine_routed.png

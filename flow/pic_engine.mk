@@ -129,8 +129,11 @@ $(PE_RESULTS)/1_synth.odb: $(PE_NETLIST) $(PE_FLOW)/config.mk $(TILE_LEF)
 PE_LATE_SCRIPTS := $(addprefix $(PE_FLOW)/,clock_tree.tcl clock_balance.tcl post_clock_tree.tcl \
   global_route_stage.tcl congestion_image.tcl)
 
+# the pictures' scripts draw from the layout and do not shape it
+PE_IMAGE_SCRIPTS := $(PE_FLOW)/layout_image.tcl $(PE_COMMON)/picture.tcl
+
 $(PE_RESULTS)/2_floorplan.odb: $(PE_RESULTS)/1_synth.odb \
-  $(filter-out $(PE_LATE_SCRIPTS),$(wildcard $(PE_FLOW)/*.tcl $(PE_COMMON)/*.tcl))
+  $(filter-out $(PE_LATE_SCRIPTS) $(PE_IMAGE_SCRIPTS),$(wildcard $(PE_FLOW)/*.tcl $(PE_COMMON)/*.tcl))
 	$(call PE_TIMESTAMP,floorplan start)
 	$(PE_ORFS) do-floorplan
 	$(call PE_TIMESTAMP,floorplan end)
@@ -157,8 +160,8 @@ $(PE_BUILD)/power_sources.toml: $(PE_RESULTS)/2_floorplan.odb $(PE_FLOW)/power_s
 	  || { tail -20 $(PE_BUILD)/power_sources.log; exit 1; }
 	@grep 'power sources' $(PE_BUILD)/power_sources.log
 
-$(PE_BUILD)/pic_engine_placed.png: $(PE_RESULTS)/3_place.odb $(PE_FLOW)/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PE_KIT) TILE_LEF=$(TILE_LEF) \
+$(PE_BUILD)/pic_engine_placed.png: $(PE_RESULTS)/3_place.odb $(PE_IMAGE_SCRIPTS) $(PE_COMMON)/util.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PE_KIT) TILE_LEF=$(TILE_LEF) COMMON_FLOW_DIR=$(PE_COMMON) \
 	  LAYOUT_DEF=$(PE_STAGES)/3_detail_place.def IMAGE_WIDTH=1200 IMAGE_FILE=$@ \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PE_FLOW)/layout_image.tcl \
 	  > $(PE_BUILD)/image.log 2>&1 || { tail -20 $(PE_BUILD)/image.log; exit 1; }
@@ -193,8 +196,8 @@ $(PE_BUILD)/pic_engine_congestion.png: $(PE_RESULTS)/4_cts.odb $(PE_FLOW)/conges
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PE_FLOW)/congestion_image.tcl \
 	  > $(PE_BUILD)/congestion_image.log 2>&1 || { tail -20 $(PE_BUILD)/congestion_image.log; exit 1; }
 
-$(PE_BUILD)/pic_engine_routed.png: $(PE_RESULTS)/6_final.gds $(PE_FLOW)/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PE_KIT) TILE_LEF=$(TILE_LEF) \
+$(PE_BUILD)/pic_engine_routed.png: $(PE_RESULTS)/6_final.gds $(PE_IMAGE_SCRIPTS) $(PE_COMMON)/util.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PE_KIT) TILE_LEF=$(TILE_LEF) COMMON_FLOW_DIR=$(PE_COMMON) \
 	  LAYOUT_DEF=$(PE_RESULTS)/6_final.def IMAGE_WIDTH=800 IMAGE_FILE=$@ \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PE_FLOW)/layout_image.tcl \
 	  > $(PE_BUILD)/routed_image.log 2>&1 || { tail -20 $(PE_BUILD)/routed_image.log; exit 1; }

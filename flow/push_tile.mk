@@ -46,7 +46,8 @@ TILE_TIMESTAMP = date '+%s $(1)' >> $(TILE_BUILD)/runtime.txt
 
 .PHONY: push_tile-synth push_tile-floorplan push_tile-place push_tile-equivalence \
   push_tile-check-floorplan push_tile-ci push_tile-clean push_tile-cts push_tile-global-route \
-  push_tile-route push_tile-final push_tile-gds push_tile-views push_tile-image push_tile-layout
+  push_tile-route push_tile-final push_tile-gds push_tile-views push_tile-image push_tile-placed-image \
+  push_tile-layout
 
 push_tile-synth: $(TILE_NETLIST)
 push_tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
@@ -61,6 +62,7 @@ push_tile-final: $(TILE_REPORTS)/final_summary.txt $(TILE_REPORTS)/clock_final.t
 push_tile-gds: $(TILE_RESULTS)/6_final.gds
 push_tile-views: $(TILE_VIEWS)
 push_tile-image: $(TILE_BUILD)/push_tile.png
+push_tile-placed-image: $(TILE_BUILD)/push_tile_placed.png
 push_tile-layout: push_tile-final push_tile-gds push_tile-views push_tile-image
 
 # plain names when this file is the makefile itself
@@ -73,7 +75,7 @@ equivalence: push_tile-equivalence
 check-floorplan: push_tile-check-floorplan
 ci: push_tile-ci
 clean: push_tile-clean
-.PHONY: cts global-route route final gds views image layout
+.PHONY: cts global-route route final gds views image placed-image layout
 cts: push_tile-cts
 global-route: push_tile-global-route
 route: push_tile-route
@@ -81,6 +83,7 @@ final: push_tile-final
 gds: push_tile-gds
 views: push_tile-views
 image: push_tile-image
+placed-image: push_tile-placed-image
 layout: push_tile-layout
 endif
 
@@ -100,7 +103,11 @@ $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) $(TOOLS_DIR)/synth.tcl
 $(TILE_RESULTS)/1_synth.odb: $(TILE_NETLIST) $(TILE_SCRIPTS)/config.mk
 	$(TILE_ORFS) do-yosys do-1_synth
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(wildcard $(TILE_SCRIPTS)/*.tcl $(TILE_COMMON)/*.tcl)
+# the pictures' scripts draw from the layout and do not shape it
+TILE_IMAGE_SCRIPTS := $(TILE_SCRIPTS)/layout_image.tcl $(TILE_COMMON)/picture.tcl
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb \
+  $(filter-out $(TILE_IMAGE_SCRIPTS),$(wildcard $(TILE_SCRIPTS)/*.tcl $(TILE_COMMON)/*.tcl))
 	$(call TILE_TIMESTAMP,floorplan start)
 	$(TILE_ORFS) do-floorplan
 	$(call TILE_TIMESTAMP,floorplan end)
@@ -208,9 +215,15 @@ $(TILE_VIEW_DIR)/push_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_REPORTS)/fi
 	  $(LAYOUT) $(PUSH_TILE_ROOT)/flow/abstract.tcl > $(TILE_VIEW_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(TILE_VIEW_DIR)/$*.log; exit 1; }
 
-$(TILE_BUILD)/push_tile.png: $(TILE_RESULTS)/6_final.odb $(TILE_SCRIPTS)/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(TILE_KIT) LAYOUT_DEF=$(TILE_RESULTS)/6_final.def \
-	  IMAGE_WIDTH=500 IMAGE_FILE=$@ \
+$(TILE_BUILD)/push_tile_placed.png: $(TILE_RESULTS)/3_place.odb $(TILE_IMAGE_SCRIPTS) $(TILE_COMMON)/util.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(TILE_KIT) COMMON_FLOW_DIR=$(TILE_COMMON) \
+	  LAYOUT_DEF=$(TILE_STAGES)/3_detail_place.def IMAGE_WIDTH=480 IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(TILE_SCRIPTS)/layout_image.tcl \
+	  > $(TILE_BUILD)/placed_image.log 2>&1 || { tail -20 $(TILE_BUILD)/placed_image.log; exit 1; }
+
+$(TILE_BUILD)/push_tile.png: $(TILE_RESULTS)/6_final.odb $(TILE_IMAGE_SCRIPTS) $(TILE_COMMON)/util.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(TILE_KIT) COMMON_FLOW_DIR=$(TILE_COMMON) \
+	  LAYOUT_DEF=$(TILE_RESULTS)/6_final.def IMAGE_WIDTH=500 IMAGE_FILE=$@ \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(TILE_SCRIPTS)/layout_image.tcl \
 	  > $(TILE_BUILD)/image.log 2>&1 || { tail -20 $(TILE_BUILD)/image.log; exit 1; }
 
