@@ -2,10 +2,20 @@ Layout pictures
 ===============
 
 The pictures in this folder are drawn by ``make images`` from the layouts in ``build/`` and are not edited
-by hand. ``push_tile_placed.png`` shows the push tile after detailed placement and ``push_tile_routed.png``
-after routing, without the supply grid. ``pic_engine_placed.png`` and ``pic_engine_routed.png`` show the
-engine, with its placement density, since single cells are below a pixel at that size.
+by hand. OpenROAD's viewer draws them without a display. Every outline and label is placed from the boxes of
+the instances and blockages in the DEF that the picture is drawn from.
 
-The pictures committed here were drawn from the layouts of commit ``017a9f1``: the tile at 52% routed
-utilization and the engine with its second grid, the kept reset bypass, the hold repair and the scan order of
-that commit.
+``push_tile_placed.png`` shows the push tile after detailed placement and ``push_tile_routed.png`` after
+routing, without the supply grid. Each of the seven macros is outlined and labelled with its role from the
+collar table (Penafiel-PIC integration notes, section Collar and chain map). The field memory and particle
+buffers 0 and 1 (``fakeram_256x128``) stand along the north edge, and current banks 0 to 3
+(``fakeregfile_64x64``) stand in two back-to-back pairs in the south half, in a colour of their own. A bank
+is narrower than its label, so the labels of a pair are set at different heights.
+
+``pic_engine_placed.png`` and ``pic_engine_routed.png`` show the engine with its placement density, since
+single cells are below a pixel at that size. The eight push tiles are outlined and carry their instance names,
+``u_tile_0`` to ``u_tile_7``. The keep-out is the placement blockage at the south-west corner, and the top
+band is the region from the keep-out to the north edge, west of the first tile column (Penafiel-PIC plan,
+section Engine floorplan). Each is outlined in a colour of its own and labelled.
+
+The pictures committed here were drawn from the layouts built at commit ``ac2107b``.
