@@ -39,7 +39,9 @@ manifest    ``MANIFEST.txt``                                 ``MANIFEST.txt``
 
 The manifest lists each file of the level's folder with its size, SHA-256 and contents, and the commit that
 built it. The database is given as DEF for other tools, because the layout program's own database is not
-read by OpenROAD.
+read by OpenROAD. The engine's DEF holds the keep-out as a placement blockage only. Its obstructions on M1
+to M7 stand in the layout program's database, and the routed layout has no signal or supply shape below M8
+in the keep-out.
 
 The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Setup and hold are signed
 off at SS and FF in all three modes, with 5% derates early and late. Each Liberty view is written in a session
@@ -74,6 +76,12 @@ warning or error while the SDC is read, a reference pin that names no pin, an un
 without its delay, or negative slack. Each session is repeated with the project's own constraints in the
 same program, which separates what the written file changes from what the program times differently from
 sign-off. A copy of the tile's functional SDC whose reference pin names no pin must fail first.
+
+In ``shift``, ``test_mode`` holds the test enable of every clock gate at 1. With the kit's clock gate model,
+OpenSTA 3.1.0 then passes no rising edge through the gate and leaves the registers behind it unclocked
+(6,999 endpoints of the tile and 12,738 of the engine unconstrained, ``runs/handoff-sdc-1.rst``). Sign-off and
+the read-back time them. A chip's timing run of ``shift`` must use a program or a clock gate model that
+passes the edge, and should count its unconstrained endpoints.
 
 Port budgets
 ------------
