@@ -79,12 +79,16 @@ figures in it:
 
 - the tile's worst paths in ``func`` and ``bist`` at SS run between the multiplier's registers, which no
   constraint of either file touches, and the program reads 16.5 ps where sign-off reads 23.3 ps (another
-  path of the same multiplier). The same holds at FF and at the engine;
-- in ``shift`` at SS the tile's worst path is the output ``count_overflow``. The program takes the reference
-  register's early arrival (253.4 ps) as the capture of an output budget, where sign-off's timer takes its
-  late arrival (293.8 ps, seen in a diagnostic run of OpenROAD on sign-off's own database and Liberty, which
-  read 3742.2 ps against sign-off's 3741.2 ps with the written file). The 40.4 ps between the two arrivals
-  is the 40.5 ps difference;
+  path of the same multiplier);
+- the tile's worst setup path at FF in every mode, and at SS in ``shift``, is the output ``count_overflow``.
+  The program takes the reference register's early arrival (253.4 ps at SS) as the capture of an output
+  budget, where sign-off's timer takes its late arrival (293.8 ps, seen in a diagnostic run of OpenROAD on
+  sign-off's own database and Liberty, which read 3742.2 ps against sign-off's 3741.2 ps with the written
+  file). The 40.4 ps between the two arrivals is the 40.5 ps difference in ``shift`` at SS, and the same
+  effect at FF gives the 10.3 ps there, where sign-off's worst is the input ``in_valid``;
+- the engine's worst setup at SS is the 1.0 ns maximum delay from ``presetn`` to its synchronizer in both
+  (2.3 ps apart), and at FF the input ``egr_ready`` to ``u_packer.egr_data[36]`` in both (8.9 ps apart with
+  the project's constraints);
 - the engine's hold figures differ by up to 3.5 ps on paths between registers.
 
 A copy of the tile's written functional SDC with ``_missing`` added to its reference pin fails the read-back
