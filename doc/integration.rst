@@ -11,9 +11,9 @@ its M9 straps, which the chip's bump array feeds.
 What the ports and registers do is specified in Penafiel-PIC interface. These notes cover what an integrator
 needs beyond it.
 
-The views and figures below are those of release 1.0, commit ``aa5f214``. Its ``make signoff`` and ``make
-release`` from clean checkouts built the same layouts as the runs that the tables name and gave the same
-figures (``runs/release-1.rst``).
+The views and figures below are those of release 1.1, commit ``eba3888``, from its ``make signoff`` run on a
+clean checkout (``runs/release-1-1.rst``), unless a table names another run. Its ``make release`` built the
+same layouts and passed under the sign-off command's release bars.
 
 Hand-off views
 --------------
@@ -77,6 +77,46 @@ without its delay, or negative slack. Each session is repeated with the project'
 same program, which separates what the written file changes from what the program times differently from
 sign-off. A copy of the tile's functional SDC whose reference pin names no pin must fail first.
 
+The reference registers of release 1.1 are these, with their distance from the mean at SS, TT and FF:
+
+=========  ========  ===================================================================  =====================
+level      clock     reference pin                                                        distance from mean
+=========  ========  ===================================================================  =====================
+push tile  ``clk``   ``u_pipe.u_mul_array.g_mul[3].u_mul.high_q[0]$_DFF_P_/CLK``          +0.3, 0.0, -0.3 ps
+engine     ``clk``   ``u_merge_1_1.g_tile_slot[3].slot_q[57]$_DFF_P_/CLK``                -1.0, +2.0, +3.2 ps
+engine     ``pclk``  ``u_apb.paddr_q[8]$_DFF_P_/CLK``                                     0.0 ps at each
+=========  ========  ===================================================================  =====================
+
+The read-back in ``make signoff`` at ``eba3888`` gave these worst slacks, the same in ``func`` and ``bist``,
+beside the sign-off's figures of that run:
+
+=========  ======  ======  ============================  ============================  ==================
+level      mode    corner  read-back setup / hold        sign-off setup / hold         project's SDC in
+                                                                                       the read-back
+=========  ======  ======  ============================  ============================  ==================
+push tile  func    SS      +16.5 / +16.1 ps              +23.3 / +16.3 ps              +16.5 / +16.1 ps
+push tile  func    FF      +235.4 / +5.5 ps              +245.7 / +4.8 ps              +235.6 / +5.7 ps
+push tile  shift   SS      +3,700.7 / +16.1 ps           +3,741.2 / +16.3 ps           +3,699.7 / +16.1 ps
+push tile  shift   FF      +3,835.4 / +5.5 ps            +3,845.7 / +4.8 ps            +3,835.6 / +5.7 ps
+engine     func    SS      +18.4 / +22.1 ps              +20.7 / +20.3 ps              +18.4 / +22.1 ps
+engine     func    FF      +276.9 / +13.4 ps             +290.4 / +12.6 ps             +281.5 / +13.4 ps
+engine     shift   SS      +4,556.2 / +17.9 ps           +4,555.3 / +14.4 ps           +4,556.2 / +17.9 ps
+engine     shift   FF      +4,808.9 / +13.4 ps           +4,809.0 / +12.6 ps           +4,808.9 / +13.4 ps
+=========  ======  ======  ============================  ============================  ==================
+
+The written files themselves change a figure by more than 1 ps only at the engine's FF setup in ``func`` and
+``bist``, where the worst path enters at ``egr_ready`` and its budget counts from a reference 3.2 ps later
+than the FF mean, which costs 4.6 ps against the project's constraints. Every other difference of more than
+1 ps appears with the project's constraints too and comes from the read-back program, on the same kind of
+path as sign-off's worst. The tile's setup at SS in ``func`` and ``bist`` is worst between the multiplier's
+registers, 6.8 ps below sign-off. The tile's setup at FF in every mode and at SS in ``shift`` is worst at the
+output ``count_overflow``, whose budget the program captures at the reference register's early arrival where
+sign-off takes the late one (253.4 against 293.8 ps at SS), hence 10.3 and 40.5 ps less. The engine's setup
+at SS is worst from ``presetn`` to its synchronizer, a 1.0 ns maximum delay, 2.3 ps below sign-off, and its
+setup at FF on the input ``egr_ready``, where the program reads 8.9 ps less than sign-off besides the 4.6 ps of
+the reference. The engine's hold in ``func`` and in ``shift`` at SS is worst between registers, 1.8 and 3.5 ps
+above sign-off's.
+
 In ``shift``, ``test_mode`` holds the test enable of every clock gate at 1. With the kit's clock gate model,
 OpenSTA 3.1.0 then passes no rising edge through the gate and leaves the registers behind it unclocked
 (6,999 endpoints of the tile and 12,738 of the engine unconstrained, ``runs/handoff-sdc-1.rst``). Sign-off and
@@ -138,20 +178,20 @@ TT          196.6 ps
 FF          152.9 ps
 ==========  ================================  =====================
 
-These are the tile's figures from its whole sign-off run at ``c1f736d``. The top's clock tree reaches each
+These are the tile's figures from its sign-off in ``make signoff`` at ``eba3888``. The top's clock tree reaches each
 tile's clock pin earlier than the corridor registers by the tile's insertion delay at the slow corner. The
 corridor registers and the tile's port registers are then clocked together. A tile rebuilt with another
 insertion delay needs the engine's tree to be rebuilt.
 
 The flat run confirms the split, because it times every path across the boundary with both levels' own
-derated clock arrivals instead of the budgets. On the layouts of ``ba51815`` the worst paths through the tiles'
-pins were:
+derated clock arrivals instead of the budgets. In the flat run of ``make signoff`` at ``eba3888`` the worst paths through the
+tiles' pins were:
 
 =================  ========================  ========================
 paths              slow corner, setup/hold   fast corner, setup/hold
 =================  ========================  ========================
-into the tiles     +118.4 / +96.7 ps         +460.6 / +23.3 ps
-out of the tiles   +91.9 / +47.9 ps          +426.7 / +18.1 ps
+into the tiles     +114.1 / +96.3 ps         +468.5 / +23.1 ps
+out of the tiles   +86.4 / +58.0 ps          +430.1 / +18.9 ps
 =================  ========================  ========================
 
 Clocking
@@ -162,16 +202,16 @@ middle of the edge, in the central channel, and ``pclk`` (100 MHz, asynchronous 
 In ``shift`` both clocks run at 10 ns in phase. Each tile has one clock pin, ``clk``, which the engine's
 trunk drives from the tap of the tile's column.
 
-The engine's registers are clocked about 650 ps after ``clk`` at the slow corner, at the same time as the
+The engine's registers are clocked about 610 ps after ``clk`` at the slow corner, at the same time as the
 tiles' port registers behind the tiles' own trees, so the chip sees the engine's ports at that insertion
-delay. Figures from the sign-off run of the engine at ``1551e8d``, at the engine's registers:
+delay. Figures from the engine's sign-off in ``make signoff`` at ``eba3888``, at the engine's registers:
 
 ==========  ===========================  ===========================  ==========
 corner      ``clk``, mean insertion      ``pclk``, mean insertion     ``clk`` skew
 ==========  ===========================  ===========================  ==========
-SS          613.5 ps                     626.0 ps                     84.3 ps
-TT          443.1 ps                     431.2 ps
-FF          344.0 ps                     318.3 ps
+SS          613.2 ps                     625.9 ps                     84.7 ps
+TT          442.9 ps                     431.1 ps
+FF          343.8 ps                     318.2 ps
 ==========  ===========================  ===========================  ==========
 
 The engine's tree is built mostly of delay cells, which speed up from the slow to the fast corner more than a
@@ -212,8 +252,8 @@ divided as 1% inside the tile and 2% in the engine's grid.
 =====================  ========================  ========================  ============================
 level                  power, workload activity  static drop               run
 =====================  ========================  ========================  ============================
-push tile              81.5 mW                   0.71% (4.9 mV), limit 1%  tile sign-off, ``c1f736d``
-engine with its tiles  671.8 mW                  1.05% (7.4 mV), limit 2%  engine sign-off, ``1551e8d``
+push tile              81.5 mW                   0.71% (4.9 mV), limit 1%  tile sign-off, ``eba3888``
+engine with its tiles  671.7 mW                  1.05% (7.4 mV), limit 2%  engine sign-off, ``eba3888``
 =====================  ========================  ========================  ============================
 
 The macros are assumed to draw 8 mW for each 256x128 and 3 mW for each 64x64 macro, as the specification
@@ -286,8 +326,8 @@ register that the map names in each of the last 32 shift cycles and compares it 
 The chain summary has one row for each chain: its owner (``u_tile_t``, or the level's own module), scan
 ports, the tile pins that it passes, length in scan cells, lockup latches as position and instance, the
 number of inversions between its scan ports and whether its output is inverted, its collar, BIST and
-synchronizer register counts, and the registers of each unit on it. The layouts of ``ba51815`` give these
-chains (``make chain-map``), and every tile copy has the same four:
+synchronizer register counts, and the registers of each unit on it. The layouts of release 1.1 give these
+chains (the hand-off of ``make signoff`` at ``eba3888``), and every tile copy has the same four:
 
 =======  ==============  ======  ========  =========  =========  ============  ==============
 chain    owner           length  inverted  collar     BIST       synchronizer  lockup latch
@@ -327,7 +367,7 @@ failing address, and BIST_CYCLES gives the length of the run. BIST destroys the 
 work resumes with new work units.
 
 A full run takes 10,362 ``clk`` cycles from the accepted start to ``bist_done``, the read-out of the results
-included, against the specification's 12,000 (engine sign-off, ``bench_bist_cycles``).
+included, against the specification's 12,000 (engine sign-off in ``make signoff`` at ``eba3888``, ``bench_bist_cycles``).
 
 The full BIST is also run on the final netlists (``make checks-bist``). The engine's netlist is simulated
 with each of its eight tile copies as the routed tile's netlist, with the kit's cell models and the project's
@@ -339,7 +379,7 @@ one macro model, one in a current bank of a north-row tile and one in a particle
 tile, and each must report exactly that macro as failing, at the first failing address that March C- gives
 for the planted bit, while every other macro passes. A start written while BIST runs, and one written while
 a tile holds a work unit, must both complete with ``apb_pslverr`` and start nothing. Every run is repeated
-with the flip-flops starting random, all at one and all at zero. On the layouts of ``ba51815`` all 15 runs
+with the flip-flops starting random, all at one and all at zero. In ``make signoff`` at ``eba3888`` all 15 runs
 passed with 10,362 cycles. On those of ``017a9f1``, where the runs were first made, a tile netlist with one
 collar's fail register tied off failed the planted particle-buffer runs (``runs/bist-netlist-1.rst``).
 

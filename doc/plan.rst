@@ -686,6 +686,33 @@ scan chains balanced within 5%                  0.00% tile, 0.01% top; all 34 sh
 placed cells (estimates 28,000 and 12,000)      27,083 a tile, 49,955 top with 4,329 hold cells
 ==============================================  ===================================================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``eba3888``. It holds the engine layout whose hold repair pads only the ends that miss
+its 20 ps margin, the hand-off SDCs written from the final layout and read back, the layout pictures with
+every macro named, the locked cell counts as planned sizes and the tile runs that check ``idle`` after each
+reset. The RTL is that of release 1.0. On fresh clones of it with an empty ``build/``, ``make signoff`` and
+then ``make release`` ended in SIGNOFF PASS at both levels, and every script of the project passed in both.
+The run record is ``runs/release-1-1.rst``, and these are its figures against the specification's targets:
+
+==============================================  ===================================================
+target                                          release 1.1
+==============================================  ===================================================
+1.0 GHz at SS with OCV, hold at FF, every mode  tile setup +23.3 ps, hold +4.8 ps; engine setup
+                                                +20.7 ps, hold +12.6 ps
+the same, flat across both levels               setup +6.0 ps at SS, hold +9.3 ps at FF
+particle interval x multipliers at most 60      10 x 6 = 60
+full BIST within 12,000 cycles                  10,362 (engine, RTL and final netlists), 10,247
+                                                (tile)
+tile utilization 52%                            51.7%
+channels between tiles at most 12 um            6.05 um between columns, 8.10 um central
+SLVT at most 35% of cells                       7.3% tile, 5.1% top, 6.9% engine as placed
+static IR drop within 3% a rail                 tile 0.71%, engine 1.05%
+scan chains balanced within 5%                  0.00% tile, 0.01% top; all 34 shifted through
+placed cells (estimates 28,000 and 12,000)      27,083 a tile, 48,546 top with 2,920 hold cells
+==============================================  ===================================================
+
 Verification
 ------------
 

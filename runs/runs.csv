@@ -29,3 +29,6 @@ top-signoff-6,pic_engine,signoff,20.7,0.0,12.6,0,0,192394,48546,ac2107b,make sig
 drc-seed-2,pic_engine,signoff drc,,,,,0,192394,48546,a4cc7c6,signoff run --only drc --seed 2: another draw of 391 of 1952 windows passed (0 violations; stock-rule markers not judged)
 top-hold-2a,pic_engine,signoff timing,20.6,0.0,2.0,0,,192394,47339,aa5f214 + working tree,trial not kept: hold repair only at ends that miss a 15 ps margin; 1707 hold cells inserted; worst hold on a path between columns without hold cells
 top-hold-2b,pic_engine,global route,,,,,,,,aa5f214 + working tree,trial not kept: port budgets' reference chosen again after the branches are evened out on global routes; 2926 hold cells inserted against 2914; no gain
+handoff-sdc-1,both,hand-off read-back,,,,,,,,dc0a0aa,"written SDCs read back from the hand-off folder alone in func, bist and shift at SS and FF: every endpoint constrained; within 1 ps of the project's own SDC in the same program except engine FF setup (-4.6 ps, reference 3.2 ps from the FF mean); a reference pin that names no pin failed"
+release-1-1,push_tile,release,23.3,0.0,4.8,0,0,4245.8,27083,eba3888,make signoff and then make release from clean checkouts: SIGNOFF PASS in both (28 and 29 passed); every project script passed; hand-off SDCs read back
+release-1-1,pic_engine,release,20.7,0.0,12.6,0,0,192394,48546,eba3888,make signoff and then make release from clean checkouts: SIGNOFF PASS in both (30 and 31 passed); every project script passed; 2920 hold cells
