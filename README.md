@@ -79,8 +79,7 @@ Closed:
   checks of DR-19 (tile 100% of lines and branches, all mutants and 19 of 20 in control logic; engine 99.4%
   of lines and 98.9% of branches, all mutants and 19 of 20 in control logic, in release 1.1's sign-off runs);
 - CI runs in 11.5 minutes on six cores beside other work, within the aim of 20 (`runs/ci-time-1.rst`), and
-  took 9.8 minutes on a clean clone of `c451a1c` with an empty home folder, beside a sign-off run, every
-  step passing;
+  took 9.2 minutes on a clean clone of `5787631` with an empty home folder, every step passing;
 - constraints of both levels in `func`, `bist` and `shift`, and the hand-off's plain SDCs written from them on
   the final layout and read back from the hand-off folder alone (`runs/handoff-sdc-1.rst`);
 - both levels signed off, and release 1.1 marked, at `eba3888`: `make signoff` and `make release` from clean
@@ -108,7 +107,9 @@ Open:
   command draws, 391 of the engine's 1,952 and 40 of the tile's 196 (`make signoff` and `make release` at
   `eba3888`), and another draw of 391 on the same engine layout also passed (`signoff run --only drc --seed 2`
   at `a4cc7c6`, which may share windows with the first); the BIST run on the netlists has no delays, so it
-  does not check timing, which sign-off's and the flat run's timing cover; the hand-off SDCs are read back at
+  does not check timing, which sign-off's and the flat run's timing cover; the tile's equivalence check
+  rests 406 of its 17,028 compare points (the multipliers' upper product registers) on 20,000 random cycles
+  instead of a full proof, as sign-off notes in both releases (`runs/release-1-1.rst`); the hand-off SDCs are read back at
   SS and FF by the layout program only, and stock OpenSTA with the kit's clock gate model leaves the
   registers behind the clock gates untimed in `shift` (Penafiel-PIC integration notes, section Constraints);
 - weaknesses left: the ninth-field-tile run limits how late the field tile may be taken but, as the interface
