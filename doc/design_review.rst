@@ -5,11 +5,11 @@ The plan was reviewed before design work against the specification alone. Each c
 the plan step by step and shown to fail, except DR-13 and DR-18, which were shown not to be faults. The plan was fixed
 as the table gives. Cases DR-14 to DR-16 come from a second review of the plan, and DR-17 from the first
 sustained workload on the engine's RTL. DR-18 and DR-19 come from a review of the eight-word merge queue of
-DR-17, and DR-20 to DR-23 from a review of the engine's clock nodes and scan order, each against the
-specification and the plan alone.
+DR-17, DR-20 to DR-23 from a review of the engine's clock nodes and scan order, and DR-24 to DR-28 from a
+review of the macros' clock gates, each against the specification and the plan alone.
 
-Severity is high where legal use gives wrong results, lost data or a deadlock, and medium where a target is
-missed or a check could pass on a faulty design. Runs are named by their plusargs. Tile runs belong to
+Severity is high where legal use gives wrong results, lost data or a deadlock, medium where a target is
+missed or a check could pass on a faulty design, and low where a figure or claim of the plan is wrong. Runs are named by their plusargs. Tile runs belong to
 ``tb/push_tile_tb.sv`` and top runs to ``tb/pic_engine_tb.sv``.
 
 .. list-table::
@@ -207,9 +207,55 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
        covers any shortfall. The plan's claim is corrected.
      - tile sign-off ``slack`` at FF, and ``macros`` (run ``tile-route-2`` and the tile's whole run at
        ``c1f736d``)
+   * - DR-24
+     - The plan took each macro's clock pin from a point of the tree 60 ps ahead of its input registers and
+       put the new clock gate between that point and the pin. With the gate's 30 ps the pin leads by only
+       30 ps, and 0.95 x 60 - 1.05 x 30 = 25.5 ps of advance at the slow corner leaves 32.5 ps of the
+       58 ps of hold to the input paths on every macro input. The enable budget assumed the gate 90 ps ahead.
+     - medium
+     - The advance is measured at the macro's pin. The tree builder gets it as the pin's latency and builds the
+       gate's branch to it, so the gate takes its clock about 90 ps ahead, and the enable has
+       855 ps. The tile's clock report gives the advance at every macro pin at each corner.
+     - tile clock report (macro advance 49 to 63 ps slow, 30 to 37 ps fast), tile sign-off ``slack`` at
+       FF and ``macros``
+   * - DR-25
+     - No run shows whether a gate closes. A gate whose enable is stuck at one changes no output, so every
+       bench passes and the saving is lost unseen.
+     - medium
+     - ``make checks-gates`` reads the workload activity of the tile's sign-off run and holds each macro
+       clock pin's edge rate within two points of its enable's share of the cycles. A copy whose field
+       memory is clocked in every cycle fails first.
+     - ``make checks-gates`` (part of ``make checks``)
+   * - DR-26
+     - The wrapper ORs the reset into every gate's enable, but nothing behind a macro's gate resets. The
+       OR cells serve no function, and they keep the macros clocked during reset.
+     - low
+     - ``clock_gate`` takes ``OPEN_IN_RESET``, and the macro gates set it to 0. The pipeline's gate keeps
+       the reset term.
+     - tile sign-off ``equiv`` and ``bench``
+   * - DR-27
+     - The change gave 45.5 mW of tile power where the power plan gives 81.5 mW for the same workload, and
+       read as if the macros were charged twice.
+     - low
+     - The plan states that sign-off's figure is the cells' and macros' Liberty power, the macro clock pins
+       included, plus the specification's macro estimates of 36 mW, which sign-off adds on top.
+     - tile sign-off ``power``
+   * - DR-28
+     - The plan spoke of one clock pin a macro, while the figures need two on the 64x64 macro. With two
+       separately gated pins, a read and a write of one word at the same edge depend on their skew.
+     - low
+     - The plan names ``clk``, ``rclk`` and ``wclk``. The design never uses read data of a word written at the
+       same edge, because the deposit takes the forwarded sum there, and BIST makes one access a cycle.
+     - tile ``workload`` and ``bist`` runs
 
 The first review also checked these items and found them sound: the 56 macros and 236,000 cells, the
 record, field and current word widths, the parity banking, the multiply count against the throughput goal,
 the BIST count of 10,520 cycles, the 770 tracks of the passage beside the keep-out, the 673 engine ports and
 296 tile ports against their edges, the SRAM read path with its input hold met by skew, the forwarding loop
 and the division of the IR-drop limit.
+
+The review of the macros' clock gates also checked these items and found them sound: 2.69 mW a clock pin
+and 29.6 mW for the eleven, the access shares (40% field memory, 20% a bank port), the read path (1,024 ps
+available against about 300 ps), the macro input setup (854 ps), the enable's hold at the gate's latch,
+BIST's order of enables and compares, the gates held open by ``test_mode`` in ``shift`` and capture, the
+first access after reset, and the wrappers.

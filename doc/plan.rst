@@ -57,6 +57,23 @@ controls onto the functional inputs and compares the read data. Read data is reg
 arrives, in a read register next to the macro's pins, and the compare takes that register's output in the
 following cycle. The compare is therefore not on the read path.
 
+Each macro's clock passes a clock gate in its collar, which opens only in the cycles in which the collar's
+muxed enable accesses that port. The 256x128 macro has one clock pin (``clk``) and one gate, opened by its
+chip enable. The 64x64 macro has a read clock (``rclk``) and a write clock (``wclk``), each with its own gate,
+opened by the read enable and the write enable. The kit's view charges 1.345 pJ for each edge at every clock
+pin, whatever the enables, which is 2.69 mW a clock pin at 1 GHz. Ungated, the eleven clock pins draw 29.6 mW
+at the workload. Sign-off's tile power of 81.5 mW in release 1.1 is the cells' and macros' own 45.5 mW from
+Liberty, these clock pins included, plus the specification's macro estimates of 36 mW (8 mW a 256x128 and
+3 mW a 64x64 macro), which it adds on top. At the workload the banks are accessed in about 20% of the cycles,
+the particle buffers in 24% and the field memory in 40%. A closed gate changes nothing at the macro's outputs,
+because the macro holds its read data in a cycle without a read. In ``bist`` the collar's BIST enables open
+the gates through the same mux, and in ``shift`` and capture ``test_mode`` holds every gate open. The macro
+gates leave the wrapper's reset term out (``OPEN_IN_RESET`` = 0), because nothing behind them resets.
+
+A read and a write of one bank word at the same edge now reach two separately gated clock pins. The design
+never depends on the result, because where the deposit reads the word that it writes at that edge it takes
+the forwarded sum in place of the read data, and BIST makes one access a cycle.
+
 The kit gives only typical Liberty for both macros, and its simulation model of the two-port macro has the
 wrong ports. The project writes simulation models for both. Timing figures through a macro are estimates.
 
@@ -503,7 +520,17 @@ from the advance on the macro's own clock branch, so the clock-to-output time of
 collar mux supply the rest, and the tile's hold repair covers any shortfall. The input path has
 1,000 - 30 - 60 - 50 = 860 ps, and the read path gains the 60 ps.
 
-Clock gates are ``ICG`` cells behind ``clock_gate``, with the test enable driven by ``test_mode``.
+The macro's clock gate stands on that earlier branch, between the tree and the macro's clock pin. The gate
+therefore takes its clock the advance plus its own delay, about 90 ps at the slow corner, ahead of the input
+registers, and the advance of 60 ps is measured at the macro's pin. The tree builder is given the advance as
+the latency of the macro's pin and builds the gate's branch to it. The tile's clock report gives the advance
+at every macro pin at the slow, typical and fast corner. The gate latches its enable while the clock is low.
+The enable therefore has 1,000 - 30 - 20 - 1.05 x 90 = 855 ps from its register, against a path of a
+register and the collar mux.
+
+Clock gates are ``ICG`` cells behind ``clock_gate``, with the test enable driven by ``test_mode``. The
+tile holds one gate for the pipeline and eleven for the macros' clock pins, one for each of the three
+256x128 macros and two for each of the four 64x64 macros.
 
 SRAM read path
 ~~~~~~~~~~~~~~

@@ -11,6 +11,7 @@ module mem_collar_sp (
     input bist_we,
     input [7:0] bist_addr,
     input bist_data,
+    input test_mode,
     output bist_fail
 );
 
@@ -32,6 +33,7 @@ wire [7:0] ram_addr;
 wire [127:0] ram_wdata;
 wire [127:0] ram_rdata;
 wire mismatch;
+wire ram_clk;
 
 // bist side registers
 always @(posedge clk) begin
@@ -62,8 +64,18 @@ assign ram_we = bist_select ? bist_we_q : wen;
 assign ram_addr = bist_select ? bist_addr_q : addr;
 assign ram_wdata = bist_select ? {128{bist_data_q}} : wdata;
 
-fakeram_256x128 u_ram (
+// the macro is clocked only in the cycles that access it, because it draws
+// its clock energy on every edge whatever its enable
+clock_gate #(.OPEN_IN_RESET(0)) u_ram_gate (
     .clk(clk),
+    .enable(ram_ce),
+    .reset_n(rst_n),
+    .test_enable(test_mode),
+    .gclk(ram_clk)
+);
+
+fakeram_256x128 u_ram (
+    .clk(ram_clk),
     .ce_in(ram_ce),
     .we_in(ram_we),
     .addr_in(ram_addr),

@@ -12,6 +12,7 @@ module mem_collar_tp (
     input bist_we,
     input [5:0] bist_addr,
     input bist_data,
+    input test_mode,
     output bist_fail
 );
 
@@ -34,6 +35,8 @@ wire [5:0] ram_waddr;
 wire [63:0] ram_wdata;
 wire [63:0] ram_rdata;
 wire mismatch;
+wire read_clk;
+wire write_clk;
 
 // bist side registers
 always @(posedge clk) begin
@@ -66,13 +69,31 @@ assign ram_wen = bist_select ? bist_wen_q : wen;
 assign ram_waddr = bist_select ? bist_addr_q : waddr;
 assign ram_wdata = bist_select ? {64{bist_data_q}} : wdata;
 
+// each port is clocked only in the cycles that access it, because the macro
+// draws its clock energy on every edge whatever its enables
+clock_gate #(.OPEN_IN_RESET(0)) u_read_gate (
+    .clk(clk),
+    .enable(ram_ren),
+    .reset_n(rst_n),
+    .test_enable(test_mode),
+    .gclk(read_clk)
+);
+
+clock_gate #(.OPEN_IN_RESET(0)) u_write_gate (
+    .clk(clk),
+    .enable(ram_wen),
+    .reset_n(rst_n),
+    .test_enable(test_mode),
+    .gclk(write_clk)
+);
+
 fakeregfile_64x64 u_ram (
-    .wclk(clk),
+    .wclk(write_clk),
     .wen_in(ram_wen),
     .waddr_in(ram_waddr),
     .wdata_in(ram_wdata),
     .wmask_in({64{1'b1}}),
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(ram_ren),
     .raddr_in(ram_raddr),
     .rdata_out(ram_rdata)

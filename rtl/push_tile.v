@@ -274,6 +274,7 @@ mem_collar_sp u_field (
     .bist_we(bist_we),
     .bist_addr(bist_addr),
     .bist_data(bist_data),
+    .test_mode(test_mode),
     .bist_fail(bist_fail[0])
 );
 
@@ -306,6 +307,7 @@ mem_collar_sp u_pbuf_0 (
     .bist_we(bist_we),
     .bist_addr(bist_addr),
     .bist_data(bist_data),
+    .test_mode(test_mode),
     .bist_fail(bist_fail[1])
 );
 
@@ -322,6 +324,7 @@ mem_collar_sp u_pbuf_1 (
     .bist_we(bist_we),
     .bist_addr(bist_addr),
     .bist_data(bist_data),
+    .test_mode(test_mode),
     .bist_fail(bist_fail[2])
 );
 
@@ -360,6 +363,7 @@ mem_collar_tp u_bank_0 (
     .bist_we(bist_we),
     .bist_addr(bist_addr[5:0]),
     .bist_data(bist_data),
+    .test_mode(test_mode),
     .bist_fail(bist_fail[3])
 );
 
@@ -377,6 +381,7 @@ mem_collar_tp u_bank_1 (
     .bist_we(bist_we),
     .bist_addr(bist_addr[5:0]),
     .bist_data(bist_data),
+    .test_mode(test_mode),
     .bist_fail(bist_fail[4])
 );
 
@@ -394,6 +399,7 @@ mem_collar_tp u_bank_2 (
     .bist_we(bist_we),
     .bist_addr(bist_addr[5:0]),
     .bist_data(bist_data),
+    .test_mode(test_mode),
     .bist_fail(bist_fail[5])
 );
 
@@ -411,6 +417,7 @@ mem_collar_tp u_bank_3 (
     .bist_we(bist_we),
     .bist_addr(bist_addr[5:0]),
     .bist_data(bist_data),
+    .test_mode(test_mode),
     .bist_fail(bist_fail[6])
 );
 
