@@ -31,6 +31,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # netlist to the routed tile in run tile-route-1.
 export CORE_UTILIZATION = 52
 export TILE_LAYOUT_GROWTH = 10
+
+# the outline is held at release 1.1's, because the engine's floorplan and
+# its integration place the tile by it
+export TILE_OUTLINE = 136.080 136.350
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pin_placement.tcl
 export MACRO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/macro_placement.tcl

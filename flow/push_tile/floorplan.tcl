@@ -79,6 +79,17 @@ if {$core_top - $margin_y < $least_height || $core_right - $margin_x < $least_wi
     set core_right [expr {max($core_right, int(ceil(($margin_x + $least_width) / double($width_step))) * $width_step)}]
 }
 
+# a held outline replaces the derived one, on the same grid of steps
+if {[info exists ::env(TILE_OUTLINE)] && $::env(TILE_OUTLINE) ne ""} {
+    lassign $::env(TILE_OUTLINE) die_width die_height
+    set core_right [expr {[dbu $die_width] - $margin_x}]
+    set core_top [expr {[dbu $die_height] - $margin_y}]
+    if {($core_right % $width_step) != 0 || ($core_top % $height_step) != 0} {
+        flow_fail "the held outline $die_width x $die_height um is off the grid of rows and tracks"
+    }
+    puts "outline: held at $die_width x $die_height um"
+}
+
 set core [list [microns $margin_x] [microns $margin_y] [microns $core_right] [microns $core_top]]
 set die [list 0 0 [microns [expr {$core_right + $margin_x}]] [microns [expr {$core_top + $margin_y}]]]
 set core_area_um2 [expr {[microns [expr {$core_right - $margin_x}]] * [microns [expr {$core_top - $margin_y}]]}]

@@ -70,3 +70,15 @@ place_at [lindex $banks 2] $pair_b $bank_y R0
 place_at [lindex $banks 3] [expr {$pair_b + $bank_width}] $bank_y MY
 
 check_macros
+
+# the nets into the east particle buffer's pins climb the central channel
+# from the logic below, and at the channel's south mouth they overflowed by
+# a track. Global placement leaves the mouth free, so fewer nets end there.
+set mouth_half [dbu 6.0]
+set east_x [lindex [[lindex $buffers 1] getLocation] 0]
+set mouth [odb::dbBlockage_create $block [expr {$east_x - $central_channel / 2}] [expr {$memory_y - $mouth_half}] \
+    $east_x [expr {$memory_y + $mouth_half}]]
+$mouth setSoft
+puts [format "central channel mouth: kept free in global placement from %.3f to %.3f um, %.3f to %.3f um" \
+    [microns [expr {$east_x - $central_channel / 2}]] [microns $east_x] \
+    [microns [expr {$memory_y - $mouth_half}]] [microns [expr {$memory_y + $mouth_half}]]]
