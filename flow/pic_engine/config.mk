@@ -55,6 +55,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/release_fences.tcl
+export RESET_BUFFER = BUFx12f_ASAP7_75t_R
 export PRE_DETAIL_PLACE_TCL = $(ENGINE_FLOW_DIR)/setup_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW_DIR)/placement_checks.tcl
 

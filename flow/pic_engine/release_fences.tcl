@@ -15,4 +15,6 @@ foreach region [$block getRegions] {
     incr released
 }
 puts "fences: $released released after global placement, the tap windows kept"
+
+source $::env(ENGINE_FLOW_DIR)/reset_tree.tcl
 save_stage 3_global_place
