@@ -23,10 +23,10 @@ CHECKS_FINAL ?= 0
 # stages of the flow with stitched chains, the latest first
 CHECKS_STAGES := 6_final 5_route 4_cts 3_place
 
-.PHONY: checks checks-scan checks-reset checks-targets checks-flat checks-flat-placed \
+.PHONY: checks checks-scan checks-reset checks-targets checks-flat checks-flat-placed checks-gates \
   checks-netlists checks-clean FORCE
 
-checks: checks-scan checks-reset checks-targets checks-flat checks-bist checks-handoff
+checks: checks-scan checks-reset checks-targets checks-flat checks-bist checks-handoff checks-gates
 
 checks-clean:
 	rm -rf $(CHECKS_BUILD)
@@ -240,3 +240,17 @@ include $(CHECKS_SCRIPTS)/bist_netlist.mk
 
 # hand-off constraints, written and read back
 include $(CHECKS_SCRIPTS)/handoff.mk
+
+# the macros' clock gates at the workload, from the activity of the tile's
+# sign-off run. A copy whose field memory is clocked in every cycle must
+# fail first.
+CHECKS_ACTIVITY ?= $(CHECKS_ROOT)/build/signoff/push_tile/activity/activity.tcl
+checks-gates: $(CHECKS_ACTIVITY) $(CHECKS_SCRIPTS)/macro_gates.py
+	mkdir -p $(CHECKS_BUILD)/gates
+	sed -E 's/^(set "::so::activity\(u_field\.u_ram\.clk\)") \{[^ ]+/\1 {'"$$(sed -nE 's/^set "::so::activity\(clk\)" \{([^ ]+) .*/\1/p' $(CHECKS_ACTIVITY))"'/' \
+	  $(CHECKS_ACTIVITY) > $(CHECKS_BUILD)/gates/ungated.tcl
+	if python3 $(CHECKS_SCRIPTS)/macro_gates.py $(CHECKS_BUILD)/gates/ungated.tcl > $(CHECKS_BUILD)/gates/ungated.txt; then \
+	  echo "FAIL macro clock gates: a field memory clocked in every cycle passed"; exit 1; fi
+	grep "^FAIL macro clock gate u_field" $(CHECKS_BUILD)/gates/ungated.txt
+	python3 $(CHECKS_SCRIPTS)/macro_gates.py $(CHECKS_ACTIVITY) | tee $(CHECKS_BUILD)/gates/result.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
