@@ -75,6 +75,11 @@ ports = ["test_scan_in", "test_scan_out"]
 stage = "layout"
 reason = "the layout flow swaps the registers for scan cells and stitches the top's own two chains"
 
+# the project's power goal at the workload, 5% below release 1.1's 671.7 mW
+[[goal]]
+figure = "power_mw"
+max = 638.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]

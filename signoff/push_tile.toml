@@ -26,6 +26,11 @@ ports = ["test_scan_in", "test_scan_out"]
 stage = "layout"
 reason = "the layout flow swaps the registers for scan cells and stitches the four chains"
 
+# the project's power goal at the workload, 5% below release 1.1's 81.5 mW
+[[goal]]
+figure = "power_mw"
+max = 77.4
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
