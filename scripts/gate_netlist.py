@@ -384,6 +384,7 @@ ADDED_NAMES = [
     (r"^(load_slew|rebuffer|wire|max_length|input|output|split|fanout|max_cap|port_buffer_)\d+$", "repair buffers"),
     (r"^remap\d+$", "restructured logic"),
     (r"^scan_lockup_\d+$", "scan lockup latches"),
+    (r"^reset_(south|north)_", "reset distribution buffers"),
 ]
 RTL_PATH = re.compile(r"^([a-z][a-z0-9_]*(\[\d+\])?\.)*u_([a-z0-9_]*[a-z]|[a-z0-9_]*_\d)$")
 
