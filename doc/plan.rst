@@ -1020,3 +1020,12 @@ a BIST start checked against ``idle`` then is accepted or refused the same with 
 twelve tile runs pass on a copy of the RTL with the change, and the state in which it acts occurs in no cycle
 of them. Only a sender that sends four field tiles without credits wraps the counter, and ``idle`` then
 differs in the first busy cycle.
+
+Mutant 14 of the tile's draw survives the tile bench and is listed as a survivor. It inverts the clock at
+the clock pin of the write gate of current bank 0 (``clock_gate``), so the bank writes at the falling edge
+half a cycle before the rising edge at which it would, with the same address, data and enable. Only a read
+of that word at the rising edge can tell, which returns the new word in place of the old one. The deposit
+reads a word at the edge that writes it only where it takes the forwarded sum in place of the read data,
+and BIST makes one access a cycle, so no input at the tile's ports shows the change. A test of the collar
+alone that reads a word at the edge that writes it would catch it, and the benches do not hold one. The
+tile's draw therefore stands at 29 of 30, against 30 of 30 before the macros' clocks were gated.
