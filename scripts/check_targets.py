@@ -18,12 +18,25 @@ CHAIN_BALANCE_PCT = 5.0
 TILE_CHAINS = range(4)
 TOP_CHAINS = (32, 33)
 TILE = "push_tile"
+HOLD_CELLS_GOAL = 1500
+HOLD_CELLS_KEY = "engine_hold_cells"
+ENGINE_CELLS_ESTIMATE = 236000
+TOP_CELLS_ESTIMATE = 12000
+HOLD_CELL = re.compile(r"^hold\d+$")
 
 
 class Results:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.passed = 0
         self.failed = 0
+        self.pending = set(pending)
+
+    def goal(self, name, key, good, detail):
+        """A project goal, open instead of failed while signoff/pending lists its key."""
+        if not good and key in self.pending:
+            print(f"OPEN {name}: {detail}, listed in signoff/pending as {key}")
+            return
+        self.target(name, good, detail)
 
     def target(self, name, good, detail):
         print(f"{'PASS' if good else 'FAIL'} {name}: {detail}")
@@ -110,6 +123,36 @@ def slvt_share(results, tile, engine, masters):
         share = 100.0 * slvt / cells if cells else 100.0
         results.target(f"SLVT share, {name}", cells > 0 and share <= SLVT_SHARE_PCT,
                        f"{slvt} of {cells} cells, {share:.1f}%, limit {SLVT_SHARE_PCT:g}%")
+
+
+def logic_cells(design, masters):
+    return sum(1 for master, _ in design.components.values()
+               if master in masters and masters[master].cell_class == "CORE" and not PHYSICAL.match(master))
+
+
+def added_cells(results, tile, engine, masters):
+    hold = sum(1 for name in engine.components if HOLD_CELL.match(name))
+    results.goal("hold cells, pic_engine top", HOLD_CELLS_KEY, hold <= HOLD_CELLS_GOAL,
+                 f"{hold} cells named hold, goal at most {HOLD_CELLS_GOAL}")
+    copies = sum(1 for master, _ in engine.components.values() if master == TILE)
+    top = logic_cells(engine, masters)
+    placed = top + copies * logic_cells(tile, masters)
+    results.info("cells as placed, pic_engine top", f"{top} against the estimate of {TOP_CELLS_ESTIMATE} of logic")
+    results.info("cells as placed, engine", f"{placed} in the top and {copies} tiles against the estimate "
+                 f"of about {ENGINE_CELLS_ESTIMATE}")
+
+
+def read_pending(path):
+    """Keys of signoff/pending rows that name no check, which are the project's own."""
+    keys = []
+    if path is None:
+        return keys
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                keys.append(words[0])
+    return keys
 
 
 def chain_balance(results, tile, engine, masters):
@@ -207,9 +250,10 @@ def main():
     parser.add_argument("--constraints", required=True, help="folder of the SDC files")
     parser.add_argument("--clock-reports", required=True)
     parser.add_argument("--final", action="store_true", help="a level without a clock tree fails")
+    parser.add_argument("--pending", help="signoff/pending, whose own rows hold goals open")
     args = parser.parse_args()
 
-    results = Results()
+    results = Results(read_pending(args.pending))
     try:
         masters = read_lefs(kit_lefs(args.kit))
         tile = Design(args.tile_def)
@@ -218,6 +262,7 @@ def main():
         channels(results, engine, tile)
         slvt_share(results, tile, engine, masters)
         chain_balance(results, tile, engine, masters)
+        added_cells(results, tile, engine, masters)
         clock_figures(results, args)
     except CheckError as error:
         results.target("inputs", False, str(error))

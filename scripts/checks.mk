@@ -159,11 +159,13 @@ CHECKS_CLOCK_REPORTS := $(foreach level,push_tile pic_engine,$(foreach corner,$(
 checks-targets: $(CHECKS_BUILD)/targets.txt
 
 $(CHECKS_BUILD)/targets.txt: $(CHECKS_TILE)/layout/netlist.v $(CHECKS_ENGINE)/layout/netlist.v \
-  $(CHECKS_CLOCK_REPORTS) $(CHECKS_SCRIPTS)/check_targets.py $(CHECKS_SCRIPTS)/layout_data.py
+  $(CHECKS_CLOCK_REPORTS) $(CHECKS_SCRIPTS)/check_targets.py $(CHECKS_SCRIPTS)/layout_data.py \
+  $(CHECKS_ROOT)/signoff/pending
 	python3 $(CHECKS_SCRIPTS)/check_targets.py --kit $(CHECKS_KIT) \
 	  --tile-def $(CHECKS_TILE)/layout/layout.def --engine-def $(CHECKS_ENGINE)/layout/layout.def \
 	  --constraints $(CHECKS_ROOT)/constraints \
-	  --clock-reports $(CHECKS_BUILD)/clocks $(if $(filter 1,$(CHECKS_FINAL)),--final) > $@.tmp; \
+	  --clock-reports $(CHECKS_BUILD)/clocks --pending $(CHECKS_ROOT)/signoff/pending \
+	  $(if $(filter 1,$(CHECKS_FINAL)),--final) > $@.tmp; \
 	  status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
 
 # clock arrivals and slews of a level at one corner in one mode, measured
