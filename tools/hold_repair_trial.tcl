@@ -11,6 +11,7 @@ foreach library $::env(FAST_LIBS) {
 read_db $::env(DATABASE)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(ESTIMATES_TCL)
 estimate_parasitics -global_routing
 set_propagated_clock [all_clocks]
 
