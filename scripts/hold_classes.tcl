@@ -125,6 +125,44 @@ proc starts_behind {inst} {
     return $found
 }
 
+# ends that a chain of hold cells reaches through buffers: output ports and
+# the input pins of other cells
+proc chain_ends {net} {
+    set ends {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ends [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_hold_cell $inst] || [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend pending [output_net $inst]
+            } else {
+                lappend ends [list pin $iterm]
+            }
+        }
+    }
+    return $ends
+}
+
+proc output_port_class {name} {
+    switch -regexp -- $name {
+        {^egr_} {return "egress output"}
+        {^ing_} {return "ingress output"}
+        {^apb_} {return "APB output"}
+        {^test_} {return "test output"}
+    }
+    return "other output"
+}
+
 proc port_class {name} {
     switch -regexp -- $name {
         {^ing_} {return "ingress input"}
@@ -165,7 +203,15 @@ foreach inst [$block getInsts] {
     }
     lassign [chain_source [[input_iterm $inst] getNet]] kind source depth
     set chain_length [expr {$depth + 1}]
-    foreach load $loads {
+    foreach end [chain_ends $output] {
+        lassign $end end_kind load
+        if {$end_kind eq "port"} {
+            set class [output_port_class $load]
+            dict incr classes [list $class "" port] $chain_length
+            dict lappend examples $class [list $chain_length $load]
+            set chain_length 0
+            continue
+        }
         set sink [$load getInst]
         set pin [[$load getMTerm] getName]
         set relation ""
