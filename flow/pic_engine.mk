@@ -60,7 +60,7 @@ PE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PE_TILE_GDS ?= $(dir $(PE_TILE_DATABASE))6_final.gds
 PE_ORFS_CORNERS = $(PE_ORFS) CORNERS="slow fast" TILE_GDS=$(PE_TILE_GDS) \
   CTS_ARGS="$(PE_KEEP_TREE)" ENGINE_TREE_OPTIONS="$(PE_TREE_OPTIONS)" ENGINE_CLOCK_LAYERS_TCL=$(PE_CLOCK_LAYERS_TCL) \
-  ENGINE_HOLD_OPTIONS="$(PE_HOLD_OPTIONS)" \
+  ENGINE_HOLD_OPTIONS="$(PE_HOLD_OPTIONS)" ENGINE_ESTIMATES_TCL=$(PE_ESTIMATES_TCL) \
   SLOW_LIB_FILES="$(call pe_cell_libs,SS) $(PE_TILE)/push_tile_slow.lib" \
   FAST_LIB_FILES="$(call pe_cell_libs,FF) $(PE_TILE)/push_tile_fast.lib"
 
@@ -167,7 +167,7 @@ $(PE_BUILD)/pic_engine_placed.png: $(PE_RESULTS)/3_place.odb $(PE_IMAGE_SCRIPTS)
 	  > $(PE_BUILD)/image.log 2>&1 || { tail -20 $(PE_BUILD)/image.log; exit 1; }
 
 $(PE_RESULTS)/4_cts.odb: $(PE_RESULTS)/3_place.odb $(PE_FLOW)/clock_tree.tcl $(PE_FLOW)/clock_balance.tcl \
-  $(PE_FLOW)/post_clock_tree.tcl $(PE_TILE_VIEWS)
+  $(PE_FLOW)/post_clock_tree.tcl $(PE_TILE_VIEWS) $(PE_ESTIMATES_TCL)
 	$(call PE_TIMESTAMP,clock tree start)
 	$(PE_ORFS_CORNERS) do-cts
 	$(call PE_TIMESTAMP,clock tree end)

@@ -6,6 +6,9 @@ set block [ord::get_db_block]
 set geometry [engine_geometry]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# wire estimates of the layout tool, in force for the whole step
+source $::env(ENGINE_ESTIMATES_TCL)
+
 proc new_clock_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK

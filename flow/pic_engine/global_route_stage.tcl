@@ -1,5 +1,6 @@
 source $::env(COMMON_FLOW_DIR)/util.tcl
 source $::env(ENGINE_FLOW_DIR)/clock_balance.tcl
+source $::env(ENGINE_ESTIMATES_TCL)
 
 # the branches are evened out again on the global routes, because the
 # estimate at placement prices the trunk on lower layers than it takes
