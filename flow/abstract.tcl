@@ -9,6 +9,28 @@ set name [$block getName]
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
     puts "abstract: $name, [llength [$block getBTerms]] pins, written to $::env(VIEW_FILE)"
+} elseif {$view eq "clock_cells"} {
+    # buffers of the block's clock tree, one master a line
+    set masters {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal] && [$master getType] eq "CORE" && [regexp {^BUF} [$master getName]]} {
+                lappend masters [$master getName]
+            }
+        }
+    }
+    set masters [lsort -unique $masters]
+    if {[llength $masters] == 0} {
+        error "abstract: $name has no buffer in its clock tree"
+    }
+    set file [open $::env(VIEW_FILE) w]
+    puts $file [join $masters \n]
+    close $file
+    puts "clock cells: $name, [llength $masters] buffer masters, written to $::env(VIEW_FILE)"
 } else {
     # the input drivers of the block's constraints would be counted into
     # every arc of the model, so the constraints are read without them

@@ -46,7 +46,9 @@ TILE_SLOW_LIB ?= $(PE_TILE)/push_tile_slow.lib
 PE_CORNER_slow := SS
 PE_CORNER_typical := TT
 PE_CORNER_fast := FF
-PE_TILE_VIEWS := $(PE_TILE)/push_tile.lef $(foreach role,slow typical fast,$(PE_TILE)/push_tile_$(role).lib)
+PE_TILE_CLOCK_CELLS := $(PE_TILE)/push_tile_clock_cells.txt
+PE_TILE_VIEWS := $(PE_TILE)/push_tile.lef $(foreach role,slow typical fast,$(PE_TILE)/push_tile_$(role).lib) \
+  $(PE_TILE_CLOCK_CELLS)
 
 PE_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
 PE_LIBS := $(call pe_cell_libs,SS) $(TILE_SLOW_LIB)
@@ -54,7 +56,8 @@ PE_LIBS := $(call pe_cell_libs,SS) $(TILE_SLOW_LIB)
 PE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PE_FLOW)/config.mk WORK_HOME=$(PE_BUILD) NUM_CORES=$(PE_FLOW_CORES) \
   SDC_FILE=$(PE_SDC) SYNTH_NETLIST_FILES=$(PE_NETLIST) FLOW_HOME=$(FLOW_HOME) \
-  TILE_LEF=$(TILE_LEF) TILE_SLOW_LIB=$(TILE_SLOW_LIB)
+  TILE_LEF=$(TILE_LEF) TILE_SLOW_LIB=$(TILE_SLOW_LIB) TILE_FAST_LIB=$(PE_TILE)/push_tile_fast.lib \
+  TILE_CLOCK_CELLS=$(PE_TILE_CLOCK_CELLS)
 
 # from the clock tree on, both corners with the tiles' slow and fast views
 PE_TILE_GDS ?= $(dir $(PE_TILE_DATABASE))6_final.gds
@@ -101,6 +104,14 @@ $(PE_TILE)/push_tile.lef: $(PE_TILE_DATABASE) $(PIC_ENGINE_ROOT)/flow/abstract.t
 	mkdir -p $(PE_TILE)
 	VIEW=lef VIEW_FILE=$@ BLOCK_DATABASE=$(PE_TILE_DATABASE) LIBERTY_FILES="" \
 	  $(LAYOUT) $(PIC_ENGINE_ROOT)/flow/abstract.tcl > $(PE_TILE)/lef.log 2>&1 || { tail -20 $(PE_TILE)/lef.log; exit 1; }
+
+# the buffers that the tile's clock tree is built from, which the engine's
+# tree takes too
+$(PE_TILE_CLOCK_CELLS): $(PE_TILE_DATABASE) $(PIC_ENGINE_ROOT)/flow/abstract.tcl
+	mkdir -p $(PE_TILE)
+	VIEW=clock_cells VIEW_FILE=$@ BLOCK_DATABASE=$(PE_TILE_DATABASE) LIBERTY_FILES="" \
+	  $(LAYOUT) $(PIC_ENGINE_ROOT)/flow/abstract.tcl > $(PE_TILE)/clock_cells.log 2>&1 \
+	  || { tail -20 $(PE_TILE)/clock_cells.log; exit 1; }
 
 # each corner in a session of its own, since a view written with several
 # corners loaded takes the slow corner's clock-to-output times

@@ -186,7 +186,14 @@ foreach iterm $apb_sinks {
 lappend tree_nets $apb_net
 global_connect
 
-clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] {*}$::env(ENGINE_TREE_OPTIONS)
+# the branches' trees are built from the buffers of the tile's own tree, so
+# that the registers beside a tile see their clock scale between corners as
+# the tile's registers do
+set tile_clock_cells [open $::env(TILE_CLOCK_CELLS)]
+set tree_cells [split [string trim [read $tile_clock_cells]] \n]
+close $tile_clock_cells
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $tree_cells \
+    {*}$::env(ENGINE_TREE_OPTIONS)
 
 source $::env(ENGINE_FLOW_DIR)/clock_balance.tcl
 set_propagated_clock [all_clocks]

@@ -23,6 +23,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* H
 # tiles by their abstract and slow view
 export TILE_LEF ?= $(WORK_HOME)/tile/push_tile.lef
 export TILE_SLOW_LIB ?= $(WORK_HOME)/tile/push_tile_slow.lib
+export TILE_FAST_LIB ?= $(WORK_HOME)/tile/push_tile_fast.lib
+export TILE_CLOCK_CELLS ?= $(WORK_HOME)/tile/push_tile_clock_cells.txt
 export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(TILE_SLOW_LIB)
 
@@ -66,6 +68,10 @@ export PRE_FINAL_REPORT_TCL = $(ENGINE_FLOW_DIR)/upper_layer_rc.tcl
 # come from the make call
 export PRE_CTS_TCL = $(ENGINE_FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# delay cells that even out the branches. The first keeps about 0.48 of its
+# slow-corner delay at the fast corner and the second about 0.63, so that a
+# mix of the two sets each branch at both corners
+export ENGINE_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_SL
 export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/post_clock_tree.tcl
 export ENGINE_SDC_FILE := $(SDC_FILE)
 # hold is repaired to 20 ps, only at the ends that miss it. On global routes
