@@ -25,45 +25,89 @@ if {![info exists ::timing_view]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 
-# port budgets, counted from the mean clock arrival at the port registers
+# port budgets, counted from the mean clock arrival at the port registers.
+# Sign-off times one corner at a time and counts from the register nearest
+# that corner's mean, so here the late budgets count from the slow corner's
+# register and the early ones from the fast corner's. With the branches even,
+# that register may stand on any branch, so for the core clock it is taken
+# among the merge nodes and row-bus stages, whose clock paths leave those of
+# the port registers at the trunk's root: the repair then takes no credit
+# for common clock path that sign-off's register might not give
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set apb [at_mean_arrival pclk]
+proc corner_references {clock candidates} {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        set both [at_mean_arrival $clock]
+        return [dict create slow $both fast $both]
+    }
+    set arrivals [::clock_arrival::sinks $clock]
+    set references [dict create]
+    foreach role {slow fast} {
+        set corner [expr {[dict exists $arrivals $role] ? $role : [lindex [dict keys $arrivals] 0]}]
+        if {$corner eq ""} {
+            dict set references $role [list -clock $clock]
+            continue
+        }
+        set pins [dict get $arrivals $corner]
+        set mean [::clock_arrival::mean $pins]
+        set ranked {}
+        dict for {pin time} $pins {
+            set name [get_full_name $pin]
+            foreach pattern $candidates {
+                if {[string match $pattern $name]} {
+                    lappend ranked [list [expr {abs($time - $mean)}] $name $pin]
+                    break
+                }
+            }
+        }
+        if {[llength $ranked] == 0} {
+            error "corner_references: no register of $clock matches $candidates"
+        }
+        set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+        dict set references $role [list -clock $clock -reference_pin $nearest]
+    }
+    return $references
+}
+set core_references [corner_references clk {u_merge_* u_row_bus_*}]
+set core [dict get $core_references slow]
+set core_early [dict get $core_references fast]
+set apb_references [corner_references pclk *]
+set apb [dict get $apb_references slow]
+set apb_early [dict get $apb_references fast]
 
 # ingress stream
 set ingress_in [get_ports {ing_valid ing_data* ing_last}]
 set_input_delay {*}$core -max 400 $ingress_in
-set_input_delay {*}$core -min 0 $ingress_in
+set_input_delay {*}$core_early -min 0 $ingress_in
 set_output_delay {*}$core -max 400 [get_ports ing_ready]
-set_output_delay {*}$core -min 0 [get_ports ing_ready]
+set_output_delay {*}$core_early -min 0 [get_ports ing_ready]
 
 # egress stream
 set egress_out [get_ports {egr_valid egr_data* egr_last}]
 set_output_delay {*}$core -max 400 $egress_out
-set_output_delay {*}$core -min 0 $egress_out
+set_output_delay {*}$core_early -min 0 $egress_out
 set_input_delay {*}$core -max 400 [get_ports egr_ready]
-set_input_delay {*}$core -min 0 [get_ports egr_ready]
+set_input_delay {*}$core_early -min 0 [get_ports egr_ready]
 
 # apb
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_input_delay {*}$apb -max 5000 $apb_in
-set_input_delay {*}$apb -min 0 $apb_in
+set_input_delay {*}$apb_early -min 0 $apb_in
 set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb -max 5000 $apb_out
-set_output_delay {*}$apb -min 0 $apb_out
+set_output_delay {*}$apb_early -min 0 $apb_out
 
 # scan chains carry nothing outside shift, and the tester drives them at 10 ns there, so here they
 # keep only a short outside budget that holds every port timed
 set_input_delay {*}$core -max 100 [get_ports test_scan_in*]
-set_input_delay {*}$core -min 0 [get_ports test_scan_in*]
+set_input_delay {*}$core_early -min 0 [get_ports test_scan_in*]
 set_output_delay {*}$core -max 100 [get_ports test_scan_out*]
-set_output_delay {*}$core -min 0 [get_ports test_scan_out*]
+set_output_delay {*}$core_early -min 0 [get_ports test_scan_out*]
 
 # resets, with a short delay from the mean arrival that gives each its clock
 set_input_delay {*}$core -max 100 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core_early -min 0 [get_ports rst_n]
 set_input_delay {*}$apb -max 100 [get_ports presetn]
-set_input_delay {*}$apb -min 0 [get_ports presetn]
+set_input_delay {*}$apb_early -min 0 [get_ports presetn]
 
 # each reset is asynchronous to its clock and enters only the first stage of its synchronizer, so the
 # path is bounded instead of timed. Its hold check stays, because mode shift times both resets as inputs
@@ -82,7 +126,7 @@ set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [
 # test enables, left free so that the layout repairs hold on the shift paths as well
 set test_enables [get_ports {test_mode test_scan_en}]
 set_input_delay {*}$core -max 400 $test_enables
-set_input_delay {*}$core -min 0 $test_enables
+set_input_delay {*}$core_early -min 0 $test_enables
 
 # both change only while the tester shifts at 10 ns and are held by case analysis in the other modes,
 # so the layout gives their setup ten core periods (sign-off times them in mode shift alone). Both
