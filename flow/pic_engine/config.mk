@@ -74,10 +74,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export ENGINE_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_SL
 export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/post_clock_tree.tcl
 export ENGINE_SDC_FILE := $(SDC_FILE)
-# hold is repaired to 20 ps, only at the ends that miss it. On global routes
-# the clock branches of different columns are estimated up to 14 ps closer
-# than extraction finds them, and sign-off should keep about 5 ps
-export HOLD_SLACK_MARGIN = 20
+# hold is repaired to 15 ps, only at the ends that miss it. With estimates
+# that follow the extraction rules, hold on global routes read at most
+# 13.3 ps better than sign-off (a word between the merge nodes of two
+# columns), and within 3 ps on 99% of the ends that the repair left near
+# its margin
+export HOLD_SLACK_MARGIN = 15
 export ENGINE_HOLD_OPTIONS ?=
 
 # routing. The hook after global route evens out the clock branches again
