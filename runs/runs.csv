@@ -32,3 +32,4 @@ top-hold-2b,pic_engine,global route,,,,,,,,aa5f214 + working tree,trial not kept
 handoff-sdc-1,both,hand-off read-back,,,,,,,,dc0a0aa,"written SDCs read back from the hand-off folder alone in func, bist and shift at SS and FF: every endpoint constrained; within 1 ps of the project's own SDC in the same program except engine FF setup (-4.6 ps, reference 3.2 ps from the FF mean); a reference pin that names no pin failed"
 release-1-1,push_tile,release,23.3,0.0,4.8,0,0,4245.8,27083,eba3888,make signoff and then make release from clean checkouts: SIGNOFF PASS in both (28 and 29 passed); every project script passed; hand-off SDCs read back
 release-1-1,pic_engine,release,20.7,0.0,12.6,0,0,192394,48546,eba3888,make signoff and then make release from clean checkouts: SIGNOFF PASS in both (30 and 31 passed); every project script passed; 2920 hold cells
+top-hold-3,pic_engine,global route,2.1,0.0,15.1,,,8636.5,46076,7be7340,"clock branches evened out at SS and FF with two delay cells, tile pins aimed by both tile views, wire estimates from the extraction rules, per-corner port references, hold margin 15 ps: 1270 hold cells against 2920; signoff --only timing setup +17.4 ps SS, hold +8.2 ps FF; checks-flat passed; no whole sign-off"
