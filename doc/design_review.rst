@@ -186,10 +186,12 @@ missed or a check could pass on a faulty design. Runs are named by their plusarg
        wire scale differently to the fast corner, which leaves a skew of tens of picoseconds between a tile and
        its corridor registers at the fast corner, and likewise between the engine and a neighbour's tree.
      - medium
-     - Hold is repaired at the slow and the fast corner together, with the tile's fast view. The remaining
-       1,714 hold cells between tile outputs and the merge nodes are this skew. The integration notes give
-       the insertion delay of both levels at both corners.
-     - engine sign-off ``slack`` at FF in every mode (run ``top-hold-1``)
+     - The branches are evened out at both corners with a mix of two delay cells that scale differently, the
+       tile pins aimed by the insertion delay of the tile's slow and fast views, and the branches' trees are
+       built from the tile's own buffers. Hold is repaired at both corners with the tile's fast view. The
+       integration notes give the insertion delay of both levels at both corners.
+     - engine sign-off ``slack`` and ``clocks`` at SS and FF in every mode (runs ``top-hold-1``,
+       ``top-hold-3``)
    * - DR-22
      - A top chain passes between the band node and the column nodes about five times, where about 275 ps of
        each side's clock path is not shared. Hold on those shift paths is seen only with the scan enable

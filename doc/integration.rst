@@ -202,22 +202,23 @@ middle of the edge, in the central channel, and ``pclk`` (100 MHz, asynchronous 
 In ``shift`` both clocks run at 10 ns in phase. Each tile has one clock pin, ``clk``, which the engine's
 trunk drives from the tap of the tile's column.
 
-The engine's registers are clocked about 610 ps after ``clk`` at the slow corner, at the same time as the
+The engine's registers are clocked about 585 ps after ``clk`` at the slow corner, at the same time as the
 tiles' port registers behind the tiles' own trees, so the chip sees the engine's ports at that insertion
-delay. Figures from the engine's sign-off in ``make signoff`` at ``eba3888``, at the engine's registers:
+delay. Figures from the engine's sign-off timing of the layout of ``runs/top-hold-3.rst``, at the engine's
+registers:
 
 ==========  ===========================  ===========================  ==========
 corner      ``clk``, mean insertion      ``pclk``, mean insertion     ``clk`` skew
 ==========  ===========================  ===========================  ==========
-SS          613.2 ps                     625.9 ps                     84.7 ps
-TT          442.9 ps                     431.1 ps
-FF          343.8 ps                     318.2 ps
+SS          584.5 ps                     589.9 ps                     79.6 ps
+TT          434.9 ps                     435.0 ps
+FF          348.6 ps                     347.1 ps
 ==========  ===========================  ===========================  ==========
 
-The engine's tree is built mostly of delay cells, which speed up from the slow to the fast corner more than a
-tree of clock buffers and wire. A chip tree that meets the engine's insertion at the slow corner with buffers
-reaches the neighbour later than the engine's registers at the fast corner, and the chip must allow for that
-at the stream ports, where the minimum delays are 0 ps.
+The engine's branches are evened out at the slow and the fast corner together, with delay cells of two
+kinds, and its insertion at the fast corner is about 0.6 of that at the slow corner. A chip tree that meets
+the engine's insertion at the slow corner must also meet it at the fast corner, within the port budgets'
+minimum delays of 0 ps at the stream ports, or the chip must allow for the difference there.
 
 Flat timing
 -----------

@@ -486,15 +486,18 @@ derate of the non-common part stays small. A tile and the corridor registers of 
 path down to the tap. Below it the tile has its own tree and the corridor registers their node, branch and
 M7 run, each about 275 ps at the slow corner, so that boundary is timed with both sides' derated arrivals,
 by the engine's sign-off through the tile's views and by the flat run through every copy. The branches are
-evened out at the slow corner after the tree is built and again on the global routes. Delay cells and the
-tile's tree scale differently to the fast corner, so hold is repaired once, after the second evening out, at
-the slow and the fast corner together with the tile's fast view and with the scan enable free, so that the
-repair also sees every shift path. The repair aims at 20 ps and pads only the ends under it, because the
-global-route estimate puts the branches of two columns up to 14 ps closer together than extraction does, and
-about 5 ps are kept for sign-off.
+evened out after the tree is built and again on the global routes, at the slow and the fast corner together.
+The balancing delay mixes two cells, an RVT buffer that keeps about 0.48 of its slow-corner delay at the fast
+corner and an SLVT buffer that keeps about 0.63, because the tile's own tree keeps about 0.57 and the
+wire-heavy column branches more. The branches' own trees are built from the buffers of the tile's tree.
+From the clock tree on, the wire estimates follow the extraction rules that sign-off uses. Hold is repaired
+once, after the second evening out, at both corners with the tile's fast view and with the scan enable free,
+so that the repair also sees every shift path. The repair aims at 15 ps and pads only the ends under it,
+because the global-route estimate read hold at most 13.3 ps better than sign-off on a word between two
+columns' merge nodes.
 
 The top's tree reaches each tile's clock pin earlier than the corridor registers by the tile's insertion
-delay, as the tile's timing view gives it. The tile's port registers and the corridor registers are then
+delay, as the tile's timing view of each corner gives it. The tile's port registers and the corridor registers are then
 clocked together, and the 60/40 split holds on both sides of the boundary.
 
 Each macro's clock pin is taken from a point of the tree 60 ps earlier than its input registers. The macro

@@ -27,7 +27,9 @@ Release 1.1 is main's layout: the engine's hold repair pads only the ends that m
 SDCs as plain SDC written from the final layout and read back from the hand-off folder alone
 (`runs/handoff-sdc-1.rst`), layout pictures with every macro named, the locked cell counts as each level's
 planned size, and tile runs that catch one more control mutant. Release 1.0 stays at `aa5f214`
-(`runs/release-1.rst`).
+(`runs/release-1.rst`). Since release 1.1 main's engine flow evens out the clock branches at both corners,
+estimates wires as sign-off extracts them and leaves 1,270 hold cells (`runs/top-hold-3.rst`); that layout
+has passed sign-off's timing checks and flat timing, but no whole sign-off run.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
@@ -87,8 +89,9 @@ Closed:
   34 chains with the chain map read back, four-state reset at both levels, the targets, flat timing across
   both levels in all three modes at both corners, the BIST run on the final netlists and the hand-off SDCs'
   read-back (`runs/release-1-1.rst`); release 1.0 stays marked at `aa5f214` (`runs/release-1.rst`);
-- the engine's hold repair at its cause: 4,329 hold cells, from 20,050 (`runs/top-hold-1.rst`), and then
-  2,920 in release 1.1, once the repair stopped padding ends that meet its margin (`runs/top-hold-2.rst`);
+- the engine's hold repair at its cause: 4,329 hold cells, from 20,050 (`runs/top-hold-1.rst`), then
+  2,920 in release 1.1, once the repair stopped padding ends that meet its margin (`runs/top-hold-2.rst`),
+  and 1,270 on main once the clock branches were evened out at both corners (`runs/top-hold-3.rst`);
 - the top logic's size: 30,878 synthesized cells against the plan's estimate of about 31,000;
 - `make` builds the hand-off views of both levels with the written SDCs, the collar and chain map and a
   manifest;
@@ -113,11 +116,10 @@ Open:
   SS and FF by the layout program only, and stock OpenSTA with the kit's clock gate model leaves the
   registers behind the clock gates untimed in `shift` (Penafiel-PIC integration notes, section Constraints);
 - weaknesses left: the ninth-field-tile run limits how late the field tile may be taken but, as the interface
-  allows, does not require it to wait for a current tile to leave; 493 of the engine's hold cells lie on
-  egress output paths about 80 ps above the margin, because the flow times the port budgets from one
-  reference register for both corners, where sign-off picks one for each corner; the remaining hold cells
-  between the tiles and the merge nodes come from the fast-corner skew of delay cells against the tile's
-  tree (DR-21).
+  allows, does not require it to wait for a current tile to leave; 743 of the engine's 1,270 hold cells lie
+  on the ingress inputs, whose hold counts from a corridor register that shares only the trunk's root with
+  the parser, so the derates of about 580 ps of clock path on each side cost them about 58 ps at SS
+  (`runs/top-hold-3.rst`).
 
 ## Running it
 
