@@ -46,9 +46,8 @@ TILE_SLOW_LIB ?= $(PE_TILE)/push_tile_slow.lib
 PE_CORNER_slow := SS
 PE_CORNER_typical := TT
 PE_CORNER_fast := FF
+PE_TILE_VIEWS := $(PE_TILE)/push_tile.lef $(foreach role,slow typical fast,$(PE_TILE)/push_tile_$(role).lib)
 PE_TILE_CLOCK_CELLS := $(PE_TILE)/push_tile_clock_cells.txt
-PE_TILE_VIEWS := $(PE_TILE)/push_tile.lef $(foreach role,slow typical fast,$(PE_TILE)/push_tile_$(role).lib) \
-  $(PE_TILE_CLOCK_CELLS)
 
 PE_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
 PE_LIBS := $(call pe_cell_libs,SS) $(TILE_SLOW_LIB)
@@ -106,7 +105,8 @@ $(PE_TILE)/push_tile.lef: $(PE_TILE_DATABASE) $(PIC_ENGINE_ROOT)/flow/abstract.t
 	  $(LAYOUT) $(PIC_ENGINE_ROOT)/flow/abstract.tcl > $(PE_TILE)/lef.log 2>&1 || { tail -20 $(PE_TILE)/lef.log; exit 1; }
 
 # the buffers that the tile's clock tree is built from, which the engine's
-# tree takes too
+# tree takes too. Only the engine's tree step needs them, since a placed
+# tile has no tree
 $(PE_TILE_CLOCK_CELLS): $(PE_TILE_DATABASE) $(PIC_ENGINE_ROOT)/flow/abstract.tcl
 	mkdir -p $(PE_TILE)
 	VIEW=clock_cells VIEW_FILE=$@ BLOCK_DATABASE=$(PE_TILE_DATABASE) LIBERTY_FILES="" \
@@ -178,7 +178,7 @@ $(PE_BUILD)/pic_engine_placed.png: $(PE_RESULTS)/3_place.odb $(PE_IMAGE_SCRIPTS)
 	  > $(PE_BUILD)/image.log 2>&1 || { tail -20 $(PE_BUILD)/image.log; exit 1; }
 
 $(PE_RESULTS)/4_cts.odb: $(PE_RESULTS)/3_place.odb $(PE_FLOW)/clock_tree.tcl $(PE_FLOW)/clock_balance.tcl \
-  $(PE_FLOW)/post_clock_tree.tcl $(PE_TILE_VIEWS) $(PE_ESTIMATES_TCL)
+  $(PE_FLOW)/post_clock_tree.tcl $(PE_TILE_VIEWS) $(PE_TILE_CLOCK_CELLS) $(PE_ESTIMATES_TCL)
 	$(call PE_TIMESTAMP,clock tree start)
 	$(PE_ORFS_CORNERS) do-cts
 	$(call PE_TIMESTAMP,clock tree end)
