@@ -161,6 +161,8 @@ SLVT cells of the top                  2,480                  2,254
 Not run
 -------
 
-No whole sign-off was run, and no ``make signoff``. The tile was rebuilt at four threads and its views were
+The layout was built again from the last commit of the change, whose only later edit is a make
+prerequisite, and its DEF came out byte for byte as the one judged above. No whole sign-off was run, and no
+``make signoff``. The tile was rebuilt at four threads and its views were
 written again; the tile's own sign-off was not run. The figures of ``6c966a7`` at sign-off are release 1.1's
 (``runs/release-1-1.rst``), whose layout this rebuild repeats.
