@@ -111,11 +111,14 @@ set_input_delay {*}$apb_early -min 0 [get_ports presetn]
 
 # each reset is asynchronous to its clock and enters only the first stage of its synchronizer, so the
 # path is bounded instead of timed. Its hold check stays, because mode shift times both resets as inputs
-# of the tester's clock
+# of the tester's clock. The bound counts from the reference register's late arrival, and the layout
+# read this path 20 ps shorter than sign-off, whose register is taken among all, so the layout keeps 30 ps
+# of the bound in hand for the hold cells that it adds here
+set reset_bound [expr {1000 - 30}]
 set core_reset_sync [get_pins -hierarchical *u_rst_sync_core.u_sync.stage1_q*/D]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
 set apb_reset_sync [get_pins -hierarchical *u_rst_sync_apb.u_sync.stage1_q*/D]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_sync
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_sync
 
 # clk and pclk are asynchronous and every path between them passes a synchronizer or is held by one,
 # so the path is bounded to one core period instead of timed. Its hold check stays, with both clocks in
