@@ -276,6 +276,11 @@ routed utilization (``make checks-targets``)           51.7%
 The core edges stay on the grid of rows and M4 tracks that the memories need, and one row height and one M5
 step of margin keep the rails and straps off the tile's edge.
 
+From release 1.2 on, the outline is held at release 1.1's 136.080 x 136.350 um (``TILE_OUTLINE``), because
+the engine's floorplan and its integration place the tile by it. The gated collars synthesize 5 um2 smaller,
+which the derivation would have turned into one M5 step less of width. The held outline routes the gated
+tile at 52.0% (``make checks-targets``).
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
