@@ -7,6 +7,9 @@ global_route -start_incremental
 set_propagated_clock [all_clocks]
 balance_branches global_routing $::env(REPORTS_DIR)/clock_branches_routed.txt
 
+# the chains again, leaf by leaf along the built tree
+source $::env(ENGINE_FLOW_DIR)/scan_stitch.tcl
+
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
 repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30 \
