@@ -508,7 +508,8 @@ tile's tree scale differently to the fast corner, so hold is repaired once, afte
 the slow and the fast corner together with the tile's fast view and with the scan enable free, so that the
 repair also sees every shift path. The repair aims at 20 ps and pads only the ends under it, because the
 global-route estimate puts the branches of two columns up to 14 ps closer together than extraction does, and
-about 5 ps are kept for sign-off.
+about 5 ps are kept for sign-off. Shift paths within one leaf are repaired to 12 ps, because their clock paths
+part only on the leaf net and their estimate stays within about 5 ps of extraction.
 
 The top's tree reaches each tile's clock pin earlier than the corridor registers by the tile's insertion
 delay, as the tile's timing view gives it. The tile's port registers and the corridor registers are then
@@ -620,13 +621,17 @@ west-edge port pair (``test_scan_in`` and ``test_scan_out``). The chains of the 
 through the passage and those of the north row through the north corridor.
 
 Flip-flops are swapped for ``SDFH`` scan cells after the floorplan and stitched by location after the first
-global placement. In the top the order follows the clock tree: the registers behind one clock gate, and the
-plain registers of one branch, stay together in the chain in nearest-neighbour order, and these groups follow
-the chain's route by their centres. A shift path then mostly joins two registers on one leaf of the tree,
-which share their whole clock path for hold. ``SDFH`` has only an inverted output. A bit is therefore inverted at each flop of a chain,
-and the shift test expects each chain's polarity from its length. The collars, the BIST state and the
-synchronizers are on the chains, but no chain ends on a synchronizer's first stage. A lockup latch is placed
-wherever a top chain passes between ``clk`` and ``pclk`` registers.
+global placement. The top's two chains are stitched again on the global routes, once the tree is built and its
+branches are evened out, because only the built tree tells which registers share a leaf. Each chain then
+follows the tree and enters every subtree once, with the registers of one leaf together in nearest-neighbour
+order. Below a branch buffer the nearest subtree comes next. Above it the subtree whose clock arrives latest
+at the fast corner comes first, so the core registers of a chain start in the east column and end in the band,
+and a shift path between branches runs from the later clock to the earlier one. 14,718 of the top's 15,607
+shift paths join two registers of one leaf, which share their whole clock path for hold. ``SDFH`` has only an
+inverted output. A bit is therefore inverted at each flop of a chain, and the shift test expects each chain's
+polarity from its length. The collars, the BIST state and the synchronizers are on the chains, but no chain
+ends on a synchronizer's first stage. A lockup latch is placed wherever a top chain passes between ``clk`` and
+``pclk`` registers.
 
 Test modes
 ~~~~~~~~~~
