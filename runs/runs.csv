@@ -32,3 +32,4 @@ top-hold-2b,pic_engine,global route,,,,,,,,aa5f214 + working tree,trial not kept
 handoff-sdc-1,both,hand-off read-back,,,,,,,,dc0a0aa,"written SDCs read back from the hand-off folder alone in func, bist and shift at SS and FF: every endpoint constrained; within 1 ps of the project's own SDC in the same program except engine FF setup (-4.6 ps, reference 3.2 ps from the FF mean); a reference pin that names no pin failed"
 release-1-1,push_tile,release,23.3,0.0,4.8,0,0,4245.8,27083,eba3888,make signoff and then make release from clean checkouts: SIGNOFF PASS in both (28 and 29 passed); every project script passed; hand-off SDCs read back
 release-1-1,pic_engine,release,20.7,0.0,12.6,0,0,192394,48546,eba3888,make signoff and then make release from clean checkouts: SIGNOFF PASS in both (30 and 31 passed); every project script passed; 2920 hold cells
+top-scan-hold-1,pic_engine,signoff timing,20.5,0.0,6.1,0,0,192394,48260,cb082ec,"slack and clocks only: slack passed, clocks failed on port skew (57.4 ps at SS, from the tree, which the change leaves as it was); chains stitched again on the built tree and leaf shift paths repaired to 12 ps; hold cells 3560 to 2307, scan shift 1514 to 254; checks-scan and checks-targets passed"
