@@ -108,10 +108,13 @@ top cells as placed                    49,542           48,494            48,260
 shift paths within one leaf            12,812           14,718            14,718
 scan wire, register to register        40.9 mm          43.1 mm           43.1 mm
 routed wire length                     686,831 um       705,386 um        704,645 um
+flow on global routes, setup / hold    +8.1 / +7.8      +5.9 / +7.8       +3.1 / +7.8
 flow, setup at SS / hold at FF         +18.8 / +12.7    not timed         +18.7 / +8.6
 =====================================  ===============  ================  ======================
 
-The flow's figures in the last row come from its final extraction with its own constraints. The last layout
+The flow's figures in the last two rows come from its own constraints, on the global routes after the repair
+and on its final extraction. The hold of 7.8 ps on the global routes is the input of the APB reset
+synchronizer, which the repair does not reach in any of the three. The last layout
 was also judged by ``signoff run signoff/pic_engine.toml --only slack,clocks`` (run ``so_1``):
 
 =====  ==============  ============  ============
