@@ -108,7 +108,7 @@ top cells as placed                    49,542           48,494            48,260
 shift paths within one leaf            12,812           14,718            14,718
 scan wire, register to register        40.9 mm          43.1 mm           43.1 mm
 routed wire length                     686,831 um       705,386 um        704,645 um
-flow on global routes, setup / hold    +8.1 / +7.8      +5.9 / +7.8       +3.1 / +7.8
+flow on global routes, setup / hold    +8.1 / +7.8      +3.1 / +7.8       +3.1 / +7.8
 flow, setup at SS / hold at FF         +18.8 / +12.7    not timed         +18.7 / +8.6
 =====================================  ===============  ================  ======================
 
