@@ -11,10 +11,11 @@ hold cells by clock relation by ``scripts/hold_classes.tcl`` on the global-route
 Cause
 -----
 
-The shift paths were timed on the global-route database with its hold cells taken out, at the fast corner
-with the flow's constraints (``test_scan_en`` free), both clock paths in full as ``scripts/hold_paths.tcl``
-reports them and summed up by ``scripts/hold_paths.py`` (times in ps). The relation of launch and
-capture is taken from the clock net of each register, its clock gate and its branch buffer.
+The shift paths were timed on the global-route database with its hold cells taken out, with the flow's
+constraints (``test_scan_en`` free) at the slow and fast corner as the repair sees them. The table counts each
+path at the worse corner. The paths below are reported at FF with both clock paths in full, as
+``scripts/hold_paths.tcl`` reports them, and summed up by ``scripts/hold_paths.py`` (times in ps). The relation
+of launch and capture is taken from the clock net of each register, its clock gate and its branch buffer.
 
 =================================  ======  ================  ==========
 relation of the two registers      paths   under 20 ps       under 0 ps
@@ -49,7 +50,7 @@ at the trunk, and the capture clock arrives 100 ps later at the fast corner:
     ...           (three hold cells)
      2.11  457.83 ^ u_row_bus_0.data_q[3][8]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)      clkbuf_leaf_0_clk_south_3_plain
    -18.74  447.10   clock reconvergence pessimism
-           -64.8 ps without the hold cells, 41.2 ps with them
+           -56.7 ps at FF without the hold cells (-64.8 ps at SS), +41.2 ps at FF with them
 
 Within one leaf, a minimum-size flip-flop shifting into its neighbour holds only about 19 ps, since the
 falling clock-to-output at FF is 35.7 ps against a hold time of 8.1 ps and the uncertainty of 8 ps:
