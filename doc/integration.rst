@@ -11,9 +11,10 @@ its M9 straps, which the chip's bump array feeds.
 What the ports and registers do is specified in Penafiel-PIC interface. These notes cover what an integrator
 needs beyond it.
 
-The views and figures below are those of release 1.1, commit ``eba3888``, from its ``make signoff`` run on a
-clean checkout (``runs/release-1-1.rst``), unless a table names another run. Its ``make release`` built the
-same layouts and passed under the sign-off command's release bars.
+The views and figures below are those of release 1.2, commit ``c296e04``, from the ``make signoff`` run on a
+clean checkout of ``b752a5d`` (``runs/release-1-2.rst``), unless a table names another run. The two commits
+differ only in the sign-off record that this run wrote and in documents. The ``make release`` run on a clean
+checkout of ``c296e04`` built the same layouts and passed under the sign-off command's release bars.
 
 Hand-off views
 --------------
@@ -77,45 +78,42 @@ without its delay, or negative slack. Each session is repeated with the project'
 same program, which separates what the written file changes from what the program times differently from
 sign-off. A copy of the tile's functional SDC whose reference pin names no pin must fail first.
 
-The reference registers of release 1.1 are these, with their distance from the mean at SS, TT and FF:
+The reference registers of release 1.2 are these, with their largest distance from the mean at SS, TT and
+FF:
 
 =========  ========  ===================================================================  =====================
 level      clock     reference pin                                                        distance from mean
 =========  ========  ===================================================================  =====================
-push tile  ``clk``   ``u_pipe.u_mul_array.g_mul[3].u_mul.high_q[0]$_DFF_P_/CLK``          +0.3, 0.0, -0.3 ps
-engine     ``clk``   ``u_merge_1_1.g_tile_slot[3].slot_q[57]$_DFF_P_/CLK``                -1.0, +2.0, +3.2 ps
-engine     ``pclk``  ``u_apb.paddr_q[8]$_DFF_P_/CLK``                                     0.0 ps at each
+push tile  ``clk``   ``u_pipe.u_deposit.u_cell.g_one.copy[4]$_DFFE_PP_/CLK``              at most 0.3 ps
+engine     ``clk``   ``u_merge_0_0.g_chain.g_chain_slot[0].slot_q[64]$_DFF_P_/CLK``       at most 0.2 ps
+engine     ``pclk``  ``u_apb.apb_prdata[0]$_DFFE_PP_/CLK``                                at most 0.2 ps
 =========  ========  ===================================================================  =====================
 
-The read-back in ``make signoff`` at ``eba3888`` gave these worst slacks, the same in ``func`` and ``bist``,
+The read-back in ``make signoff`` at ``b752a5d`` gave these worst slacks, the same in ``func`` and ``bist``,
 beside the sign-off's figures of that run:
 
 =========  ======  ======  ============================  ============================  ==================
 level      mode    corner  read-back setup / hold        sign-off setup / hold         project's SDC in
                                                                                        the read-back
 =========  ======  ======  ============================  ============================  ==================
-push tile  func    SS      +16.5 / +16.1 ps              +23.3 / +16.3 ps              +16.5 / +16.1 ps
-push tile  func    FF      +235.4 / +5.5 ps              +245.7 / +4.8 ps              +235.6 / +5.7 ps
-push tile  shift   SS      +3,700.7 / +16.1 ps           +3,741.2 / +16.3 ps           +3,699.7 / +16.1 ps
-push tile  shift   FF      +3,835.4 / +5.5 ps            +3,845.7 / +4.8 ps            +3,835.6 / +5.7 ps
-engine     func    SS      +18.4 / +22.1 ps              +20.7 / +20.3 ps              +18.4 / +22.1 ps
-engine     func    FF      +276.9 / +13.4 ps             +290.4 / +12.6 ps             +281.5 / +13.4 ps
-engine     shift   SS      +4,556.2 / +17.9 ps           +4,555.3 / +14.4 ps           +4,556.2 / +17.9 ps
-engine     shift   FF      +4,808.9 / +13.4 ps           +4,809.0 / +12.6 ps           +4,808.9 / +13.4 ps
+push tile  func    SS      +24.2 / +24.9 ps              +41.3 / +24.8 ps              +24.2 / +24.9 ps
+push tile  func    FF      +223.8 / +9.8 ps              +224.1 / +10.0 ps             +223.8 / +9.8 ps
+push tile  shift   SS      +3,682.3 / +24.9 ps           +3,688.4 / +24.8 ps           +3,682.9 / +24.9 ps
+push tile  shift   FF      +3,823.8 / +9.8 ps            +3,824.1 / +10.0 ps           +3,823.8 / +9.8 ps
+engine     func    SS      +34.5 / +31.7 ps              +36.3 / +30.5 ps              +34.5 / +31.7 ps
+engine     func    FF      +300.6 / +9.8 ps              +303.0 / +9.3 ps              +300.9 / +9.8 ps
+engine     shift   SS      +4,531.1 / +31.7 ps           +4,533.8 / +30.5 ps           +4,531.1 / +31.7 ps
+engine     shift   FF      +4,795.7 / +9.8 ps            +4,798.6 / +9.3 ps            +4,795.7 / +9.8 ps
 =========  ======  ======  ============================  ============================  ==================
 
-The written files themselves change a figure by more than 1 ps only at the engine's FF setup in ``func`` and
-``bist``, where the worst path enters at ``egr_ready`` and its budget counts from a reference 3.2 ps later
-than the FF mean, which costs 4.6 ps against the project's constraints. Every other difference of more than
-1 ps appears with the project's constraints too and comes from the read-back program, on the same kind of
-path as sign-off's worst. The tile's setup at SS in ``func`` and ``bist`` is worst between the multiplier's
-registers, 6.8 ps below sign-off. The tile's setup at FF in every mode and at SS in ``shift`` is worst at the
-output ``count_overflow``, whose budget the program captures at the reference register's early arrival where
-sign-off takes the late one (253.4 against 293.8 ps at SS), hence 10.3 and 40.5 ps less. The engine's setup
-at SS is worst from ``presetn`` to its synchronizer, a 1.0 ns maximum delay, 2.3 ps below sign-off, and its
-setup at FF on the input ``egr_ready``, where the program reads 8.9 ps less than sign-off besides the 4.6 ps of
-the reference. The engine's hold in ``func`` and in ``shift`` at SS is worst between registers, 1.8 and 3.5 ps
-above sign-off's.
+The written files change no figure by more than 0.6 ps against the project's constraints in the same
+program. Every difference of more than 1 ps from sign-off appears with the project's constraints too and
+comes from the read-back program. The largest is the tile's setup at SS in ``func`` and ``bist``, 17.1 ps
+below sign-off: the program's worst path is the deposit's forwarding loop (``forward_q`` to ``sum_q``),
+while sign-off's worst is between the multiplier's registers. The tile's setup at SS in ``shift`` is worst
+at the input ``in_data[16]`` in both, 6.1 ps apart. The engine's setup is worst from the resets to their
+synchronizers in both (``presetn`` at SS, ``rst_n`` at FF), 1.8 to 2.9 ps below sign-off. The engine's hold
+at SS is worst between registers, 1.2 ps above sign-off's.
 
 In ``shift``, ``test_mode`` holds the test enable of every clock gate at 1. With the kit's clock gate model,
 OpenSTA 3.1.0 then passes no rising edge through the gate and leaves the registers behind it unclocked
@@ -173,25 +171,26 @@ The top uses the tile's timing views, whose clock pin carries the tile's inserti
 ==========  ================================  =====================
 corner      mean insertion at the registers   clock skew
 ==========  ================================  =====================
-SS          272.7 ps                          15.3 ps
-TT          196.6 ps
-FF          152.9 ps
+SS          308.8 ps                          19.4 ps
+TT          220.7 ps
+FF          170.2 ps
 ==========  ================================  =====================
 
-These are the tile's figures from its sign-off in ``make signoff`` at ``eba3888``. The top's clock tree reaches each
+These are the tile's figures from its sign-off in ``make signoff`` at ``b752a5d``. The clock gates in front
+of the macros made the tree 36 ps deeper at SS than in release 1.1 (272.7 ps). The top's clock tree reaches each
 tile's clock pin earlier than the corridor registers by the tile's insertion delay at the slow corner. The
 corridor registers and the tile's port registers are then clocked together. A tile rebuilt with another
 insertion delay needs the engine's tree to be rebuilt.
 
 The flat run confirms the split, because it times every path across the boundary with both levels' own
-derated clock arrivals instead of the budgets. In the flat run of ``make signoff`` at ``eba3888`` the worst paths through the
+derated clock arrivals instead of the budgets. In the flat run of ``make signoff`` at ``b752a5d`` the worst paths through the
 tiles' pins were:
 
 =================  ========================  ========================
 paths              slow corner, setup/hold   fast corner, setup/hold
 =================  ========================  ========================
-into the tiles     +114.1 / +96.3 ps         +468.5 / +23.1 ps
-out of the tiles   +86.4 / +58.0 ps          +430.1 / +18.9 ps
+into the tiles     +84.2 / +148.1 ps         +407.9 / +71.7 ps
+out of the tiles   +74.8 / +35.9 ps          +433.9 / +8.2 ps
 =================  ========================  ========================
 
 Clocking
@@ -202,17 +201,16 @@ middle of the edge, in the central channel, and ``pclk`` (100 MHz, asynchronous 
 In ``shift`` both clocks run at 10 ns in phase. Each tile has one clock pin, ``clk``, which the engine's
 trunk drives from the tap of the tile's column.
 
-The engine's registers are clocked about 585 ps after ``clk`` at the slow corner, at the same time as the
+The engine's registers are clocked about 613 ps after ``clk`` at the slow corner, at the same time as the
 tiles' port registers behind the tiles' own trees, so the chip sees the engine's ports at that insertion
-delay. Figures from the engine's sign-off timing of the layout of ``runs/top-hold-3.rst``, at the engine's
-registers:
+delay. Figures from the engine's sign-off in ``make signoff`` at ``b752a5d``, at the engine's registers:
 
 ==========  ===========================  ===========================  ==========
 corner      ``clk``, mean insertion      ``pclk``, mean insertion     ``clk`` skew
 ==========  ===========================  ===========================  ==========
-SS          584.5 ps                     589.9 ps                     79.6 ps
-TT          434.9 ps                     435.0 ps
-FF          348.6 ps                     347.1 ps
+SS          612.9 ps                     612.5 ps                     81.6 ps
+TT          455.2 ps                     450.5 ps
+FF          364.3 ps                     358.4 ps
 ==========  ===========================  ===========================  ==========
 
 The engine's branches are evened out at the slow and the fast corner together, with delay cells of two
@@ -253,8 +251,8 @@ divided as 1% inside the tile and 2% in the engine's grid.
 =====================  ========================  ========================  ============================
 level                  power, workload activity  static drop               run
 =====================  ========================  ========================  ============================
-push tile              81.5 mW                   0.71% (4.9 mV), limit 1%  tile sign-off, ``eba3888``
-engine with its tiles  671.7 mW                  1.05% (7.4 mV), limit 2%  engine sign-off, ``eba3888``
+push tile              58.9 mW                   0.35% (2.4 mV), limit 1%  tile sign-off, ``b752a5d``
+engine with its tiles  491.3 mW                  0.97% (6.8 mV), limit 2%  engine sign-off, ``b752a5d``
 =====================  ========================  ========================  ============================
 
 The macros are assumed to draw 8 mW for each 256x128 and 3 mW for each 64x64 macro, as the specification
@@ -327,17 +325,17 @@ register that the map names in each of the last 32 shift cycles and compares it 
 The chain summary has one row for each chain: its owner (``u_tile_t``, or the level's own module), scan
 ports, the tile pins that it passes, length in scan cells, lockup latches as position and instance, the
 number of inversions between its scan ports and whether its output is inverted, its collar, BIST and
-synchronizer register counts, and the registers of each unit on it. The layouts of release 1.1 give these
-chains (the hand-off of ``make signoff`` at ``eba3888``), and every tile copy has the same four:
+synchronizer register counts, and the registers of each unit on it. The layouts of release 1.2 give these
+chains (the hand-off of ``make signoff`` at ``b752a5d``), and every tile copy has the same four:
 
 =======  ==============  ======  ========  =========  =========  ============  ==============
 chain    owner           length  inverted  collar     BIST       synchronizer  lockup latch
                                            registers  registers  stages
 =======  ==============  ======  ========  =========  =========  ============  ==============
-4t       ``u_tile_t``    1,324   no        108        0          0
-4t + 1   ``u_tile_t``    1,324   no        23         0          0
-4t + 2   ``u_tile_t``    1,324   no        146        1          0
-4t + 3   ``u_tile_t``    1,324   no        474        153        0
+4t       ``u_tile_t``    1,324   no        109        0          0
+4t + 1   ``u_tile_t``    1,324   no        21         0          0
+4t + 2   ``u_tile_t``    1,324   no        212        0          0
+4t + 3   ``u_tile_t``    1,324   no        409        154        0
 32       ``pic_engine``  7,804   no        0          0          2
 33       ``pic_engine``  7,805   yes       0          552        8             position 108
 =======  ==============  ======  ========  =========  =========  ============  ==============
@@ -368,7 +366,7 @@ failing address, and BIST_CYCLES gives the length of the run. BIST destroys the 
 work resumes with new work units.
 
 A full run takes 10,362 ``clk`` cycles from the accepted start to ``bist_done``, the read-out of the results
-included, against the specification's 12,000 (engine sign-off in ``make signoff`` at ``eba3888``, ``bench_bist_cycles``).
+included, against the specification's 12,000 (engine sign-off in ``make signoff`` at ``b752a5d``, ``bench_bist_cycles``).
 
 The full BIST is also run on the final netlists (``make checks-bist``). The engine's netlist is simulated
 with each of its eight tile copies as the routed tile's netlist, with the kit's cell models and the project's
@@ -380,7 +378,7 @@ one macro model, one in a current bank of a north-row tile and one in a particle
 tile, and each must report exactly that macro as failing, at the first failing address that March C- gives
 for the planted bit, while every other macro passes. A start written while BIST runs, and one written while
 a tile holds a work unit, must both complete with ``apb_pslverr`` and start nothing. Every run is repeated
-with the flip-flops starting random, all at one and all at zero. In ``make signoff`` at ``eba3888`` all 15 runs
+with the flip-flops starting random, all at one and all at zero. In ``make signoff`` at ``b752a5d`` all 15 runs
 passed with 10,362 cycles. On those of ``017a9f1``, where the runs were first made, a tile netlist with one
 collar's fail register tied off failed the planted particle-buffer runs (``runs/bist-netlist-1.rst``).
 
