@@ -18,6 +18,6 @@ single cells are below a pixel at that size. The eight push tiles are outlined a
 band is the region from the keep-out to the north edge, west of the first tile column (Penafiel-PIC plan,
 section Engine floorplan). Each is outlined in a colour of its own and labelled.
 
-The pictures committed here were drawn from the layouts built at commit ``ac2107b``. Release 1.1
-(``eba3888``) holds the same layouts, and its ``make signoff`` run drew both routed pictures again, byte for
-byte the same as those here.
+The pictures committed here were drawn from the layouts built at commit ``b752a5d``, which release 1.2
+(``c296e04``) holds. The ``make signoff`` run on a clean checkout of ``b752a5d`` drew both routed pictures
+byte for byte the same as those here.
