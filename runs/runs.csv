@@ -34,3 +34,6 @@ release-1-1,push_tile,release,23.3,0.0,4.8,0,0,4245.8,27083,eba3888,make signoff
 release-1-1,pic_engine,release,20.7,0.0,12.6,0,0,192394,48546,eba3888,make signoff and then make release from clean checkouts: SIGNOFF PASS in both (30 and 31 passed); every project script passed; 2920 hold cells
 top-hold-3,pic_engine,global route,2.1,0.0,15.1,,,8636.5,46076,7be7340,"clock branches evened out at SS and FF with two delay cells, tile pins aimed by both tile views, wire estimates from the extraction rules, per-corner port references, hold margin 15 ps: 1270 hold cells against 2920; signoff --only timing setup +17.4 ps SS, hold +8.2 ps FF; checks-flat passed; no whole sign-off"
 top-scan-hold-1,pic_engine,signoff timing,20.5,0.0,6.1,0,0,192394,48260,cb082ec,"slack and clocks only: slack passed, clocks failed on port skew (57.4 ps at SS, from the tree, which the change leaves as it was); chains stitched again on the built tree and leaf shift paths repaired to 12 ps; hold cells 3560 to 2307, scan shift 1514 to 254; checks-scan and checks-targets passed"
+tile-gates-1,push_tile,signoff,41.3,0.0,10.0,0,0,4312.2,27528,7d34e91,"macro clock gates in the collars, outline held, soft blockage at the central channel's mouth: whole tile sign-off without --record passed all but record (power 58.94 mW against the recorded 81.47); mutant 14 survives"
+release-1-2,push_tile,release,41.3,0.0,10.0,0,0,4312.2,27528,c296e04,"make signoff at b752a5d and make release at c296e04 from clean checkouts: SIGNOFF PASS in both (28 and 29 passed); every project script passed; 58.9 mW at the workload"
+release-1-2,pic_engine,release,36.3,0.0,9.3,0,0,192394,46485,c296e04,"make signoff at b752a5d and make release at c296e04 from clean checkouts: SIGNOFF PASS in both (30 and 31 passed); every project script passed; 1164 hold cells; 491.3 mW at the workload"
