@@ -575,7 +575,8 @@ at the typical corner's 0.7 V) and 2% in the top grid (14 mV).
 
 Drop is computed with the specification's macro power of 8 mW for each 256x128 and 3 mW for each 64x64 macro,
 36 mW for each tile and 288 mW for the engine's macros. The whole engine was estimated at about 0.4 W. The
-workload's activity gives 81.5 mW for each routed tile and 0.68 W for the engine, about 3.5 W/mm2.
+workload's activity gives 58.9 mW for each routed tile and 0.49 W for the engine in release 1.2, about
+2.6 W/mm2 (81.5 mW and 0.68 W in release 1.1, before the macros' clocks were gated).
 
 ======  =====================  =====================  ==================================================
 layer   width (um)             pitch of a net (um)    role
@@ -702,6 +703,10 @@ engine top, synthesized cells                  30,886
 engine die                                     606.960 x 316.980 um
 =============================================  ==========================================================
 
+The one change to ``rtl/`` since the freeze is ``9013a9f``, which gates each macro's clock in its collar. Its
+reason is the power record of release 1.1 (``runs/power-1.rst``), and its review is DR-24 to DR-28. The tile
+then has 23,081 synthesized cells and 4,312.2 um2 of routed cell area in the held outline.
+
 Release 1.0
 -----------
 
@@ -752,6 +757,40 @@ SLVT at most 35% of cells                       7.3% tile, 5.1% top, 6.9% engine
 static IR drop within 3% a rail                 tile 0.71%, engine 1.05%
 scan chains balanced within 5%                  0.00% tile, 0.01% top; all 34 shifted through
 placed cells (estimates 28,000 and 12,000)      27,083 a tile, 48,546 top with 2,920 hold cells
+==============================================  ===================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``c296e04``. It gates each macro's clock in its collar (``runs/tile-gates-1.rst``), holds
+the tile's outline at release 1.1's, splits the core reset by corridor ahead of repair, evens out the engine's
+clock branches at both corners, times the flow's port budgets from each corner's reference, restitches the
+top's scan chains on the built tree, and repairs hold to 15 ps, and 12 ps on shift paths within one clock leaf
+(``runs/top-hold-3.rst``, ``runs/top-scan-hold-1.rst``). ``make signoff`` on a fresh clone of ``b752a5d``,
+which differs from ``c296e04`` only in the sign-off record that it wrote and in documents, and ``make release``
+on a fresh clone of ``c296e04`` ended in SIGNOFF PASS at both levels, and every script of the project passed
+in both. The run record is ``runs/release-1-2.rst``, the power and added-cell record ``runs/power-2.rst``,
+and these are the figures of the ``make signoff`` run against the specification's targets and the project's
+goals:
+
+==============================================  ===================================================
+target                                          release 1.2
+==============================================  ===================================================
+1.0 GHz at SS with OCV, hold at FF, every mode  tile setup +41.3 ps, hold +10.0 ps; engine setup
+                                                +36.3 ps, hold +9.3 ps
+the same, flat across both levels               setup +17.9 ps at SS, hold +8.2 ps at FF
+particle interval x multipliers at most 60      10 x 6 = 60
+full BIST within 12,000 cycles                  10,362 (engine, RTL and final netlists), 10,247
+                                                (tile)
+tile utilization 52%                            52.0%
+channels between tiles at most 12 um            6.05 um between columns, 8.10 um central
+SLVT at most 35% of cells                       9.8% tile, 5.7% top, 9.1% engine as placed
+static IR drop within 3% a rail                 tile 0.35%, engine 0.97%
+scan chains balanced within 5%                  0.00% tile, 0.01% top; all 34 shifted through
+placed cells (estimates 28,000 and 12,000)      27,528 a tile, 46,485 top with 1,164 hold cells
+power at the workload (project goals)           tile 58.9 mW (at most 77.4), engine 491.3 mW (at
+                                                most 638)
+engine hold cells (project goal at most 1,500)  1,164
 ==============================================  ===================================================
 
 Verification

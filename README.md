@@ -15,37 +15,41 @@ at the centre of the north edge. The routed engine is in `doc/images/pic_engine_
 
 ## Status
 
-**Release 1.1 is commit `eba3888`, and both levels are signed off.** On fresh clones of it with an empty
-`build/`, `make signoff` rebuilt both levels from their sources to GDS, ran the sign-off command with
-`--record` on each level and then every one of the project's scripts, and `make release` did the same under
-the command's release bars (every check run, nothing pending, the figures compared with the record). Both
-ended in SIGNOFF PASS at both levels, and every script passed (`runs/release-1-1.rst`). `signoff/pending` is
-empty. The table gives release 1.1's figures, from the `make signoff` run at `eba3888`.
+**Release 1.2 is commit `c296e04`, and both levels are signed off.** `make signoff` on a fresh clone of
+`b752a5d` with an empty `build/` rebuilt both levels from their sources to GDS, ran the sign-off command
+with `--record` on each level and then every one of the project's scripts; `c296e04` adds only the record
+that this run wrote and documents. `make release` on a fresh clone of `c296e04` did the same under the
+command's release bars (every check run, nothing pending, the figures compared with the record). Both ended
+in SIGNOFF PASS at both levels, and every script passed (`runs/release-1-2.rst`). `signoff/pending` is
+empty. The table gives release 1.2's figures, from the `make signoff` run at `b752a5d`.
 
-Release 1.1 is main's layout: the engine's hold repair pads only the ends that miss its margin of 20 ps
-(`runs/top-hold-2.rst`), which leaves 2,920 hold cells instead of release 1.0's 4,329. It also brings the hand-off
-SDCs as plain SDC written from the final layout and read back from the hand-off folder alone
-(`runs/handoff-sdc-1.rst`), layout pictures with every macro named, the locked cell counts as each level's
-planned size, and tile runs that catch one more control mutant. Release 1.0 stays at `aa5f214`
-(`runs/release-1.rst`). Since release 1.1 main's engine flow evens out the clock branches at both corners,
-estimates wires as sign-off extracts them and leaves 1,270 hold cells (`runs/top-hold-3.rst`); that layout
-has passed sign-off's timing checks and flat timing, but no whole sign-off run.
+Release 1.2 takes back the power and the hold cells that the first closure left. The power record of
+release 1.1 (`runs/power-1.rst`) found 29.6 mW of a tile's 45.5 mW in the macros' clock pins, charged at
+every edge whatever the enables: each collar now gates its macro's clock by the port's access
+(`runs/tile-gates-1.rst`), and the tile draws 58.9 mW at the workload against 81.5 mW, the engine 491.3 mW
+against 671.7 mW (`runs/power-2.rst`). The engine's hold cells fell from 2,920 to 1,164: the clock branches
+are evened out at both corners, the flow's port budgets count from each corner's reference, wires are
+estimated as sign-off extracts them, the top's scan chains are stitched again on the built tree, and the
+repair aims at 15 ps, and 12 ps within one clock leaf (`runs/top-hold-3.rst`, `runs/top-scan-hold-1.rst`).
+Release 1.1 stays at `eba3888` (`runs/release-1-1.rst`) and release 1.0 at `aa5f214` (`runs/release-1.rst`).
 
-| target (specification) | measured | run, commit |
+| target (specification, or project goal) | measured | run, commit |
 |---|---|---|
-| core clock 1.0 GHz at SS, 0.63 V, 100 C with OCV; hold also at FF (tile) | setup +23.3 ps at SS, hold +4.8 ps at FF, with extracted parasitics, in every mode | tile sign-off, `eba3888` |
-| the same, engine | setup +20.7 ps at SS, hold +12.6 ps at FF, with extracted parasitics, in every mode | engine sign-off, `eba3888` |
-| the same, across both levels (flat, every tile copy with its SPEF) | setup +6.0 ps at SS, hold +9.3 ps at FF, in all three modes | `make checks-flat` in `make signoff`, `eba3888` |
-| APB 100 MHz asynchronous, scan shift 100 MHz | all three modes timed; crossings bounded at 1.0 ns and passed | sign-off of both levels, `eba3888` |
-| uncertainty 30 ps setup, 8 ps hold; stream 400 ps, APB 5 ns, test 4 ns | held by the sign-off `sdc` check at both levels, and in the written hand-off SDCs, which read back with every endpoint constrained | sign-off of both levels, `make checks-handoff`, `eba3888` |
-| particle interval x multipliers at most 60 | 10 x 6 = 60 | bench `workload`, sign-off of both levels, `eba3888` |
-| full BIST within 12,000 core cycles | 10,362 (engine, over APB, all tiles together, on the RTL and on the final netlists); 10,247 (one tile) | sign-off of both levels and `make checks-bist`, `eba3888` |
-| push tile utilization 52% | 51.7% routed (cells, taps and macros over a 135.216 x 135.810 um core) | `make checks-targets`, `eba3888` |
-| channels between tiles within 12 um | 6.05 um between columns, 8.10 um central channel | `make checks-targets`, `eba3888` |
-| SLVT at most 35% of cells | 7.3% (tile), 5.1% (engine top), 6.9% (engine as placed) | `make checks-targets`, `eba3888` |
-| static IR drop within 3% per rail (1% tile, 2% top) | tile 0.71% (4.9 mV) at 81.5 mW; engine 1.05% (7.4 mV) at 671.7 mW | sign-off of both levels, `eba3888` |
-| four scan chains a tile within 5%, two at the top, 34 at west-edge pins | 1,324 cells in each tile chain; top chains of 7,804 and 7,805 cells; all 34 shifted through in simulation, with every collar, BIST and synchronizer register of the chain map read back | `make checks-scan checks-targets`, `eba3888` |
-| about 28,000 cells a tile, 12,000 top (estimates) | tile 23,247 synthesized, 27,083 placed; top 30,878 synthesized against the plan's 31,000, 48,546 placed with 2,920 hold cells | sign-off of both levels, `make checks-targets`, `eba3888` |
+| core clock 1.0 GHz at SS, 0.63 V, 100 C with OCV; hold also at FF (tile) | setup +41.3 ps at SS, hold +10.0 ps at FF, with extracted parasitics, in every mode | tile sign-off, `b752a5d` |
+| the same, engine | setup +36.3 ps at SS, hold +9.3 ps at FF, with extracted parasitics, in every mode | engine sign-off, `b752a5d` |
+| the same, across both levels (flat, every tile copy with its SPEF) | setup +17.9 ps at SS, hold +8.2 ps at FF, in all three modes | `make checks-flat` in `make signoff`, `b752a5d` |
+| APB 100 MHz asynchronous, scan shift 100 MHz | all three modes timed; crossings bounded at 1.0 ns and passed | sign-off of both levels, `b752a5d` |
+| uncertainty 30 ps setup, 8 ps hold; stream 400 ps, APB 5 ns, test 4 ns | held by the sign-off `sdc` check at both levels, and in the written hand-off SDCs, which read back with every endpoint constrained | sign-off of both levels, `make checks-handoff`, `b752a5d` |
+| particle interval x multipliers at most 60 | 10 x 6 = 60 | bench `workload`, sign-off of both levels, `b752a5d` |
+| full BIST within 12,000 core cycles | 10,362 (engine, over APB, all tiles together, on the RTL and on the final netlists); 10,247 (one tile) | sign-off of both levels and `make checks-bist`, `b752a5d` |
+| push tile utilization 52% | 52.0% routed (cells, taps and macros over a 135.216 x 135.810 um core) | `make checks-targets`, `b752a5d` |
+| channels between tiles within 12 um | 6.05 um between columns, 8.10 um central channel | `make checks-targets`, `b752a5d` |
+| SLVT at most 35% of cells | 9.8% (tile), 5.7% (engine top), 9.1% (engine as placed) | `make checks-targets`, `b752a5d` |
+| static IR drop within 3% per rail (1% tile, 2% top) | tile 0.35% (2.4 mV) at 58.9 mW; engine 0.97% (6.8 mV) at 491.3 mW | sign-off of both levels, `b752a5d` |
+| four scan chains a tile within 5%, two at the top, 34 at west-edge pins | 1,324 cells in each tile chain; top chains of 7,804 and 7,805 cells; all 34 shifted through in simulation, with every collar, BIST and synchronizer register of the chain map read back | `make checks-scan checks-targets`, `b752a5d` |
+| about 28,000 cells a tile, 12,000 top, about 236,000 as placed (estimates) | tile 23,081 synthesized, 27,528 placed; top 31,664 synthesized against the plan's 31,000, 46,485 placed with 1,164 hold cells; engine 266,709 as placed | sign-off of both levels, `make checks-targets`, `b752a5d` |
+| power at the workload (goals 77.4 mW a tile, 638 mW engine, 5% below release 1.1) | tile 58.9 mW, engine 491.3 mW | sign-off `goals` of both levels, `b752a5d` |
+| engine hold cells (goal at most 1,500) | 1,164 (ingress inputs 710, tile to merge node 191, scan shift 108, other 155, egress outputs 0) | `make checks-targets`, `scripts/added_cells.py`, `b752a5d` |
 
 `NUM_MULTIPLIERS` is 6. The first synthesis gave 21,008, 22,196 and 23,054 cells for a tile at four, five and
 six multipliers; at six the placed tile came nearest the planned 28,000 and meets the throughput goal exactly
@@ -59,7 +63,7 @@ sat mostly on shift paths between registers of different clock gates and branche
 at the trunk's root. With the delay shared ahead of a band node and a column node, the top's chains grouped
 by clock gate and branch, and hold repaired once on global routes, the engine held 4,329 hold cells in release
 1.0, and 2,920 in release 1.1 once the repair stopped padding ends that already meet its margin
-(`runs/top-hold-2.rst`). Its top logic fell from 70,527 to 48,546 placed cells.
+(`runs/top-hold-2.rst`), and 1,164 in release 1.2. Its top logic fell from 70,527 to 46,485 placed cells.
 
 ## RTL freeze
 
@@ -68,31 +72,40 @@ reason from a report, a review or a failing test, named in its commit. For the f
 23,247 synthesized cells with 3,903.8 um2 of cell area as synthesized (flip-flops counted as scan cells) and
 4,245.8 um2 routed, and 5,149.8 um2 of macros. Its outline at 52% routed utilization is 136.080 x 136.350 um
 (core 135.216 x 135.810 um), and the engine's die that follows is 606.960 x 316.980 um. Penafiel-PIC plan,
-section RTL freeze, gives the same figures, from which the outline can join the limits as a goal.
+section RTL freeze, gives the same figures, from which the outline can join the limits as a goal. The one
+RTL change since is `9013a9f`, which gates each macro's clock in its collar, for the reason that the power
+record of release 1.1 gives (`runs/power-1.rst`); the tile then has 23,081 synthesized cells, and its outline
+is held as it was.
 
 ## Closed and open
 
 Closed:
-- the interface manual, the plan with its derivations, the design review table (DR-1 to DR-23) and the
+- the interface manual, the plan with its derivations, the design review table (DR-1 to DR-28) and the
   integration notes in `doc/`;
 - the bit-accurate model and the generated cases in `tests/cases/`;
-- the RTL of both levels at full size, one module per file, frozen as of `695e919`;
+- the RTL of both levels at full size, one module per file, frozen as of `695e919`, with one change since
+  (`9013a9f`, the macros' clock gates, for the power record's reason);
 - both benches pass all their runs on the RTL and on the synthesized and final netlists, with the egress rate
-  checks of DR-19 (tile 100% of lines and branches, all mutants and 19 of 20 in control logic; engine 99.4%
-  of lines and 98.9% of branches, all mutants and 19 of 20 in control logic, in release 1.1's sign-off runs);
+  checks of DR-19 (tile 100% of lines and branches, 29 of 30 mutants and 19 of 20 in control logic; engine
+  99.4% of lines and 98.9% of branches, all mutants and 19 of 20 in control logic, in release 1.2's sign-off
+  runs);
 - CI runs in 11.5 minutes on six cores beside other work, within the aim of 20 (`runs/ci-time-1.rst`), and
-  took 9.2 minutes on a clean clone of `5787631` with an empty home folder, every step passing;
+  took 9.2 minutes on a clean clone of `b752a5d` with an empty home folder, every step passing;
 - constraints of both levels in `func`, `bist` and `shift`, and the hand-off's plain SDCs written from them on
   the final layout and read back from the hand-off folder alone (`runs/handoff-sdc-1.rst`);
-- both levels signed off, and release 1.1 marked, at `eba3888`: `make signoff` and `make release` from clean
-  checkouts, SIGNOFF PASS at both levels in each, with every project script passing: scan shift through all
-  34 chains with the chain map read back, four-state reset at both levels, the targets, flat timing across
-  both levels in all three modes at both corners, the BIST run on the final netlists and the hand-off SDCs'
-  read-back (`runs/release-1-1.rst`); release 1.0 stays marked at `aa5f214` (`runs/release-1.rst`);
-- the engine's hold repair at its cause: 4,329 hold cells, from 20,050 (`runs/top-hold-1.rst`), then
+- both levels signed off, and release 1.2 marked, at `c296e04`: `make signoff` (at `b752a5d`) and `make
+  release` from clean checkouts, SIGNOFF PASS at both levels in each, with every project script passing:
+  scan shift through all 34 chains with the chain map read back, four-state reset at both levels, the
+  targets with the hold-cell goal, flat timing across both levels in all three modes at both corners, the
+  BIST run on the final netlists, the hand-off SDCs' read-back and the macros' clock gates at the workload
+  (`runs/release-1-2.rst`); releases 1.1 and 1.0 stay marked at `eba3888` and `aa5f214`;
+- power at the workload recovered at its largest cause, the macros' clock edges without an access: the tile
+  from 81.5 to 58.9 mW and the engine from 671.7 to 491.3 mW, against the project's goals of 77.4 and 638 mW
+  (`runs/power-1.rst`, `runs/tile-gates-1.rst`, `runs/power-2.rst`);
+- the engine's hold repair at its causes: 4,329 hold cells, from 20,050 (`runs/top-hold-1.rst`), then
   2,920 in release 1.1, once the repair stopped padding ends that meet its margin (`runs/top-hold-2.rst`),
-  and 1,270 on main once the clock branches were evened out at both corners (`runs/top-hold-3.rst`);
-- the top logic's size: 30,878 synthesized cells against the plan's estimate of about 31,000;
+  and 1,164 in release 1.2, against the goal of 1,500 (`runs/top-hold-3.rst`, `runs/top-scan-hold-1.rst`);
+- the top logic's size: 31,664 synthesized cells against the plan's estimate of about 31,000;
 - `make` builds the hand-off views of both levels with the written SDCs, the collar and chain map and a
   manifest;
 - the layout pictures outline and name every macro, and in the engine the tiles, the keep-out and the top
@@ -102,24 +115,29 @@ Closed:
 Open:
 - the engine's control mutant 94 (a collar's BIST write enable stuck at 1) survives, since no input at the
   engine's or the tile's ports can show it, and so does the tile's control mutant 98 (`idle` without its
-  `!pipe_busy` term), which only a sender that breaks the credit rule can show (Penafiel-PIC plan, section
-  Test plan); the tile's control mutant 100 (the reset value of the egress `pipe_empty` inverted) is caught
+  `!pipe_busy` term), which only a sender that breaks the credit rule can show; the tile's mutant 14 (bank
+  0's gated write clock inverted, so the bank writes half a cycle early) survives too, since the design never
+  uses the read data of a word at the edge that writes it, and only a test of the collar alone would catch
+  it, which the locked benches do not hold, so the tile's draw stands at 29 of 30 against release 1.1's
+  30 of 30 (Penafiel-PIC plan, section Test plan); the tile's control mutant 100 (the reset value of the egress `pipe_empty` inverted) is caught
   by every tile run, which checks `idle` at the second edge after each reset;
 - checks not run or partly run: the clock-pin slew measurement does not apply, since no SDC limits
   transition on clock paths (`make checks-targets` reports it as N/A); drc ran on the windows that the
-  command draws, 391 of the engine's 1,952 and 40 of the tile's 196 (`make signoff` and `make release` at
-  `eba3888`), and another draw of 391 on the same engine layout also passed (`signoff run --only drc --seed 2`
+  command draws, 391 of the engine's 1,952 and 40 of the tile's 196 (`make signoff` at `b752a5d` and `make
+  release` at `c296e04`), and on release 1.1's engine layout another draw of 391 on the same engine layout also passed (`signoff run --only drc --seed 2`
   at `a4cc7c6`, which may share windows with the first); the BIST run on the netlists has no delays, so it
   does not check timing, which sign-off's and the flat run's timing cover; the tile's equivalence check
-  rests 406 of its 17,028 compare points (the multipliers' upper product registers) on 20,000 random cycles
-  instead of a full proof, as sign-off notes in both releases (`runs/release-1-1.rst`); the hand-off SDCs are read back at
+  rests 406 of its 17,039 compare points (the multipliers' upper product registers) on 20,000 random cycles
+  instead of a full proof, as sign-off notes (`runs/release-1-2.rst`); the hand-off SDCs are read back at
   SS and FF by the layout program only, and stock OpenSTA with the kit's clock gate model leaves the
   registers behind the clock gates untimed in `shift` (Penafiel-PIC integration notes, section Constraints);
 - weaknesses left: the ninth-field-tile run limits how late the field tile may be taken but, as the interface
-  allows, does not require it to wait for a current tile to leave; 743 of the engine's 1,270 hold cells lie
-  on the ingress inputs, whose hold counts from a corridor register that shares only the trunk's root with
-  the parser, so the derates of about 580 ps of clock path on each side cost them about 58 ps at SS
-  (`runs/top-hold-3.rst`).
+  allows, does not require it to wait for a current tile to leave; 710 of the engine's 1,164 hold cells lie
+  on the ingress inputs, whose hold the flow counts from a corridor register that shares only the trunk's
+  root with the parser, because sign-off's reference may stand on any branch (`runs/top-hold-3.rst`); the
+  engine's worst hold at FF is +9.3 ps, on a word between two columns' merge nodes, where the flow reads
+  hold up to 16 ps better than sign-off (`runs/top-scan-hold-1.rst`); the tile's registers are still clocked
+  at edges at which they hold, an upper bound of 5.5 mW a tile (`runs/power-2.rst`).
 
 ## Running it
 
@@ -139,8 +157,8 @@ commit that built them) in `build/handoff/`, as Penafiel-PIC integration notes d
 the same from a clean checkout, then runs `signoff run --record` on each level and the project's own checks
 (`make checks`: scan shift through all 34 chains with the chain map read back, four-state reset, the targets
 that the command does not measure, flat timing across both levels in all three modes at both corners,
-BIST over APB on the final netlists, and the read-back of the written SDCs from the hand-off folder alone), and fails if any of them fails. The views of release 1.1 come from
-`make` on a checkout of `eba3888`. `make release` runs the same with
+BIST over APB on the final netlists, and the read-back of the written SDCs from the hand-off folder alone), and fails if any of them fails. The views of release 1.2 come from
+`make` on a checkout of `c296e04`. `make release` runs the same with
 `--release` in place of `--record`, against the committed `runs/signoff.csv`. `python3
 model/gen_cases.py` regenerates the bench cases. The programs behind synthesis, layout, simulation and
 equivalence, their versions and the step that each one runs are listed in `tools/README.rst`.
