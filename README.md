@@ -90,7 +90,7 @@ Closed:
   99.4% of lines and 98.9% of branches, all mutants and 19 of 20 in control logic, in release 1.2's sign-off
   runs);
 - CI runs in 11.5 minutes on six cores beside other work, within the aim of 20 (`runs/ci-time-1.rst`), and
-  took 9.2 minutes on a clean clone of `b752a5d` with an empty home folder, every step passing;
+  took 9.2 minutes on clean clones of `b752a5d` and `ccdc9e4` with an empty home folder, every step passing;
 - constraints of both levels in `func`, `bist` and `shift`, and the hand-off's plain SDCs written from them on
   the final layout and read back from the hand-off folder alone (`runs/handoff-sdc-1.rst`);
 - both levels signed off, and release 1.2 marked, at `c296e04`: `make signoff` (at `b752a5d`) and `make
