@@ -8,7 +8,7 @@ Release 1.2 is commit ``c296e04``. Against release 1.1 (``eba3888``) it brings:
   (``runs/tile-gates-1.rst``); the tile's outline held at release 1.1's, and a soft blockage at the
   central channel's mouth;
 - the engine's core reset and its inverse split by corridor ahead of repair, and the resets' bound to their
-  synchronizers kept 30 ps short in the layout;
+  synchronizers kept 30 ps short in the layout (``runs/top-reset-1.rst``);
 - the engine's clock branches evened out at both corners, wire estimates that follow the extraction rules,
   port budgets counted from each corner's reference and hold repaired to 15 ps (``runs/top-hold-3.rst``);
 - the top's scan chains stitched again on the built tree, leaf by leaf, and shift paths within one leaf

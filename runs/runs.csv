@@ -37,3 +37,8 @@ top-scan-hold-1,pic_engine,signoff timing,20.5,0.0,6.1,0,0,192394,48260,cb082ec,
 tile-gates-1,push_tile,signoff,41.3,0.0,10.0,0,0,4312.2,27528,7d34e91,"macro clock gates in the collars, outline held, soft blockage at the central channel's mouth: whole tile sign-off without --record passed all but record (power 58.94 mW against the recorded 81.47); mutant 14 survives"
 release-1-2,push_tile,release,41.3,0.0,10.0,0,0,4312.2,27528,c296e04,"make signoff at b752a5d and make release at c296e04 from clean checkouts: SIGNOFF PASS in both (28 and 29 passed); every project script passed; 58.9 mW at the workload"
 release-1-2,pic_engine,release,36.3,0.0,9.3,0,0,192394,46485,c296e04,"make signoff at b752a5d and make release at c296e04 from clean checkouts: SIGNOFF PASS in both (30 and 31 passed); every project script passed; 1164 hold cells; 491.3 mW at the workload"
+top-reset-1a,pic_engine,final,-325.3,-4331.5,6.55,245 edges over the reduced capacity with free tracks,0,,,6c966a7 + working tree,"gated tile (later 9013a9f); the repair buffered the core reset and its inverse as one 35-stage zigzag between the south and north corridors; worst setup rst_n to tile_idle_q[7]; setup, TNS and hold are the flow's on global routes after repair; 3319 hold cells inserted; area and cells not recorded"
+top-reset-1b,pic_engine,final,8.1,0.0,7.8,246 edges over the reduced capacity with free tracks,0,,,dd7442a,"core reset and its inverse split by corridor after global placement; tile views and top synthesis built again since top-reset-1a; setup, TNS and hold are the flow's on global routes after repair; 3554 hold cells inserted; area and cells not recorded"
+top-reset-1c,pic_engine,signoff timing,-14.0,-14.0,5.8,,,,,1aedc57,"signoff run --only timing: slack failed on setup at SS in func and bist, rst_n to u_rst_sync_core.u_sync.stage1_q (1 of 32438 endpoints), which the flow read at +5 ps; led to 8b1fc45; the other timing checks passed"
+top-reset-1d,pic_engine,signoff timing,15.0,0.0,7.6,,,,,8b1fc45,"signoff run --only timing: passed; resets bounded 30 ps short in the flow; 1360 hold cells in the top"
+top-reset-1e,pic_engine,signoff timing,36.3,0.0,9.3,,,,,b752a5d,"signoff run --only timing: passed; top's chains stitched again on the built tree; worst setup presetn to its synchronizer, rst_n to its own +44.4 ps"
