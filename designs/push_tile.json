@@ -56,7 +56,7 @@
       "+test=bist +stuck_macro=u_pbuf_1.u_ram +stuck_addr=200 +stuck_bit=100 +stuck_value=0",
       "+test=bist +stuck_macro=u_bank_2.u_ram +stuck_addr=37 +stuck_bit=5 +stuck_value=1",
       "+test=reset +case=tile_short +drain_percent=70 +seed=7",
-      "+test=gated_reset +case=tile_short"
+      "+test=gated_reset,read_at_clear +case=tile_short"
     ]
   },
   "spec": "doc/plan.rst",

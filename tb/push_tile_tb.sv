@@ -229,6 +229,26 @@ longint block_out_cycle [0:MAX_ITEMS-1];
 int block_out_unit [0:MAX_ITEMS-1];
 int block_out_count [0:MAX_ITEMS-1];
 
+// egress words kept in order for a test that judges them afterwards
+bit capture_egress;
+int captured_words;
+int current_headers;
+int current_header_at [0:7];
+logic [130:0] captured [0:MAX_WORDS-1];
+
+task automatic capture_word(input logic [130:0] got);
+    if (captured_words >= MAX_WORDS)
+        return;
+    if (got[129:128] == 2'd0 && got[1:0] == 2'd2 && current_headers < 8) begin
+        current_header_at[current_headers] = captured_words;
+        current_headers++;
+    end
+    if (got[130] && got[129:128] == 2'd2 && units_open > 0)
+        units_open = units_open - 1;
+    captured[captured_words] = got;
+    captured_words++;
+endtask
+
 // a current word holds two nodes of one 2x2 group, and each node is judged on its own
 task automatic check_current_word(input logic [127:0] got, input logic [127:0] expected);
     int group;
@@ -322,8 +342,12 @@ always @(posedge clk) begin
         if (units_open > 0 && now_cycle() - open_since > IDLE_LATENCY && idle)
             break_rule(RULE_IDLE, "idle is high while the tile holds a work unit");
     end
-    if (out_valid && reset_edges <= 2 && phase_watch)
-        check_word({out_last, out_kind, out_data});
+    if (out_valid && reset_edges <= 2 && phase_watch) begin
+        if (capture_egress)
+            capture_word({out_last, out_kind, out_data});
+        else
+            check_word({out_last, out_kind, out_data});
+    end
 end
 
 // outputs come from flip-flops, so they move only at a rising edge of clk
@@ -617,6 +641,157 @@ task automatic test_gated_reset();
     run_whole_case(200000);
 endtask
 
+// nodes of the two current tiles of one unit, node 4 g + bank of group g
+logic [63:0] tile_nodes [0:1][0:255];
+
+task automatic take_current_tile(input int tile, input int header_at);
+    for (int word = 0; word < 128; word++) begin
+        logic [127:0] data;
+        data = captured[header_at + 1 + word][127:0];
+        for (int half = 0; half < 2; half++)
+            tile_nodes[tile][4 * (word / 2) + 2 * (word % 2) + half] = data[64 * half +: 64];
+    end
+endtask
+
+// the second read-out against the first, if the clear meets the read at group meet. Banks 0 and 1 of a
+// group are read one cycle before banks 2 and 3, and the clear writes all four banks of one group a cycle.
+function automatic int clear_misses(input int meet);
+    int misses;
+    misses = 0;
+    for (int node = 0; node < 256; node++) begin
+        bit kept;
+        kept = (node % 4 < 2) ? (node / 4 <= meet) : (node / 4 < meet);
+        if (tile_nodes[1][node] !== (kept ? tile_nodes[0][node] : 64'd0))
+            misses++;
+    end
+    return misses;
+endfunction
+
+function automatic bit groups_hold_current(input int first, input int last);
+    for (int node = 4 * first; node < 4 * last + 4; node++)
+        if (tile_nodes[0][node] == 64'd0)
+            return 1'b0;
+    return 1'b1;
+endfunction
+
+// a read of a bank word at the edge that clears it must return the old word. Only a header sent without a
+// credit brings the two together. Sent for the buffer whose block is being pushed, it marks that block as the
+// last of its unit, so the current tile leaves after it and again after the real last block. A field tile
+// sent during the second read-out then clears the banks behind the read, one group a cycle, and overtakes it.
+task automatic test_read_at_clear();
+    int field;
+    int refill;
+    int target;
+    int meet;
+    int best;
+    int waited;
+    logic [127:0] header;
+    field = -1;
+    refill = -1;
+    for (int item = 0; item + 2 < items; item++)
+        if (field < 0 && item_kind[item] == 0 && item_kind[item + 1] == 1 && item_kind[item + 2] == 1
+                && !in_words[item_start[item + 1]][2] && in_words[item_start[item + 2]][2])
+            field = item;
+    for (int item = 0; item < items; item++)
+        if (refill < 0 && item_kind[item] == 0 && item != field)
+            refill = item;
+    if (field < 0 || refill < 0) begin
+        report_error({"case ", case_name, " has no unit of a block and a last block, and a second field tile"});
+        return;
+    end
+
+    capture_egress = 1'b1;
+    captured_words = 0;
+    current_headers = 0;
+    send_items(field, field + 3);
+
+    // first block's header again, marked last
+    header = in_words[item_start[field + 1]][127:0];
+    header[2] = 1'b1;
+    in_valid = 1'b1;
+    in_kind = 2'd0;
+    in_data = header;
+    in_last = 1'b0;
+    next_cycle();
+    in_valid = 1'b0;
+
+    // both last blocks return the unit's field credit, so it is counted as spent twice
+    field_credits = field_credits - 1;
+
+    waited = 0;
+    while (current_headers < 2 && waited < 20000) begin
+        next_cycle();
+        waited++;
+    end
+    if (current_headers < 2) begin
+        report_error($sformatf("%0d current tiles left after a block was marked last without a credit, expected two",
+            current_headers));
+        capture_egress = 1'b0;
+        return;
+    end
+    if (current_header_at[0] != item_length[field + 1] || captured[0][2] !== 1'b1)
+        report_error("the block marked last without a credit did not leave as the last block before the first current tile");
+    take_current_tile(0, current_header_at[0]);
+
+    // aim at a group whose neighbours hold current in every node, so that a wrong word cannot pass as cleared
+    target = -1;
+    for (int group = 8; group < 62; group++)
+        if (target < 0 && groups_hold_current(group - 2, group + 2))
+            target = group;
+    if (target < 0) begin
+        report_error("the first current tile has no five groups in a row with current in every node");
+        capture_egress = 1'b0;
+        return;
+    end
+
+    // the clear writes group g at the (g + 4)th edge after the field header is driven, and the read-out reads
+    // banks 0 and 1 of group g at the (2 g - 2)th edge after its header has been seen
+    repeat (target - 6) next_cycle();
+    if (field_credits != 1)
+        report_error($sformatf("%0d field credits before the second field tile, expected one", field_credits));
+    send_items(refill, refill + 1);
+
+    waited = 0;
+    while (captured_words < current_header_at[1] + 129 && waited < 2000) begin
+        next_cycle();
+        waited++;
+    end
+    capture_egress = 1'b0;
+    if (captured_words < current_header_at[1] + 129) begin
+        report_error("the second current tile did not leave whole");
+        return;
+    end
+    take_current_tile(1, current_header_at[1]);
+
+    meet = -1;
+    best = 0;
+    for (int group = 0; group <= 64; group++) begin
+        if (clear_misses(group) == 0 && meet < 0)
+            meet = group;
+        if (clear_misses(group) < clear_misses(best))
+            best = group;
+    end
+    if (meet < 0) begin
+        report_error($sformatf("no group at which the clear meets the read explains the second current tile, %0d nodes differ at the nearest, group %0d",
+            clear_misses(best), best));
+        for (int node = 0; node < 256; node++) begin
+            bit kept;
+            string expected;
+            kept = (node % 4 < 2) ? (node / 4 <= best) : (node / 4 < best);
+            expected = kept ? "the old word" : "zero";
+            if (tile_nodes[1][node] !== (kept ? tile_nodes[0][node] : 64'd0))
+                report_error($sformatf("group %0d bank %0d: got %h, first read-out %h, expected %s", node / 4, node % 4,
+                    tile_nodes[1][node], tile_nodes[0][node], expected));
+        end
+    end else if (meet < target - 1 || meet > target + 1) begin
+        report_error($sformatf("the clear met the read at group %0d, outside groups %0d to %0d, which hold current in every node",
+            meet, target - 1, target + 1));
+    end else begin
+        $display("push_tile_tb: the clear met the read at group %0d", meet);
+    end
+    expect_idle();
+endtask
+
 // watchdog
 initial begin
     int limit;
@@ -627,7 +802,21 @@ initial begin
     finish_bench();
 end
 
+task automatic run_test(input string name);
+    case (name)
+        "workload": test_workload();
+        "traffic": run_whole_case(300000);
+        "stall": test_stall();
+        "bist": test_bist();
+        "reset": test_reset();
+        "gated_reset": test_gated_reset();
+        "read_at_clear": test_read_at_clear();
+        default: report_error({"unknown test ", name});
+    endcase
+endtask
+
 initial begin
+    int first;
     errors = 0;
     clear_rules();
     error_limit = 20;
@@ -664,6 +853,9 @@ initial begin
     item_in_flight = 1'b0;
     item_gaps = 0;
     phase_watch = 1'b0;
+    capture_egress = 1'b0;
+    captured_words = 0;
+    current_headers = 0;
     last_edge = 0.0;
     reset_history = 2'b11;
     history_edges = 0;
@@ -680,15 +872,19 @@ initial begin
     phase_watch = 1'b1;
     expect_idle();
 
-    case (test_name)
-        "workload": test_workload();
-        "traffic": run_whole_case(300000);
-        "stall": test_stall();
-        "bist": test_bist();
-        "reset": test_reset();
-        "gated_reset": test_gated_reset();
-        default: report_error({"unknown test ", test_name});
-    endcase
+    // tests listed with commas run in turn, each after a reset
+    first = 0;
+    for (int place = 0; place <= test_name.len(); place++) begin
+        if (place == test_name.len() || test_name[place] == ",") begin
+            if (first > 0) begin
+                apply_reset(RESET_CYCLES, 0.5);
+                drain_hold = 1'b0;
+                expect_idle();
+            end
+            run_test(test_name.substr(first, place - 1));
+            first = place + 1;
+        end
+    end
     repeat (10) next_cycle();
     finish_bench();
 end
