@@ -367,3 +367,11 @@ credit comes back once the last gather read of the unit is issued, and a block c
 pushed block has left the tile. The merge node holds eight words for each tile, so the tile starts with
 eight egress credits and sends one word for each credit. The merge node returns a credit pulse in the cycle
 after a word leaves its queue.
+
+A sender that breaks the credit rule can make a read and a clear of the current banks meet. A block header
+sent for the buffer whose block is being pushed replaces that block's header, and the block leaves with it.
+With ``last`` set it closes the unit early, so the current tile leaves after that block and again after the
+unit's own last block, and the field credit comes back for each. A field tile that arrives during the second
+read-out clears the banks one 2x2 group a cycle, while the read-out takes two cycles a group, so the clear
+overtakes the read. A current word read at the rising edge that clears it is read as it was before the
+clear, and every word read after its clear is zero.

@@ -818,9 +818,9 @@ The design review is kept in Penafiel-PIC design review, which names the run tha
 Test plan
 ~~~~~~~~~
 
-A run is named by its ``test`` and ``case`` plusargs. The design files list each run with the rest of its
-plusargs, which set the merge drain or ``egr_ready`` rate, the ingress gaps, the seed and any planted macro
-fault.
+A run is named by its ``test`` and ``case`` plusargs. A tile run can list several tests, separated by commas,
+which run in turn with a reset between them. The design files list each run with the rest of its plusargs,
+which set the merge drain or ``egr_ready`` rate, the ingress gaps, the seed and any planted macro fault.
 
 Every tile run holds the tile to these rules from its first reset on:
 
@@ -942,6 +942,14 @@ so no ceiling is judged.
        of the first long block with the egress stalled. The whole case must then match the model, so a valid
        bit kept through reset shows as a wrong current.
      - DR-8
+   * - tile
+     - ``read_at_clear`` on ``tile_short``, after ``gated_reset`` in its run
+     - A block header sent without a credit, with ``last`` set, for the buffer whose block is being pushed,
+       so that the unit's current tile leaves twice. The next field tile is sent during the second read-out,
+       so that the banks' clear overtakes the read at a group whose nodes all hold current. The second
+       read-out must equal the first up to that group and be zero after it, and the word read at the edge
+       that clears it must be the old word.
+     - none
    * - top
      - ``workload`` on ``top_workload``
      - 32 units of five full blocks in rounds of eight, each field tile after the first eight sent only once
@@ -1074,11 +1082,12 @@ twelve tile runs pass on a copy of the RTL with the change, and the state in whi
 of them. Only a sender that sends four field tiles without credits wraps the counter, and ``idle`` then
 differs in the first busy cycle.
 
-Mutant 14 of the tile's draw survives the tile bench and is listed as a survivor. It inverts the clock at
-the clock pin of the write gate of current bank 0 (``clock_gate``), so the bank writes at the falling edge
-half a cycle before the rising edge at which it would, with the same address, data and enable. Only a read
-of that word at the rising edge can tell, which returns the new word in place of the old one. The deposit
-reads a word at the edge that writes it only where it takes the forwarded sum in place of the read data,
-and BIST makes one access a cycle, so no input at the tile's ports shows the change. A test of the collar
-alone that reads a word at the edge that writes it would catch it, and the benches do not hold one. The
-tile's draw therefore stands at 29 of 30, against 30 of 30 before the macros' clocks were gated.
+Mutant 14 of the tile's draw inverts the clock at the clock pin of the write gate of current bank 0
+(``clock_gate``), so the bank writes at the falling edge half a cycle before the rising edge at which it
+would, with the same address, data and enable. Only a read of that word at the rising edge can tell, which
+returns the new word in place of the old one. The deposit reads a word at the edge that writes it only where
+it takes the forwarded sum in place of the read data, BIST makes one access a cycle, and a legal sender has
+the banks cleared only after the previous current tile has left, so no legal input shows the change. A sender
+that breaks the credit rule can make the clear meet a read-out, as the interface manual describes in section
+Push tile ports, and the ``read_at_clear`` test catches the mutant that way. The tile's draw is therefore 30
+of 30, as it was before the macros' clocks were gated.

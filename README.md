@@ -89,6 +89,12 @@ Closed:
   checks of DR-19 (tile 100% of lines and branches, 29 of 30 mutants and 19 of 20 in control logic; engine
   99.4% of lines and 98.9% of branches, all mutants and 19 of 20 in control logic, in release 1.2's sign-off
   runs);
+- the tile's mutant 14 (bank 0's gated write clock inverted, so the bank writes half a cycle early), which
+  survived release 1.2's sign-off, is caught by the tile bench's `read_at_clear` test, in which a sender that
+  breaks the credit rule makes the banks' clear meet a read-out, so the tile's draw is 30 of 30 again, with
+  19 of 20 in control logic and 100% of lines and branches (`signoff run signoff/push_tile.toml --only
+  lock,design,bench,coverage,mutants -j 4` on `80f6bbb`, `runs/tile-mutant14-1.rst`); no whole or release
+  sign-off has run on it yet;
 - CI runs in 11.5 minutes on six cores beside other work, within the aim of 20 (`runs/ci-time-1.rst`), and
   took 9.2 minutes on clean clones of `b752a5d` and `ccdc9e4` with an empty home folder, every step passing;
 - constraints of both levels in `func`, `bist` and `shift`, and the hand-off's plain SDCs written from them on
@@ -115,12 +121,9 @@ Closed:
 Open:
 - the engine's control mutant 94 (a collar's BIST write enable stuck at 1) survives, since no input at the
   engine's or the tile's ports can show it, and so does the tile's control mutant 98 (`idle` without its
-  `!pipe_busy` term), which only a sender that breaks the credit rule can show; the tile's mutant 14 (bank
-  0's gated write clock inverted, so the bank writes half a cycle early) survives too, since the design never
-  uses the read data of a word at the edge that writes it, and only a test of the collar alone would catch
-  it, which the locked benches do not hold, so the tile's draw stands at 29 of 30 against release 1.1's
-  30 of 30 (Penafiel-PIC plan, section Test plan); the tile's control mutant 100 (the reset value of the egress `pipe_empty` inverted) is caught
-  by every tile run, which checks `idle` at the second edge after each reset;
+  `!pipe_busy` term), which only a sender that breaks the credit rule can show; the tile's control mutant 100
+  (the reset value of the egress `pipe_empty` inverted) is caught by every tile run, which checks `idle` at
+  the second edge after each reset;
 - checks not run or partly run: the clock-pin slew measurement does not apply, since no SDC limits
   transition on clock paths (`make checks-targets` reports it as N/A); drc ran on the windows that the
   command draws, 391 of the engine's 1,952 and 40 of the tile's 196 (`make signoff` at `b752a5d` and `make
