@@ -5,8 +5,9 @@ The plan was reviewed before design work against the specification alone. Each c
 the plan step by step and shown to fail, except DR-13 and DR-18, which were shown not to be faults. The plan was fixed
 as the table gives. Cases DR-14 to DR-16 come from a second review of the plan, and DR-17 from the first
 sustained workload on the engine's RTL. DR-18 and DR-19 come from a review of the eight-word merge queue of
-DR-17, DR-20 to DR-23 from a review of the engine's clock nodes and scan order, and DR-24 to DR-28 from a
-review of the macros' clock gates, each against the specification and the plan alone.
+DR-17, DR-20 to DR-23 from a review of the engine's clock nodes and scan order, DR-24 to DR-28 from a
+review of the macros' clock gates, and DR-29 to DR-34 from a review of release 1.3's UNITS_DONE change before
+its RTL, each against the specification and the plan alone.
 
 Severity is high where legal use gives wrong results, lost data or a deadlock, medium where a target is
 missed or a check could pass on a faulty design, and low where a figure or claim of the plan is wrong. Runs are named by their plusargs. Tile runs belong to
@@ -249,6 +250,53 @@ missed or a check could pass on a faulty design, and low where a figure or claim
      - The plan names ``clk``, ``rclk`` and ``wclk``. The design never uses read data of a word written at the
        same edge, because the deposit takes the forwarded sum there, and BIST makes one access a cycle.
      - tile ``workload`` and ``bist`` runs
+   * - DR-29
+     - The plan put every new register in ``core_regs`` or the APB block on a reset and on the leaf of the
+       core clock. Widening the request word adds ``u_apb.pwdata_bit8_q`` and
+       ``u_register_cdc.src_request_word_q[12]`` on ``pclk`` and ``u_register_cdc.dst_request[12]`` on
+       ``clk``, none with a reset. Clocked from ``clk``, the source bit would be a new crossing without a
+       synchronizer and a ``pclk`` scan cell behind the lockup latch.
+     - medium
+     - The plan lists every new register with its clock and reset. The data bits keep no reset and are held
+       by the request flag. Each new register takes the leaf of a register of its own module and clock, so
+       the ``pclk`` ones go into the ``pclk`` part of chain 33.
+     - ECO sign-off ``crossings`` and ``frozen``; make checks-scan on the ECO'd engine
+   * - DR-30
+     - The pulse register samples ``egr_ready``, so it is a port register. On the leaf of ``core_regs`` it
+       would stand away from the egress port registers, whose clock arrivals sign-off holds near their mean.
+     - medium
+     - The two item flags and the pulse register stand in ``egress_packer`` beside the port registers, and
+       the ECO clocks a register that samples a port from the leaf of a register sampling that port. Only
+       the registered pulse goes to ``core_regs``.
+     - ECO sign-off ``clocks``; top run ``units``
+   * - DR-31
+     - One monitor bit cannot tell a header from a payload beat. A particle block whose first payload word
+       has 2 in bits 1:0 would count at its last beat.
+     - low
+     - Two flags: ``open`` from a taken beat to a taken last beat, and ``current``, loaded from bits 1:0 of
+       a beat taken while ``open`` is low.
+     - top run ``units``; the units proof
+   * - DR-32
+     - The meeting rules named cycles inside the core that the ports do not show, so a bench could not say
+       whether a clear and a last beat that meet leave 0 or 1. The STATUS_CLEAR row spoke of bit 8 as a
+       STATUS bit, and a read answered before ``rst_n`` took hold completes without an error.
+     - medium
+     - The interface manual gives the read and clear windows from the access's first to its last edge, with
+       the order free inside them, and the reset rule with its exception.
+     - top run ``units_clear``
+   * - DR-33
+     - A clear that ``presetn`` abandons may still reach the core, so a later read cannot be predicted.
+     - medium
+     - The interface manual says that such a clear, like a BIST start, may or may not take effect.
+     - top run ``reset_apb``
+   * - DR-34
+     - No run read UNITS_DONE, and no run can reach 0xffffffff, so mutants of the count's upper bits, its
+       saturation or the clear's priority would survive.
+     - medium
+     - UNITS_DONE is read at the end of every traffic run and around each reset. Saturation, a clear meeting
+       a count, and the count one cycle after the transfer are proved on ``core_regs`` and the egress
+       monitor.
+     - every top traffic run; the units proof
 
 The first review also checked these items and found them sound: the 56 macros and 236,000 cells, the
 record, field and current word widths, the parity banking, the multiply count against the throughput goal,
@@ -261,3 +309,9 @@ and 29.6 mW for the eleven, the access shares (40% field memory, 20% a bank port
 available against about 300 ps), the macro input setup (854 ps), the enable's hold at the gate's latch,
 BIST's order of enables and compares, the gates held open by ``test_mode`` in ``shift`` and capture, the
 first access after reset, and the wrappers.
+
+The review of the UNITS_DONE change also checked these items and found them sound: the request word held by
+the request flag until the acknowledge falls, a clear acting before the write completes, the read value in
+``clk`` terms, ``rst_n`` alone with a last beat taken at the third edge, ``presetn`` alone and both resets,
+header beats standing alone with their kind in bits 1:0, the port registers holding while ``egr_ready`` is
+low, the decode of offset 0x01C beside BIST_RESULT, STATUS bit 8 reading zero, and the new ID.

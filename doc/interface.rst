@@ -253,14 +253,18 @@ wait states, and while ``rst_n`` is asserted it completes with ``apb_pslverr`` s
 =======  ================  ======  ========  ====================================================
 offset   name              access  domain    content
 =======  ================  ======  ========  ====================================================
-0x000    ID                RO      APB       0x50494301
+0x000    ID                RO      APB       0x50494302 from release 1.3, 0x50494301 before
 0x004    BIST_CTRL         WO      core      bit 0: 1 starts BIST on every tile
 0x008    STATUS            RO      core      see below
-0x00C    STATUS_CLEAR      W1C     core      1 clears the STATUS bit in the same place (sticky bits)
+0x00C    STATUS_CLEAR      W1C     core      bits 3:1: 1 clears that sticky STATUS bit; bit 8: 1 clears
+                                             UNITS_DONE (release 1.3 on)
 0x010    OUTSIDE_COUNT     RO      core      particles not pushed since reset or the last clear of
                                              bit 3 (saturates at 0xffffffff)
 0x014    OVERFLOW_TILES    RO      core      bit t: tile t has had a unit with over 2,048 particles
 0x018    BIST_CYCLES       RO      core      clk cycles of the last BIST run, start to done
+0x01C    UNITS_DONE        RO      core      work units closed since ``rst_n`` or the last clear of
+                                             bit 8 (saturates at 0xffffffff); from release 1.3, and
+                                             zero before
 0x100    BIST_RESULT[n]    RO      core      n = 8 t + m at 0x100 + 4 n: bit 8 fail, bits 7:0 first
                                              failing address of macro m of tile t; zero from an
                                              accepted BIST start until ``bist_done``, and for m = 7
@@ -268,7 +272,33 @@ offset   name              access  domain    content
 
 STATUS bits: 0 ``field_waiting`` (live), 1 ``count_overflow`` (sticky), 2 ``framing_error`` (sticky),
 3 ``outside_seen`` (sticky), 4 ``bist_running`` (live), 5 ``bist_done`` (live, set from the end of a BIST run
-until the next start), 6 ``bist_pass`` (valid with ``bist_done``), 7 ``engine_busy`` (live).
+until the next start), 6 ``bist_pass`` (valid with ``bist_done``), 7 ``engine_busy`` (live). STATUS bit 8
+reads zero, and STATUS_CLEAR bit 8 clears UNITS_DONE (release 1.3 on).
+
+Units closed
+~~~~~~~~~~~~
+
+UNITS_DONE counts the current tiles (kind 2) that have left the engine. It counts once for each, at the
+transfer of the item's last beat on the egress port, and holds the new count from the next rising edge of
+``clk`` after that transfer. The engine tells an item's kind from its header beat. A header beat is the first
+beat taken after ``rst_n`` or after a beat with ``egr_last`` set, and bits 1:0 of its ``egr_data`` give the
+kind. Field tiles and particle blocks are not counted, and a current tile cut short by ``rst_n`` is not
+counted. The register stays at 0xffffffff once it gets there.
+
+A write of 1 to STATUS_CLEAR bit 8 sets UNITS_DONE to zero. Within the core the clear acts one ``clk`` cycle
+after the request arrives, as for the sticky STATUS bits, and a count in that same cycle is kept, so the
+register then reads 1. At the ports this gives the following rules, where an access starts with the rising
+edge of ``pclk`` that samples ``apb_psel`` high and ends with the one that samples ``apb_pready`` high:
+
+* A read returns every count whose last beat was taken before the read started, and none whose last beat was
+  taken after it ended. A last beat taken while the read is in progress may or may not be included.
+* A clear removes every count whose last beat was taken before the clear started. One taken after it ended
+  is counted. One taken while the clear is in progress may be removed or counted.
+
+``rst_n`` alone sets UNITS_DONE to zero, and it counts again from the first current tile that leaves after
+the reset. ``presetn`` alone does not change it, and the count goes on while the APB block is in reset. A
+read or a clear while ``rst_n`` is asserted completes with ``apb_pslverr`` set, as for every core register,
+and a clear then has no effect. A clear that ``presetn`` abandons may or may not take effect.
 
 Macro numbers m: 0 field memory, 1 particle buffer 0, 2 particle buffer 1, 3 to 6 current banks 0 to 3
 (bank 2 py + px holds the nodes of x parity px and y parity py).
@@ -297,16 +327,18 @@ its synchronizer instead and acts at the next rising edge of its clock, so that 
 reset directly.
 
 ``rst_n`` alone drops every item in flight in the engine, clears every tile, its banks' state and the
-dispatcher's credits to their start values, and clears STATUS, OUTSIDE_COUNT, OVERFLOW_TILES and the BIST
-results. ``ing_ready`` and ``egr_valid`` are low from the third rising edge of ``clk`` after ``rst_n`` falls
+dispatcher's credits to their start values, and clears STATUS, OUTSIDE_COUNT, OVERFLOW_TILES, UNITS_DONE and
+the BIST results. ``ing_ready`` and ``egr_valid`` are low from the third rising edge of ``clk`` after ``rst_n`` falls
 until the third after it rises. A synchronizer's first stage can take one cycle more to resolve, so in
 silicon either edge can be one cycle later. An APB access to a core register that is in flight when ``rst_n`` is
-asserted completes with ``apb_pslverr`` set. The sender starts again with new work units.
+asserted completes with ``apb_pslverr`` set, unless the core answered it before its reset took hold. Such
+an access completes normally, within about 50 ns after ``rst_n`` falls. The sender starts again with new work units.
 
 ``presetn`` alone resets the APB block and abandons an access in flight. ``apb_pready``, ``apb_pslverr``
 and ``apb_prdata`` are low while the APB block is in reset, so an access started then waits until the reset
-has ended. The core keeps working. A BIST
-start whose write was accepted before ``presetn`` still runs.
+has ended. The core keeps working. A BIST start or a clear whose access completed before ``presetn`` takes
+effect. One whose access ``presetn`` abandons may or may not, since the request may already be on its way to
+the core.
 
 Where requests meet
 -------------------
@@ -318,6 +350,9 @@ Where requests meet
 * A field tile is written into a tile only after the last gather read of its previous unit, and the current
   banks are cleared for a unit only after the previous unit's current tile has left the tile.
 * An APB access to a core register while ``rst_n`` is asserted completes with ``apb_pslverr``.
+* A last beat of a current tile taken during a read or a clear of UNITS_DONE: the order is free, as section
+  Units closed gives. Within the core a count and a clear in the same ``clk`` cycle leave 1.
+* A BIST start or a STATUS_CLEAR write abandoned by ``presetn``: it may or may not take effect.
 * A BIST start and an ingress beat in the same cycle: the start stops ingress before the busy check, so the
   beat is either taken before the check (and the start is refused) or not taken until BIST ends.
 

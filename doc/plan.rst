@@ -793,6 +793,54 @@ power at the workload (project goals)           tile 58.9 mW (at most 77.4), eng
 engine hold cells (project goal at most 1,500)  1,164
 ==============================================  ===================================================
 
+Release 1.3 change
+------------------
+
+Release 1.3 adds the register UNITS_DONE and the ID 0x50494302 (Penafiel-PIC interface, section Registers) as
+a functional ECO of the engine's top logic on release 1.2's routed database. The RTL, the flow and the
+constraints of release 1.2 stay as they are, so that make still rebuilds its database. The change is the
+patch ``eco/eco1.patch``, which make applies to a copy of ``rtl/``, the model and the benches. The tiles,
+their databases and their views are those of release 1.2.
+
+The count starts at the egress port. Beside the port registers in ``egress_packer``, and on their clock
+branch, two flags follow the items (``open`` from a taken beat until a taken last beat, and ``current``,
+loaded from bits 1:0 of a header beat), and a pulse register is set at the transfer of a current tile's last
+beat. The pulse goes to ``core_regs``, where a 32-bit count register adds it in the next cycle and a clear
+register holds STATUS_CLEAR bit 8 for one cycle, like the sticky bits' clear. The count is read through the
+existing register crossing, so no new crossing is added. The crossing's request word grows from 12 to 13 bits
+to carry write data bit 8, which the APB block keeps beside its other write data bits. These are the new
+registers:
+
+=============================================  =====  =====  ==================================================
+register                                       clock  reset  use
+=============================================  =====  =====  ==================================================
+``u_packer.egress_open_q``                     clk    yes    an item has started and its last beat has not
+                                                             been taken
+``u_packer.egress_current_q``                  clk    yes    the open item is a current tile
+``u_packer.unit_closed_q``                     clk    yes    pulse at the transfer of a current tile's last
+                                                             beat
+``u_core_regs.units_clear_q``                  clk    yes    clear of UNITS_DONE, one cycle after the request
+``u_core_regs.units_done_q[31:0]``             clk    yes    the count
+``u_apb.pwdata_bit8_q``                        pclk   no     write data bit 8, like the other data bits
+``u_register_cdc.src_request_word_q[12]``      pclk   no     request word bit, held by the request flag
+``u_register_cdc.dst_request[12]``             clk    no     request word bit, taken once the flag is
+                                                             synchronized
+=============================================  =====  =====  ==================================================
+
+The data bits of the request word have no reset, as before, since the request flag qualifies them. Each new
+register joins a scan chain next to a register of its own clock leaf, so the two ``pclk`` registers go into
+the ``pclk`` part of chain 33, ahead of its lockup latch.
+
+The ECO stage takes the patched RTL through release 1.2's synthesis settings, copies the fan-in cones of the
+new and changed registers from that netlist into the routed database, removes the cells that only the old
+cones used, and places the new cells in the free sites with every other cell held in place. The new
+registers become scan cells in a top chain. Each takes the clock leaf of a register of its own module and
+clock, and a register that samples a port takes that of a register sampling the same port, so that the port
+registers keep their common clock arrival. Setup and hold are repaired with new or resized cells only, and the changed nets are routed
+again incrementally before fill, extraction and the hand-off views. Its sign-off configuration
+``signoff/pic_engine_eco1.toml`` holds the engine's limits, starts its frozen comparison from release 1.2's
+routed engine, and sets the ECO's own goals for moved cells, added cells and rerouted nets.
+
 Verification
 ------------
 
