@@ -806,8 +806,12 @@ The count starts at the egress port. Beside the port registers in ``egress_packe
 branch, two flags follow the items (``open`` from a taken beat until a taken last beat, and ``current``,
 loaded from bits 1:0 of a header beat), and a pulse register is set at the transfer of a current tile's last
 beat. The pulse goes to ``core_regs``, where a 32-bit count register adds it in the next cycle and a clear
-register holds STATUS_CLEAR bit 8 for one cycle, like the sticky bits' clear. The count is read through the
-existing register crossing, so no new crossing is added. The crossing's request word grows from 12 to 13 bits
+register holds STATUS_CLEAR bit 8 for one cycle, like the sticky bits' clear. Only the count's low six bits
+add in the cycle of a count. Its middle and upper parts take a carry at most every 64th count and never in
+the cycle after a clear, so their increments and all-ones flags are registered a cycle ahead, as for
+OUTSIDE_COUNT. A read of UNITS_DONE is marked by a flag beside the response register, and the count is
+joined to the response word after that register, so that the read multiplexer of release 1.2 stays as it
+is. The count is read through the existing register crossing, so no new crossing is added. The crossing's request word grows from 12 to 13 bits
 to carry write data bit 8, which the APB block keeps beside its other write data bits. These are the new
 registers:
 
@@ -821,6 +825,12 @@ register                                       clock  reset  use
                                                              beat
 ``u_core_regs.units_clear_q``                  clk    yes    clear of UNITS_DONE, one cycle after the request
 ``u_core_regs.units_done_q[31:0]``             clk    yes    the count
+``u_core_regs.units_middle_plus_q[11:0]``      clk    no     bits 17:6 of the count plus one
+``u_core_regs.units_middle_full_q``            clk    no     bits 17:6 of the count all ones
+``u_core_regs.units_upper_plus_q[13:0]``       clk    no     bits 31:18 of the count plus one
+``u_core_regs.units_upper_full_q``             clk    no     bits 31:18 of the count all ones
+``u_core_regs.units_read_q``                   clk    no     the response is a read of UNITS_DONE, loaded
+                                                             with the response register
 ``u_apb.pwdata_bit8_q``                        pclk   no     write data bit 8, like the other data bits
 ``u_register_cdc.src_request_word_q[12]``      pclk   no     request word bit, held by the request flag
 ``u_register_cdc.dst_request[12]``             clk    no     request word bit, taken once the flag is
