@@ -9,6 +9,7 @@ export NUM_CORES
 
 include $(ROOT)/flow/push_tile.mk
 include $(ROOT)/flow/pic_engine.mk
+include $(ROOT)/flow/pic_engine_eco1.mk
 include $(ROOT)/scripts/checks.mk
 
 .PHONY: all cases model-check bench early ci images handoff signoff release
