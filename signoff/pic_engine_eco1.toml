@@ -123,6 +123,56 @@ gds = "build/push_tile/results/asap7/push_tile/base/6_final.gds"
 start = "build/pic_engine/results/asap7/pic_engine/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.3 is a functional ECO of release 1.2's routed engine"
+except = [
+    # removed: the 85 cells that only the old data logic of the changed
+    # registers used (make eco1-place, eco_edits.txt), which the new cones replace
+    "_34271_", "_34291_", "_34293_", "_34295_", "_34297_", "_34299_", "_34301_", "_34303_", "_34305_",
+    "_34307_", "_34309_", "_34273_", "_34311_", "_34313_", "_34315_", "_34317_", "_34319_", "_34321_",
+    "_34323_", "_34325_", "_34327_", "_34329_", "_34275_", "_34331_", "_34333_", "_34277_", "_34279_",
+    "_34281_", "_34283_", "_34285_", "_34287_", "_34289_", "_48518_", "_48513_", "_34270_", "_34260_",
+    "_34259_", "_34258_", "_48512_", "_47783_", "_47782_", "_34264_", "_34255_", "_34252_", "_34251_",
+    "_34412_", "_34411_", "_34432_", "_34434_", "_34436_", "_34438_", "_34437_", "_34440_", "_34442_",
+    "_34444_", "_34446_", "_34448_", "_34450_", "_34414_", "_34452_", "_34454_", "_34456_", "_34458_",
+    "_34460_", "_34462_", "_34464_", "_34466_", "_34468_", "_34470_", "_34416_", "_34472_", "_34474_",
+    "load_slew11950", "_34418_", "_34420_", "_34422_", "_34421_", "_34424_", "_34423_", "_34426_", "_34425_",
+    "_34428_", "_34427_", "_34430_", "_34429_",
+    # added clock sinks: the 68 new registers of the patch, each on an existing
+    # leaf of its clock
+    "u_apb.pwdata_bit8_q$_DFF_P_", "u_core_regs.units_clear_q$_DFF_P_",
+    "u_core_regs.units_done_q[0]$_DFFE_PP_", "u_core_regs.units_done_q[10]$_DFFE_PP_",
+    "u_core_regs.units_done_q[11]$_DFFE_PP_", "u_core_regs.units_done_q[12]$_DFFE_PP_",
+    "u_core_regs.units_done_q[13]$_DFFE_PP_", "u_core_regs.units_done_q[14]$_DFFE_PP_",
+    "u_core_regs.units_done_q[15]$_DFFE_PP_", "u_core_regs.units_done_q[16]$_DFFE_PP_",
+    "u_core_regs.units_done_q[17]$_DFFE_PP_", "u_core_regs.units_done_q[18]$_DFFE_PP_",
+    "u_core_regs.units_done_q[19]$_DFFE_PP_", "u_core_regs.units_done_q[1]$_DFFE_PP_",
+    "u_core_regs.units_done_q[20]$_DFFE_PP_", "u_core_regs.units_done_q[21]$_DFFE_PP_",
+    "u_core_regs.units_done_q[22]$_DFFE_PP_", "u_core_regs.units_done_q[23]$_DFFE_PP_",
+    "u_core_regs.units_done_q[24]$_DFFE_PP_", "u_core_regs.units_done_q[25]$_DFFE_PP_",
+    "u_core_regs.units_done_q[26]$_DFFE_PP_", "u_core_regs.units_done_q[27]$_DFFE_PP_",
+    "u_core_regs.units_done_q[28]$_DFFE_PP_", "u_core_regs.units_done_q[29]$_DFFE_PP_",
+    "u_core_regs.units_done_q[2]$_DFFE_PP_", "u_core_regs.units_done_q[30]$_DFFE_PP_",
+    "u_core_regs.units_done_q[31]$_DFFE_PP_", "u_core_regs.units_done_q[3]$_DFFE_PP_",
+    "u_core_regs.units_done_q[4]$_DFFE_PP_", "u_core_regs.units_done_q[5]$_DFFE_PP_",
+    "u_core_regs.units_done_q[6]$_DFFE_PP_", "u_core_regs.units_done_q[7]$_DFFE_PP_",
+    "u_core_regs.units_done_q[8]$_DFFE_PP_", "u_core_regs.units_done_q[9]$_DFFE_PP_",
+    "u_core_regs.units_middle_full_q$_DFF_P_", "u_core_regs.units_middle_plus_q[0]$_DFF_P_",
+    "u_core_regs.units_middle_plus_q[10]$_DFF_P_", "u_core_regs.units_middle_plus_q[11]$_DFF_P_",
+    "u_core_regs.units_middle_plus_q[1]$_DFF_P_", "u_core_regs.units_middle_plus_q[2]$_DFF_P_",
+    "u_core_regs.units_middle_plus_q[3]$_DFF_P_", "u_core_regs.units_middle_plus_q[4]$_DFF_P_",
+    "u_core_regs.units_middle_plus_q[5]$_DFF_P_", "u_core_regs.units_middle_plus_q[6]$_DFF_P_",
+    "u_core_regs.units_middle_plus_q[7]$_DFF_P_", "u_core_regs.units_middle_plus_q[8]$_DFF_P_",
+    "u_core_regs.units_middle_plus_q[9]$_DFF_P_", "u_core_regs.units_read_q$_DFFE_PP_",
+    "u_core_regs.units_upper_full_q$_DFF_P_", "u_core_regs.units_upper_plus_q[0]$_DFF_P_",
+    "u_core_regs.units_upper_plus_q[10]$_DFF_P_", "u_core_regs.units_upper_plus_q[11]$_DFF_P_",
+    "u_core_regs.units_upper_plus_q[12]$_DFF_P_", "u_core_regs.units_upper_plus_q[13]$_DFF_P_",
+    "u_core_regs.units_upper_plus_q[1]$_DFF_P_", "u_core_regs.units_upper_plus_q[2]$_DFF_P_",
+    "u_core_regs.units_upper_plus_q[3]$_DFF_P_", "u_core_regs.units_upper_plus_q[4]$_DFF_P_",
+    "u_core_regs.units_upper_plus_q[5]$_DFF_P_", "u_core_regs.units_upper_plus_q[6]$_DFF_P_",
+    "u_core_regs.units_upper_plus_q[7]$_DFF_P_", "u_core_regs.units_upper_plus_q[8]$_DFF_P_",
+    "u_core_regs.units_upper_plus_q[9]$_DFF_P_", "u_packer.egress_current_q$_DFFE_PP_",
+    "u_packer.egress_open_q$_DFFE_PP_", "u_packer.unit_closed_q$_SDFF_PP0_",
+    "u_register_cdc.dst_request[12]$_DFFE_PP_", "u_register_cdc.src_request_word_q[12]$_DFFE_PP_"
+]
 
 [files]
 synth = "build/eco1/synth/pic_engine.v"
