@@ -89,3 +89,89 @@ $(ECO1_RESULTS)/5_route.odb: $(ECO1_RESULTS)/eco_place.odb $(ECO1_FLOW)/eco_rout
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/5_route.odb
 	$(PE_ORFS_CORNERS) FLOW_VARIANT=eco1 do-finish do-gds
+
+# hand-off views of the ECO'd engine, each corner in a session of its own
+ECO1_VIEW_DIR := $(ECO1_BUILD)/views
+ECO1_VIEWS := $(ECO1_VIEW_DIR)/pic_engine.lef $(foreach role,slow typical fast,$(ECO1_VIEW_DIR)/pic_engine_$(role).lib)
+
+eco1-views: $(ECO1_VIEWS)
+
+$(ECO1_VIEW_DIR)/pic_engine.lef: $(ECO1_RESULTS)/6_final.gds $(ECO1_ROOT)/flow/abstract.tcl
+	mkdir -p $(ECO1_VIEW_DIR)
+	VIEW=lef VIEW_FILE=$@ BLOCK_DATABASE=$(ECO1_RESULTS)/6_final.odb LIBERTY_FILES="" \
+	  $(LAYOUT) $(ECO1_ROOT)/flow/abstract.tcl > $(ECO1_VIEW_DIR)/lef.log 2>&1 \
+	  || { tail -20 $(ECO1_VIEW_DIR)/lef.log; exit 1; }
+
+$(ECO1_VIEW_DIR)/pic_engine_%.lib: $(ECO1_RESULTS)/6_final.gds $(PE_SDC) $(PE_TILE)/push_tile_%.lib \
+  $(ECO1_ROOT)/flow/abstract.tcl
+	mkdir -p $(ECO1_VIEW_DIR)
+	VIEW=$* VIEW_FILE=$@ BLOCK_DATABASE=$(ECO1_RESULTS)/6_final.odb BLOCK_SDC=$(PE_SDC) \
+	  BLOCK_SPEF=$(ECO1_RESULTS)/6_final.spef PLATFORM_DIR=$(PE_KIT) \
+	  LIBERTY_FILES="$(call pe_cell_libs,$(PE_CORNER_$*)) $(PE_TILE)/push_tile_$*.lib" \
+	  $(LAYOUT) $(ECO1_ROOT)/flow/abstract.tcl > $(ECO1_VIEW_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(ECO1_VIEW_DIR)/$*.log; exit 1; }
+
+eco1-layout: eco1-final eco1-views
+
+# the hand-off of release 1.3: the tile as released and the ECO'd engine,
+# with the constraints written from the final layouts, the chain maps with
+# the new registers and the manifests
+ECO1_HANDOFF := $(ECO1_ROOT)/build/handoff_eco1
+ECO1_CHECKS := $(ECO1_ROOT)/build/checks_eco1
+
+# the project's checks pointed at the ECO'd engine, its patched sources and
+# the patched copy of the scripts
+ECO1_DESIGN_FILES = $(addprefix $(ECO1_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_ROOT)/designs/pic_engine_eco1.json))
+ECO1_CHECK_SETTINGS = PE_RESULTS=$(ECO1_RESULTS) PE_RTL="$(ECO1_RTL)" CHECKS_BUILD=$(ECO1_CHECKS) \
+  CHECKS_SCRIPTS=$(ECO1_SOURCE)/scripts CHECKS_ENGINE_RTL="$(ECO1_DESIGN_FILES)" \
+  CHECKS_ENGINE_CHAIN_REPORT=$(ECO1_REPORTS)/scan_chains.txt CHECKS_ENGINE_CHAIN_MAP=$(ECO1_REPORTS)/scan_chain_map.txt \
+  HANDOFF_ROOT=$(ECO1_ROOT) HANDOFF_COMMIT=$(shell git -C $(ECO1_ROOT) describe --always --dirty --abbrev=12) \
+  HANDOFF_DIR=$(ECO1_HANDOFF) HANDOFF_CHECKS=$(ECO1_CHECKS)/handoff HANDOFF_SIGNOFF=$(ECO1_CHECKS)/signoff \
+  CHAIN_MAP_BUILD=$(ECO1_BUILD)/chain_map CHAIN_MAP_HANDOFF=$(ECO1_HANDOFF)
+
+.PHONY: eco1-handoff eco1-checks
+
+eco1-handoff: eco1-layout
+	$(MAKE) push_tile-layout
+	$(MAKE) pic_engine-tile-views
+	rm -rf $(ECO1_HANDOFF)
+	mkdir -p $(ECO1_HANDOFF)/push_tile $(ECO1_HANDOFF)/pic_engine
+	cp $(TILE_RESULTS)/6_final.gds $(ECO1_HANDOFF)/push_tile/push_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(ECO1_HANDOFF)/push_tile/push_tile.v
+	cp $(TILE_RESULTS)/6_final.def $(ECO1_HANDOFF)/push_tile/push_tile.def
+	cp $(TILE_RESULTS)/6_final.odb $(ECO1_HANDOFF)/push_tile/push_tile.odb
+	cp $(TILE_SPEF) $(ECO1_HANDOFF)/push_tile/push_tile.spef
+	cp $(TILE_VIEWS) $(ECO1_HANDOFF)/push_tile/
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_HANDOFF)/pic_engine/pic_engine.gds
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1_HANDOFF)/pic_engine/pic_engine.v
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_HANDOFF)/pic_engine/pic_engine.def
+	cp $(ECO1_RESULTS)/6_final.odb $(ECO1_HANDOFF)/pic_engine/pic_engine.odb
+	cp $(ECO1_RESULTS)/6_final.spef $(ECO1_HANDOFF)/pic_engine/pic_engine.spef
+	cp $(ECO1_VIEWS) $(ECO1_HANDOFF)/pic_engine/
+	$(MAKE) handoff-sdc $(ECO1_CHECK_SETTINGS)
+	$(MAKE) chain-map-handoff $(ECO1_CHECK_SETTINGS) CHAIN_MAP_ENGINE_NETLIST=$(ECO1_RESULTS)/6_final.v
+	$(PYTHON) $(ECO1_ROOT)/scripts/handoff_manifest.py $(ECO1_HANDOFF)/push_tile --root $(ECO1_ROOT)
+	$(PYTHON) $(ECO1_ROOT)/scripts/handoff_manifest.py $(ECO1_HANDOFF)/pic_engine --root $(ECO1_ROOT)
+	@ls $(ECO1_HANDOFF)/*
+
+# every script of the project on the tile and the ECO'd engine. The
+# read-back compares with the sign-off runs of the tile and of the ECO
+eco1-checks: $(ECO1_APPLIED)
+	mkdir -p $(ECO1_CHECKS)/signoff
+	ln -sfn $(ECO1_ROOT)/build/signoff/push_tile $(ECO1_CHECKS)/signoff/push_tile
+	ln -sfn $(ECO1_ROOT)/build/signoff/pic_engine_eco1 $(ECO1_CHECKS)/signoff/pic_engine
+	$(MAKE) -k checks CHECKS_FINAL=1 $(ECO1_CHECK_SETTINGS) \
+	  CHECKS_ACTIVITY=$(ECO1_ROOT)/build/signoff/push_tile/activity/activity.tcl
+
+# the top band of the ECO'd engine with the added cells highlighted
+ECO1_IMAGE := $(ECO1_BUILD)/pic_engine_eco1.png
+
+.PHONY: eco1-image
+eco1-image: $(ECO1_IMAGE)
+
+$(ECO1_IMAGE): $(ECO1_RESULTS)/6_final.gds $(ECO1_FLOW)/eco_image.tcl $(PE_COMMON)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PE_KIT) TILE_LEF=$(TILE_LEF) COMMON_FLOW_DIR=$(PE_COMMON) \
+	  LAYOUT_DEF=$(ECO1_RESULTS)/6_final.def ECO_EDITS_REPORT=$(ECO1_REPORTS)/eco_edits.txt \
+	  IMAGE_WIDTH=400 IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(ECO1_FLOW)/eco_image.tcl \
+	  > $(ECO1_BUILD)/image.log 2>&1 || { tail -20 $(ECO1_BUILD)/image.log; exit 1; }

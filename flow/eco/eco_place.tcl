@@ -52,7 +52,7 @@ proc touch {net} {
 }
 
 # the net of each leaf in the start layout. A port's net is taken behind the
-# input buffer that serves it alone
+# input buffer or hold cell that serves it alone
 proc leaf_net {kind args} {
     global block
     switch $kind {
@@ -73,7 +73,7 @@ proc leaf_net {kind args} {
         port {
             set net [bterm_net [lindex $args 0]]
             set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-            if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
                 set net [output_net [[lindex $loads 0] getInst]]
             }
             return $net
@@ -131,7 +131,7 @@ foreach cell $eco_cells {
     lappend new_cells $inst
 }
 
-# new registers as scan cells, with the scan enable that their peers take
+# new registers as scan cells
 set new_registers {}
 foreach register $eco_new_registers {
     lassign $register name master_name data output output_net peers peer_kind
@@ -149,7 +149,6 @@ foreach register $eco_new_registers {
         }
         set found
     }]
-    [$inst findITerm SE] connect [[[lindex $peer_insts 0] findITerm SE] getNet]
     lappend new_registers [list $inst $peer_insts $peer_kind]
     lappend new_cells $inst
 }
@@ -324,7 +323,8 @@ dict for {leaf sinks} $leaf_sinks {
 # arrival. Any other takes the nearest leaf of its peers' branch that has
 # taken fewer than ECO_LEAF_SINKS new sinks, so that no leaf's arrival moves
 # much. It goes into the scan chain just ahead of the nearest register on that
-# leaf, so that its shift paths stay on one leaf
+# leaf, so that its shift paths stay on one leaf. It takes that register's
+# scan enable net too
 proc nearest {inst candidates} {
     lassign [inst_center $inst] x y
     set best ""
@@ -379,6 +379,8 @@ foreach entry $new_registers {
         expr {[regexp {\.stage[12]_q|scan_lockup} [$sink getName]] || [$sink findITerm SI] eq "NULL" ? [continue] : $sink}
     }]
     set peer [nearest $inst $followers]
+    [$inst findITerm SE] connect [[$peer findITerm SE] getNet]
+    touch [[$peer findITerm SE] getNet]
     set clock [$block findNet $leaf]
     [$inst findITerm CLK] connect $clock
     touch $clock
@@ -472,6 +474,22 @@ proc hold_cell {deficit} {
     }
     return HB4xp67_ASAP7_75t_R
 }
+# the delay goes on the worst hold path at the input pin nearest its end
+# that has the setup slack to take it, so that a short path and a long one
+# into the same end are told apart
+proc hold_pin {end deficit} {
+    set path [find_timing_paths -path_delay min -to [get_pins $end] -group_path_count 1]
+    foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} {
+            continue
+        }
+        if {[end_slack [get_full_name $pin] max] > $deficit + 60} {
+            return [get_full_name $pin]
+        }
+    }
+    return ""
+}
 set hold_cells 0
 for {set round 0} {$round < 6} {incr round} {
     set missing {}
@@ -485,9 +503,16 @@ for {set round 0} {$round < 6} {incr round} {
         break
     }
     global_route -start_incremental
-    foreach {pin deficit} $missing {
-        set cell [insert_buffer -buffer_cell [hold_cell $deficit] -load_pins [get_pins $pin] \
-            -buffer_name $::env(ECO_PREFIX)_hold -net_name $::env(ECO_PREFIX)_hold_net]
+    foreach {end deficit} $missing {
+        set pin [hold_pin $end $deficit]
+        if {$pin eq ""} {
+            puts $report [format "end %s: hold %.1f ps short, and no pin on its path has the setup slack" $end $deficit]
+            continue
+        }
+        puts $report [format "hold cell %s at %s for %s: hold %.1f ps short, setup slack %.1f ps" \
+            [hold_cell $deficit] $pin $end $deficit [end_slack $pin max]]
+        insert_buffer -buffer_cell [hold_cell $deficit] -load_pins [get_pins $pin] \
+            -buffer_name $::env(ECO_PREFIX)_hold -net_name $::env(ECO_PREFIX)_hold_net
         incr hold_cells
     }
     lock_start_cells
@@ -499,6 +524,11 @@ for {set round 0} {$round < 6} {incr round} {
 }
 check_placement
 lassign [report_ends "after $hold_cells hold cells"] worst_setup worst_hold
+foreach pin $ends {
+    if {[end_slack $pin max] < 0 || [end_slack $pin min] < $::env(HOLD_SLACK_MARGIN)} {
+        puts $report [format "end %s: setup %.1f ps, hold %.1f ps" $pin [end_slack $pin max] [end_slack $pin min]]
+    }
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
