@@ -156,11 +156,12 @@ eco1-handoff: eco1-layout
 
 # every script of the project on the tile and the ECO'd engine. The
 # read-back compares with the sign-off runs of the tile and of the ECO
+ECO1_CHECK_TARGETS ?= checks
 eco1-checks: $(ECO1_APPLIED)
 	mkdir -p $(ECO1_CHECKS)/signoff
 	ln -sfn $(ECO1_ROOT)/build/signoff/push_tile $(ECO1_CHECKS)/signoff/push_tile
 	ln -sfn $(ECO1_ROOT)/build/signoff/pic_engine_eco1 $(ECO1_CHECKS)/signoff/pic_engine
-	$(MAKE) -k checks CHECKS_FINAL=1 $(ECO1_CHECK_SETTINGS) \
+	$(MAKE) -k $(ECO1_CHECK_TARGETS) CHECKS_FINAL=1 $(ECO1_CHECK_SETTINGS) \
 	  CHECKS_ACTIVITY=$(ECO1_ROOT)/build/signoff/push_tile/activity/activity.tcl
 
 # the top band of the ECO'd engine with the added cells highlighted

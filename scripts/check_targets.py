@@ -22,7 +22,7 @@ HOLD_CELLS_GOAL = 1500
 HOLD_CELLS_KEY = "engine_hold_cells"
 ENGINE_CELLS_ESTIMATE = 236000
 TOP_CELLS_ESTIMATE = 12000
-HOLD_CELL = re.compile(r"^hold\d+$")
+HOLD_CELL = re.compile(r"^(eco\d+_)?hold\d+$")
 
 
 class Results:

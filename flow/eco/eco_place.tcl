@@ -23,6 +23,10 @@ set start_status [dict create]
 foreach inst [$block getInsts] {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
+set start_nets [dict create]
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] [$net isDoNotTouch]
+}
 
 # the filler masters, for the fill after routing
 set fillers [dict create]
@@ -51,8 +55,9 @@ proc touch {net} {
     dict set touched [$net getName] 1
 }
 
-# the net of each leaf in the start layout. A port's net is taken behind the
-# input buffer or hold cell that serves it alone
+# the net of each leaf in the start layout. A port gets a buffer of its own,
+# so that the new logic loads neither the port nor the net that the port's
+# registers take behind their buffer or hold cell
 proc leaf_net {kind args} {
     global block
     switch $kind {
@@ -71,11 +76,14 @@ proc leaf_net {kind args} {
             return $net
         }
         port {
-            set net [bterm_net [lindex $args 0]]
-            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-            if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-                set net [output_net [[lindex $loads 0] getInst]]
-            }
+            set port_net [bterm_net [lindex $args 0]]
+            set buffer [odb::dbInst_create $block [$::db findMaster BUFx2_ASAP7_75t_R] \
+                "$::env(ECO_PREFIX)_port_$::port_count"]
+            incr ::port_count
+            lappend ::new_cells $buffer
+            [$buffer findITerm A] connect $port_net
+            set net [odb::dbNet_create $block "[$buffer getName]_net"]
+            [$buffer findITerm Y] connect $net
             return $net
         }
         net {
@@ -100,6 +108,7 @@ proc leaf_net {kind args} {
 }
 
 set tie_count 0
+set port_count 0
 set new_cells {}
 set nets [dict create]
 foreach leaf $eco_leaves {
@@ -462,6 +471,34 @@ proc report_ends {title} {
 report_ends "placed, global routes"
 report_worst_slack -max
 report_worst_slack -min
+
+# slew, load and fanout of the new nets. Every start cell and net is left as
+# it is, so the repair buffers and sizes new logic alone
+proc hold_start {value} {
+    global block start_status start_nets
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]]} {
+            $inst setDoNotTouch $value
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $start_nets $name]} {
+            $net setDoNotTouch [expr {$value || [dict get $start_nets $name]}]
+        }
+    }
+}
+hold_start 1
+lock_start_cells
+global_route -start_incremental
+repair_design
+detailed_placement
+unlock_start_cells
+hold_start 0
+clear_wires
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_ends "after the repair of the new nets"
 
 # hold of the new ends, mended with delay cells ahead of each end that
 # misses the margin, a few rounds on the global routes. Nothing else is
