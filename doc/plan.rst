@@ -1108,6 +1108,56 @@ so no ceiling is judged.
        ``egr_valid`` low from the first rising edge of ``clk``, and ``ing_ready`` must rise again within
        eight cycles after it. This last part also runs alone as ``reset_bypass``.
      - DR-15
+   * - top, release 1.3
+     - ``units`` on ``top_units``, after ``traffic`` on ``top_sequential`` in its run
+     - The case one unit at a time, with the egress stopped by ``egr_ready`` at a beat of each current tile
+       before its last (the header, beat 1, 37 or 63), at its last beat, and at the last beat of each block
+       whose first payload word has 2 in bits 1:0. UNITS_DONE must not move for a block or for a beat before
+       the last, and must count the current tile once its last beat has been taken. Each last beat is
+       released seven cycles later into a UNITS_DONE read than the one before, and the reads must fall
+       before, inside and after their access and keep its rules. ``rst_n`` then cuts a current tile short at
+       beat 20, UNITS_DONE must read 0, and five passes of the case must leave 80, so the count carries into
+       bit 6.
+     - DR-30, DR-31, DR-34
+   * - top, release 1.3
+     - ``units_clear`` on ``top_units``, after ``framing`` on ``top_framing`` in its run
+     - A clear on the idle engine must leave 0. The last beat of a current tile is then released in each
+       cycle from ``apb_psel`` of a clear of UNITS_DONE until 12 cycles after the clear ends. A beat taken
+       before the clear starts must be removed and one taken after it ends counted, and the beats taken
+       during the clear must give both outcomes.
+     - DR-32
+   * - top, release 1.3
+     - ``units_reset`` on ``top_units``, after ``reset_core`` on ``top_fewblocks`` in its run
+     - ``presetn`` alone must leave UNITS_DONE as it was, read in the first cycle after it, and a clear in
+       the first cycle after a second ``presetn`` must leave 0. A last beat taken while ``presetn`` is
+       asserted must be counted. ``rst_n`` is held until a read and a clear of UNITS_DONE have completed with
+       ``apb_pslverr``, the read with zero data, and a clear follows in the first cycle after it. Both resets,
+       and then ``rst_n`` alone, at their minimum lengths after a count of 1 and with a clear in the first
+       cycle after them, must leave 0, and the next current tile must count 1.
+     - DR-34
+   * - top, release 1.3
+     - ``reset_apb_clear`` on ``top_units``, after ``reset_apb`` on ``top_fewblocks`` in its run
+     - ``presetn`` in each ``clk`` cycle of a clear of UNITS_DONE, with ``pclk`` at 9.97 ns. UNITS_DONE must
+       then read 0 or the count before the clear, 0 where the clear completed, and the sweep must reach both
+       outcomes.
+     - DR-33
+   * - proof, release 1.3
+     - ``make eco1-proof``, the units proof
+     - ``units_count`` proves by induction on ``core_regs`` that the count is zero from the core reset, one
+       more in the cycle after each pulse and held at 0xffffffff, that a clear acts one cycle after its
+       request and keeps a pulse of that cycle, and that a read of UNITS_DONE answers with the count.
+       ``units_monitor`` proves on ``egress_packer`` that the pulse follows the transfer of a current tile's
+       last beat at the next edge and nothing else, with ``egr_ready`` and ``rst_n`` free in every cycle.
+     - DR-31, DR-34
+
+Release 1.3's bench is the patch ``eco/eco1_bench.patch`` of this bench, the model and the cases. It expects
+the ID 0x50494302, and every top run reads UNITS_DONE as 0 after its first resets. A run that carries traffic
+ends with UNITS_DONE equal to the current tiles that have left since the last reset, which is the model's
+``units_done`` for a whole case. The reset runs read it after each reset of their sweeps, where it must be 0
+after ``rst_n`` and unchanged after ``presetn`` alone. ``framing`` clears bit 8 alone and with the other bits of
+STATUS_CLEAR, and writes UNITS_DONE, which is read-only. Reads of UNITS_DONE beside the streams are judged by
+the window rules of the interface manual. A run can list several tests and cases, separated by commas, which
+run in turn with both resets between them.
 
 Sign-off repeats every run on the netlists from random and all-ones start states, which covers the first reset
 from a random state. Cases DR-9 to DR-13 are covered by timing, layout and floorplan checks, as the design
