@@ -36,8 +36,9 @@ Sign-off run
 ------------
 
 ``signoff run signoff/pic_engine_eco1.toml --only lock,design,bench,coverage,mutants -j 4`` passed every check
-that it ran (SIGNOFF PARTIAL, 8 min 37 s). ``signoff run signoff/pic_engine.toml --only design,bench -j 4``
-passed 16 of 16 bench items, so release 1.2's bench still passes on release 1.2.
+that it ran (SIGNOFF PARTIAL), once before and once after this branch took the ECO's committed configuration,
+with the same figures. ``signoff run signoff/pic_engine.toml --only design,bench -j 4`` passed 16 of 16 bench
+items, so release 1.2's bench still passes on release 1.2.
 
 .. code-block:: text
 
@@ -59,10 +60,10 @@ lines, upper carry excluded                              99.447% (1,438 of 1,446
 branches, upper carry excl.                              98.951% (660 of 667)
 mutants, all modules         30 of 30                    30 of 30
 mutants, control logic       19 of 20 (94 survives)      19 of 20 (94 survives)
-simulation of the 12 runs    14.1 s                      20.6 s
+simulation of the 12 runs    14.1 s                      20.6 s and 11.2 s
 ===========================  ==========================  ============================================
 
-Every new line is reached but the upper carry of the count (``core_regs``, ``units_done_q <=
+The machine was shared, so the simulation times of the runs vary by nearly a factor of two. Every new line is reached but the upper carry of the count (``core_regs``, ``units_done_q <=
 {units_upper_plus_q, 18'd0}`` and its branch), which takes 262,144 current tiles, about 17 million cycles. The
 middle carry is reached once, at the 64th of the 80 current tiles of the ``units`` run. With an exclusion of
 that point in the configuration, which was tried in a copy of it and not committed, both figures are above
