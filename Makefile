@@ -10,6 +10,7 @@ export NUM_CORES
 include $(ROOT)/flow/push_tile.mk
 include $(ROOT)/flow/pic_engine.mk
 include $(ROOT)/flow/pic_engine_eco1.mk
+include $(ROOT)/scripts/eco1_proof.mk
 include $(ROOT)/scripts/checks.mk
 
 .PHONY: all cases model-check bench early ci images handoff signoff release
@@ -46,8 +47,8 @@ handoff:
 # every level from its sources to GDS, the ECO of release 1.3 on the routed
 # engine, then the sign-off command on the tile, the frozen engine and the
 # ECO'd engine, which writes their figures to runs/signoff.csv, and the
-# project's own checks on the tile and the ECO'd engine. Every step runs, and
-# any failure fails the target.
+# project's own checks on the tile and the ECO'd engine with the ECO's proof.
+# Every step runs, and any failure fails the target.
 SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) handoff
@@ -58,6 +59,7 @@ signoff:
 	signoff run signoff/pic_engine_eco1.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(BUILD)/signoff/pic_engine_eco1 \
 	  || status=1; \
 	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco1-proof || status=1; \
 	exit $$status
 
 # the same with the command's release bars on every configuration: every check runs,

@@ -260,7 +260,7 @@ missed or a check could pass on a faulty design, and low where a figure or claim
      - The plan lists every new register with its clock and reset. The data bits keep no reset and are held
        by the request flag. Each new register takes the leaf of a register of its own module and clock, so
        the ``pclk`` ones go into the ``pclk`` part of chain 33.
-     - ECO sign-off ``crossings`` and ``frozen``; make checks-scan on the ECO'd engine
+     - ECO sign-off ``crossings`` and ``frozen``; make eco1-checks (scan shift)
    * - DR-30
      - The pulse register samples ``egr_ready``, so it is a port register. On the leaf of ``core_regs`` it
        would stand away from the egress port registers, whose clock arrivals sign-off holds near their mean.
@@ -268,14 +268,15 @@ missed or a check could pass on a faulty design, and low where a figure or claim
      - The two item flags and the pulse register stand in ``egress_packer`` beside the port registers, and
        the ECO clocks a register that samples a port from the leaf of a register sampling that port. Only
        the registered pulse goes to ``core_regs``.
-     - ECO sign-off ``clocks``; top run ``units``
+     - ECO sign-off ``clocks``; top test ``units`` (run ``traffic,units``)
    * - DR-31
      - One monitor bit cannot tell a header from a payload beat. A particle block whose first payload word
        has 2 in bits 1:0 would count at its last beat.
      - low
      - Two flags: ``open`` from a taken beat to a taken last beat, and ``current``, loaded from bits 1:0 of
        a beat taken while ``open`` is low.
-     - top run ``units``; the units proof
+     - top test ``units`` (case ``top_units``, half of whose blocks carry 2 in bits 1:0); the units
+       proof's monitor part (make eco1-proof)
    * - DR-32
      - The meeting rules named cycles inside the core that the ports do not show, so a bench could not say
        whether a clear and a last beat that meet leave 0 or 1. The STATUS_CLEAR row spoke of bit 8 as a
@@ -283,12 +284,14 @@ missed or a check could pass on a faulty design, and low where a figure or claim
      - medium
      - The interface manual gives the read and clear windows from the access's first to its last edge, with
        the order free inside them, and the reset rule with its exception.
-     - top run ``units_clear``
+     - top test ``units_clear`` (run ``framing,units_clear``), a sweep of 102 meetings that reaches both
+       outcomes
    * - DR-33
      - A clear that ``presetn`` abandons may still reach the core, so a later read cannot be predicted.
      - medium
      - The interface manual says that such a clear, like a BIST start, may or may not take effect.
-     - top run ``reset_apb``
+     - top test ``reset_apb_clear`` (run ``reset_apb,reset_apb_clear``), a sweep of 104 clears that
+       reaches both outcomes
    * - DR-34
      - No run read UNITS_DONE, and no run can reach 0xffffffff, so mutants of the count's upper bits, its
        saturation or the clear's priority would survive.
@@ -296,7 +299,8 @@ missed or a check could pass on a faulty design, and low where a figure or claim
      - UNITS_DONE is read at the end of every traffic run and around each reset. Saturation, a clear meeting
        a count, and the count one cycle after the transfer are proved on ``core_regs`` and the egress
        monitor.
-     - every top traffic run; the units proof
+     - every top run; top test ``units_reset`` (run ``reset_core,units_reset``); the units proof's count
+       part (make eco1-proof)
 
 The first review also checked these items and found them sound: the 56 macros and 236,000 cells, the
 record, field and current word widths, the parity banking, the multiply count against the throughput goal,

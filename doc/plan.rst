@@ -799,7 +799,8 @@ Release 1.3 change
 Release 1.3 adds the register UNITS_DONE and the ID 0x50494302 (Penafiel-PIC interface, section Registers) as
 a functional ECO of the engine's top logic on release 1.2's routed database. The RTL, the flow and the
 constraints of release 1.2 stay as they are, so that make still rebuilds its database. The change is the
-patch ``eco/eco1.patch``, which make applies to a copy of ``rtl/``, the model and the benches. The tiles,
+patch ``eco/eco1_rtl.patch``, with its tests in ``eco/eco1_bench.patch``, which make applies to a copy of
+``rtl/``, the model, the benches and the cases. The tiles,
 their databases and their views are those of release 1.2.
 
 The count starts at the egress port. Beside the port registers in ``egress_packer``, and on their clock

@@ -102,6 +102,11 @@ max = 960
 figure = "power_mw"
 max = 638.0
 
+[[coverage.exclude]]
+module = "core_regs"
+text = ["unit_closed && !units_upper_full_q"]
+reason = "the upper part of UNITS_DONE takes its first carry after 262,144 current tiles, about 17 million cycles; the units proof covers it"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
