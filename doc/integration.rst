@@ -340,6 +340,12 @@ chain    owner           length  inverted  collar     BIST       synchronizer  l
 33       ``pic_engine``  7,805   yes       0          552        8             position 108
 =======  ==============  ======  ========  =========  =========  ============  ==============
 
+Release 1.3 changes these chains 32 and 33 only. The ECO puts each of its 68 new registers into a top chain
+just ahead of a register on the same clock leaf, so chain 32 holds 7,807 cells and its output is inverted, and
+chain 33 holds 7,870 cells with its lockup latch at position 110 and its output not inverted (the hand-off of
+``make eco1-handoff`` in the ``make signoff`` run at ``6edd74c``). Every new register is named in the chain
+map, and the tiles' chains are unchanged.
+
 Sender rules
 ------------
 

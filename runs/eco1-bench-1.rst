@@ -66,8 +66,8 @@ simulation of the 12 runs    14.1 s                      20.6 s and 11.2 s
 The machine was shared, so the simulation times of the runs vary by nearly a factor of two. Every new line is reached but the upper carry of the count (``core_regs``, ``units_done_q <=
 {units_upper_plus_q, 18'd0}`` and its branch), which takes 262,144 current tiles, about 17 million cycles. The
 middle carry is reached once, at the 64th of the 80 current tiles of the ``units`` run. With an exclusion of
-that point in the configuration, which was tried in a copy of it and not committed, both figures are above
-release 1.2's:
+that point, which was tried in a copy of the configuration and then committed to it in ``3a0bad6``, both
+figures are above release 1.2's:
 
 .. code-block:: toml
 

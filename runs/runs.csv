@@ -42,3 +42,7 @@ top-reset-1b,pic_engine,final,8.1,0.0,7.8,246 edges over the reduced capacity wi
 top-reset-1c,pic_engine,signoff timing,-14.0,-14.0,5.8,,,,,1aedc57,"signoff run --only timing: slack failed on setup at SS in func and bist, rst_n to u_rst_sync_core.u_sync.stage1_q (1 of 32438 endpoints), which the flow read at +5 ps; led to 8b1fc45; the other timing checks passed"
 top-reset-1d,pic_engine,signoff timing,15.0,0.0,7.6,,,,,8b1fc45,"signoff run --only timing: passed; resets bounded 30 ps short in the flow; 1360 hold cells in the top"
 top-reset-1e,pic_engine,signoff timing,36.3,0.0,9.3,,,,,b752a5d,"signoff run --only timing: passed; top's chains stitched again on the built tree; worst setup presetn to its synchronizer, rst_n to its own +44.4 ps"
+eco-1a,pic_engine,eco signoff checks,33.5,0.0,9.3,,0,8832.8,46832,5a934e0,"first ECO layout on release 1.2's routed engine: 432 cells added, 85 removed, 0 moved, 872 nets rerouted; signoff --only run: electrical failed (124 scan-enable pins over 0.32 ns of slew, egr_ready without a buffer), every other check run passed"
+eco-1b,pic_engine,eco signoff checks,-41.0,-3131,9.3,,0,8832.7,46831,36b5cb4,"scan enables from the chain neighbour, port tapped behind its hold cell, hold delay on the short path: slack failed at SS, egr_ready into the egress spare registers (187 ends); electrical 43 pins of new nets over 0.32 ns; equiv and rtl passed; 431 added, 880 rerouted"
+eco-1c,pic_engine,eco signoff checks,36.0,0.0,9.3,,0,,,4e3b3ab before the lock,"own port buffer, new nets repaired alone: frozen failed (one start inverter moved by a site in the repair); electrical, slack, clocks, routing, equiv and rtl passed; 450 added, 905 rerouted"
+eco-1d,pic_engine,eco signoff checks,,,,,0,,,4e3b3ab,"start cells locked through the repair: frozen passed, 450 added, 85 removed, 0 moved or resized, 894 rerouted; make eco1-checks: scan shift through all 34 chains and flat timing +17.9/+8.2 ps passed; slack not rerun (eco-1c's layout differs by one inverter's place)"
