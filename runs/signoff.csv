@@ -18,6 +18,25 @@ pic_engine,setup_slack_ns,0.036342
 pic_engine,synth_cells,31664
 pic_engine,timed_endpoints,98295
 pic_engine,wire_length_um,700640
+pic_engine_eco1,bench_bist_cycles,10362
+pic_engine_eco1,bench_cycles_per_particle,1.571
+pic_engine_eco1,bench_multipliers,6
+pic_engine_eco1,bench_particle_interval,10
+pic_engine_eco1,bench_unit_gap_cycles,1937
+pic_engine_eco1,cell_area_um2,8833.99
+pic_engine_eco1,core_area_um2,191793
+pic_engine_eco1,die_area_um2,192394
+pic_engine_eco1,excepted_endpoints,208
+pic_engine_eco1,exceptions,19
+pic_engine_eco1,hold_slack_ns,0.009343
+pic_engine_eco1,max_delays_ns,1
+pic_engine_eco1,particle_slots,60
+pic_engine_eco1,period_ns,1
+pic_engine_eco1,power_mw,491.4
+pic_engine_eco1,setup_slack_ns,0.035895
+pic_engine_eco1,synth_cells,31263
+pic_engine_eco1,timed_endpoints,98703
+pic_engine_eco1,wire_length_um,705721
 push_tile,bench_bist_cycles,10247
 push_tile,bench_multipliers,6
 push_tile,bench_particle_interval,10
