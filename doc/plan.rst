@@ -793,6 +793,35 @@ power at the workload (project goals)           tile 58.9 mW (at most 77.4), eng
 engine hold cells (project goal at most 1,500)  1,164
 ==============================================  ===================================================
 
+Release 1.3
+-----------
+
+Release 1.3 is the engine of release 1.2 with the UNITS_DONE change made as an ECO on its routed database
+(section Release 1.3 change, ``runs/eco-1.rst``). The tile is release 1.2's. ``make signoff`` on a clean
+checkout of ``6edd74c`` rebuilt the tile, the frozen engine and the ECO to GDS and ended in SIGNOFF PASS for
+``push_tile``, ``pic_engine`` and ``pic_engine_eco1``, with every script of the project passing on the tile
+and the ECO'd engine and the units proof passing. ``6069a03`` adds the sign-off record that this run wrote.
+The release run, ``make release`` on a clean checkout of ``6069a03``, is recorded in
+``runs/release-1-3.rst``. These are the ECO'd engine's figures from the ``make signoff`` run:
+
+==============================================  ===================================================
+target                                          release 1.3
+==============================================  ===================================================
+1.0 GHz at SS with OCV, hold at FF, every mode  tile setup +41.3 ps, hold +10.0 ps; ECO'd engine
+                                                setup +35.9 ps, hold +9.3 ps
+the same, flat across both levels               setup +17.9 ps at SS, hold +8.2 ps at FF
+particle interval x multipliers at most 60      10 x 6 = 60
+full BIST within 12,000 cycles                  10,362 (ECO'd engine, RTL and final netlists),
+                                                10,247 (tile)
+SLVT at most 35% of cells                       9.8% tile, 5.7% top, 9.1% engine as placed
+static IR drop within 3% a rail                 tile 0.35%, ECO'd engine 0.97%
+scan chains balanced within 5%                  0.00% tile, 0.40% top; all 34 shifted through
+power at the workload (project goals)           tile 58.9 mW (at most 77.4), engine 491.4 mW (at
+                                                most 638)
+engine hold cells (project goal at most 1,500)  1,168
+ECO goals: cells moved, added, nets rerouted    0 (at most 0), 450 (at most 854), 894 (at most 960)
+==============================================  ===================================================
+
 Release 1.3 change
 ------------------
 

@@ -79,3 +79,50 @@ it gave:
 ``make eco1-checks`` on it passed scan shift through all 34 chains (chains 32 and 33 of 7,807 and 7,870
 cells, with the new registers in the chain map) and flat timing across both levels at +17.9 ps setup at SS
 and +8.2 ps hold at FF, as in release 1.2.
+
+Sign-off
+--------
+
+``make signoff`` on a clean checkout of ``6edd74c`` rebuilt the tile, the frozen engine and the ECO to GDS in
+6,684 s and gave SIGNOFF PASS for ``push_tile`` (28 passed), ``pic_engine`` (30 passed) and
+``pic_engine_eco1`` (31 passed). Every project script passed on the tile and the ECO'd engine, and the units
+proof passed. The ECO's layout was the same as that of the fourth layout above. The frozen engine's figures
+are release 1.2's, which the same run rebuilt.
+
+.. code-block:: text
+
+   SIGNOFF PASS push_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pic_engine: 30 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF PASS pic_engine_eco1: 31 passed; not applicable: antenna, faults, record
+   PASS chain balance, pic_engine top: chains 32: 7807, 33: 7870 cells, largest deviation 0.40% of the mean, limit 5%
+   PASS hold cells, pic_engine top: 1168 cells named hold, goal at most 1500
+
+=====================================  =======================  =======================
+figure                                 release 1.2 engine       ECO'd engine
+=====================================  =======================  =======================
+setup at SS, TT, FF (ps)               +36.3, +213.2, +303.0    +35.9, +214.2, +305.3
+hold at SS, TT, FF (ps)                +30.5, +20.3, +9.3       +30.5, +21.0, +9.3
+flat across both levels, setup at SS   +17.9 ps                 +17.9 ps
+flat across both levels, hold at FF    +8.2 ps                  +8.2 ps
+power at the workload                  491.3 mW                 491.4 mW
+static IR drop                         0.97% (6.76 mV)          0.97% (6.77 mV)
+top cells as placed                    46,485                   46,850
+top cell area                          8,787.5 um2              8,834.0 um2
+hold cells in the top                  1,164                    1,168
+top chains 32 and 33                   7,804 and 7,805          7,807 and 7,870
+BIST cycles, RTL and final netlists    10,362                   10,362
+lines, branches of the bench           99.43%, 98.93%           99.45%, 98.95%
+mutants, all and control               30 of 30, 19 of 20       30 of 30, 19 of 20
+=====================================  =======================  =======================
+
+The ECO's own goals hold: no cell moved (at most 0), 450 cells added (at most 854), 894 nets rerouted (at
+most 960, 2% of 48,048), and no start cell resized. The 450 cells are the 359 cone cells and 68 registers,
+17 buffers of the new nets' repair, 4 hold cells and 2 port buffers. The 85 removed cells are the old data
+logic of the changed registers, mostly AO32 multiplexers of ``apb_prdata`` and ``dst_response_word_q``.
+The picture of the band with the added cells is ``doc/images/pic_engine_eco1.png``.
+
+Not run or open: the drc deck ran on 391 of the die's 1,952 windows, as for the engine; the frozen engine's
+own project scripts were not run again in this ``make signoff``, which runs them on the tile and the ECO'd
+engine; four hand-made mutants of the new lines (a clear meeting a count that leaves 0, no saturation, the
+count a cycle late, the open flag kept through ``rst_n``) are caught by the units proof and not by the bench,
+since the ports cannot show them (``runs/eco1-bench-1.rst``).

@@ -21,3 +21,9 @@ section Engine floorplan). Each is outlined in a colour of its own and labelled.
 The pictures committed here were drawn from the layouts built at commit ``b752a5d``, which release 1.2
 (``c296e04``) holds. The ``make signoff`` run on a clean checkout of ``b752a5d`` drew both routed pictures
 byte for byte the same as those here.
+
+``pic_engine_eco1.png`` shows the part of the top band that holds the cells added by release 1.3's ECO, with
+the wires left out and the added cells highlighted: the new cones and registers at the band's north end,
+beside the APB block and ``core_regs``, the egress monitor beside the egress port registers, and the hold and
+repair cells. It was drawn by ``make eco1-image`` in the ``make signoff`` run on a clean checkout of
+``6edd74c``.

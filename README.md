@@ -11,45 +11,47 @@ particle, splits its path into charge-conserving segments and deposits the curre
 
 The routed push tile: the field memory and both particle buffers stand along the inner (north) edge, the
 four current banks as two back-to-back pairs in the south band, the data pins on the south edge and the clock
-at the centre of the north edge. The routed engine is in `doc/images/pic_engine_routed.png`.
+at the centre of the north edge. The routed engine is in `doc/images/pic_engine_routed.png`, and the cells that
+release 1.3's ECO added to it are marked in `doc/images/pic_engine_eco1.png`.
 
 ## Status
 
-**Release 1.2 is commit `c296e04`, and both levels are signed off.** `make signoff` on a fresh clone of
-`b752a5d` with an empty `build/` rebuilt both levels from their sources to GDS, ran the sign-off command
-with `--record` on each level and then every one of the project's scripts; `c296e04` adds only the record
-that this run wrote and documents. `make release` on a fresh clone of `c296e04` did the same under the
-command's release bars (every check run, nothing pending, the figures compared with the record). Both ended
-in SIGNOFF PASS at both levels, and every script passed (`runs/release-1-2.rst`). `signoff/pending` is
-empty. The table gives release 1.2's figures, from the `make signoff` run at `b752a5d`.
+**Release 1.3 adds the register UNITS_DONE and the ID 0x50494302 as a functional ECO of the engine, and
+`make signoff` passes on all three configurations; its `make release` run is recorded in
+`runs/release-1-3.rst`.** The change is the patch `eco/eco1_rtl.patch` with its tests in
+`eco/eco1_bench.patch`, reviewed before its RTL (DR-29 to DR-34), and `make eco1-final` lays it into release
+1.2's routed engine as `make` rebuilds it (`runs/eco-1.rst`). `make signoff` on a fresh clone of `6edd74c`
+with an empty `build/` rebuilt the tile, the frozen engine and the ECO to GDS and gave SIGNOFF PASS for
+`push_tile`, `pic_engine` and `pic_engine_eco1`, with every project script passing on the tile and the ECO'd
+engine and the units proof passing; `6069a03` adds the record that this run wrote. The table gives the ECO'd
+engine's figures from that run. `signoff/pending` is empty.
 
-Release 1.2 takes back the power and the hold cells that the first closure left. The power record of
-release 1.1 (`runs/power-1.rst`) found 29.6 mW of a tile's 45.5 mW in the macros' clock pins, charged at
-every edge whatever the enables: each collar now gates its macro's clock by the port's access
-(`runs/tile-gates-1.rst`), and the tile draws 58.9 mW at the workload against 81.5 mW, the engine 491.3 mW
-against 671.7 mW (`runs/power-2.rst`). The engine's hold cells fell from 2,920 to 1,164: the clock branches
-are evened out at both corners, the flow's port budgets count from each corner's reference, wires are
-estimated as sign-off extracts them, the top's scan chains are stitched again on the built tree, and the
-repair aims at 15 ps, and 12 ps within one clock leaf (`runs/top-hold-3.rst`, `runs/top-scan-hold-1.rst`).
-Release 1.1 stays at `eba3888` (`runs/release-1-1.rst`) and release 1.0 at `aa5f214` (`runs/release-1.rst`).
+Release 1.2 (`c296e04`) stays signed off as it was: make still rebuilds its database, and its configuration
+passed again in the same run. It took back the power and the hold cells that the first closure left: each
+collar gates its macro's clock by the port's access, so the tile draws 58.9 mW at the workload against 81.5
+mW and the engine 491.3 mW against 671.7 mW (`runs/power-2.rst`), and the engine's hold cells fell from 2,920
+to 1,164 (`runs/top-hold-3.rst`, `runs/top-scan-hold-1.rst`). Release 1.1 stays at `eba3888`
+(`runs/release-1-1.rst`) and release 1.0 at `aa5f214` (`runs/release-1.rst`); Penafiel-PIC plan gives the
+targets table of each release.
 
 | target (specification, or project goal) | measured | run, commit |
 |---|---|---|
-| core clock 1.0 GHz at SS, 0.63 V, 100 C with OCV; hold also at FF (tile) | setup +41.3 ps at SS, hold +10.0 ps at FF, with extracted parasitics, in every mode | tile sign-off, `b752a5d` |
-| the same, engine | setup +36.3 ps at SS, hold +9.3 ps at FF, with extracted parasitics, in every mode | engine sign-off, `b752a5d` |
-| the same, across both levels (flat, every tile copy with its SPEF) | setup +17.9 ps at SS, hold +8.2 ps at FF, in all three modes | `make checks-flat` in `make signoff`, `b752a5d` |
-| APB 100 MHz asynchronous, scan shift 100 MHz | all three modes timed; crossings bounded at 1.0 ns and passed | sign-off of both levels, `b752a5d` |
-| uncertainty 30 ps setup, 8 ps hold; stream 400 ps, APB 5 ns, test 4 ns | held by the sign-off `sdc` check at both levels, and in the written hand-off SDCs, which read back with every endpoint constrained | sign-off of both levels, `make checks-handoff`, `b752a5d` |
-| particle interval x multipliers at most 60 | 10 x 6 = 60 | bench `workload`, sign-off of both levels, `b752a5d` |
-| full BIST within 12,000 core cycles | 10,362 (engine, over APB, all tiles together, on the RTL and on the final netlists); 10,247 (one tile) | sign-off of both levels and `make checks-bist`, `b752a5d` |
-| push tile utilization 52% | 52.0% routed (cells, taps and macros over a 135.216 x 135.810 um core) | `make checks-targets`, `b752a5d` |
-| channels between tiles within 12 um | 6.05 um between columns, 8.10 um central channel | `make checks-targets`, `b752a5d` |
-| SLVT at most 35% of cells | 9.8% (tile), 5.7% (engine top), 9.1% (engine as placed) | `make checks-targets`, `b752a5d` |
-| static IR drop within 3% per rail (1% tile, 2% top) | tile 0.35% (2.4 mV) at 58.9 mW; engine 0.97% (6.8 mV) at 491.3 mW | sign-off of both levels, `b752a5d` |
-| four scan chains a tile within 5%, two at the top, 34 at west-edge pins | 1,324 cells in each tile chain; top chains of 7,804 and 7,805 cells; all 34 shifted through in simulation, with every collar, BIST and synchronizer register of the chain map read back | `make checks-scan checks-targets`, `b752a5d` |
-| about 28,000 cells a tile, 12,000 top, about 236,000 as placed (estimates) | tile 23,081 synthesized, 27,528 placed; top 31,664 synthesized against the plan's 31,000, 46,485 placed with 1,164 hold cells; engine 266,709 as placed | sign-off of both levels, `make checks-targets`, `b752a5d` |
-| power at the workload (goals 77.4 mW a tile, 638 mW engine, 5% below release 1.1) | tile 58.9 mW, engine 491.3 mW | sign-off `goals` of both levels, `b752a5d` |
-| engine hold cells (goal at most 1,500) | 1,164 (ingress inputs 710, tile to merge node 191, scan shift 108, other 155, egress outputs 0) | `make checks-targets`, `scripts/added_cells.py`, `b752a5d` |
+| core clock 1.0 GHz at SS, 0.63 V, 100 C with OCV; hold also at FF (tile) | setup +41.3 ps at SS, hold +10.0 ps at FF, with extracted parasitics, in every mode | tile sign-off, `6edd74c` |
+| the same, ECO'd engine | setup +35.9 ps at SS, hold +9.3 ps at FF, with extracted parasitics, in every mode (release 1.2's engine: +36.3 and +9.3 ps) | ECO sign-off, `6edd74c` |
+| the same, across both levels (flat, every tile copy with its SPEF) | setup +17.9 ps at SS, hold +8.2 ps at FF, in all three modes | `make eco1-checks` in `make signoff`, `6edd74c` |
+| APB 100 MHz asynchronous, scan shift 100 MHz | all three modes timed; crossings bounded at 1.0 ns and passed | sign-off of all three configurations, `6edd74c` |
+| uncertainty 30 ps setup, 8 ps hold; stream 400 ps, APB 5 ns, test 4 ns | held by the sign-off `sdc` check, and in the written hand-off SDCs, which read back with every endpoint constrained | sign-off, `make eco1-checks`, `6edd74c` |
+| particle interval x multipliers at most 60 | 10 x 6 = 60 | bench `workload`, sign-off, `6edd74c` |
+| full BIST within 12,000 core cycles | 10,362 (ECO'd engine, over APB, all tiles together, on the RTL and on the final netlists); 10,247 (one tile) | sign-off and `make eco1-checks`, `6edd74c` |
+| push tile utilization 52% | 52.0% routed (cells, taps and macros over a 135.216 x 135.810 um core) | `make eco1-checks`, `6edd74c` |
+| channels between tiles within 12 um | 6.05 um between columns, 8.10 um central channel | `make eco1-checks`, `6edd74c` |
+| SLVT at most 35% of cells | 9.8% (tile), 5.7% (ECO'd top), 9.1% (engine as placed) | `make eco1-checks`, `6edd74c` |
+| static IR drop within 3% per rail (1% tile, 2% top) | tile 0.35% (2.4 mV) at 58.9 mW; ECO'd engine 0.97% (6.8 mV) at 491.4 mW | sign-off, `6edd74c` |
+| four scan chains a tile within 5%, two at the top, 34 at west-edge pins | 1,324 cells in each tile chain; top chains of 7,807 and 7,870 cells with the 68 new registers; all 34 shifted through in simulation, with every collar, BIST and synchronizer register of the chain map read back | `make eco1-checks`, `6edd74c` |
+| about 28,000 cells a tile, 12,000 top, about 236,000 as placed (estimates) | tile 23,081 synthesized, 27,528 placed; ECO'd top 31,263 synthesized from the patched RTL, 46,850 placed with 1,168 hold cells; engine 267,074 as placed | sign-off, `make eco1-checks`, `6edd74c` |
+| power at the workload (goals 77.4 mW a tile, 638 mW engine) | tile 58.9 mW, ECO'd engine 491.4 mW | sign-off `goals`, `6edd74c` |
+| engine hold cells (goal at most 1,500) | 1,168 (1,164 of release 1.2 and 4 of the ECO) | `make eco1-checks`, `6edd74c` |
+| ECO: no start cell moved; at most 854 cells added (twice the 427 that the patch adds at synthesis); at most 960 nets rerouted (2%) | 0 moved, 0 resized, 450 added, 85 removed, 894 nets rerouted | ECO sign-off `frozen` and `goals`, `6edd74c` |
 
 `NUM_MULTIPLIERS` is 6. The first synthesis gave 21,008, 22,196 and 23,054 cells for a tile at four, five and
 six multipliers; at six the placed tile came nearest the planned 28,000 and meets the throughput goal exactly
@@ -80,8 +82,16 @@ is held as it was.
 ## Closed and open
 
 Closed:
-- the interface manual, the plan with its derivations, the design review table (DR-1 to DR-28) and the
+- the interface manual, the plan with its derivations, the design review table (DR-1 to DR-34) and the
   integration notes in `doc/`;
+- release 1.3's change as an ECO: the UNITS_DONE register and the new ID specified in the interface manual,
+  reviewed before its RTL (DR-29 to DR-34), written as the patch `eco/eco1_rtl.patch` with its bench, model,
+  cases and proof in `eco/eco1_bench.patch`; `make eco1-final` lays the patched cones into release 1.2's
+  routed engine with no start cell moved, and `signoff/pic_engine_eco1.toml` judges it with the engine's
+  limits, a `[frozen]` table and the ECO's own goals (`runs/eco-1.rst`, `runs/eco1-bench-1.rst`);
+- `make signoff` on a clean checkout of `6edd74c`: SIGNOFF PASS for the tile, the frozen engine and the
+  ECO'd engine, with every project script passing on the tile and the ECO'd engine and the units proof
+  passing (`runs/release-1-3.rst`);
 - the bit-accurate model and the generated cases in `tests/cases/`;
 - the RTL of both levels at full size, one module per file, frozen as of `695e919`, with one change since
   (`9013a9f`, the macros' clock gates, for the power record's reason);
@@ -92,11 +102,14 @@ Closed:
 - the tile's mutant 14 (bank 0's gated write clock inverted, so the bank writes half a cycle early), which
   survived release 1.2's sign-off, is caught by the tile bench's `read_at_clear` test, in which a sender that
   breaks the credit rule makes the banks' clear meet a read-out, so the tile's draw is 30 of 30 again, with
-  19 of 20 in control logic and 100% of lines and branches (`signoff run signoff/push_tile.toml --only
-  lock,design,bench,coverage,mutants -j 4` on `80f6bbb`, `runs/tile-mutant14-1.rst`); no whole or release
-  sign-off has run on it yet;
+  19 of 20 in control logic and 100% of lines and branches (`runs/tile-mutant14-1.rst`; the tile's sign-off
+  in `make signoff` at `6edd74c`);
+- the ECO'd engine's bench covers 99.45% of lines and 98.95% of branches and catches 30 of 30 mutants and 19
+  of 20 in control logic (release 1.2: 99.43%, 98.93%, 30 and 19), with the count's upper carry, which no
+  run can reach, excluded and covered by the units proof;
 - CI runs in 11.5 minutes on six cores beside other work, within the aim of 20 (`runs/ci-time-1.rst`), and
-  took 9.2 minutes on clean clones of `b752a5d` and `ccdc9e4` with an empty home folder, every step passing;
+  took 9.7 minutes on a clean clone of `6edd74c` with an empty home folder, with the ECO's lock, design and
+  bench and its units proof, every step passing;
 - constraints of both levels in `func`, `bist` and `shift`, and the hand-off's plain SDCs written from them on
   the final layout and read back from the hand-off folder alone (`runs/handoff-sdc-1.rst`);
 - both levels signed off, and release 1.2 marked, at `c296e04`: `make signoff` (at `b752a5d`) and `make
@@ -119,6 +132,17 @@ Closed:
 - the tile's empty east strip was studied and the floorplan kept (`runs/tile-strip-1.rst`).
 
 Open:
+- release 1.3 is marked only once `make release` on a clean checkout of `6069a03` passes, as
+  `runs/release-1-3.rst` records;
+- four hand-made mutants of the ECO's new lines (a clear meeting a count that leaves 0, no saturation, the
+  count a cycle late, the open flag kept through `rst_n`) are caught by the units proof but not by the bench,
+  since the ports cannot show them (`runs/eco1-bench-1.rst`); sign-off's own draw holds none of the new lines;
+- the ECO's `cells_added` goal counts twice the cells that the patch adds at synthesis as the 427 cells of
+  its cones and registers that the routed engine lacks, because the whole netlist's count moves by synthesis
+  alone (31,263 cells against release 1.2's 31,664, fewer although logic was added); the goal was written
+  while the first ECO layout built by make was being made, after trial layouts on a scratch copy;
+- the frozen engine's own project scripts are not run in `make signoff`, which runs them on the tile and the
+  ECO'd engine; its sign-off configuration still passes there;
 - the engine's control mutant 94 (a collar's BIST write enable stuck at 1) survives, since no input at the
   engine's or the tile's ports can show it, and so does the tile's control mutant 98 (`idle` without its
   `!pipe_busy` term), which only a sender that breaks the credit rule can show; the tile's control mutant 100
@@ -150,18 +174,28 @@ level, and only its SIGNOFF PASS counts as signed off. CI runs `.ci/run`, which 
 ```
 signoff run signoff/push_tile.toml --only lock,design,bench,coverage,mutants
 signoff run signoff/pic_engine.toml --only lock,design,bench,coverage,mutants
+make eco1-source       # the patched copy of the ECO
+signoff run signoff/pic_engine_eco1.toml --only lock,design,bench
+make eco1-proof        # the ECO's units proof
 make push_tile-ci      # the tile's flow through placement, its checks and the equivalence proof
 make early             # the early sign-off of both levels
 ```
 
+`make eco1-final` builds the ECO of release 1.3 on the routed engine (the patched copy in
+`build/eco1/source`, its synthesis, the cones, the layout stages and the GDS of the variant `eco1`), `make
+eco1-handoff` gathers release 1.3's hand-off views in `build/handoff_eco1/`, and `make eco1-checks` runs the
+project's checks on the tile and the ECO'd engine.
+
 `make` builds both levels to GDS and gathers each level's hand-off views (GDS, LEF, Liberty for each corner,
 netlist, SPEF, the mode constraints as plain SDC written from the final layout, the database as DEF, the collar and chain map, and a manifest with the
 commit that built them) in `build/handoff/`, as Penafiel-PIC integration notes describe. `make signoff` does
-the same from a clean checkout, then runs `signoff run --record` on each level and the project's own checks
+the same from a clean checkout, builds the ECO and its hand-off, then runs `signoff run --record` on the tile,
+the frozen engine and the ECO'd engine and the project's own checks on the tile and the ECO'd engine
 (`make checks`: scan shift through all 34 chains with the chain map read back, four-state reset, the targets
 that the command does not measure, flat timing across both levels in all three modes at both corners,
-BIST over APB on the final netlists, and the read-back of the written SDCs from the hand-off folder alone), and fails if any of them fails. The views of release 1.2 come from
-`make` on a checkout of `c296e04`. `make release` runs the same with
+BIST over APB on the final netlists, and the read-back of the written SDCs from the hand-off folder alone),
+with the ECO's units proof, and fails if any of them fails. The views of release 1.2 come from `make` on a
+checkout of `c296e04`, and those of release 1.3 from `make eco1-handoff`. `make release` runs the same with
 `--release` in place of `--record`, against the committed `runs/signoff.csv`. `python3
 model/gen_cases.py` regenerates the bench cases. The programs behind synthesis, layout, simulation and
 equivalence, their versions and the step that each one runs are listed in `tools/README.rst`.
@@ -172,9 +206,10 @@ equivalence, their versions and the step that each one runs are listed in `tools
 |---|---|
 | `rtl/` | the Verilog of both levels, one module per file |
 | `tb/` | the two benches and the simulation models of both SRAM macros |
+| `eco/` | the patches of release 1.3's ECO: RTL, and bench, model, cases and proof |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, pin, macro, scan, clock tree and routing scripts of both levels |
+| `flow/` | floorplan, power grid, pin, macro, scan, clock tree and routing scripts of both levels, and the ECO stage (`flow/eco/`, `flow/pic_engine_eco1.mk`) |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configurations, the locked limits and the open items |
 | `runs/` | the table of layout runs and a record of each run that decided something |
