@@ -16,6 +16,15 @@ clean checkout of ``b752a5d`` (``runs/release-1-2.rst``), unless a table names a
 differ only in the sign-off record that this run wrote and in documents. The ``make release`` run on a clean
 checkout of ``c296e04`` built the same layouts and passed under the sign-off command's release bars.
 
+Release 1.3 changes the engine alone, by an ECO on release 1.2's routed database that adds UNITS_DONE and the
+ID 0x50494302 (``runs/eco-1.rst``). Its ports, pins, pin order, outline, placement and clock tree are release
+1.2's, so its LEF and the chip's floorplan are unchanged. Its netlist, SPEF, Liberty views, SDCs, chain map
+and GDS are new, and ``make eco1-handoff`` gathers them with the tile's in ``build/handoff_eco1``. In the
+``make signoff`` run on a clean checkout of ``6edd74c`` its worst setup at SS is +35.9 ps and its worst hold
+at FF +9.3 ps, flat across both levels +17.9 ps and +8.2 ps, its power at the workload 491.4 mW and its static
+drop 0.97%, against release 1.2's +36.3 ps, +9.3 ps, +17.9 ps, +8.2 ps, 491.3 mW and 0.97%. The tables below
+give release 1.2's figures, which hold for release 1.3 within these differences.
+
 Hand-off views
 --------------
 
