@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Fan-in cones of the registers that a functional change adds or changes.
-
-Compares the frozen synthesized netlist with the one synthesized from the
-patched RTL, register by register, and writes the cones that the layout
-must take over as Tcl lists for the layout's ECO script.
-"""
+"""Cones of the registers that a patch adds or changes, from the frozen and the patched netlists, as Tcl lists."""
 
 import argparse
 import gzip
@@ -650,8 +645,7 @@ def main():
     cells_out = []
     for index, gate in enumerate(cone_cells):
         master, pins = changed.cells[gate]
-        connections = [(pin, eco_net(net)) for pin, net in sorted(pins.items())
-                       if pin in output_pins(master, pins) or True]
+        connections = [(pin, eco_net(net)) for pin, net in sorted(pins.items())]
         cells_out.append((f"{args.prefix}_cell_{index}", master, connections))
 
     # a new register takes its clock leaf from peers: the registers that
