@@ -46,3 +46,6 @@ eco-1a,pic_engine,eco signoff checks,33.5,0.0,9.3,,0,8832.8,46832,5a934e0,"first
 eco-1b,pic_engine,eco signoff checks,-41.0,-3131,9.3,,0,8832.7,46831,36b5cb4,"scan enables from the chain neighbour, port tapped behind its hold cell, hold delay on the short path: slack failed at SS, egr_ready into the egress spare registers (187 ends); electrical 43 pins of new nets over 0.32 ns; equiv and rtl passed; 431 added, 880 rerouted"
 eco-1c,pic_engine,eco signoff checks,36.0,0.0,9.3,,0,,,4e3b3ab before the lock,"own port buffer, new nets repaired alone: frozen failed (one start inverter moved by a site in the repair); electrical, slack, clocks, routing, equiv and rtl passed; 450 added, 905 rerouted"
 eco-1d,pic_engine,eco signoff checks,,,,,0,,,4e3b3ab,"start cells locked through the repair: frozen passed, 450 added, 85 removed, 0 moved or resized, 894 rerouted; make eco1-checks: scan shift through all 34 chains and flat timing +17.9/+8.2 ps passed; slack not rerun (eco-1c's layout differs by one inverter's place)"
+release-1-3a,push_tile,signoff,41.3,0.0,10.0,0,0,4312.2,27528,6edd74c,"make signoff from a clean checkout: SIGNOFF PASS (28 passed); mutants 30 of 30 with the read_at_clear test; 58.9 mW at the workload"
+release-1-3a,pic_engine,signoff,36.3,0.0,9.3,0,0,8787.5,46485,6edd74c,"make signoff from a clean checkout: the frozen engine of release 1.2 rebuilt, SIGNOFF PASS (30 passed); 491.3 mW"
+release-1-3a,pic_engine_eco1,signoff,35.9,0.0,9.3,0,0,8834.0,46850,6edd74c,"make signoff from a clean checkout: the ECO on release 1.2's routed engine, SIGNOFF PASS (31 passed); 450 cells added, 85 removed, 0 moved, 894 nets rerouted; 1168 hold cells; 491.4 mW; every project script on the tile and the ECO'd engine and the units proof passed"
