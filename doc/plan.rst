@@ -801,8 +801,9 @@ Release 1.3 is the engine of release 1.2 with the UNITS_DONE change made as an E
 checkout of ``6edd74c`` rebuilt the tile, the frozen engine and the ECO to GDS and ended in SIGNOFF PASS for
 ``push_tile``, ``pic_engine`` and ``pic_engine_eco1``, with every script of the project passing on the tile
 and the ECO'd engine and the units proof passing. ``6069a03`` adds the sign-off record that this run wrote.
-The release run, ``make release`` on a clean checkout of ``6069a03``, is recorded in
-``runs/release-1-3.rst``. These are the ECO'd engine's figures from the ``make signoff`` run:
+Release 1.3 is commit ``6069a03``: ``make release`` on a clean checkout of it ended in SIGNOFF PASS for the
+three configurations under the release bars, with every script passing (``runs/release-1-3.rst``). These
+are the ECO'd engine's figures from the ``make signoff`` run:
 
 ==============================================  ===================================================
 target                                          release 1.3

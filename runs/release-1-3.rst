@@ -1,5 +1,5 @@
-Release 1.3: make signoff at 6edd74c
-====================================
+Release 1.3: make signoff at 6edd74c and make release at 6069a03
+================================================================
 
 Release 1.3 adds UNITS_DONE and the ID 0x50494302 to the engine as an ECO on release 1.2's routed database
 (``runs/eco-1.rst``). ``make signoff`` now rebuilds the tile, the frozen engine and the ECO, runs the sign-off
@@ -43,5 +43,15 @@ ECO'd engine; a commercial timer; BIST on the netlists without delays.
 make release
 ------------
 
-``make release NUM_CORES=8`` on a fresh clone of ``6069a03`` was started after the ``make signoff`` run above.
-Its outcome is given here once it has ended.
+``make release NUM_CORES=8`` on a fresh clone of ``6069a03``, which adds only the record of the run above,
+took 6,799 s and ended with exit status 0. Every check ran, nothing was pending, and the figures were compared
+with the committed record:
+
+.. code-block:: text
+
+   SIGNOFF PASS push_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pic_engine: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS pic_engine_eco1: 32 passed; not applicable: antenna, faults
+
+Every project script passed again on the tile and the ECO'd engine, and so did the units proof. Both runs
+started late in their session, the release run about four hours in.

@@ -49,3 +49,6 @@ eco-1d,pic_engine,eco signoff checks,,,,,0,,,4e3b3ab,"start cells locked through
 release-1-3a,push_tile,signoff,41.3,0.0,10.0,0,0,4312.2,27528,6edd74c,"make signoff from a clean checkout: SIGNOFF PASS (28 passed); mutants 30 of 30 with the read_at_clear test; 58.9 mW at the workload"
 release-1-3a,pic_engine,signoff,36.3,0.0,9.3,0,0,8787.5,46485,6edd74c,"make signoff from a clean checkout: the frozen engine of release 1.2 rebuilt, SIGNOFF PASS (30 passed); 491.3 mW"
 release-1-3a,pic_engine_eco1,signoff,35.9,0.0,9.3,0,0,8834.0,46850,6edd74c,"make signoff from a clean checkout: the ECO on release 1.2's routed engine, SIGNOFF PASS (31 passed); 450 cells added, 85 removed, 0 moved, 894 nets rerouted; 1168 hold cells; 491.4 mW; every project script on the tile and the ECO'd engine and the units proof passed"
+release-1-3,push_tile,release,41.3,0.0,10.0,0,0,4312.2,27528,6069a03,"make signoff at 6edd74c and make release at 6069a03 from clean checkouts: SIGNOFF PASS in both (28 and 29 passed); every project script passed"
+release-1-3,pic_engine,release,36.3,0.0,9.3,0,0,8787.5,46485,6069a03,"the frozen engine of release 1.2 rebuilt in both runs: SIGNOFF PASS (30 and 31 passed)"
+release-1-3,pic_engine_eco1,release,35.9,0.0,9.3,0,0,8834.0,46850,6069a03,"make signoff at 6edd74c and make release at 6069a03 from clean checkouts: SIGNOFF PASS in both (31 and 32 passed); every project script on the tile and the ECO'd engine and the units proof passed; 450 added, 0 moved, 894 rerouted; 491.4 mW"

@@ -16,9 +16,10 @@ release 1.3's ECO added to it are marked in `doc/images/pic_engine_eco1.png`.
 
 ## Status
 
-**Release 1.3 adds the register UNITS_DONE and the ID 0x50494302 as a functional ECO of the engine, and
-`make signoff` passes on all three configurations; its `make release` run is recorded in
-`runs/release-1-3.rst`.** The change is the patch `eco/eco1_rtl.patch` with its tests in
+**Release 1.3 is commit `6069a03`, and the tile, the frozen engine and the ECO'd engine are signed off.** It
+adds the register UNITS_DONE and the ID 0x50494302 as a functional ECO of the engine. `make release` on a
+fresh clone of `6069a03` ended in SIGNOFF PASS for all three configurations under the command's release
+bars, with every project script passing (`runs/release-1-3.rst`). The change is the patch `eco/eco1_rtl.patch` with its tests in
 `eco/eco1_bench.patch`, reviewed before its RTL (DR-29 to DR-34), and `make eco1-final` lays it into release
 1.2's routed engine as `make` rebuilds it (`runs/eco-1.rst`). `make signoff` on a fresh clone of `6edd74c`
 with an empty `build/` rebuilt the tile, the frozen engine and the ECO to GDS and gave SIGNOFF PASS for
@@ -89,9 +90,10 @@ Closed:
   cases and proof in `eco/eco1_bench.patch`; `make eco1-final` lays the patched cones into release 1.2's
   routed engine with no start cell moved, and `signoff/pic_engine_eco1.toml` judges it with the engine's
   limits, a `[frozen]` table and the ECO's own goals (`runs/eco-1.rst`, `runs/eco1-bench-1.rst`);
-- `make signoff` on a clean checkout of `6edd74c`: SIGNOFF PASS for the tile, the frozen engine and the
-  ECO'd engine, with every project script passing on the tile and the ECO'd engine and the units proof
-  passing (`runs/release-1-3.rst`);
+- release 1.3 marked at `6069a03`: `make signoff` (at `6edd74c`) and `make release` (at `6069a03`) from
+  clean checkouts, SIGNOFF PASS for the tile, the frozen engine and the ECO'd engine in each, with every
+  project script passing on the tile and the ECO'd engine and the units proof passing
+  (`runs/release-1-3.rst`); releases 1.2, 1.1 and 1.0 stay marked at `c296e04`, `eba3888` and `aa5f214`;
 - the bit-accurate model and the generated cases in `tests/cases/`;
 - the RTL of both levels at full size, one module per file, frozen as of `695e919`, with one change since
   (`9013a9f`, the macros' clock gates, for the power record's reason);
@@ -132,8 +134,6 @@ Closed:
 - the tile's empty east strip was studied and the floorplan kept (`runs/tile-strip-1.rst`).
 
 Open:
-- release 1.3 is marked only once `make release` on a clean checkout of `6069a03` passes, as
-  `runs/release-1-3.rst` records;
 - four hand-made mutants of the ECO's new lines (a clear meeting a count that leaves 0, no saturation, the
   count a cycle late, the open flag kept through `rst_n`) are caught by the units proof but not by the bench,
   since the ports cannot show them (`runs/eco1-bench-1.rst`); sign-off's own draw holds none of the new lines;
