@@ -150,8 +150,8 @@ Open:
   the second edge after each reset;
 - checks not run or partly run: the clock-pin slew measurement does not apply, since no SDC limits
   transition on clock paths (`make checks-targets` reports it as N/A); drc ran on the windows that the
-  command draws, 391 of the engine's 1,952 and 40 of the tile's 196 (`make signoff` at `b752a5d` and `make
-  release` at `c296e04`), and on release 1.1's engine layout another draw of 391 on the same engine layout also passed (`signoff run --only drc --seed 2`
+  command draws, 391 of the engine's 1,952 and 40 of the tile's 196 (`make signoff` at `b752a5d` and `6edd74c`,
+  `make release` at `c296e04` and `6069a03`, the ECO'd engine included), and on release 1.1's engine layout another draw of 391 on the same engine layout also passed (`signoff run --only drc --seed 2`
   at `a4cc7c6`, which may share windows with the first); the BIST run on the netlists has no delays, so it
   does not check timing, which sign-off's and the flat run's timing cover; the tile's equivalence check
   rests 406 of its 17,039 compare points (the multipliers' upper product registers) on 20,000 random cycles
