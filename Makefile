@@ -9,8 +9,7 @@ export NUM_CORES
 
 include $(ROOT)/flow/push_tile.mk
 include $(ROOT)/flow/pic_engine.mk
-include $(ROOT)/flow/pic_engine_eco1.mk
-include $(ROOT)/scripts/eco1_proof.mk
+include $(ROOT)/scripts/proof.mk
 include $(ROOT)/scripts/checks.mk
 
 .PHONY: all cases model-check bench early ci images handoff signoff release
@@ -44,22 +43,18 @@ handoff:
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/pic_engine --root $(ROOT)
 	@ls $(HANDOFF)/*
 
-# every level from its sources to GDS, the ECO of release 1.3 on the routed
-# engine, then the sign-off command on the tile, the frozen engine and the
-# ECO'd engine, which writes their figures to runs/signoff.csv, and the
-# project's own checks on the tile and the ECO'd engine with the ECO's proof.
-# Every step runs, and any failure fails the target.
+# every level from its sources to GDS, then the sign-off command on the
+# tile and the engine, which writes their figures to runs/signoff.csv, and
+# the project's own checks on both with the units proof. Every step runs,
+# and any failure fails the target.
 SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) handoff
-	$(MAKE) eco1-handoff eco1-image
 	status=0; \
 	signoff run signoff/push_tile.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(BUILD)/signoff/push_tile || status=1; \
 	signoff run signoff/pic_engine.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(BUILD)/signoff/pic_engine || status=1; \
-	signoff run signoff/pic_engine_eco1.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(BUILD)/signoff/pic_engine_eco1 \
-	  || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	$(MAKE) eco1-proof || status=1; \
+	$(MAKE) -k checks CHECKS_FINAL=1 || status=1; \
+	$(MAKE) proof || status=1; \
 	exit $$status
 
 # the same with the command's release bars on every configuration: every check runs,
@@ -88,8 +83,7 @@ early: push_tile-place pic_engine-tile-views pic_engine-synth
 ci: model-check bench push_tile-ci early
 
 # the layout pictures in doc/images, drawn by OpenROAD's viewer without a display
-images: push_tile-placed-image push_tile-image pic_engine-image pic_engine-routed-image eco1-image
-	cp $(ECO1_IMAGE) $(ROOT)/doc/images/pic_engine_eco1.png
+images: push_tile-placed-image push_tile-image pic_engine-image pic_engine-routed-image
 	cp $(TILE_BUILD)/push_tile_placed.png $(ROOT)/doc/images/push_tile_placed.png
 	cp $(TILE_BUILD)/push_tile.png $(ROOT)/doc/images/push_tile_routed.png
 	cp $(PE_BUILD)/pic_engine_placed.png $(ROOT)/doc/images/pic_engine_placed.png

@@ -474,10 +474,11 @@ def write_engine_case(name, stream, engine, reset_beat=0, waiting_beat=0):
     entries += [(f"egress_offset_tile{t}", offsets[t]) for t in range(pm.TILES)]
     entries += [(f"egress_beats_tile{t}", lengths[t]) for t in range(pm.TILES)]
     entries.append(("waiting_beat", waiting_beat))
+    entries.append(("units_done", status.units_done))
     write_counts(os.path.join(OUTPUT, f"{name}.counts.hex"), entries)
     print(f"{name}: {status.particles} particles, {units} units, {len(stream.beats)} ingress beats, "
           f"{len(egress_lines)} egress beats, outside {status.outside_count}, framing_error {status.framing_error}, "
-          f"field_waiting {status.field_waiting}")
+          f"field_waiting {status.field_waiting}, units_done {status.units_done}")
 
 
 def run_engine(stream):
@@ -616,6 +617,46 @@ def top_framing():
     write_engine_case("top_framing", stream, engine)
 
 
+def kind_bits_two(rng, record):
+    """A copy of the record that ends its push with 2 in bits 1:0 of x, in a field of zeros."""
+    x2 = record.x + record.ux
+    return replace(record, x=record.x - (x2 & 3) + 2)
+
+
+def top_units():
+    rng = random.Random(1111)
+    units = []
+    for index in range(16):
+        unit = 0xA0 + index
+        style = index % 4
+        if style == 0:
+            field_tile = random_field(rng, cells(0.03), 65536)
+            records = [random_record(rng, cells(0.5)) for _ in range(3)]
+        elif style == 1:
+            field_tile = zero_field()
+            records = [kind_bits_two(rng, random_record(rng, cells(0.5)))]
+        elif style == 2:
+            field_tile = zero_field()
+            records = [kind_bits_two(rng, random_record(rng, cells(0.5))) for _ in range(5)]
+        else:
+            field_tile = random_field(rng, cells(0.03), 65536)
+            records = [random_record(rng, cells(0.5)) for _ in range(2)]
+        units.append((unit, field_tile, [records]))
+    stream = Stream()
+    add_rounds(stream, units)
+    engine = run_engine(stream)
+    check_assignment(engine, [index % pm.TILES for index in range(16)])
+
+    # the blocks of styles 1 and 2 leave with 2 in bits 1:0 of their first payload word, as a current
+    # tile's header has
+    for tile in engine.tiles:
+        for item in tile.egress:
+            if item.header.kind == pm.KIND_BLOCK and (item.header.unit - 0xA0) % 4 in (1, 2):
+                assert all(word & 3 == 2 for word in item.words), hex(item.header.unit)
+    assert engine.status.units_done == 16
+    write_engine_case("top_units", stream, engine)
+
+
 CASES = {
     "tile_basic": tile_basic,
     "tile_corner": tile_corner,
@@ -627,6 +668,7 @@ CASES = {
     "top_fewblocks": top_fewblocks,
     "top_ninth": top_ninth,
     "top_framing": top_framing,
+    "top_units": top_units,
 }
 
 

@@ -14,6 +14,7 @@ POSITION_LIMIT = 15 * CELL
 VELOCITY_LIMIT = CELL
 UNIT_PARTICLE_LIMIT = 2048
 SUM_BITS = 21
+UNITS_DONE_MAX = 0xFFFFFFFF
 
 KIND_FIELD = 0
 KIND_BLOCK = 1
@@ -423,6 +424,7 @@ class TileCounters:
     outside: int = 0
     overflow_units: int = 0
     particles: int = 0
+    current_tiles: int = 0
 
 
 class PushTileModel:
@@ -474,6 +476,7 @@ class PushTileModel:
         if item.header.last:
             current = Header(KIND_CURRENT, unit=item.header.unit, last=1, tile=self.index)
             self.egress.append(Item(current, self.banks.words()))
+            self.counters.current_tiles += 1
             self.field_tile = None
 
 
@@ -486,6 +489,7 @@ class EngineStatus:
     outside_count: int = 0
     overflow_tiles: int = 0
     particles: int = 0
+    units_done: int = 0
 
 
 class EngineModel:
@@ -523,6 +527,8 @@ class EngineModel:
             self.status.particles += tile.counters.particles
             if tile.counters.overflow_units:
                 self.status.overflow_tiles |= 1 << tile.index
+            self.status.units_done += tile.counters.current_tiles
+        self.status.units_done = min(self.status.units_done, UNITS_DONE_MAX)
         return self.status
 
     @staticmethod

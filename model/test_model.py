@@ -256,6 +256,31 @@ def test_engine_round_robin_and_ninth_field_tile():
     assert all(item.header.tile == 0 for item in engine.tiles[0].egress)
 
 
+def test_units_done_counts_current_tiles_that_leave():
+    field_tile = FieldTile([Node()] * 256)
+    marked = Record(CELL + 2, CELL, 0, 0, 0, 0)
+    beats = pm.item_beats(pm.field_item(3, field_tile))
+    beats += pm.item_beats(pm.block_item(3, [marked], False))
+    beats += [(pm.Header(pm.KIND_CURRENT, unit=3, last=1).pack(), 1)]
+    beats += pm.item_beats(pm.block_item(3, [marked] * 3, True))
+    beats += pm.item_beats(pm.field_item(4, field_tile))
+    beats += pm.item_beats(pm.block_item(4, [marked], True))
+    beats += pm.item_beats(pm.field_item(5, field_tile))
+    engine = pm.EngineModel()
+    engine.run(beats)
+    assert engine.status.framing_error == 1
+    assert engine.tiles[0].egress[0].words[0] & 3 == pm.KIND_CURRENT
+    currents = [item for tile in engine.tiles for item in tile.egress if item.header.kind == pm.KIND_CURRENT]
+    assert len(currents) == 2
+    assert engine.status.units_done == 2
+
+    # the register stays at all ones
+    engine = pm.EngineModel()
+    engine.tiles[1].counters.current_tiles = pm.UNITS_DONE_MAX
+    engine.run(pm.item_beats(pm.field_item(4, field_tile)) + pm.item_beats(pm.block_item(4, [marked], True)))
+    assert engine.status.units_done == pm.UNITS_DONE_MAX
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failed = 0

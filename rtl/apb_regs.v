@@ -12,14 +12,14 @@ module apb_regs (
     output reg         apb_pslverr,
 
     output reg         core_start,
-    output wire [11:0] core_request,
+    output wire [12:0] core_request,
     input  wire        core_busy,
     input  wire        core_done,
     input  wire        core_error,
     input  wire [32:0] core_response
 );
 
-    localparam [31:0] ID_VALUE = 32'h50494301;
+    localparam [31:0] ID_VALUE = 32'h50494302;
 
     localparam STATE_IDLE     = 2'd0;
     localparam STATE_LAUNCH   = 2'd1;
@@ -32,6 +32,7 @@ module apb_regs (
     reg        pwrite_q;
     reg [11:2] paddr_q;
     reg [3:0]  pwdata_q;
+    reg        pwdata_bit8_q;
 
     always @(posedge pclk) begin
         if (!reset_n) begin
@@ -47,6 +48,7 @@ module apb_regs (
         pwrite_q <= apb_pwrite;
         paddr_q <= apb_paddr[11:2];
         pwdata_q <= apb_pwdata[3:0];
+        pwdata_bit8_q <= apb_pwdata[8];
     end
 
     // address decode
@@ -56,8 +58,8 @@ module apb_regs (
 
     assign word_address = paddr_q[11:2];
     assign address_id = (word_address == 10'd0);
-    assign address_core = (word_address[9:7] == 3'd0) & (word_address[6] | ((word_address[5:0] >= 6'd1) & (word_address[5:0] <= 6'd6)));
-    assign core_request = {pwrite_q, word_address[6:0], pwdata_q[3:0]};
+    assign address_core = (word_address[9:7] == 3'd0) & (word_address[6] | ((word_address[5:0] >= 6'd1) & (word_address[5:0] <= 6'd7)));
+    assign core_request = {pwdata_bit8_q, pwrite_q, word_address[6:0], pwdata_q[3:0]};
 
     // access sequence
     reg [1:0] state_q;

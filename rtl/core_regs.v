@@ -3,9 +3,9 @@ module core_regs (
     input  wire        reset_n,
 
     input  wire        request_valid,
-    input  wire [11:0] request,
+    input  wire [12:0] request,
     output reg         response_valid,
-    output reg  [32:0] response,
+    output wire [32:0] response_word,
 
     output wire        bist_start_request,
     input  wire        bist_start_response,
@@ -22,6 +22,7 @@ module core_regs (
     input  wire        bist_pass,
     input  wire [15:0] bist_cycles,
     input  wire        engine_busy,
+    input  wire        unit_closed,
 
     output wire [5:0]  result_index,
     input  wire [8:0]  result_word
@@ -40,12 +41,15 @@ module core_regs (
     localparam INDEX_OUTSIDE_COUNT  = 7'd4;
     localparam INDEX_OVERFLOW_TILES = 7'd5;
     localparam INDEX_BIST_CYCLES    = 7'd6;
+    localparam INDEX_UNITS_DONE     = 7'd7;
 
     // request fields
     wire       request_write;
     wire [6:0] request_index;
     wire [3:0] request_data;
+    wire       request_clear_units;
 
+    assign request_clear_units = request[12];
     assign request_write = request[11];
     assign request_index = request[10:4];
     assign request_data = request[3:0];
@@ -65,6 +69,46 @@ module core_regs (
             clear_bits <= 3'd0;
         end else begin
             clear_bits <= clear_write ? request_data[3:1] : 3'd0;
+        end
+    end
+
+    // units closed
+    // only the low six bits add in the cycle of a count. The middle and upper parts take a carry
+    // at most every 64th count, and never in the cycle after a clear, so their increments and
+    // all-ones flags are prepared a cycle ahead. A count that meets a clear is kept
+    reg        units_clear_q;
+    reg [31:0] units_done_q;
+    reg [11:0] units_middle_plus_q;
+    reg        units_middle_full_q;
+    reg [13:0] units_upper_plus_q;
+    reg        units_upper_full_q;
+
+    always @(posedge clk) begin
+        if (!reset_n_q) begin
+            units_clear_q <= 1'b0;
+        end else begin
+            units_clear_q <= clear_write & request_clear_units;
+        end
+    end
+
+    always @(posedge clk) begin
+        units_middle_plus_q <= units_done_q[17:6] + 12'd1;
+        units_middle_full_q <= &units_done_q[17:6];
+        units_upper_plus_q <= units_done_q[31:18] + 14'd1;
+        units_upper_full_q <= &units_done_q[31:18];
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n_q) begin
+            units_done_q <= 32'd0;
+        end else if (units_clear_q) begin
+            units_done_q <= {31'd0, unit_closed};
+        end else if (unit_closed && (units_done_q[5:0] != 6'h3f)) begin
+            units_done_q[5:0] <= units_done_q[5:0] + 6'd1;
+        end else if (unit_closed && !units_middle_full_q) begin
+            units_done_q[17:0] <= {units_middle_plus_q, 6'd0};
+        end else if (unit_closed && !units_upper_full_q) begin
+            units_done_q <= {units_upper_plus_q, 18'd0};
         end
     end
 
@@ -173,6 +217,21 @@ module core_regs (
             response_valid <= 1'b0;
         end else begin
             response_valid <= (request_valid & ~bist_write) | bist_start_response;
+        end
+    end
+
+    // UNITS_DONE joins the read data after the response register, which keeps the read
+    // multiplexer of release 1.2, so a read of it returns the count of the cycle after the request
+    reg [32:0] response;
+    reg        units_read_q;
+
+    assign response_word = {response[32], response[31:0] | (units_read_q ? units_done_q : 32'd0)};
+
+    always @(posedge clk) begin
+        if (bist_start_response) begin
+            units_read_q <= 1'b0;
+        end else if (request_valid) begin
+            units_read_q <= ~request_write & (request_index == INDEX_UNITS_DONE);
         end
     end
 

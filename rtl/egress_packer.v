@@ -14,6 +14,8 @@ module egress_packer (
     output reg  [255:0] egr_data,
     output reg          egr_last,
 
+    output wire         unit_closed,
+
     output reg          busy
 );
 
@@ -243,6 +245,32 @@ module egress_packer (
         end else if (beat_load) begin
             spare_valid_q <= 1'b1;
             spare_last_q <= word_last;
+        end
+    end
+
+    // current tiles that leave, from the kind in each item's header beat
+    reg egress_open_q;
+    reg egress_current_q;
+    reg unit_closed_q;
+
+    wire egress_current_header;
+
+    assign egress_current_header = (egr_data[1:0] == 2'd2);
+    assign unit_closed = unit_closed_q;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            egress_open_q <= 1'b0;
+            egress_current_q <= 1'b0;
+            unit_closed_q <= 1'b0;
+        end else begin
+            if (beat_taken) begin
+                egress_open_q <= ~egr_last;
+            end
+            if (beat_taken && !egress_open_q) begin
+                egress_current_q <= egress_current_header;
+            end
+            unit_closed_q <= beat_taken & egr_last & (egress_open_q ? egress_current_q : egress_current_header);
         end
     end
 

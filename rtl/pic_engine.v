@@ -610,6 +610,7 @@ module pic_engine (
     );
 
     wire packer_busy;
+    wire unit_closed;
 
     egress_packer u_packer (
         .clk          (clk),
@@ -624,18 +625,19 @@ module pic_engine (
         .egr_ready    (egr_ready),
         .egr_data     (egr_data),
         .egr_last     (egr_last),
+        .unit_closed  (unit_closed),
         .busy         (packer_busy)
     );
 
     // registers and BIST
     wire        core_start;
-    wire [11:0] core_request;
+    wire [12:0] core_request;
     wire        core_busy;
     wire        core_done;
     wire        core_error;
     wire [32:0] core_response;
     wire        core_request_valid;
-    wire [11:0] core_request_word;
+    wire [12:0] core_request_word;
     wire        core_response_valid;
     wire [32:0] core_response_word;
 
@@ -659,7 +661,7 @@ module pic_engine (
     );
 
     cdc_handshake #(
-        .REQUEST_WIDTH  (12),
+        .REQUEST_WIDTH  (13),
         .RESPONSE_WIDTH (33)
     ) u_register_cdc (
         .src_clk            (pclk),
@@ -695,7 +697,7 @@ module pic_engine (
         .request_valid          (core_request_valid),
         .request                (core_request_word),
         .response_valid         (core_response_valid),
-        .response               (core_response_word),
+        .response_word          (core_response_word),
         .bist_start_request     (bist_start_request),
         .bist_start_response    (bist_start_response),
         .bist_start_refused     (bist_start_refused),
@@ -709,6 +711,7 @@ module pic_engine (
         .bist_pass              (bist_pass),
         .bist_cycles            (bist_cycles),
         .engine_busy            (engine_busy),
+        .unit_closed            (unit_closed),
         .result_index           (result_index),
         .result_word            (result_word)
     );

@@ -41,8 +41,10 @@ localparam logic [11:0] STATUS_CLEAR = 12'h00C;
 localparam logic [11:0] OUTSIDE_COUNT = 12'h010;
 localparam logic [11:0] OVERFLOW_TILES = 12'h014;
 localparam logic [11:0] BIST_CYCLES = 12'h018;
+localparam logic [11:0] UNITS_DONE = 12'h01C;
 localparam logic [11:0] BIST_RESULT = 12'h100;
-localparam logic [31:0] ID_VALUE = 32'h50494301;
+localparam logic [31:0] ID_VALUE = 32'h50494302;
+localparam logic [31:0] CLEAR_UNITS = 32'h00000100;
 
 // clocks
 real period_ns;
@@ -146,6 +148,10 @@ bit beat_block_end [0:MAX_BEATS-1];
 bit beat_field_start [0:MAX_BEATS-1];
 int beat_unit [0:MAX_BEATS-1];
 
+// units whose block leaves with 2 in bits 1:0 of its first payload word, the kind bits of a current tile
+bit unit_marked [0:255];
+int case_current_tiles;
+
 // items of the case, and the tile of each unit as the expected egress gives it (-1 for none, -2 for more
 // than one)
 int case_items;
@@ -163,7 +169,8 @@ bit egress_beat_first [0:MAX_BEATS-1];
 task automatic load_case();
     string path;
     int beat;
-    path = {plusarg_text("case_dir", "tests/cases"), "/", case_name};
+    // the cases of release 1.3 stand in the patched copy that the runs build from
+    path = {plusarg_text("case_dir", "build/eco1/source/tests/cases"), "/", case_name};
     for (int index = 0; index < 32; index++)
         counts[index] = 32'hffffffff;
     $readmemh({path, ".counts.hex"}, counts);
@@ -210,8 +217,11 @@ task automatic load_case();
         beat += length;
     end
 
-    for (int unit = 0; unit < 256; unit++)
+    for (int unit = 0; unit < 256; unit++) begin
         unit_tile[unit] = -1;
+        unit_marked[unit] = 1'b0;
+    end
+    case_current_tiles = 0;
     for (int tile = 0; tile < TILES; tile++) begin
         beat = tile_offset[tile];
         while (beat < tile_offset[tile] + tile_length[tile]) begin
@@ -225,6 +235,10 @@ task automatic load_case();
                 unit_tile[header[15:8]] = -2;
             records = header[23:16] + 1;
             length = header[1:0] == 2'd2 ? 65 : 1 + (records + 1) / 2;
+            if (header[1:0] == 2'd2)
+                case_current_tiles++;
+            else if (egress[beat + 1][1:0] == 2'd2)
+                unit_marked[header[15:8]] = 1'b1;
 
             // a header beat and the last beat of an odd block carry one tile word, the others two
             for (int index = 0; index < length && beat + index < MAX_BEATS; index++) begin
@@ -234,6 +248,9 @@ task automatic load_case();
             beat += length;
         end
     end
+    if (counts[27] != case_current_tiles)
+        report_error($sformatf("case %s gives UNITS_DONE %0d, but its egress holds %0d current tiles", case_name,
+            counts[27], case_current_tiles));
 endtask
 
 // engine state as the bench sees it
@@ -253,6 +270,11 @@ longint first_close_cycle;
 int watched_beat;
 longint watched_taken_cycle;
 
+// units that the sender may still open, or -1 for no limit, and the current tiles that have left since the
+// case was last started
+int unit_credits;
+int pass_closed;
+
 // blocks as they were taken and as they left, per unit and per tile
 int unit_blocks_in [0:255];
 longint block_in_cycle [0:255][0:31];
@@ -271,6 +293,7 @@ task automatic clear_traffic();
     first_close_cycle = -1;
     watched_beat = -1;
     watched_taken_cycle = -1;
+    pass_closed = 0;
     for (int unit = 0; unit < 256; unit++) begin
         unit_closed[unit] = 1'b0;
         unit_blocks_in[unit] = 0;
@@ -293,6 +316,12 @@ task automatic send_beats(input int first, input int last);
         if (gate < gate_count && gates[gate][39:8] == beat)
             while (!unit_closed[gates[gate][7:0]] && epoch == traffic_epoch)
                 next_cycle();
+        if (beat_field_start[beat]) begin
+            while (unit_credits == 0 && epoch == traffic_epoch)
+                next_cycle();
+            if (unit_credits > 0 && epoch == traffic_epoch)
+                unit_credits--;
+        end
         while (chance(ingress_gap_percent) && epoch == traffic_epoch) begin
             ing_valid = 1'b0;
             next_cycle();
@@ -315,6 +344,72 @@ task automatic send_beats(input int first, input int last);
         ing_last = 1'b0;
     end
 endtask
+
+// receiver state
+int tile_next [0:TILES-1];
+bit item_open;
+int item_tile;
+int item_left;
+int item_kind;
+int item_unit;
+int egress_taken;
+int current_group;
+int item_index;
+bit item_marked;
+
+task automatic drop_open_item();
+    item_open = 1'b0;
+endtask
+
+// UNITS_DONE as the bench sees it: the value that a reset or a resolved clear left, and the times of the
+// current tiles whose last beat was taken since
+int units_base;
+realtime units_times [$];
+realtime core_reset_end;
+
+task automatic units_restart(input int value);
+    units_base = value;
+    units_times.delete();
+endtask
+
+function automatic int units_expected();
+    return units_base + units_times.size();
+endfunction
+
+function automatic int units_before(input realtime moment);
+    int count;
+    count = units_base;
+    foreach (units_times[index])
+        if (units_times[index] < moment)
+            count++;
+    return count;
+endfunction
+
+// egress stepping: with step_on, a beat is taken only once it has been seen held, so that a test can
+// stop the stream at a chosen beat. A stop names the kind of the item, the beat within it (-1 for its
+// last) and, for a block, whether its first payload word has 2 in bits 1:0.
+bit step_on;
+bit step_pause;
+int step_ready_percent;
+int step_stop_kind;
+int step_stop_beat;
+bit step_stop_marked;
+bit step_held;
+int step_release;
+
+function automatic bit step_stop_here(input logic [256:0] beat);
+    int kind;
+    int index;
+    bit marked;
+    if (step_pause)
+        return 1'b1;
+    kind = item_open ? item_kind : beat[1:0];
+    index = item_open ? item_index : 0;
+    marked = item_open && (item_index == 1 ? beat[1:0] == 2'd2 : item_marked);
+    if (kind != step_stop_kind || (step_stop_marked && !marked))
+        return 1'b0;
+    return step_stop_beat < 0 ? beat[256] : index == step_stop_beat;
+endfunction
 
 // reset windows: ing_ready and egr_valid are low from the third rising edge after rst_n falls until the
 // third after it rises, and a held egress beat stays offered until then
@@ -351,8 +446,10 @@ always @(posedge clk) begin
         assert (!ing_ready)
         else break_rule(RULE_READY_RATE, $sformatf("ing_ready is high in the cycle after payload beat %0d was taken", payload_beat));
     payload_pending = 1'b0;
-    if (!rst_n && low_edges == 4)
+    if (!rst_n && low_edges == 4) begin
         drop_open_item();
+        units_restart(0);
+    end
 
     if (ready_mark >= 0 && first_ready_after_mark < 0 && ing_ready)
         first_ready_after_mark = now_cycle();
@@ -377,23 +474,23 @@ always @(posedge clk) begin
     previous_valid = egr_valid;
     previous_ready = egr_ready;
     previous_beat = {egr_last, egr_data};
-    egr_ready <= !egress_hold && chance(egress_ready_percent);
+    if (!step_on)
+        egr_ready <= !egress_hold && chance(egress_ready_percent);
+    else if (!(egr_valid && !egr_ready && stream_watch && !must_be_low))
+        egr_ready <= 1'b0;
+    else if (!step_stop_here({egr_last, egr_data}))
+        egr_ready <= chance(step_ready_percent);
+    else if (step_release > 0) begin
+        step_release--;
+        step_held = 1'b0;
+        egr_ready <= 1'b1;
+    end else begin
+        step_held = 1'b1;
+        egr_ready <= 1'b0;
+    end
 end
 
 // receiver: items per tile, in the order the model gives for that tile
-int tile_next [0:TILES-1];
-bit item_open;
-int item_tile;
-int item_left;
-int item_kind;
-int item_unit;
-int egress_taken;
-int current_group;
-
-task automatic drop_open_item();
-    item_open = 1'b0;
-endtask
-
 task automatic take_egress_beat(input logic [256:0] beat);
     int index;
     egress_taken++;
@@ -405,6 +502,8 @@ task automatic take_egress_beat(input logic [256:0] beat);
         item_left = item_kind == 1 ? 1 + (beat[23:16] + 2) / 2 : item_kind == 2 ? 65 : 1;
         item_open = 1'b1;
         current_group = 0;
+        item_index = 0;
+        item_marked = 1'b0;
         if (item_kind != 1 && item_kind != 2)
             report_error($sformatf("egress header of kind %0d", item_kind));
         if (item_kind == 1 && tile_blocks[item_tile] < MAX_TILE_BLOCKS) begin
@@ -427,10 +526,15 @@ task automatic take_egress_beat(input logic [256:0] beat);
                 tile_next[item_tile], beat[256], beat[255:0], egress[index][256], egress[index][255:0]));
         tile_next[item_tile]++;
     end
+    if (item_index == 1)
+        item_marked = beat[1:0] == 2'd2;
+    item_index++;
     item_left--;
     if (item_left == 0) begin
         item_open = 1'b0;
         if (item_kind == 2) begin
+            units_times.push_back($realtime);
+            pass_closed++;
             unit_closed[item_unit] = 1'b1;
             if (first_close_cycle < 0)
                 first_close_cycle = now_cycle();
@@ -611,13 +715,46 @@ task automatic expect_write(input logic [11:0] address, input logic [31:0] value
         report_error($sformatf("write of %h to %h gave pslverr %b, expected %b", value, address, error, expected_error));
 endtask
 
+// an access starts at the edge of pclk that samples apb_psel high and ends at the one that samples apb_pready
+// high. A UNITS_DONE read holds every current tile whose last beat was taken before it started and none
+// taken after it ended. A read that a core reset overlaps is not judged.
+always @(posedge rst_n)
+    core_reset_end = $realtime;
+
+function automatic realtime access_start();
+    return apb_started + 0.9 * pclk_ns;
+endfunction
+
+function automatic realtime access_end();
+    return apb_finished - 0.1 * pclk_ns;
+endfunction
+
+task automatic check_units_read(input logic [31:0] value, input bit error, input string where);
+    int least;
+    int most;
+    if (!rst_n || core_reset_end > access_start())
+        return;
+    least = units_before(access_start());
+    most = units_before(access_end() + 0.001);
+    if (error || value < least || value > most)
+        report_error($sformatf("UNITS_DONE %s read %0d with pslverr %b, expected %0d to %0d", where, value, error,
+            least, most));
+endtask
+
+task automatic expect_units(input string where);
+    logic [31:0] value;
+    bit error;
+    apb_read(UNITS_DONE, value, error);
+    check_units_read(value, error, where);
+endtask
+
 // register reads beside the streams, judged only where timing cannot change the answer
 bit background_on;
 bit background_running;
 
 task automatic background_apb();
     logic [11:0] unlisted [0:3];
-    unlisted[0] = 12'h01C;
+    unlisted[0] = 12'h020;
     unlisted[1] = 12'h0FC;
     unlisted[2] = 12'h200;
     unlisted[3] = 12'hFFC;
@@ -627,7 +764,12 @@ task automatic background_apb();
         bit error;
         bit completed;
         bit open_before;
-        case (random_below(4))
+        case (random_below(5))
+            4: begin
+                apb_master::transfer(1'b0, UNITS_DONE, 32'd0, value, error, completed);
+                if (completed)
+                    check_units_read(value, error, "beside the streams");
+            end
             0: begin
                 apb_master::transfer(1'b0, ID, 32'd0, value, error, completed);
                 if (completed && (error || value !== ID_VALUE))
@@ -690,6 +832,14 @@ task automatic check_end_registers();
     expect_read(OUTSIDE_COUNT, counts[3], 32'hffffffff);
     expect_read(OVERFLOW_TILES, counts[5], 32'h000000ff);
     expect_read(ID, ID_VALUE, 32'hffffffff);
+    expect_units("at the end of the run");
+endtask
+
+// a run that sent the whole case once since the last reset must have seen every current tile of the model
+task automatic expect_case_units();
+    if (units_expected() != counts[27])
+        report_error($sformatf("%0d current tiles left since the reset, the model gives %0d", units_expected(),
+            counts[27]));
 endtask
 
 // resets
@@ -941,6 +1091,7 @@ task automatic test_workload();
     run_case(300000);
     stop_background();
     check_end_registers();
+    expect_case_units();
     print_throughput();
     print_rate();
 endtask
@@ -950,6 +1101,7 @@ task automatic test_traffic();
     run_case(300000);
     stop_background();
     check_end_registers();
+    expect_case_units();
     print_rate();
 endtask
 
@@ -985,6 +1137,7 @@ task automatic test_egress_hold();
             last_egress_cycle - drain_start, drain_words, drain_items, drain_bound));
     stop_background();
     check_end_registers();
+    expect_case_units();
 endtask
 
 // DR-16: a ninth field tile sent after the last blocks of eight open units waits with field_waiting set, and
@@ -1066,6 +1219,7 @@ task automatic test_ninth();
     watch_waiting_field();
     wait_egress(200000);
     check_end_registers();
+    expect_case_units();
 endtask
 
 // framing errors, then the register map, with each sticky bit cleared on its own
@@ -1075,30 +1229,41 @@ task automatic test_framing();
     bit error;
     run_case(200000);
     check_end_registers();
+    expect_case_units();
     sticky = {28'd0, counts[3] != 0, counts[6] != 0, counts[5] != 0, 1'b0};
 
     expect_write(STATUS_CLEAR, 32'h4, 1'b0);
     sticky[2] = 1'b0;
-    expect_read(STATUS, sticky, 32'h0000000e);
+    expect_read(STATUS, sticky, 32'h0000010e);
     expect_read(OUTSIDE_COUNT, counts[3], 32'hffffffff);
+    expect_read(UNITS_DONE, counts[27], 32'hffffffff);
 
     // overflow alone, which leaves OVERFLOW_TILES as it is
     expect_write(STATUS_CLEAR, 32'h2, 1'b0);
     sticky[1] = 1'b0;
-    expect_read(STATUS, sticky, 32'h0000000e);
+    expect_read(STATUS, sticky, 32'h0000010e);
     expect_read(OUTSIDE_COUNT, counts[3], 32'hffffffff);
     expect_read(OVERFLOW_TILES, counts[5], 32'hffffffff);
 
-    // bits without a sticky flag behind them change nothing
-    expect_write(STATUS_CLEAR, 32'hfffffff1, 1'b0);
-    expect_read(STATUS, sticky, 32'h0000000e);
+    // bits without a flag behind them change nothing, and UNITS_DONE is read-only
+    expect_write(STATUS_CLEAR, 32'hfffffef1, 1'b0);
+    expect_write(UNITS_DONE, 32'hffffffff, 1'b0);
+    expect_read(STATUS, sticky, 32'h0000010e);
+    expect_read(OUTSIDE_COUNT, counts[3], 32'hffffffff);
+    expect_read(UNITS_DONE, counts[27], 32'hffffffff);
+
+    // bit 8 alone clears UNITS_DONE and leaves outside_seen with its count
+    expect_write(STATUS_CLEAR, CLEAR_UNITS, 1'b0);
+    units_restart(0);
+    expect_read(UNITS_DONE, 32'd0, 32'hffffffff);
+    expect_read(STATUS, sticky, 32'h0000010e);
     expect_read(OUTSIDE_COUNT, counts[3], 32'hffffffff);
 
     expect_write(STATUS_CLEAR, 32'h8, 1'b0);
     expect_read(STATUS, 32'd0, 32'h0000000e);
     expect_read(OUTSIDE_COUNT, 32'd0, 32'hffffffff);
     expect_read(OVERFLOW_TILES, counts[5], 32'hffffffff);
-    expect_read(12'h01C, 32'd0, 32'hffffffff);
+    expect_read(12'h020, 32'd0, 32'hffffffff);
     expect_read(12'h200, 32'd0, 32'hffffffff);
     expect_read(12'hFFC, 32'd0, 32'hffffffff);
     expect_write(12'h020, 32'hffffffff, 1'b0);
@@ -1361,9 +1526,10 @@ bit restarted;
 
 task automatic mid_traffic_core_reset(input real phase, input bit with_apb);
     start_case(0, ingress_beats);
-    while (egress_taken < counts[1] / 2)
+    while (egress_taken < counts[1] / 2 || units_expected() == 0)
         next_cycle();
     hold_egress_beat();
+    expect_units("with an egress beat held before rst_n");
 
     // a new work unit is offered in the first cycle after rst_n rises
     restarted = 1'b0;
@@ -1428,6 +1594,7 @@ task automatic sweep_core_reset(input bit core, input bit apb);
         repeat (10) next_pclk();
         expect_read(STATUS, {25'd0, bist_done_expected && bist_pass_expected, bist_done_expected, 5'd0}, 32'h000000ff);
         expect_read(ID, ID_VALUE, 32'hffffffff);
+        expect_units($sformatf("after a reset %0d cycles into a STATUS read", offset));
     end
     if (core && !apb)
         $display("core accesses with rst_n asserted in flight: %0d refused, %0d completed with data within %0.0f ns",
@@ -1485,8 +1652,10 @@ task automatic test_reset_core();
     if (!completed || (error && value !== 32'd0))
         report_error($sformatf("core read after rst_n: completed %b pslverr %b data %h", completed, error, value));
     apb_gap_max = 3;
+    expect_units("after rst_n in mid-traffic");
     wait_egress(300000);
     check_end_registers();
+    expect_case_units();
     sweep_core_reset(1'b1, 1'b0);
 endtask
 
@@ -1510,11 +1679,13 @@ task automatic test_reset_apb();
     expect_read(ID, ID_VALUE, 32'hffffffff);
     stop_background();
     apb_gap_max = 3;
+    expect_units("after presetn in mid-traffic");
     apb_read(STATUS, value, error);
     if (error || !value[7])
         report_error($sformatf("STATUS %h with pslverr %b after presetn, with units open", value, error));
     wait_egress(300000);
     check_end_registers();
+    expect_case_units();
 
     // a BIST start accepted before presetn still runs
     expect_write(BIST_CTRL, 32'd1, 1'b0);
@@ -1617,8 +1788,10 @@ task automatic test_reset_both();
     if (!completed || error || value !== ID_VALUE)
         report_error($sformatf("ID read after both resets: completed %b pslverr %b data %h", completed, error, value));
     apb_gap_max = 3;
+    expect_units("after both resets in mid-traffic");
     wait_egress(300000);
     check_end_registers();
+    expect_case_units();
     sweep_core_reset(1'b1, 1'b1);
 
     // scan mode passes the raw resets around their synchronizers. It ends while they are held, and the
@@ -1638,6 +1811,428 @@ task automatic test_reset_both();
     wait_egress(300000);
     check_end_registers();
     test_reset_bypass();
+endtask
+
+// the case one unit at a time: each credit lets the sender open one more unit, and the case starts again
+// once every unit of the last pass has left
+int units_given;
+
+task automatic give_unit();
+    if (units_given >= counts[4]) begin
+        wait_egress(100000);
+        start_case(0, ingress_beats);
+        units_given = 0;
+    end
+    unit_credits++;
+    units_given++;
+endtask
+
+task automatic start_metered();
+    unit_credits = 0;
+    units_given = 0;
+    start_case(0, ingress_beats);
+endtask
+
+task automatic wait_units(input int count);
+    int waited;
+    waited = 0;
+    while (units_expected() < count && waited < 20000) begin
+        next_cycle();
+        waited++;
+    end
+    if (units_expected() < count)
+        report_error($sformatf("only %0d of %0d current tiles left", units_expected(), count));
+endtask
+
+// the given units leave with egr_ready at random, and the sender then stops
+task automatic finish_units();
+    int waited;
+    step_on = 1'b0;
+    step_pause = 1'b0;
+    unit_credits = 0;
+    waited = 0;
+    while (pass_closed < units_given && waited < 20000) begin
+        next_cycle();
+        waited++;
+    end
+    if (pass_closed < units_given)
+        report_error($sformatf("only %0d of the %0d units given have left", pass_closed, units_given));
+endtask
+
+task automatic step_wait(input int kind, input int beat, input bit marked, input string what);
+    int waited;
+    step_stop_kind = kind;
+    step_stop_beat = beat;
+    step_stop_marked = marked;
+    step_pause = 1'b0;
+    step_held = 1'b0;
+    waited = 0;
+    while (!step_held && waited < 20000) begin
+        next_cycle();
+        waited++;
+    end
+    if (!step_held)
+        report_error({"the egress never stopped at ", what});
+endtask
+
+// the held beat goes at the next edge
+task automatic step_take();
+    int taken;
+    taken = egress_taken;
+    step_release = 1;
+    while (egress_taken == taken)
+        next_cycle();
+    step_stop_kind = -1;
+endtask
+
+// release the held beat a number of clk cycles after apb_psel next rises
+task automatic release_into_access(input int offset);
+    fork
+        begin
+            while (!apb_psel)
+                next_cycle();
+            repeat (offset) next_cycle();
+            step_release = 1;
+        end
+    join_none
+endtask
+
+task automatic wait_released(input int counted);
+    while (units_times.size() == counted)
+        next_cycle();
+    step_stop_kind = -1;
+endtask
+
+// DR-30, DR-31: UNITS_DONE at the beats of each item, one unit at a time, with egr_ready at random between
+// the stops. The egress stops at a beat of each current tile before its last, at its last, and at the last
+// beat of each block whose first payload word has 2 in bits 1:0. The last beat of each current tile goes at
+// a later point of a UNITS_DONE read, so that the reads fall before, inside and after it.
+task automatic test_units();
+    int units [$];
+    int early [0:3];
+    int positions [0:2];
+    logic [31:0] value;
+    bit error;
+    early = '{0, 1, 37, 63};
+    positions = '{0, 0, 0};
+    for (int item = 0; item < case_items; item++)
+        if (case_item_kind[item] == 0)
+            units.push_back(case_item_unit[item]);
+    step_on = 1'b1;
+    step_ready_percent = 60;
+    start_metered();
+    expect_units("before any unit");
+    foreach (units[index]) begin
+        int counted;
+        int offset;
+        give_unit();
+        if (unit_marked[units[index]]) begin
+            step_wait(1, -1, 1'b1, $sformatf("the last beat of the marked block of unit %0h", units[index]));
+            expect_units("with the last beat of a marked block held");
+            step_pause = 1'b1;
+            step_take();
+            expect_units("after a marked block left");
+        end
+        step_wait(2, early[index % 4], 1'b0, $sformatf("beat %0d of a current tile", early[index % 4]));
+        expect_units($sformatf("with beat %0d of a current tile held", early[index % 4]));
+        step_wait(2, -1, 1'b0, "the last beat of a current tile");
+        repeat (random_below(20)) next_cycle();
+        expect_units("with the last beat of a current tile held");
+
+        counted = units_times.size();
+        offset = 7 * index;
+        step_pause = 1'b1;
+        release_into_access(offset);
+        apb_read(UNITS_DONE, value, error);
+        check_units_read(value, error, $sformatf("with the last beat released %0d cycles after apb_psel", offset));
+        wait_released(counted);
+        if (units_times[$] < access_start())
+            positions[0]++;
+        else if (units_times[$] > access_end())
+            positions[2]++;
+        else
+            positions[1]++;
+        expect_units("after the last beat of a current tile left");
+        step_pause = 1'b0;
+    end
+    $display("UNITS_DONE reads against the last beat of a current tile: %0d taken before the read, %0d during it, %0d after it",
+        positions[0], positions[1], positions[2]);
+    if (positions[0] == 0 || positions[1] == 0 || positions[2] == 0)
+        report_error("the last beats did not fall before, inside and after the reads");
+
+    // rst_n cuts a current tile short. It is not counted, and the first beat after the reset is a header.
+    give_unit();
+    step_wait(2, 20, 1'b0, "beat 20 of a current tile");
+    expect_units("with a current tile held halfway");
+    step_on = 1'b0;
+    egress_hold = 1'b1;
+    pulse_resets(1'b1, 1'b0, 0.37);
+    egress_hold = 1'b0;
+    repeat (20) next_pclk();
+    expect_units("after rst_n cut a current tile short");
+
+    // five passes with egr_ready at random, so that the count carries into bit 6
+    unit_credits = -1;
+    egress_ready_percent = 70;
+    for (int pass = 0; pass < 5; pass++) begin
+        start_case(0, ingress_beats);
+        wait_egress(100000);
+    end
+    if (units_expected() != 5 * counts[27])
+        report_error($sformatf("%0d current tiles left in five passes of the case, the model gives %0d each",
+            units_expected(), counts[27]));
+    check_end_registers();
+endtask
+
+// DR-32: a clear of UNITS_DONE against the last beat of a current tile, released at each clk cycle from before
+// the clear starts until after it ends. A clear removes a count taken before it started and keeps one taken
+// after it ended, and the sweep must see both outcomes of a last beat taken during the clear.
+task automatic test_units_clear();
+    int clear_cycles;
+    int outcomes [0:3];
+    bit ahead;
+    logic [31:0] value;
+    bit error;
+    outcomes = '{0, 0, 0, 0};
+    step_on = 1'b1;
+    step_ready_percent = 80;
+    start_metered();
+
+    // a clear on an idle engine
+    give_unit();
+    wait_units(1);
+    repeat (200) next_cycle();
+    expect_units("before a clear on an idle engine");
+    expect_write(STATUS_CLEAR, CLEAR_UNITS, 1'b0);
+    clear_cycles = int'((access_end() - access_start()) / period_ns);
+    units_restart(0);
+    expect_units("after a clear on an idle engine");
+
+    ahead = 1'b0;
+    for (int offset = 0; offset < clear_cycles + 12; offset++) begin
+        realtime start;
+        realtime finish;
+        realtime moment;
+        int counted;
+        if (!ahead)
+            give_unit();
+        step_wait(2, -1, 1'b0, "the last beat of a current tile");
+        ahead = units_given < counts[4];
+        if (ahead)
+            give_unit();
+
+        counted = units_times.size();
+        step_pause = 1'b1;
+        release_into_access(offset);
+        apb_write(STATUS_CLEAR, CLEAR_UNITS, error);
+        start = access_start();
+        finish = access_end();
+        if (error)
+            report_error("a clear of UNITS_DONE set pslverr");
+        wait_released(counted);
+        moment = units_times[$];
+        apb_read(UNITS_DONE, value, error);
+        if (error || value > 1 || (moment < start && value != 0) || (moment > finish && value != 1))
+            report_error($sformatf("UNITS_DONE read %0d with pslverr %b after a clear from %0.3f to %0.3f ns and a last beat at %0.3f ns",
+                value, error, start, finish, moment));
+        outcomes[moment < start ? 0 : moment > finish ? 3 : value == 0 ? 1 : 2]++;
+        units_restart(value == 0 ? 0 : 1);
+        step_pause = 1'b0;
+    end
+    $display("clears of UNITS_DONE against a last beat at %0d points: %0d taken before the clear, %0d during it and removed, %0d during it and kept, %0d after it",
+        clear_cycles + 12, outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+    if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0 || outcomes[3] == 0)
+        report_error("the sweep of a clear against a last beat did not reach both outcomes inside the clear");
+    finish_units();
+    check_end_registers();
+endtask
+
+// UNITS_DONE around each reset, with a clear in the first cycle after each reset ends, and a read and a clear
+// while rst_n is asserted
+task automatic test_units_reset();
+    int gap;
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    realtime fall;
+    gap = apb_gap_max;
+    start_metered();
+    give_unit();
+    give_unit();
+    wait_units(2);
+
+    // presetn alone leaves the count, and a clear in the first cycle after it acts
+    pulse_resets(1'b0, 1'b1, 0.37);
+    apb_gap_max = 0;
+    expect_units("in the first cycle after presetn");
+    pulse_resets(1'b0, 1'b1, 0.61);
+    expect_write(STATUS_CLEAR, CLEAR_UNITS, 1'b0);
+    units_restart(0);
+    apb_gap_max = gap;
+    expect_units("after a clear in the first cycle after presetn");
+
+    // a last beat taken while presetn is asserted is counted
+    give_unit();
+    step_on = 1'b1;
+    step_ready_percent = 80;
+    step_wait(2, -1, 1'b0, "the last beat of a current tile");
+    fork
+        begin
+            wait (!presetn);
+            repeat (20) next_cycle();
+            step_release = 1;
+        end
+    join_none
+    pulse_resets(1'b0, 1'b1, 0.37);
+    step_on = 1'b0;
+    if (units_expected() != 1)
+        report_error("the last beat of a current tile was not taken while presetn was asserted");
+    expect_units("after a last beat taken while presetn was asserted");
+
+    // rst_n alone, held until a read and a clear of UNITS_DONE have completed inside it
+    give_unit();
+    wait_units(2);
+    @(posedge clk);
+    #(0.37 * period_ns);
+    rst_n = 1'b0;
+    on_core_reset();
+    fall = $realtime;
+    #(RESET_NOTICE_NS);
+    apb_master::transfer(1'b0, UNITS_DONE, 32'd0, value, error, completed);
+    if (!completed || !error || value !== 32'd0)
+        report_error($sformatf("UNITS_DONE read while rst_n is asserted: completed %b pslverr %b data %h", completed,
+            error, value));
+    apb_master::transfer(1'b1, STATUS_CLEAR, CLEAR_UNITS, value, error, completed);
+    if (!completed || !error)
+        report_error($sformatf("clear of UNITS_DONE while rst_n is asserted: completed %b pslverr %b", completed, error));
+    while ($realtime < fall + RESET_CYCLES * period_ns)
+        next_cycle();
+    #(0.27 * period_ns);
+    rst_n = 1'b1;
+    apb_gap_max = 0;
+    apb_master::transfer(1'b1, STATUS_CLEAR, CLEAR_UNITS, value, error, completed);
+    if (!completed)
+        report_error("a clear of UNITS_DONE in the first cycle after rst_n did not complete");
+    apb_gap_max = gap;
+    expect_units("after rst_n with a read and a clear inside it");
+
+    // both resets, then rst_n alone, at their minimum lengths, each with a clear in the first cycle after it,
+    // and the count starts again from the first current tile after them
+    for (int both = 1; both >= 0; both--) begin
+        next_cycle();
+        start_metered();
+        give_unit();
+        wait_units(1);
+        expect_units("before the resets");
+        pulse_resets(1'b1, both, 0.37);
+        apb_gap_max = 0;
+        apb_master::transfer(1'b1, STATUS_CLEAR, CLEAR_UNITS, value, error, completed);
+        if (!completed)
+            report_error("a clear of UNITS_DONE in the first cycle after the resets did not complete");
+        apb_gap_max = gap;
+        expect_units(both ? "after both resets" : "after rst_n");
+    end
+    next_cycle();
+    start_metered();
+    give_unit();
+    wait_units(1);
+    finish_units();
+    check_end_registers();
+endtask
+
+// DR-33: presetn in each clk cycle of a clear of UNITS_DONE. A clear that completed before presetn has acted,
+// one that presetn abandons may or may not, and the count is otherwise left as it was.
+task automatic test_reset_apb_clear();
+    realtime length;
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    int acted;
+    int kept;
+    acted = 0;
+    kept = 0;
+    start_metered();
+    give_unit();
+    wait_units(1);
+    apb_master::transfer(1'b1, STATUS_CLEAR, CLEAR_UNITS, value, error, completed);
+    if (!completed || error)
+        report_error($sformatf("clear of UNITS_DONE: completed %b pslverr %b", completed, error));
+    length = apb_finished - apb_started;
+    units_restart(0);
+    for (int offset = 0; offset < int'(length / period_ns) + 4; offset++) begin
+        int count;
+        if (units_expected() == 0) begin
+            give_unit();
+            wait_units(1);
+        end
+        count = units_expected();
+        reset_done = 1'b0;
+        fork
+            begin
+                while (!apb_psel)
+                    next_cycle();
+                #(offset * period_ns + 0.37);
+                pulse_resets(1'b0, 1'b1, 0.37);
+                reset_done = 1'b1;
+            end
+        join_none
+        apb_master::transfer(1'b1, STATUS_CLEAR, CLEAR_UNITS, value, error, completed);
+        wait (reset_done);
+        if (completed && error)
+            report_error($sformatf("clear of UNITS_DONE with presetn %0d cycles after apb_psel completed with pslverr",
+                offset));
+        repeat (10) next_pclk();
+        apb_read(UNITS_DONE, value, error);
+        if (error || (value !== 32'd0 && value !== count) || (completed && value !== 32'd0))
+            report_error($sformatf("UNITS_DONE read %0d with pslverr %b after a clear that presetn met %0d cycles after apb_psel, completed %b, from %0d",
+                value, error, offset, completed, count));
+        if (value == 0)
+            acted++;
+        else
+            kept++;
+        units_restart(value == 0 ? 0 : count);
+    end
+    $display("presetn across %0d clears of UNITS_DONE: %0d acted, %0d left the count", int'(length / period_ns) + 4,
+        acted, kept);
+    if (acted == 0 || kept == 0)
+        report_error("the sweep of presetn across a clear did not reach both outcomes");
+    finish_units();
+    check_end_registers();
+endtask
+
+task automatic run_test(input string name);
+    case (name)
+        "workload": test_workload();
+        "traffic": test_traffic();
+        "egress_hold": test_egress_hold();
+        "ninth": test_ninth();
+        "framing": test_framing();
+        "bist": test_bist();
+        "bist_busy": test_bist_busy();
+        "reset_core": test_reset_core();
+        "reset_apb": test_reset_apb();
+        "reset_apb_clear": test_reset_apb_clear();
+        "reset_both": test_reset_both();
+        "reset_bypass": test_reset_bypass();
+        "units": test_units();
+        "units_clear": test_units_clear();
+        "units_reset": test_units_reset();
+        default: report_error({"unknown test ", name});
+    endcase
+endtask
+
+string tests [$];
+string cases [$];
+
+task automatic split_list(input string text, ref string parts [$]);
+    int first;
+    parts.delete();
+    first = 0;
+    for (int place = 0; place <= text.len(); place++)
+        if (place == text.len() || text[place] == ",") begin
+            parts.push_back(text.substr(first, place - 1));
+            first = place + 1;
+        end
 endtask
 
 // watchdog
@@ -1709,40 +2304,59 @@ initial begin
     bist_pass_expected = 1'b0;
     for (int tile = 0; tile < TILES; tile++)
         tile_next[tile] = 0;
-    test_name = plusarg_text("test", "workload");
-    case_name = plusarg_text("case", "top_workload");
+    item_index = 0;
+    item_marked = 1'b0;
+    unit_credits = -1;
+    pass_closed = 0;
+    units_given = 0;
+    units_base = 0;
+    units_times.delete();
+    core_reset_end = 0.0;
+    step_on = 1'b0;
+    step_pause = 1'b0;
+    step_ready_percent = 100;
+    step_stop_kind = -1;
+    step_stop_beat = -1;
+    step_stop_marked = 1'b0;
+    step_held = 1'b0;
+    step_release = 0;
     stuck_text = plusarg_text("stuck_macro", "");
     stuck_address = plusarg_number("stuck_addr", 0);
     map_stuck_macros();
     ingress_gap_percent = plusarg_number("gap_percent", 0);
-    egress_ready_percent = plusarg_number("ready_percent", 100);
-    apb_gap_max = plusarg_number("apb_gap", 3);
-    load_case();
-    clear_traffic();
-    $display("pic_engine_tb: test %s, case %s, %0d ingress beats", test_name, case_name, ingress_beats);
 
-    // both resets at their minimum lengths from whatever state the design starts in
-    hold_resets(1'b1, 1'b1);
-    stream_watch = 1'b1;
-    repeat (8) next_cycle();
-    phase_watch = 1'b1;
-    repeat (4) next_pclk();
-    expect_read(ID, ID_VALUE, 32'hffffffff);
+    // tests listed with commas run in turn, each after both resets, and each takes the case in the same place
+    // of the case list, or else its last
+    split_list(plusarg_text("test", "workload"), tests);
+    split_list(plusarg_text("case", "top_workload"), cases);
+    foreach (tests[index]) begin
+        test_name = tests[index];
+        case_name = cases[index < cases.size() ? index : cases.size() - 1];
+        egress_ready_percent = plusarg_number("ready_percent", 100);
+        apb_gap_max = plusarg_number("apb_gap", 3);
+        egress_hold = 1'b0;
+        step_on = 1'b0;
+        unit_credits = -1;
+        test_mode = 1'b0;
+        load_case();
+        clear_traffic();
+        $display("pic_engine_tb: test %s, case %s, %0d ingress beats", test_name, case_name, ingress_beats);
 
-    case (test_name)
-        "workload": test_workload();
-        "traffic": test_traffic();
-        "egress_hold": test_egress_hold();
-        "ninth": test_ninth();
-        "framing": test_framing();
-        "bist": test_bist();
-        "bist_busy": test_bist_busy();
-        "reset_core": test_reset_core();
-        "reset_apb": test_reset_apb();
-        "reset_both": test_reset_both();
-        "reset_bypass": test_reset_bypass();
-        default: report_error({"unknown test ", test_name});
-    endcase
+        // both resets at their minimum lengths, the first from whatever state the design starts in
+        if (index == 0) begin
+            hold_resets(1'b1, 1'b1);
+            stream_watch = 1'b1;
+            repeat (8) next_cycle();
+            phase_watch = 1'b1;
+        end else begin
+            pulse_resets(1'b1, 1'b1, 0.37);
+            repeat (8) next_cycle();
+        end
+        repeat (4) next_pclk();
+        expect_read(ID, ID_VALUE, 32'hffffffff);
+        expect_units("after both resets");
+        run_test(test_name);
+    end
     repeat (10) next_cycle();
     finish_bench();
 end

@@ -27,6 +27,13 @@ with an empty `build/` rebuilt the tile, the frozen engine and the ECO to GDS an
 engine and the units proof passing; `6069a03` adds the record that this run wrote. The table gives the ECO'd
 engine's figures from that run. `signoff/pending` is empty.
 
+Since release 1.3 the sources on main hold its function: the patch is in `rtl/`, its bench, model and cases
+in `tb/`, `model/` and `tests/cases/`, and its units proof runs as `make proof`. The ECO's configuration,
+patches and make stage have left main, since their start, release 1.2's engine, no longer builds from it, and
+the ECO's scripts in `flow/eco/` stay for later changes in metal. Release 1.3 is rebuilt from its own commit:
+check out `6069a03` into an empty folder and run `make release` (or `make eco1-handoff` for its hand-off views
+alone).
+
 Release 1.2 (`c296e04`) stays signed off as it was: make still rebuilds its database, and its configuration
 passed again in the same run. It took back the power and the hold cells that the first closure left: each
 collar gates its macro's clock by the port's access, so the tile draws 58.9 mW at the workload against 81.5
