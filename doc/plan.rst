@@ -657,6 +657,248 @@ scan shift      1                1                   both 100 MHz, in phase     
 
 In scan use ``test_mode`` drives the test enable of the clock gates and bypasses the reset synchronizers.
 
+Spare cells and metal revision
+------------------------------
+
+From release 1.4 both levels carry spare cells, so that a later change can be made in metal alone with every
+cell of the base layers where it was. The low byte of ``ID`` is set by cells that such a change can rewire.
+The figures of this section come from release 1.3's layouts at commit ``6069a03`` (the final DEF of each
+level, and the slow-corner SPEF and the power table of the tile's sign-off run), from the kit's SS Liberty
+(0.63 V, 100 C) and TT Liberty, and from the platform's wire RC. Figures marked as estimates have not been
+measured on a layout with spares.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spares stand in groups on a grid over each level's standard-cell area. A group contains the cells listed
+in ``flow/push_tile/spares.json`` or ``flow/pic_engine/spares.json`` and one ``TIEHIx1`` and one ``TIELOx1`` of
+its own. Every input of the group is tied to the group's tie-low net and every output is left without a net.
+The tie-high's output also stays open until a change needs a constant one.
+
+=================  ====================================================
+object             name
+=================  ====================================================
+spare cell         ``spare_<GG>_<name>_<k>``
+tie cells          ``spare_<GG>_tie_high``, ``spare_<GG>_tie_low``
+tie-low net        ``spare_<GG>_low``
+=================  ====================================================
+
+``GG`` is the group's index in two digits from 00, ``name`` is the cell's name in ``spares.json`` and ``k``
+counts that cell's copies in the group from 0. Besides the mix, ``spares.json`` holds the grid pitch
+(``pitch_um``), the largest allowed distance from any register of the level to its nearest group
+(``register_distance_um``), the tie masters and the group count (``groups``), which the placement run fills in.
+
+The mix follows the functions of each level's own logic. The final DEF of release 1.3 was counted by master,
+leaving out fill, decap, taps, tie cells, the clock tree (its buffers and the ``ICG`` gates), hold buffers,
+repair and port buffers and the scan lockup latch. That leaves 22,975 logic cells in the tile and 31,546 in
+the top. The share in the table is that of the logic cells whose function, the master without its drive
+strength and threshold voltage, the spare provides. Every spare is an RVT cell (``_ASAP7_75t_R``), the
+threshold of most cells at both levels.
+
+==============  ============  ==========  ==========  ==========  ==========
+name            master        tile count  tile share  top count   top share
+==============  ============  ==========  ==========  ==========  ==========
+``register``    ``SDFHx1``    1           23.1%       1           49.5%
+``inv``         ``INVx1``     2           22.1%       2           18.7%
+``strong_buf``  ``BUFx4``     1           0.0%        1           0.0%
+``nand2``       ``NAND2x1``   1           0.9%        1           0.3%
+``nor2``        ``NOR2x1``    1           1.6%        1           0.7%
+``and2``        ``AND2x2``    1           2.0%        1           1.2%
+``or2``         ``OR2x2``     1           2.2%        1           3.3%
+``ao21``        ``AO21x1``    1           2.1%        1           2.2%
+``oa21``        ``OA21x2``    1           1.1%        1           0.2%
+``xor2``        ``XOR2x2``    1           2.2%        1           0.1%
+``ao32``        ``AO32x1``    1           11.8%       1           5.7%
+``oai22``       ``OAI22x1``   1           4.5%        none        0.1%
+``full_adder``  ``FAx1``      1           9.0%        none        0.0%
+``oa332``       ``OA332x1``   none        2.1%        1           9.2%
+ties            ``TIEHIx1``,  2                       2
+                ``TIELOx1``
+total                         16          82.6%       15          91.1%
+==============  ============  ==========  ==========  ==========  ==========
+
+The top's inverter share counts its ``INVxp33`` cells, and its NAND2 and NOR2 shares the ``xp67`` cells. The
+multipliers and adders make the full adder the tile's fourth function, and ``OA332`` is the top's third. The
+functions left out (``AO332``, ``OA332``, ``MAJ``, ``AO221`` in the tile, ``AND4`` and ``OA331`` in the top) are
+each under 3% of the logic and are built from two or three cells of the mix. The strong buffer is there to
+drive a long or widely loaded net, not for a function of the logic.
+
+A group absorbs one register and up to four gates of its cone, each gate on a different cell of the group,
+with an inverter to restore the register's polarity where the change needs it. ``SDFH`` has only an inverted
+output, and the tile has one inverter for each register (5,069 against 5,296). The registers' cones are small.
+The tile has 2.4 gates besides inverters for each register (12,610 for 5,296) and the top 0.64 (10,030 for
+15,609), so four gates cover the tile's mean with margin. A cone that needs two gates of one function takes
+the second from a neighbouring group or builds it from ``nand2``, ``nor2`` and ``inv``. Besides its register,
+inverters and buffer, a group holds ten gates in the tile and nine in the top.
+
+Reach of a metal-only path
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change reroutes a net of the cone to the nearest group, passes it through spare gates and routes
+the result back to the register that it feeds. The detour therefore holds two wire legs of about the
+register's distance to the group, one driven by the existing cell of the cone and one by a spare gate. The
+constraints set no maximum transition, so the slew limit is the kit's 320 ps at every input. The detour is
+given 300 ps at the slow corner with the 5% late derate. That is under a third of the 970 ps that the period
+leaves after the setup uncertainty, so a change can still tap a net of the cone that arrives about 610 ps into
+the cycle.
+
+The legs are computed with the platform's signal wire RC of 32.3 ohm and 0.173 fF per um of route. A gate's
+delay and output slew come from the SS tables at its total load (the wire and a 0.6 fF input). The wire adds
+its Elmore delay, and the slew at the far end is the root sum of squares of the driver's slew and ln 9 times
+that delay. The detour below is an ``AO32x1`` of the cone driving the first leg, a spare ``NAND2x1`` beside a
+spare ``AO21x1`` in the group, and the ``AO21x1`` driving the second leg into an ``SDFHx1``.
+
+============  ==========  ==============  ==============  ==========================================
+legs (um)     detour      slew at the     setup of the    register to register, from a spare
+              (ps)        register (ps)   register (ps)   register's clock (ps, setup included)
+============  ==========  ==============  ==============  ==========================================
+40            238         112             50              330
+50            272         137             55              369
+58            300         157             59              401
+80            378         214             65              486
+100           455         266             72              568
+120           536         321             78              656
+============  ==========  ==============  ==============  ==========================================
+
+The budget sets the reach at 58 um of route. The slew limit alone would allow about 120 um for every x1 cell
+of the mix, including the register's output, and 213 um for ``BUFx4``. The largest register distance is set at
+50 um of Manhattan distance at both levels, which leaves 15% for a route that cannot run straight through a
+finished layout. The extraction bears this out. On the 318 two-pin nets of 30 um to 200 um in the tile's
+slow-corner SPEF, the wire has 25 ohm and 0.163 fF per um of Manhattan distance, and with those values the
+detour over 50 um legs is 259 ps. The top routes on the same layers and M7, whose resistance is lower, so the
+same reach holds there.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+For a square grid of pitch P with its points at the centres of equal cells, no point of the area is more than
+P from the nearest group in Manhattan distance. Each area is divided into a whole number of grid cells, and
+the pitch is the largest for which the bound stays within 50 um.
+
+The tile's standard-cell area is its core less the macros and their 2 um halo. A grid point that falls on a
+macro or its halo is moved out of it the shorter way, which is at most half the macro's width and the halo,
+10.4 um for a 256x128 macro and for a back-to-back pair of banks. The bound is therefore P + 10.4 um. A pitch
+of 34 um divides the core into 4 x 4 cells of 33.8 um, so the bound is 44.2 um. A 3 x 3 grid (45.1 um) would
+bound the distance at 55.5 um and measured 52.0 um on release 1.3's registers, over the limit. Ten of the
+sixteen points fall on a macro or its halo and are moved, and none is dropped, so that the registers along the
+macros' pin edges keep a group near them. The area alone, 13,214 um2 of rows outside the macros, would give
+about twelve groups at this pitch.
+
+The top's cells stand in the band, the passage beside the keep-out and the two corridors. The central
+channel and the column gaps hold only the 38 buffers of the clock trunk and no register, so they take no
+group. The band above the keep-out (44.06 x 284.98 um) takes one column of seven groups at a 40.7 um pitch and
+each corridor (562.90 x 18.09 um) one row of fourteen groups at 40.2 um, 35 in all at a pitch of 40 um. A band
+register is then at most 22.0 + 20.4 = 42.4 um from a group and a corridor register 9.0 + 20.1 = 29.2 um. The
+passage (x 32 to 44.06 um, y 0 to 32 um) lies within 42.6 um of a group of the band or the south corridor.
+The area of these regions, 33,309 um2, would give about 21 groups at 40 um, but the corridors and the band
+are too narrow for more than one row or column.
+
+The distances were measured from every register of release 1.3's final DEF (at its cell origin) to the
+nearest point of each grid, with the points moved off the macros as above, and from every point of the
+standard-cell area on a 0.5 um raster.
+
+==========================================  ======================  ======================
+figure                                      push tile               top
+==========================================  ======================  ======================
+pitch (``pitch_um``)                        34 um (33.8 x 34.0)     40 um (40.2 and 40.7)
+groups, from the grid                       16                      35
+groups, estimated from the area             about 12                about 21
+largest distance allowed                    50 um                   50 um
+bound of the grid                           44.2 um                 42.6 um
+largest over the standard-cell area         37.1 um                 42.6 um
+registers, largest                          34.3 um                 42.1 um
+registers, 99th percentile                  31.6 um                 37.4 um
+registers, mean                             15.9 um                 16.6 um
+==========================================  ======================  ======================
+
+The exact count is that of the placement run's grid, which fills in ``groups``. The bound holds over the whole
+standard-cell area, so it does not depend on where placement puts the registers.
+
+Placement and rules
+~~~~~~~~~~~~~~~~~~~
+
+Each level's flow places its groups with a script after the power grid and the scan swap, before global
+placement and thus before the clock tree. The script reads ``spares.json`` and finds the standard-cell area by
+query: the core and its rows, less the macros and their halos in the tile, and less the tile instances, the
+keep-out with its halo, the central channel and the column gaps in the top. It lays out the grid in each
+rectangle, moves the points that fall on a macro, and places each group's cells in the free sites nearest its
+point, clear of the taps. The cells are placed FIXED. After global placement the placement checks measure
+every register's distance to its nearest group against ``register_distance_um``.
+
+These rules hold for every spare:
+
+- Every input, including a spare register's ``D``, ``SI``, ``SE`` and ``CLK``, is on the group's own tie-low
+  net, and no output has a net.
+- A spare register is off the clock tree, because no clock reaches its tied ``CLK``, and off the scan chains,
+  because the scan swap and the stitch leave out instances named ``spare_*``.
+- Every spare cell, tie cell and tie-low net is marked dont_touch when it is placed, so that the repair of
+  design rules, timing and hold, buffering, resizing and restructuring leave them as they are.
+- The spare registers' clock pins are tied, so a check of unclocked register pins lists them. Such a check
+  leaves out ``spare_*`` for that reason, while the check of unconstrained endpoints stays as it is.
+
+Cost
+~~~~
+
+Utilization, the SLVT share, IR drop and tap distance are measured with the spares in. The figures below are
+estimates from the counts above, the Liberty areas and the TT leakage that the sign-off power uses, against
+release 1.3's sign-off figures.
+
+==================================  ==================================  ==================================
+item                                push tile                           top
+==================================  ==================================  ==================================
+spare cells, ties included          256                                 525
+cell area                           28.9 um2 (1.81 um2 a group)         56.6 um2 (1.62 um2 a group)
+utilization                         52.04% to 52.19% of the held        cells in the band and corridors
+                                    outline (target 52% within 2        26.4% to 26.6%
+                                    points)
+leakage at TT                       34 nW (2.1 nW a group)              67 nW (1.9 nW a group), 340 nW in
+                                                                        the engine with eight tiles
+power at the workload               58.9 mW, unchanged at 0.1 mW        491.4 mW, unchanged at 0.1 mW
+SLVT share                          9.8% to 9.7%                        5.7% to 5.6%
+static IR drop                      unchanged (0.35%)                   unchanged (0.97%)
+tap distance                        unchanged                           unchanged
+routing                             about 30 um of tie net a group,     about 1.1 mm, 0.15% of 700.6 mm
+                                    0.5 mm, 0.2% of 239.4 mm
+==================================  ==================================  ==================================
+
+The leakage is the average over input states in the TT Liberty. Sign-off's power table of the tile gives RVT
+cells of these kinds 30 pW to 270 pW each, which agrees. The sign-off power adds every instance's leakage, so
+the spares are counted in the power figure, where they are too small to show. They switch nothing, so the
+static drop changes only with their leakage. The groups take free sites after the taps are placed, so no tap
+moves. A group's tie-low net joins about 35 inputs within a few microns, mostly on M1 and M2, and the
+lengths above assume about 30 um for it. With the metal revision's ten cells, the engine's placed cells grow
+by 8 x 256 + 525 + 10 = 2,583.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``ID`` (address 0x000 of the APB registers, Penafiel-PIC interface, section Registers) keeps 0x504943 in its
+upper 24 bits. Its low byte comes from the module ``metal_revision`` (``rtl/metal_revision.v``), instantiated in
+``apb_regs`` as ``u_metal_revision``. It contains exactly ten cells.
+
+===============================================  ===========  =========================================
+instance in the layout                           master       use
+===============================================  ===========  =========================================
+``u_apb.u_metal_revision.u_tie_high``            ``TIEHIx1``  drives the high net
+``u_apb.u_metal_revision.u_tie_low``             ``TIELOx1``  drives the low net
+``u_apb.u_metal_revision.u_bit0`` to ``u_bit7``  ``BUFx2``    bit n of the low byte, its input on the
+                                                              high or the low net
+===============================================  ===========  =========================================
+
+Release 1.4 reads 0x50494303, so ``u_bit0`` and ``u_bit1`` take the high net and ``u_bit2`` to ``u_bit7`` the low
+net. Synthesis keeps the ten cells and their nets as they are (dont_touch), so the byte is not folded into a
+constant and the eight outputs reach the ID read data register through the read multiplexer. The layout keeps
+them the same way. The ten cells are placed together and fixed next to the ID read logic, which sits at the
+``apb_prdata[7:0]`` pins on the west edge (y 272.9 um to 275.7 um in release 1.3's layout). The top's flow
+finds those pins by query and places the cells a few microns east of them, with the spare groups.
+
+A metal-only change moves the input of each buffer whose bit changes from one tie net to the other, and adds
+one to the low byte, so that 0x03 becomes 0x04 by moving the inputs of bits 0, 1 and 2. The tile has no
+``ID`` of its own and is released inside the engine, so a metal-only change of the tile alone also steps the
+engine's revision, in the same set of metal masks. The benches read ``ID`` on the RTL and on the final
+netlists, which shows a buffer on the wrong net. A folded byte reads the same, so the final netlist is also
+checked for the ten instances by name and for a load on each buffer's output.
+
 Figures and limits
 ------------------
 
