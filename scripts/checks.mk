@@ -24,9 +24,9 @@ CHECKS_FINAL ?= 0
 CHECKS_STAGES := 6_final 5_route 4_cts 3_place
 
 .PHONY: checks checks-scan checks-reset checks-targets checks-flat checks-flat-placed checks-gates \
-  checks-netlists checks-clean FORCE
+  checks-netlists checks-spares spare-cases spare-map-handoff checks-clean FORCE
 
-checks: checks-scan checks-reset checks-targets checks-flat checks-bist checks-handoff checks-gates
+checks: checks-scan checks-reset checks-targets checks-flat checks-bist checks-handoff checks-gates checks-spares
 
 checks-clean:
 	rm -rf $(CHECKS_BUILD)
@@ -236,6 +236,67 @@ define checks_flat_run
 endef
 
 FORCE:
+
+# spare groups and metal revision cells of both final layouts. The check
+# writes a level's spare map only when it passes
+CHECKS_SPARES := $(CHECKS_BUILD)/spares
+CHECKS_SPARES_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
+CHECKS_SPARES_ENGINE_DEF ?= $(PE_RESULTS)/6_final.def
+CHECKS_SPARES_TILE_MAP := $(CHECKS_SPARES)/push_tile/push_tile_spare_map.csv
+CHECKS_SPARES_ENGINE_MAP := $(CHECKS_SPARES)/pic_engine/pic_engine_spare_map.csv
+CHECKS_SPARES_SCRIPTS := $(CHECKS_SCRIPTS)/check_spares.py $(CHECKS_SCRIPTS)/layout_data.py
+
+# low byte of the ID register, which the metal revision cells give
+CHECKS_METAL_REVISION := u_apb.u_metal_revision
+CHECKS_REVISION ?= 0x03
+
+CHECKS_SPARES_TILE_ARGS = --level push_tile --def $(CHECKS_SPARES_TILE_DEF) \
+  --spares $(CHECKS_ROOT)/flow/push_tile/spares.json --kit $(CHECKS_KIT) \
+  --chains 4 --chain-report $(CHECKS_TILE_CHAIN_REPORT) --clock-port clk
+CHECKS_SPARES_ENGINE_ARGS = --level pic_engine --def $(CHECKS_SPARES_ENGINE_DEF) \
+  --spares $(CHECKS_ROOT)/flow/pic_engine/spares.json --kit $(CHECKS_KIT) \
+  --block push_tile=$(CHECKS_SPARES_TILE_DEF) --chains 34 --chain-report $(CHECKS_ENGINE_CHAIN_REPORT) \
+  --chain-report push_tile=$(CHECKS_TILE_CHAIN_REPORT) --clock-port clk --clock-port pclk \
+  --metal-revision $(CHECKS_METAL_REVISION) --revision $(CHECKS_REVISION)
+
+checks-spares: $(CHECKS_SPARES_TILE_MAP) $(CHECKS_SPARES_ENGINE_MAP) $(CHECKS_SPARES)/push_tile_cases.txt spare-cases
+
+$(CHECKS_SPARES_TILE_MAP): $(CHECKS_SPARES_TILE_DEF) $(CHECKS_ROOT)/flow/push_tile/spares.json $(CHECKS_SPARES_SCRIPTS)
+	python3 $(CHECKS_SCRIPTS)/check_spares.py $(CHECKS_SPARES_TILE_ARGS) \
+	  --map $@ --report $(dir $@)push_tile_spares.txt
+
+$(CHECKS_SPARES_ENGINE_MAP): $(CHECKS_SPARES_ENGINE_DEF) $(CHECKS_SPARES_TILE_DEF) \
+  $(CHECKS_ROOT)/flow/pic_engine/spares.json $(CHECKS_SPARES_SCRIPTS)
+	python3 $(CHECKS_SCRIPTS)/check_spares.py $(CHECKS_SPARES_ENGINE_ARGS) \
+	  --map $@ --report $(dir $@)pic_engine_spares.txt
+
+# bad copies of the tile's final layout, each of which must fail
+$(CHECKS_SPARES)/push_tile_cases.txt: $(CHECKS_SPARES_TILE_MAP) $(CHECKS_SCRIPTS)/spare_cases.py
+	python3 $(CHECKS_SCRIPTS)/spare_cases.py run --output $(CHECKS_SPARES)/push_tile_cases \
+	  -- $(CHECKS_SPARES_TILE_ARGS) > $@.tmp; status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
+
+# the same on a small layout that the script writes itself, which needs no
+# flow run and so can run in CI
+spare-cases: $(CHECKS_SPARES)/cases/result.txt
+
+$(CHECKS_SPARES)/cases/result.txt: $(CHECKS_SCRIPTS)/spare_cases.py $(CHECKS_SPARES_SCRIPTS) \
+  $(CHECKS_ROOT)/flow/push_tile/spares.json
+	rm -rf $(dir $@)
+	python3 $(CHECKS_SCRIPTS)/spare_cases.py generate --kit $(CHECKS_KIT) \
+	  --spares $(CHECKS_ROOT)/flow/push_tile/spares.json --output $(dir $@)layout
+	python3 $(CHECKS_SCRIPTS)/spare_cases.py run --output $(dir $@)runs -- --level spare_cases \
+	  --def $(dir $@)layout/spare_cases.def --spares $(dir $@)layout/spares.json --kit $(CHECKS_KIT) \
+	  --chains 1 --chain-report $(dir $@)layout/scan_chains.txt --clock-port clk \
+	  --metal-revision $(CHECKS_METAL_REVISION) --revision 0x03 \
+	  --map $(dir $@)layout/spare_map.csv --report $(dir $@)layout/report.txt > $@.tmp; \
+	  status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
+
+# each level's spare map beside its chain map in the hand-off
+SPARE_MAP_HANDOFF ?= $(CHECKS_ROOT)/build/handoff
+spare-map-handoff: $(CHECKS_SPARES_TILE_MAP) $(CHECKS_SPARES_ENGINE_MAP)
+	mkdir -p $(SPARE_MAP_HANDOFF)/push_tile $(SPARE_MAP_HANDOFF)/pic_engine
+	cp $(CHECKS_SPARES_TILE_MAP) $(SPARE_MAP_HANDOFF)/push_tile/
+	cp $(CHECKS_SPARES_ENGINE_MAP) $(SPARE_MAP_HANDOFF)/pic_engine/
 
 # BIST over APB on the final netlists of both levels
 include $(CHECKS_SCRIPTS)/bist_netlist.mk

@@ -85,8 +85,10 @@ class Design:
             raise CheckError(f"no DEF file {path}")
         self.path = path
         self.components = {}
+        self.status = {}
         self.pins = {}
         self.nets = {}
+        self.net_use = {}
         self.rows = []
         self.dbu = 1000.0
         self.die = None
@@ -132,11 +134,14 @@ class Design:
 
         for words in section_statements(tokens, *sections["COMPONENTS"]):
             placed = None
+            status = "UNPLACED"
             for position, word in enumerate(words):
                 if word in ("PLACED", "FIXED", "FIRM", "COVER"):
                     placed = (float(words[position + 2]) / self.dbu, float(words[position + 3]) / self.dbu,
                               words[position + 5])
+                    status = word
             self.components[unescape(words[1])] = (words[2], placed)
+            self.status[unescape(words[1])] = status
 
         for words in section_statements(tokens, *sections["PINS"]):
             direction = ""
@@ -155,6 +160,14 @@ class Design:
                 else:
                     position += 1
             self.nets[unescape(words[1])] = connections
+            while position < len(words) - 2:
+                if words[position + 1] == "USE":
+                    self.net_use[unescape(words[1])] = words[position + 2]
+                    break
+                try:
+                    position = words.index("+", position + 1)
+                except ValueError:
+                    break
 
 
 class Chain:
