@@ -39,6 +39,7 @@ handoff:
 	cp $(PE_VIEWS) $(HANDOFF)/pic_engine/
 	$(MAKE) handoff-sdc HANDOFF_DIR=$(HANDOFF)
 	$(MAKE) chain-map-handoff CHAIN_MAP_HANDOFF=$(HANDOFF)
+	$(MAKE) spare-map-handoff SPARE_MAP_HANDOFF=$(HANDOFF)
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/push_tile --root $(ROOT)
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/pic_engine --root $(ROOT)
 	@ls $(HANDOFF)/*

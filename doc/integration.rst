@@ -44,6 +44,7 @@ SPEF        one, for every corner                            one, for every corn
 SDC         ``func``, ``bist`` and ``shift``, plain SDC      ``func``, ``bist`` and ``shift``, plain SDC
 database    DEF, and the layout program's database           DEF, and the layout program's database
 chain map   the tile's four chains                           all 34 chains, through the tile copies
+spare map   the tile's spare cells                           the top's spare cells
 manifest    ``MANIFEST.txt``                                 ``MANIFEST.txt``
 ==========  ===============================================  =================================================
 
@@ -354,6 +355,31 @@ just ahead of a register on the same clock leaf, so chain 32 holds 7,807 cells a
 chain 33 holds 7,870 cells with its lockup latch at position 110 and its output not inverted (the hand-off of
 ``make eco1-handoff`` in the ``make signoff`` run at ``6edd74c``). Every new register is named in the chain
 map, and the tiles' chains are unchanged.
+
+Spare map
+---------
+
+Each level holds groups of spare cells for later metal-only changes. A group contains the cells of the
+level's ``flow/<level>/spares.json`` and a tie-high and tie-low cell of its own. Every input of a spare is on
+its group's tie-low net ``spare_<GG>_low``, its outputs are open, and its spare registers are on no clock
+net, scan chain or scan enable. The spare map of each level (``push_tile_spare_map.csv`` and
+``pic_engine_spare_map.csv``) lists every spare cell of the final layout. It is written by
+``scripts/check_spares.py`` only when the level's layout passes that check (``make checks-spares``), which
+also holds every register of the level to the plan's largest distance from the nearest group (Manhattan,
+from the register's centre to the centre of the group's cells) and the ten metal revision cells of the
+engine to one row.
+
+===========  ======================================================================================
+column       content
+===========  ======================================================================================
+instance     ``spare_<GG>_<name>_<k>``, or ``spare_<GG>_tie_high`` and ``spare_<GG>_tie_low``
+kind         name of the cell in the spare plan, or ``tie_high`` and ``tie_low``
+master       library cell
+x_um, y_um   placement origin in the level's own coordinates, in um
+orientation  DEF orientation
+level        ``push_tile`` or ``pic_engine``
+group        two-digit group index GG
+===========  ======================================================================================
 
 Sender rules
 ------------

@@ -22,6 +22,7 @@ KINDS = [
     (".odb", "database of the layout program"),
     ("_chain_map.csv", "collar and chain map, one row for each chain element"),
     ("_chain_summary.csv", "chain summary, one row for each chain"),
+    ("_spare_map.csv", "spare map, one row for each spare cell with its group and place"),
 ]
 
 
