@@ -16,6 +16,9 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-F
 COMMENTS = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 DECLARATIONS = ("input", "output", "inout", "wire")
 
+# spare registers are scan cells kept off the chains
+SPARE = re.compile(r"^spare_\d{2}_")
+
 MAP_FIELDS = ["chain", "position", "bit", "element", "instance", "cell", "inverted", "group", "unit"]
 SUMMARY_FIELDS = ["chain", "owner", "scan_in", "scan_out", "through", "length", "lockup_latches", "inversions",
                   "inverted", "collar_registers", "bist_registers", "synchronizer_stages", "units"]
@@ -443,7 +446,7 @@ def check_coverage(tracer, chains):
         if master in level.blocks:
             continue
         group, unit = tracer.classify(name)
-        if level.is_scan_cell(master) and name not in on_chain:
+        if level.is_scan_cell(master) and name not in on_chain and not SPARE.match(name):
             faults.append(f"scan cell {name} is on no chain")
         elif unit and re.match(r"^(DFF|DHL|DLL|ASYNC)", master) and name not in on_chain:
             faults.append(f"register {name} of {unit} is not a scan cell")

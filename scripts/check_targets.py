@@ -23,6 +23,7 @@ HOLD_CELLS_KEY = "engine_hold_cells"
 ENGINE_CELLS_ESTIMATE = 236000
 TOP_CELLS_ESTIMATE = 12000
 HOLD_CELL = re.compile(r"^(eco\d+_)?hold\d+$")
+SPARE = re.compile(r"^spare_\d{2}_")
 
 
 class Results:
@@ -65,10 +66,14 @@ def utilization(results, tile, masters):
         raise CheckError(f"no LEF for {', '.join(missing[:5])}")
     area = sum(masters[master].width * masters[master].height for master, _ in tile.components.values()
                if not PHYSICAL.match(master) or master.startswith("TAPCELL"))
+    spares = [master for name, (master, _) in tile.components.items() if SPARE.match(name)]
+    spare_area = sum(masters[master].width * masters[master].height for master in spares)
     x1, y1, x2, y2 = core_box(tile, masters)
     share = 100.0 * area / ((x2 - x1) * (y2 - y1))
+    spare_share = 100.0 * spare_area / ((x2 - x1) * (y2 - y1))
     results.target("tile utilization", abs(share - TILE_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
-                   f"{share:.1f}% of a {x2 - x1:.2f} x {y2 - y1:.2f} um core (cells, taps and macros), "
+                   f"{share:.1f}% of a {x2 - x1:.2f} x {y2 - y1:.2f} um core (cells, taps and macros, "
+                   f"with {len(spares)} spare cells for {spare_share:.2f} points), "
                    f"target {TILE_UTILIZATION_PCT:g}% within {UTILIZATION_TOLERANCE:g} points")
 
 
@@ -113,16 +118,24 @@ def slvt_counts(design, masters):
     return slvt, len(logic)
 
 
+def spare_count(design):
+    return sum(1 for name in design.components if SPARE.match(name))
+
+
 def slvt_share(results, tile, engine, masters):
     tile_slvt, tile_cells = slvt_counts(tile, masters)
     top_slvt, top_cells = slvt_counts(engine, masters)
     copies = sum(1 for master, _ in engine.components.values() if master == TILE)
-    rows = [("push_tile", tile_slvt, tile_cells), ("pic_engine top logic", top_slvt, top_cells),
-            ("engine as placed", top_slvt + copies * tile_slvt, top_cells + copies * tile_cells)]
-    for name, slvt, cells in rows:
+    tile_spares, top_spares = spare_count(tile), spare_count(engine)
+    rows = [("push_tile", tile_slvt, tile_cells, tile_spares),
+            ("pic_engine top logic", top_slvt, top_cells, top_spares),
+            ("engine as placed", top_slvt + copies * tile_slvt, top_cells + copies * tile_cells,
+             top_spares + copies * tile_spares)]
+    for name, slvt, cells, spares in rows:
         share = 100.0 * slvt / cells if cells else 100.0
         results.target(f"SLVT share, {name}", cells > 0 and share <= SLVT_SHARE_PCT,
-                       f"{slvt} of {cells} cells, {share:.1f}%, limit {SLVT_SHARE_PCT:g}%")
+                       f"{slvt} of {cells} cells ({spares} of them spares), {share:.1f}%, "
+                       f"limit {SLVT_SHARE_PCT:g}%")
 
 
 def logic_cells(design, masters):
@@ -137,9 +150,11 @@ def added_cells(results, tile, engine, masters):
     copies = sum(1 for master, _ in engine.components.values() if master == TILE)
     top = logic_cells(engine, masters)
     placed = top + copies * logic_cells(tile, masters)
-    results.info("cells as placed, pic_engine top", f"{top} against the estimate of {TOP_CELLS_ESTIMATE} of logic")
-    results.info("cells as placed, engine", f"{placed} in the top and {copies} tiles against the estimate "
-                 f"of about {ENGINE_CELLS_ESTIMATE}")
+    spares = spare_count(engine) + copies * spare_count(tile)
+    results.info("cells as placed, pic_engine top", f"{top}, {spare_count(engine)} of them spares, against the "
+                 f"estimate of {TOP_CELLS_ESTIMATE} of logic")
+    results.info("cells as placed, engine", f"{placed} in the top and {copies} tiles, {spares} of them spares, "
+                 f"against the estimate of about {ENGINE_CELLS_ESTIMATE}")
 
 
 def read_pending(path):

@@ -386,6 +386,8 @@ ADDED_NAMES = [
     (r"^scan_lockup_\d+$", "scan lockup latches"),
     (r"^reset_(south|north)_", "reset distribution buffers"),
 ]
+# cells that the RTL instantiates by name
+METAL_REVISION = re.compile(r"(^|\.)u_metal_revision\.u_(tie_high|tie_low|bit\d)$")
 RTL_PATH = re.compile(r"^([a-z][a-z0-9_]*(\[\d+\])?\.)*u_([a-z0-9_]*[a-z]|[a-z0-9_]*_\d)$")
 
 
@@ -393,6 +395,10 @@ def cell_origin(name, cell):
     """('physical' | 'synthesized' | 'added', class) of a cell by the names that synthesis and the flow give."""
     if PHYSICAL.match(name) or PHYSICAL.match(cell):
         return "physical", ""
+    if re.match(r"^spare_\d{2}_", name):
+        return "added", "spare cells"
+    if METAL_REVISION.search(name):
+        return "synthesized", ""
     if re.match(r"^_\d+_$", name):
         return "synthesized", ""
     if cell.startswith("TIE"):

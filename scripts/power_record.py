@@ -69,9 +69,10 @@ class Level:
         if listed != set(self.netlist.cells):
             differing = sorted(listed ^ set(self.netlist.cells))[:5]
             raise NetlistError(f"{run}: instances.tsv and final.v list different cells, such as {differing}")
-        self.registers = {name for name in self.groups["sequential"] if name not in self.macros}
-        self.clock_cells = set(self.groups["clock"])
         self.origins = {name: gate_netlist.cell_origin(name, cell) for name, cell in self.netlist.cells.items()}
+        self.spares = {name for name, origin in self.origins.items() if origin[1] == "spare cells"}
+        self.registers = {name for name in self.groups["sequential"] if name not in self.macros | self.spares}
+        self.clock_cells = set(self.groups["clock"])
         self.output = {}
         for name in self.registers:
             pins = [pin for pin in self.netlist.pins[name] if self.netlist.direction(name, pin) == "output"]
@@ -158,6 +159,8 @@ class Units:
     def share(self, name):
         if name in self.placed:
             return {self.placed[name]: 1.0}
+        if name in self.level.spares:
+            return {"spare cells": 1.0}
         return self.shares[name] or {"drives nothing": 1.0}
 
     def split(self, names, value):
