@@ -169,8 +169,7 @@ bit egress_beat_first [0:MAX_BEATS-1];
 task automatic load_case();
     string path;
     int beat;
-    // the cases of release 1.3 stand in the patched copy that the runs build from
-    path = {plusarg_text("case_dir", "build/eco1/source/tests/cases"), "/", case_name};
+    path = {plusarg_text("case_dir", "tests/cases"), "/", case_name};
     for (int index = 0; index < 32; index++)
         counts[index] = 32'hffffffff;
     $readmemh({path, ".counts.hex"}, counts);
