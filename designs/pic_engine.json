@@ -27,6 +27,7 @@
     "rtl/row_bus.v",
     "rtl/egress_merge.v",
     "rtl/egress_packer.v",
+    "rtl/metal_revision.v",
     "rtl/apb_regs.v",
     "rtl/core_regs.v",
     "rtl/bist_top.v",

@@ -23,7 +23,7 @@ PE_FUNC_SDC ?= $(PIC_ENGINE_ROOT)/constraints/pic_engine.func.sdc
 
 # the top's own modules, one a file, with the tiles taken from their views
 PE_MODULES := pic_engine reset_sync sync_cell clock_gate ingress_parser dispatcher row_bus \
-  egress_merge egress_packer apb_regs cdc_handshake core_regs bist_top
+  egress_merge egress_packer metal_revision apb_regs cdc_handshake core_regs bist_top
 PE_RTL := $(patsubst %,$(PIC_ENGINE_ROOT)/rtl/%.v,$(PE_MODULES))
 
 PE_KIT := $(FLOW_HOME)/platforms/asap7
@@ -127,7 +127,7 @@ $(PE_NETLIST): $(PE_RTL) $(PE_SDC) $(TILE_SLOW_LIB) $(TOOLS_DIR)/synth.tcl
 	$(call PE_TIMESTAMP,synthesis start)
 	DESIGN_NAME=pic_engine SYNTH_DIR=$(PE_SYNTH) NUM_CORES=$(PE_FLOW_CORES) \
 	  SYNTH_LIBS="$(PE_LIBS)" SYNTH_DONT_USE="$(PE_SYNTH_DONT_USE)" \
-	  SYNTH_SOURCES="$(PE_RTL)" SYNTH_PARAMETERS="" SYNTH_KEEP_CELLS="*u_bypass" \
+	  SYNTH_SOURCES="$(PE_RTL)" SYNTH_PARAMETERS="" SYNTH_KEEP_CELLS="*u_bypass u_apb.u_metal_revision.u_*" \
 	  SYNTH_SDC=$(PE_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	  $(SYNTHESIS) > $(PE_SYNTH)/synth.log 2>&1 || { tail -20 $(PE_SYNTH)/synth.log; exit 1; }
 	$(call PE_TIMESTAMP,synthesis end)

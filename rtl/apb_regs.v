@@ -19,12 +19,20 @@ module apb_regs (
     input  wire [32:0] core_response
 );
 
-    localparam [31:0] ID_VALUE = 32'h50494302;
-
     localparam STATE_IDLE     = 2'd0;
     localparam STATE_LAUNCH   = 2'd1;
     localparam STATE_WAIT     = 2'd2;
     localparam STATE_COMPLETE = 2'd3;
+
+    // identity, the low byte from the metal revision cells
+    wire [7:0]  revision;
+    wire [31:0] id_value;
+
+    metal_revision u_metal_revision (
+        .revision (revision)
+    );
+
+    assign id_value = {24'h504943, revision};
 
     // port registers
     reg        psel_q;
@@ -86,7 +94,7 @@ module apb_regs (
                         state_q <= STATE_COMPLETE;
                         apb_pready <= 1'b1;
                         apb_pslverr <= 1'b0;
-                        apb_prdata <= (address_id && !pwrite_q) ? ID_VALUE : 32'd0;
+                        apb_prdata <= (address_id && !pwrite_q) ? id_value : 32'd0;
                     end
                 end
                 STATE_LAUNCH: begin

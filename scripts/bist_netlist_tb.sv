@@ -18,7 +18,7 @@ localparam logic [11:0] BIST_CTRL = 12'h004;
 localparam logic [11:0] STATUS = 12'h008;
 localparam logic [11:0] BIST_CYCLES = 12'h018;
 localparam logic [11:0] BIST_RESULT = 12'h100;
-localparam logic [31:0] ID_VALUE = 32'h50494302;
+localparam logic [31:0] ID_VALUE = 32'h50494303;
 
 localparam int BIST_RUNNING = 4;
 localparam int BIST_DONE = 5;

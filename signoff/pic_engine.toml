@@ -85,6 +85,10 @@ module = "core_regs"
 text = ["unit_closed && !units_upper_full_q"]
 reason = "the upper part of UNITS_DONE takes its first carry after 262,144 current tiles, about 17 million cycles; the units proof (make proof) covers it"
 
+[[mutants.keep]]
+module = "metal_revision"
+reason = "its nets are the outputs of its tie cells and buffers. A net stuck at its own tie value changes nothing, which the proof cannot show because it cuts the tie cells out, and the other value of any bit changes ID, which every run reads after its first resets"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]

@@ -43,7 +43,7 @@ localparam logic [11:0] OVERFLOW_TILES = 12'h014;
 localparam logic [11:0] BIST_CYCLES = 12'h018;
 localparam logic [11:0] UNITS_DONE = 12'h01C;
 localparam logic [11:0] BIST_RESULT = 12'h100;
-localparam logic [31:0] ID_VALUE = 32'h50494302;
+localparam logic [31:0] ID_VALUE = 32'h50494303;
 localparam logic [31:0] CLEAR_UNITS = 32'h00000100;
 
 // clocks
