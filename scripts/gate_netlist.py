@@ -386,6 +386,7 @@ ADDED_NAMES = [
     (r"^scan_lockup_\d+$", "scan lockup latches"),
     (r"^reset_(south|north)_", "reset distribution buffers"),
 ]
+REVISION_CELL = re.compile(r"^u_apb\.u_metal_revision\.u_(tie_high|tie_low|bit[0-7])$")
 RTL_PATH = re.compile(r"^([a-z][a-z0-9_]*(\[\d+\])?\.)*u_([a-z0-9_]*[a-z]|[a-z0-9_]*_\d)$")
 
 
@@ -394,6 +395,8 @@ def cell_origin(name, cell):
     if PHYSICAL.match(name) or PHYSICAL.match(cell):
         return "physical", ""
     if re.match(r"^_\d+_$", name):
+        return "synthesized", ""
+    if REVISION_CELL.match(name):
         return "synthesized", ""
     if cell.startswith("TIE"):
         return "added", "tie cells"
