@@ -253,7 +253,7 @@ wait states, and while ``rst_n`` is asserted it completes with ``apb_pslverr`` s
 =======  ================  ======  ========  ====================================================
 offset   name              access  domain    content
 =======  ================  ======  ========  ====================================================
-0x000    ID                RO      APB       0x50494302 from release 1.3, 0x50494301 before
+0x000    ID                RO      APB       the release (see Identity below)
 0x004    BIST_CTRL         WO      core      bit 0: 1 starts BIST on every tile
 0x008    STATUS            RO      core      see below
 0x00C    STATUS_CLEAR      W1C     core      bits 3:1: 1 clears that sticky STATUS bit; bit 8: 1 clears
@@ -274,6 +274,22 @@ STATUS bits: 0 ``field_waiting`` (live), 1 ``count_overflow`` (sticky), 2 ``fram
 3 ``outside_seen`` (sticky), 4 ``bist_running`` (live), 5 ``bist_done`` (live, set from the end of a BIST run
 until the next start), 6 ``bist_pass`` (valid with ``bist_done``), 7 ``engine_busy`` (live). STATUS bit 8
 reads zero, and STATUS_CLEAR bit 8 clears UNITS_DONE (release 1.3 on).
+
+Identity
+~~~~~~~~
+
+ID tells which release of the engine answers. Its upper 24 bits are set at each full-layer base, and its low
+byte is the engine's metal revision. Every change of the engine's hand-off that is made in metal alone moves
+the low byte, whether it is made in the top logic or in the push tile, because the tile is released only
+inside the engine. The upper 24 bits stay as they are through such changes.
+
+==========  ==========
+release     ID
+==========  ==========
+1.0 to 1.2  0x50494301
+1.3         0x50494302
+1.4         0x50494303
+==========  ==========
 
 Units closed
 ~~~~~~~~~~~~

@@ -186,6 +186,8 @@ unit                                   function
 ``egress_packer``                      packs words into 256-bit beats, merges the two rows at item
                                        boundaries
 ``apb_regs``                           APB slave and registers in the ``pclk`` domain
+``metal_revision``                     the low byte of ID in ``apb_regs``: a tie-high and a tie-low
+                                       cell and eight buffers, one a bit
 ``bist_top``                           starts all tiles together, collects done and pass, reads each
                                        tile's first failing addresses
 ``cdc_handshake``, ``sync_cell``,      wrappers for crossings, synchronizers, reset synchronizers
@@ -204,6 +206,13 @@ gives a word every cycle, with no credit to spare, and one counted two cycles la
 eight words in nine cycles. With four credits, one tile sent four words in seven cycles, and the whole egress,
 which carries one item at a time, fell to about half a word a cycle against the 0.88 that eight tiles at ten
 cycles need.
+
+ID gives the release (Penafiel-PIC interface, section Identity), and its low byte is the engine's metal
+revision. Each bit of that byte is a buffer whose input is wired to the tie-high or the tie-low cell. After a
+metal-only change of either level the byte is moved by rewiring buffer inputs in the engine's metal, with no
+new cells. Synthesis and the layout flow keep the ten cells (``u_apb.u_metal_revision.u_tie_high``,
+``u_tie_low`` and ``u_bit0`` to ``u_bit7``) and their nets as written, and the layout places them together,
+fixed, near the ID read logic.
 
 BIST results reach the top over one 9-bit result bus in each row, which carries the pass flag and the first
 failing address of the selected tile and macro. The top keeps the results for APB reads. APB reads of
