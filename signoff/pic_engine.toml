@@ -121,3 +121,8 @@ reason = "lockup latch where chain 33 passes from the APB registers on pclk to t
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the APB address is a byte address whose two low bits are ignored, and no register has a writable bit above bit 3 but bit 8 of STATUS_CLEAR"
+
+[[allow]]
+what = "constant_output"
+names = ["u_apb.u_metal_revision.u_bit0", "u_apb.u_metal_revision.u_bit1", "u_apb.u_metal_revision.u_bit2", "u_apb.u_metal_revision.u_bit3", "u_apb.u_metal_revision.u_bit4", "u_apb.u_metal_revision.u_bit5", "u_apb.u_metal_revision.u_bit6", "u_apb.u_metal_revision.u_bit7"]
+reason = "the metal revision, where each buffer gives one bit of the low byte of ID from a tie cell so that a change of metal alone can move the bit"
