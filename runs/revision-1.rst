@@ -46,18 +46,27 @@ the new module:
 
    note: survivor 29 (all): rtl/metal_revision.v:38: u_apb.u_metal_revision.tie_low stuck at 0 at pin A of u_apb.u_metal_revision.u_bit4
 
-A tie-low net stuck at 0 changes nothing, but the proof cuts the tie cells out and cannot show it. The
-module is kept free of mutants with that reason, and every run reads ID, which catches the other value.
+A tie-low net stuck at 0 changes nothing, so no test can catch this mutant, and the sign-off command's
+proof of equivalent mutants cuts the tie cells out and cannot show it. A first version kept the module out
+of the draw with that reason. That changed the draw to remove a survivor, so it was taken back: the draw
+stays as the command makes it, the mutants check passes with the survivor (a second run without the entry,
+``--only lock,design,bench,mutants``, gave the same two survivors 29 and 94 and passed), and the survivor is
+listed as a miss against release 1.3's 30 of 30. Every run reads ID, which catches the other value of each
+bit.
 
-==========================  ==========================  ==========================  ==========================
-figure                      release 1.3                 cases fixed                 final
-==========================  ==========================  ==========================  ==========================
-bench items                 16 of 16                    16 of 16                    16 of 16
-lines                       99.447% (1,438 of 1,446)    99.308% (1,436 of 1,446)    99.447% (1,438 of 1,446)
-branches                    98.951% (660 of 667)        98.801% (659 of 667)        98.951% (660 of 667)
-mutants, all modules        30 of 30                    29 of 30                    30 of 30
-mutants, control logic      19 of 20 (94 survives)      19 of 20 (94 survives)      19 of 20 (94 survives)
-==========================  ==========================  ==========================  ==========================
+==========================  ====================  ====================  ====================  ====================
+figure                      release 1.3           cases fixed           module kept out       final
+==========================  ====================  ====================  ====================  ====================
+bench items                 16 of 16              16 of 16              16 of 16              16 of 16
+lines                       99.447%               99.308%               99.447%               99.447%
+branches                    98.951%               98.801%               98.951%               98.951%
+mutants, all modules        30 of 30              29 of 30              30 of 30              29 of 30
+mutants, control logic      19 of 20              19 of 20              19 of 20              19 of 20
+==========================  ====================  ====================  ====================  ====================
+
+The kept-out column is the withdrawn entry, and the final column is the bench with the four UNITS_DONE runs
+back and metal_revision in the draw. Lines are 1,438 of 1,446 and branches 660 of 667 where the UNITS_DONE
+runs are in. Survivor 94 (control logic) is release 1.3's.
 
 Other checks
 ------------
