@@ -6,8 +6,9 @@ the plan step by step and shown to fail, except DR-13 and DR-18, which were show
 as the table gives. Cases DR-14 to DR-16 come from a second review of the plan, and DR-17 from the first
 sustained workload on the engine's RTL. DR-18 and DR-19 come from a review of the eight-word merge queue of
 DR-17, DR-20 to DR-23 from a review of the engine's clock nodes and scan order, DR-24 to DR-28 from a
-review of the macros' clock gates, and DR-29 to DR-34 from a review of release 1.3's UNITS_DONE change before
-its RTL, each against the specification and the plan alone.
+review of the macros' clock gates, DR-29 to DR-34 from a review of release 1.3's UNITS_DONE change before
+its RTL, each against the specification and the plan alone, and DR-35 to DR-45 from a review of release 1.4's
+spare cells and metal revision against the plan, release 1.3's final layouts and the kit's Liberty.
 
 Severity is high where legal use gives wrong results, lost data or a deadlock, medium where a target is
 missed or a check could pass on a faulty design, and low where a figure or claim of the plan is wrong. Runs are named by their plusargs. Tile runs belong to
@@ -301,6 +302,133 @@ missed or a check could pass on a faulty design, and low where a figure or claim
        monitor.
      - every top run; top test ``units_reset`` (run ``reset_core,units_reset``); the units proof's count
        part (make eco1-proof)
+   * - DR-35
+     - Every spare register has its ``CLK`` on the group's tie-low net, so the timer lists it as a register
+       clock pin without a clock, 16 in the tile and 35 in the top, in every mode. On a small netlist with
+       one such group, ``check_setup`` listed ``spare_00_register_0/CLK`` as an unclocked register pin,
+       and still did with ``set_case_analysis 0`` on the pin. Sign-off's ``constrained`` check requires
+       that list to be empty and takes no exception for it, so the plan's check that leaves out
+       ``spare_*`` cannot be applied there and would hide any register left unclocked by a later change.
+       The tied clock also leaves a later change to find a clock leaf in metal, which the reach does not
+       budget.
+     - medium
+     - Each spare register takes its clock from the tree like any other register, with ``D``, ``SE`` and
+       ``SI`` on the tie-low net, so no clock pin is unclocked and a change rewires only ``D`` and
+       ``QN``. The tree builder and the top's branch grouping take the spare registers as sinks by place.
+       The cost is about 2 uW a register at 1.0 GHz (an estimate from the TT clock pin energy and
+       10 um of clock wire), about 0.3 mW in the engine. If the clock stays tied, the release cannot
+       pass the ``constrained`` check and carries it as a listed miss.
+     - open: to be covered by ``signoff run --only constrained`` on the first placed layout with spares
+       (``clock`` items at 0 pins in every mode)
+   * - DR-36
+     - The chain map holds that every scan cell is on exactly one chain and reports ``scan cell ... is on
+       no chain`` otherwise, so the spare ``SDFHx1`` registers fail it at both levels (16 and 35). The
+       plan leaves them out only of the scan swap and the stitch. The stitch as written takes every scan
+       cell, and the database refuses to connect a pin of a dont_touch instance (ODB-0369, seen on a
+       small netlist), so a stitch that does not leave them out stops at the first spare.
+     - medium
+     - The stitch and the chain map leave out exactly the spare registers named from ``spares.json`` and
+       the group count, and the chain map lists them as spares with ``SE`` and ``SI`` on their group's
+       tie-low net. A spare register with ``SI`` or ``SE`` on another net is a fault.
+     - open: to be covered by the chain map in ``make checks`` on the first layout with spares, seen to
+       fail once on a copy with a spare register's ``SI`` moved off its tie net
+   * - DR-37
+     - The synthesized netlist carries no dont_touch, and the layout's floorplan step runs the dead logic
+       removal and the tie fanout repair before any hook but the one ahead of the floorplan. The tie
+       repair gives every load a tie cell of its own (release 1.3's tile holds 256 ``TIEHIx1`` made so,
+       such as ``u_bank_0.u_ram_10``). On a small netlist of ``metal_revision`` it left each buffer on a
+       tie cell named after it (``u_bit0_7`` and so on) and removed ``u_tie_high``, ``u_tie_low`` and
+       both nets, so a bit can then move only to a tie of another bit, and a byte of one polarity has
+       none of the other kind. Buffer removal, where it runs, also deleted the eight ``BUFx2``. With
+       dont_touch set first on the ten cells and the two nets, all ten stayed, and the flag was still set
+       after the database was written and read again.
+     - medium
+     - The top's floorplan hook finds the ten cells by name, fails unless it finds exactly ten, and marks
+       them and the high and low nets dont_touch, as the tile's hook does for the collar select
+       buffers. The plan's wording is corrected to say so.
+     - open: to be covered by the floorplan hook's count and the final netlist check of the ten
+       instances by name, seen to fail once on a netlist whose ties were split
+   * - DR-38
+     - After a real change the netlist reads 0x04 in the low byte while ``rtl/metal_revision.v``, the
+       bench and the model expect 0x03, so equivalence and the bench fail, and the plan names no source
+       change to go with it. The plan's check of a load on each buffer's output passes on any netlist
+       whose multiplexer keeps a gate on that net, so it does not show that the read follows the buffer,
+       and no run shows that a bit can be moved in metal alone in the routed top.
+     - medium
+     - The final netlist is checked in a copy with every ``u_bit`` input moved to the other tie net,
+       where the ID read must return 0x504943fc. A change of the revision carries a patch of
+       ``rtl/metal_revision.v`` in ``eco/`` that moves the same inputs, so that equivalence, the bench and
+       the model expect the new byte.
+     - open: to be covered by the flipped netlist's ID read and by a metal-only trial on a copy of the
+       routed top (0x03 to 0x04, DR-39)
+   * - DR-39
+     - The plan does not say how a change in metal alone is made and judged. The database refuses to
+       connect or disconnect a pin of a dont_touch instance (ODB-0369 and ODB-0370, seen on a small
+       netlist), so every edited spare needs its flag cleared and set again. Release 1.3's ECO stage
+       repairs setup and hold with new and resized cells, which a change in metal alone must not do, and
+       a frozen comparison without ``base_layers`` would pass such a change.
+     - medium
+     - A metal-only change clears dont_touch only around its own edits, runs no repair that adds, sizes or
+       moves a cell, and its sign-off configuration keeps ``placement`` and ``base_layers`` in
+       ``[frozen]``.
+     - open: to be covered by a metal-only trial on a copy of the routed top with ``base_layers`` kept
+   * - DR-40
+     - Nothing checks the spares in the final layout. Without dont_touch, buffer removal, which the tile's
+       global placement runs, deleted a spare ``BUFx4`` on a small netlist, and dead logic removal deleted
+       every spare but the ties. The plan measures only the register distance after global placement,
+       which still passes when a group has lost cells.
+     - medium
+     - The final checks count the spares by name and master against ``spares.json`` and the group count,
+       and check that each is FIXED and dont_touch, that its inputs are on its group's tie-low net and
+       that its outputs and the tie-high's output have no net. The figure goes into the run record.
+     - open: to be covered by a spare count in ``make checks CHECKS_FINAL=1``, seen to fail once on a
+       layout with one spare removed
+   * - DR-41
+     - The plan does not say what sign-off's ``equiv``, ``rtl`` and ``structure`` checks and the CI's
+       equivalence run report for the 256 and 525 cells that the RTL lacks: registers without a match,
+       outputs without a net, and the constant outputs of the tied gates and of ``u_bit0`` to ``u_bit7``.
+       Sign-off allows structure items only by listed names, with ``*`` as a wildcard, so ``spare_*``
+       would also pass a spare that a change wired wrongly.
+     - medium
+     - The first placed layout with spares goes through ``signoff run --only equiv,rtl,structure,constrained``
+       with its own ``--out`` and through the CI's equivalence run before the routed runs. What they list
+       is allowed by exact names written from ``spares.json`` and the group count into an included file,
+       and a spare that a change uses leaves that list.
+     - open: to be covered by that ``--only`` run and the CI's equivalence run on the first placed layout
+       with spares
+   * - DR-42
+     - The reach assumes that the rerouted net is driven near the register. In release 1.3 the cell that
+       drives a register's ``D`` net stands more than 58 um from the group nearest that register for 68
+       tile registers and 1,147 top registers (265 in ``u_packer``, 339 in the row buses, most of the
+       rest in the merge nodes), whose nets are the long hops along the corridors. A detour there extends
+       a net that already runs up to a column's length (142 um), and the table's delays do not apply.
+     - low
+     - The plan states that the reach holds for a net driven within the register distance of the group.
+       On a corridor hop a change cuts the net at the register and drives the legs from the group's
+       ``strong_buf``, budgeted from the net's extracted arrival.
+     - open: to be covered by the placement checks' count of such registers in the run record
+   * - DR-43
+     - The reach table gives 238 ps for the detour over 40 um legs. The plan's own method gives 231 ps,
+       and its other rows agree with it within 1 ps.
+     - low
+     - Corrected to 231 ps.
+     - the reach recomputed from the SS Liberty and the platform's wire RC
+   * - DR-44
+     - The interface manual still gives ``ID`` as 0x50494302 from release 1.3, and the plan does not say
+       that its low byte is a metal revision that a later change in metal alone steps. Software that
+       compares the whole word would reject the next revision.
+     - low
+     - The manual's ``ID`` row gives bits 31:8 as 0x504943, which identify the engine, and bits 7:0 as the
+       metal revision, 0x03 in release 1.4 and raised by one with each change in metal alone, one of the
+       tile alone included.
+     - every top run's ``ID`` read
+   * - DR-45
+     - The plan places the ten revision cells east of the ``apb_prdata[7:0]`` pins "with the spare groups",
+       but the nearest groups of the band stand at y 255.9 and 296.6 um, about 20 um from those pins
+       (y 272.9 to 275.7 um).
+     - low
+     - The plan now says that the step which places the spare groups also places the ten cells.
+     - the final netlist check of the ten instances, with their placement
 
 The first review also checked these items and found them sound: the 56 macros and 236,000 cells, the
 record, field and current word widths, the parity banking, the multiply count against the throughput goal,
@@ -319,3 +447,20 @@ the request flag until the acknowledge falls, a clear acting before the write co
 ``clk`` terms, ``rst_n`` alone with a last beat taken at the third edge, ``presetn`` alone and both resets,
 header beats standing alone with their kind in bits 1:0, the port registers holding while ``egr_ready`` is
 low, the decode of offset 0x01C beside BIST_RESULT, STATUS bit 8 reading zero, and the new ID.
+
+The review of the spare cells and the metal revision also checked these items and found them sound. The
+reach table was computed again from the SS Liberty and the platform's wire RC, with a 40 ps input slew: the
+slews agree exactly, the detours within 1 ps (40 um aside, DR-43), 58.5 um at 300 ps, 258 ps over 50 um
+with the extracted RC (259 in the plan), and a slew limit at 118 to 121 um for the x1 cells and 213 um for
+``BUFx4``. The grids measured on release 1.3's registers as the plan gives them: 34.3 um largest, 31.5 um
+at the 99th percentile and 16.0 um mean in the tile, 36.9 um over its standard-cell area, 51.9 um for a 3 x
+3 grid, and 42.1, 37.4, 16.6 and 42.6 um in the top. No top register stands in the central channel or the
+column gaps, which hold 38 trunk buffers. The mix shares agree within 0.3 points. A group covers 1.81 um2
+in the tile and 1.62 um2 in the top and leaks 2.1 nW and 1.9 nW on average (2.0 and 1.8 nW with its inputs
+low), and the tile's utilization rises from 52.04% to 52.19%. The seven tile groups that stand 2 um from a
+macro's pin edge face rows filled to 0.14 to 0.46 of their area, and the top's corridors to 0.33, against
+placement densities of 0.62 and 0.60. A tie-low net carries 35 inputs in the tile (25.8 fF) and 36 in the
+top (20.7 fF), and neither the tie cells nor the constraints set a fanout or capacitance limit. A path from
+a spare register through one spare gate into a register of the same leaf has about 32 ps of hold at the
+fast corner before skew, against 19 ps of skew in the tile. A group offers one 2:1 multiplexer, the
+``AO32`` with ``A3`` on the tie-high and one inverter, which is what the open tie-high output is kept for.

@@ -752,7 +752,7 @@ spare ``AO21x1`` in the group, and the ``AO21x1`` driving the second leg into an
 legs (um)     detour      slew at the     setup of the    register to register, from a spare
               (ps)        register (ps)   register (ps)   register's clock (ps, setup included)
 ============  ==========  ==============  ==============  ==========================================
-40            238         112             50              330
+40            231         112             50              330
 50            272         137             55              369
 58            300         157             59              401
 80            378         214             65              486
@@ -887,10 +887,12 @@ instance in the layout                           master       use
 
 Release 1.4 reads 0x50494303, so ``u_bit0`` and ``u_bit1`` take the high net and ``u_bit2`` to ``u_bit7`` the low
 net. Synthesis keeps the ten cells and their nets as they are (dont_touch), so the byte is not folded into a
-constant and the eight outputs reach the ID read data register through the read multiplexer. The layout keeps
-them the same way. The ten cells are placed together and fixed next to the ID read logic, which sits at the
-``apb_prdata[7:0]`` pins on the west edge (y 272.9 um to 275.7 um in release 1.3's layout). The top's flow
-finds those pins by query and places the cells a few microns east of them, with the spare groups.
+constant and the eight outputs reach the ID read data register through the read multiplexer. The synthesized
+netlist carries no dont_touch, so the top's floorplan hook marks the ten cells and the two tie nets by name
+before the floorplan step repairs tie fanout, which would otherwise give each buffer a tie cell of its own.
+The ten cells are placed together and fixed next to the ID read logic, which sits at the ``apb_prdata[7:0]``
+pins on the west edge (y 272.9 um to 275.7 um in release 1.3's layout). The step that places the spare groups
+finds those pins by query and places the cells a few microns east of them.
 
 A metal-only change moves the input of each buffer whose bit changes from one tie net to the other, and adds
 one to the low byte, so that 0x03 becomes 0x04 by moving the inputs of bits 0, 1 and 2. The tile has no
