@@ -103,6 +103,7 @@ pic_engine dut (
 // verdict
 string run_name;
 string start_state;
+logic [31:0] id_value;
 int errors = 0;
 
 task automatic report_error(input string text);
@@ -457,17 +458,21 @@ initial begin
         run_name = "full";
     if (!$value$plusargs("start=%s", start_state))
         start_state = "unknown";
+    if (!$value$plusargs("id=%h", id_value))
+        id_value = ID_VALUE;
 
     reset_engine();
     expect_faults();
     begin
         logic [31:0] value;
-        expect_read(ID, ID_VALUE, 32'hffffffff, value);
+        expect_read(ID, id_value, 32'hffffffff, value);
+        $display("ID_READ %h, expected %h", value, id_value);
     end
     case (run_name)
         "full": run_full();
         "restart": run_restart();
         "busy": run_busy();
+        "id": ;
         default: report_error({"no run ", run_name});
     endcase
     finish_run();

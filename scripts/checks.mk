@@ -24,9 +24,10 @@ CHECKS_FINAL ?= 0
 CHECKS_STAGES := 6_final 5_route 4_cts 3_place
 
 .PHONY: checks checks-scan checks-reset checks-targets checks-flat checks-flat-placed checks-gates \
-  checks-netlists checks-spares spare-cases spare-map-handoff checks-clean FORCE
+  checks-netlists checks-spares spare-cases spare-map-handoff checks-revision checks-clean FORCE
 
-checks: checks-scan checks-reset checks-targets checks-flat checks-bist checks-handoff checks-gates checks-spares
+checks: checks-scan checks-reset checks-targets checks-flat checks-bist checks-handoff checks-gates checks-spares \
+  checks-revision
 
 checks-clean:
 	rm -rf $(CHECKS_BUILD)
@@ -300,6 +301,32 @@ spare-map-handoff: $(CHECKS_SPARES_TILE_MAP) $(CHECKS_SPARES_ENGINE_MAP)
 
 # BIST over APB on the final netlists of both levels
 include $(CHECKS_SCRIPTS)/bist_netlist.mk
+
+# ID read on the engine's final netlist and on a copy with every revision
+# buffer moved to the other tie net, which must read the byte's complement
+CHECKS_REVISION_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+CHECKS_REVISION_ENGINE_NETLIST ?= $(PE_RESULTS)/6_final.v
+CHECKS_REVISION_FLIP := $(CHECKS_BUILD)/revision
+
+checks-revision: $(CHECKS_REVISION_FLIP)/passed
+
+$(CHECKS_REVISION_FLIP)/passed: $(CHECKS_REVISION_TILE_NETLIST) $(CHECKS_REVISION_ENGINE_NETLIST) \
+  $(CHECKS_CELL_MODELS) $(CHECKS_MACRO_MODELS) $(CHECKS_SCRIPTS)/bist_netlist_tb.sv \
+  $(CHECKS_SCRIPTS)/revision_flip.py $(CHECKS_SCRIPTS)/bist_netlist.py
+	rm -rf $(CHECKS_REVISION_FLIP)
+	python3 $(CHECKS_SCRIPTS)/revision_flip.py prepare --tile $(CHECKS_REVISION_TILE_NETLIST) \
+	  --engine $(CHECKS_REVISION_ENGINE_NETLIST) $(addprefix --model ,$(CHECKS_CELL_MODELS) $(CHECKS_MACRO_MODELS)) \
+	  --bench $(CHECKS_SCRIPTS)/bist_netlist_tb.sv --metal-revision $(CHECKS_METAL_REVISION) \
+	  --revision $(CHECKS_REVISION) --output $(CHECKS_REVISION_FLIP)
+	$(call checks_revision_run,unchanged)
+	$(call checks_revision_run,flipped)
+	python3 $(CHECKS_SCRIPTS)/revision_flip.py judge --output $(CHECKS_REVISION_FLIP) --revision $(CHECKS_REVISION)
+	touch $@
+
+define checks_revision_run
+	cd $(CHECKS_REVISION_FLIP)/$(1) && $(call CHECKS_NETLIST_SIMULATION,bist_netlist_tb,files.f) \
+	  +run=id +start=unknown +id=$$(cat id.txt) > runs/id.log 2>&1; echo $$? > runs/id.status
+endef
 
 # hand-off constraints, written and read back
 include $(CHECKS_SCRIPTS)/handoff.mk
