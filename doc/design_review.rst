@@ -359,8 +359,10 @@ missed or a check could pass on a faulty design, and low where a figure or claim
        where the ID read must return 0x504943fc. A change of the revision carries a patch of
        ``rtl/metal_revision.v`` in ``eco/`` that moves the same inputs, so that equivalence, the bench and
        the model expect the new byte.
-     - open: to be covered by the flipped netlist's ID read and by a metal-only trial on a copy of the
-       routed top (0x03 to 0x04, DR-39)
+     - ``make checks-revision`` (part of ``make checks``), which read 0x50494303 on the engine and 0x504943fc
+       on its flipped copy, synthesized and placed, and failed on a copy left unflipped and on a netlist
+       whose ``u_bit0`` drives nothing and whose read takes the high tie net (0x504943fd). Open: the same on a routed engine with the ten cells,
+       and a metal-only trial on a copy of the routed top (0x03 to 0x04, DR-39)
    * - DR-39
      - The plan does not say how a change in metal alone is made and judged. The database refuses to
        connect or disconnect a pin of a dont_touch instance (ODB-0369 and ODB-0370, seen on a small
@@ -370,8 +372,10 @@ missed or a check could pass on a faulty design, and low where a figure or claim
      - medium
      - A metal-only change clears dont_touch only around its own edits, runs no repair that adds, sizes or
        moves a cell, and its sign-off configuration keeps ``placement`` and ``base_layers`` in
-       ``[frozen]``.
-     - open: to be covered by a metal-only trial on a copy of the routed top with ``base_layers`` kept
+       ``[frozen]``. The plan gives the script's steps, the revision step with its sources and the frozen
+       items.
+     - Penafiel-PIC plan, section Spare cells and metal revision, Metal-only changes. Open: a metal-only
+       trial on a copy of the routed top, judged with ``base_layers`` kept
    * - DR-40
      - Nothing checks the spares in the final layout. Without dont_touch, buffer removal, which the tile's
        global placement runs, deleted a spare ``BUFx4`` on a small netlist, and dead logic removal deleted

@@ -907,8 +907,60 @@ A metal-only change moves the input of each buffer whose bit changes from one ti
 one to the low byte, so that 0x03 becomes 0x04 by moving the inputs of bits 0, 1 and 2. The tile has no
 ``ID`` of its own and is released inside the engine, so a metal-only change of the tile alone also steps the
 engine's revision, in the same set of metal masks. The benches read ``ID`` on the RTL and on the final
-netlists, which shows a buffer on the wrong net. A folded byte reads the same, so the final netlist is also
-checked for the ten instances by name and for a load on each buffer's output.
+netlists, which shows a buffer on the wrong net. A byte folded into constants reads the same, and so does a bit
+whose read logic takes a tie net in place of its buffer. The final netlist is therefore checked for the ten
+instances by name and for a load on each buffer's output, and ``make checks-revision`` reads ``ID`` over APB
+on the engine's final netlist and on a copy of it in which every buffer's input is moved to the other tie net,
+with no cell added or removed. The netlist must read 0x504943 with the revision byte (0x50494303) and the copy
+0x504943 with the byte's complement (0x504943fc). A bit that does not follow its buffer keeps its value in the
+copy.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change is an ECO script on the base's routed database, which make runs on a fresh build of the
+base, as it ran release 1.3's ECO stages in ``flow/eco/``. The script reads the final database, reconnects
+pins of spare cells and of the revision buffers, and routes the touched nets again. Every cell of the base
+keeps its master and its place, and the fill stays where it is.
+
+Every spare cell, tie cell and revision cell is dont_touch, and the database refuses to connect or disconnect
+a pin of a dont_touch instance. The script therefore clears the flag on a cell just before it edits that
+cell's pins and sets it again just after, as the ECO stages do for a register whose data they change. No other
+cell or net loses the flag. A spare that the change uses leaves the list of spares that sign-off allows by
+name (Penafiel-PIC design review, DR-41).
+
+Each net whose pins changed loses its wire and is routed again, first on the global routes, incrementally,
+and then by the detailed router around the wires that stay. The ECO stages of release 1.3 also add port
+buffers, tie cells and hold cells, repair the new nets, repair antennas with diodes and place the fill again.
+A metal-only change does none of these, because each adds or moves a cell. A constant comes from the tie cells
+of the nearest spare group, a hold margin from spare buffers or inverters put into the path, and an antenna
+fault is mended in the routing.
+
+The same script steps the revision. It moves the input of each ``u_bit`` buffer whose bit differs between the
+old byte and the new one. Together with the script, the commit of the change carries a patch in ``eco/`` that
+moves the same inputs in ``rtl/metal_revision.v`` and sets ``ID_VALUE`` in ``tb/pic_engine_tb.sv`` and
+``scripts/bist_netlist_tb.sv`` to the new word. It also sets ``CHECKS_REVISION`` to the new byte for the
+checks of the changed engine and adds the release's row to the table of the Penafiel-PIC interface, section
+Identity. make applies the patch to a copy, so the base still builds from its own sources while equivalence,
+the bench and ``make checks-revision`` expect the new byte.
+
+The change is judged by a sign-off configuration of its own, with the engine's limits and a design file that
+names the patched copy of the RTL. Its ``[frozen]`` table starts from the base's final layout and keeps these
+items:
+
+=====================================  ==============================================================
+item                                   what stays as in the base
+=====================================  ==============================================================
+``base_layers``                        every cell in its place, fill included
+``placement``                          no cell moved or removed
+``clock_tree``                         the tree's cells, places and sinks
+``ports``, ``pins``, ``pin_order``     the ports, their shapes, edges and order
+``outline``                            die and core
+=====================================  ==============================================================
+
+``netlist`` and ``logic`` are not kept, because the change rewires the logic on purpose. With the base layers
+kept, the figures ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` read zero, and
+``nets_rerouted`` counts the touched nets.
 
 Figures and limits
 ------------------

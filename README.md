@@ -200,7 +200,8 @@ the same from a clean checkout, builds the ECO and its hand-off, then runs `sign
 the frozen engine and the ECO'd engine and the project's own checks on the tile and the ECO'd engine
 (`make checks`: scan shift through all 34 chains with the chain map read back, four-state reset, the targets
 that the command does not measure, flat timing across both levels in all three modes at both corners,
-BIST over APB on the final netlists, and the read-back of the written SDCs from the hand-off folder alone),
+BIST over APB on the final netlists, the ID read on the engine's final netlist and on a copy with every
+metal revision buffer on the other tie net, and the read-back of the written SDCs from the hand-off folder alone),
 with the ECO's units proof, and fails if any of them fails. The views of release 1.2 come from `make` on a
 checkout of `c296e04`, and those of release 1.3 from `make eco1-handoff`. `make release` runs the same with
 `--release` in place of `--record`, against the committed `runs/signoff.csv`. `python3
