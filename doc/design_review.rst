@@ -360,9 +360,9 @@ missed or a check could pass on a faulty design, and low where a figure or claim
        ``rtl/metal_revision.v`` in ``eco/`` that moves the same inputs, so that equivalence, the bench and
        the model expect the new byte.
      - ``make checks-revision`` (part of ``make checks``), which read 0x50494303 on the engine and 0x504943fc
-       on its flipped copy, synthesized and placed, and failed on a copy left unflipped and on a netlist
-       whose ``u_bit0`` drives nothing and whose read takes the high tie net (0x504943fd). Open: the same on a routed engine with the ten cells,
-       and a metal-only trial on a copy of the routed top (0x03 to 0x04, DR-39)
+       on its flipped copy, synthesized, placed and routed with the spares in, and failed on a copy left
+       unflipped and on a netlist whose ``u_bit0`` drives nothing and whose read takes the high tie net
+       (0x504943fd). Open: a metal-only trial on a copy of the routed top (0x03 to 0x04, DR-39)
    * - DR-39
      - The plan does not say how a change in metal alone is made and judged. The database refuses to
        connect or disconnect a pin of a dont_touch instance (ODB-0369 and ODB-0370, seen on a small
