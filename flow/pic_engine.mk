@@ -143,7 +143,7 @@ PE_LATE_SCRIPTS := $(addprefix $(PE_FLOW)/,clock_tree.tcl clock_balance.tcl post
 # the pictures' scripts draw from the layout and do not shape it
 PE_IMAGE_SCRIPTS := $(PE_FLOW)/layout_image.tcl $(PE_COMMON)/picture.tcl
 
-$(PE_RESULTS)/2_floorplan.odb: $(PE_RESULTS)/1_synth.odb \
+$(PE_RESULTS)/2_floorplan.odb: $(PE_RESULTS)/1_synth.odb $(PE_FLOW)/spares.json \
   $(filter-out $(PE_LATE_SCRIPTS) $(PE_IMAGE_SCRIPTS),$(wildcard $(PE_FLOW)/*.tcl $(PE_COMMON)/*.tcl))
 	$(call PE_TIMESTAMP,floorplan start)
 	$(PE_ORFS) do-floorplan

@@ -106,7 +106,7 @@ $(TILE_RESULTS)/1_synth.odb: $(TILE_NETLIST) $(TILE_SCRIPTS)/config.mk
 # the pictures' scripts draw from the layout and do not shape it
 TILE_IMAGE_SCRIPTS := $(TILE_SCRIPTS)/layout_image.tcl $(TILE_COMMON)/picture.tcl
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb \
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_SCRIPTS)/spares.json \
   $(filter-out $(TILE_IMAGE_SCRIPTS),$(wildcard $(TILE_SCRIPTS)/*.tcl $(TILE_COMMON)/*.tcl))
 	$(call TILE_TIMESTAMP,floorplan start)
 	$(TILE_ORFS) do-floorplan

@@ -73,3 +73,16 @@ proc fail_on_warnings {what command} {
     }
     return $output
 }
+
+# the layout tool starts without the system's Tcl packages on its path, so
+# the path is taken from the system's tclsh
+proc read_json {path} {
+    if {[catch {package require json}]} {
+        lappend ::auto_path {*}[exec tclsh << {puts $auto_path}]
+        package require json
+    }
+    set handle [open $path]
+    set data [json::json2dict [read $handle]]
+    close $handle
+    return $data
+}

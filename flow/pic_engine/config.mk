@@ -47,6 +47,10 @@ export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(ENGINE_FLOW_DIR)/taps.tcl
 export PDN_TCL = $(ENGINE_FLOW_DIR)/power_grid.tcl
 export POST_PDN_TCL = $(ENGINE_FLOW_DIR)/scan_swap.tcl
+# spare groups after the scan swap, kept 5 um from the macros' pin edges
+export SPARES_FILE = $(ENGINE_FLOW_DIR)/spares.json
+export SPARE_PIN_KEEPOUT = 5
+export ENGINE_SPARE_CLEARANCE = 10
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

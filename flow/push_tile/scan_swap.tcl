@@ -9,3 +9,8 @@ scan_swap test_scan_en
 global_connect
 check_supplies
 save_stage 2_scan_swap
+
+# spare groups, fixed before placement
+source $::env(COMMON_FLOW_DIR)/spares.tcl
+check_supplies
+save_stage 2_spares
