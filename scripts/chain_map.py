@@ -426,8 +426,8 @@ def build_level(netlist_path, top, masters, block_tracers, modules, groups):
 
 
 def check_coverage(tracer, chains):
-    """Every scan cell of the level is on exactly one chain, and every unit
-    has registers on the chains."""
+    """Every scan cell of the level but the spares is on exactly one chain,
+    and every unit has registers on the chains."""
     level = tracer.level
     units = tracer.units
     faults = []
@@ -440,7 +440,7 @@ def check_coverage(tracer, chains):
                 faults.append(f"{element.instance} is on chains {on_chain[element.instance]} and {chain.number}")
             on_chain[element.instance] = chain.number
     for name, (master, _) in level.netlist.instances.items():
-        if master in level.blocks:
+        if master in level.blocks or name.startswith("spare_"):
             continue
         group, unit = tracer.classify(name)
         if level.is_scan_cell(master) and name not in on_chain:

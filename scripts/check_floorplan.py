@@ -24,6 +24,7 @@ DATA_PORTS = re.compile(r"^(in_|out_|credit_|bist_|test_|idle$|count_overflow$|o
 REPEATER_CELLS = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)")
 INVERTER_CELLS = re.compile(r"^(INV|CKINV)")
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_CELLS = re.compile(r"^spare_")
 
 
 class Master:
@@ -474,12 +475,16 @@ def check_chains(checks, design, masters):
             net = net_of[(driver[0], inputs[0])] if inputs else None
         return False
 
-    scan_cells = {name for name, (master, _) in components.items() if "SI" in masters[master].pins}
+    # spare registers stay off the chains
+    scan_cells = {name for name, (master, _) in components.items()
+                  if "SI" in masters[master].pins and not SPARE_CELLS.match(name)}
+    spares = sum(1 for name, (master, _) in components.items()
+                 if "SI" in masters[master].pins and SPARE_CELLS.match(name))
     plain = [name for name, (master, _) in components.items()
              if re.match(r"^(DFF|ASYNC|DHL|DLL)", master)]
     checks.report("scan cells", scan_cells and not plain,
                   f"{len(plain)} flip-flops without scan, such as {plain[0]}" if plain else
-                  f"{len(scan_cells)} scan flip-flops, no plain ones")
+                  f"{len(scan_cells)} scan flip-flops and {spares} spares, no plain ones")
 
     lengths = []
     on_chain = set()

@@ -85,3 +85,61 @@ proc check_constrained {} {
     }
     puts "constraints: no unconstrained endpoint"
 }
+
+# every register lies within register_distance_um of a spare group's
+# middle, and the farthest is added to the spare report
+proc check_spare_reach {} {
+    set plan [read_json $::env(SPARES_FILE)]
+    set limit [dict get $plan register_distance_um]
+    set boxes [dict create]
+    set registers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set box [$inst getBBox]
+        if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} {
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[dict exists $boxes $group]} {
+                lassign [dict get $boxes $group] x1 y1 x2 y2
+                set corners [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                    [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+            }
+            dict set boxes $group $corners
+        } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            lappend registers $inst
+        }
+    }
+    if {[dict size $boxes] == 0} {
+        flow_fail "no spare groups in the layout"
+    }
+    set middles [lmap {group box} $boxes {
+        lassign $box x1 y1 x2 y2
+        list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]
+    }]
+    set farthest 0.0
+    set farthest_name ""
+    foreach inst $registers {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest -1
+        foreach middle $middles {
+            set distance [expr {hypot($x - [lindex $middle 0], $y - [lindex $middle 1])}]
+            if {$nearest < 0 || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name [$inst getName]
+        }
+    }
+    set line [format "register reach: %d registers, the farthest %.1f um from a group (%s), limit %.1f um" \
+        [llength $registers] [microns $farthest] $farthest_name $limit]
+    puts $line
+    set report [open $::env(REPORTS_DIR)/spares.txt a]
+    puts $report $line
+    close $report
+    if {[microns $farthest] > $limit} {
+        flow_fail "$farthest_name lies [format %.1f [microns $farthest]] um from the nearest spare group"
+    }
+}

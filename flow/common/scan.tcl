@@ -10,6 +10,11 @@ proc is_scan_cell {master} {
     return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}]
 }
 
+# spare cells stay out of the swap and off the chains
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 proc bterm_net {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -31,6 +36,9 @@ proc scan_swap {enable_port} {
     set swapped 0
     set missing {}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_spare $inst]} {
+            continue
+        }
         set master_name [[$inst getMaster] getName]
         set twin_name [scan_twin $master_name]
         if {$twin_name eq ""} {
@@ -216,7 +224,7 @@ proc scan_connect_output {port_name source_net} {
 proc scan_stitch {in_pattern out_pattern chain_count {first_chain 0}} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[is_scan_cell [$inst getMaster]]} {
+        if {[is_scan_cell [$inst getMaster]] && ![is_spare $inst]} {
             lappend cells $inst
         }
     }

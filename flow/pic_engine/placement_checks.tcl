@@ -7,6 +7,7 @@ check_supplies
 check_macros
 check_placement -verbose
 check_constrained
+check_spare_reach
 
 # keep-out, column gaps and tap windows
 set geometry [engine_geometry]
@@ -130,7 +131,7 @@ foreach chain {32 33} {
 }
 set scan_cells 0
 foreach inst [$block getInsts] {
-    if {[is_scan_cell [$inst getMaster]]} {
+    if {[is_scan_cell [$inst getMaster]] && ![is_spare $inst]} {
         incr scan_cells
     }
 }

@@ -414,7 +414,7 @@ set geometry [engine_geometry]
 set core_cells {}
 set apb_cells {}
 foreach inst [$block getInsts] {
-    if {![is_scan_cell [$inst getMaster]]} {
+    if {![is_scan_cell [$inst getMaster]] || [is_spare $inst]} {
         continue
     }
     switch [clock_port $inst] {

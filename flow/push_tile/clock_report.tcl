@@ -37,7 +37,8 @@ proc mean {values} {
 
 proc is_register {inst} {
     set master [$inst getMaster]
-    return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]}]
+    return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]
+        && ![is_spare $inst]}]
 }
 
 # the timing pin of an instance pin, with the brackets of bus names escaped

@@ -6,4 +6,5 @@ check_supplies
 check_macros
 check_placement -verbose
 check_constrained
+check_spare_reach
 save_stage 3_detail_place
