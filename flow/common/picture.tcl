@@ -61,3 +61,30 @@ proc picture_save {controls} {
     }
     save_image -area $picture_area -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)
 }
+
+# spare cells, each group also outlined three pixels wide of its cells, so
+# that it shows at the engine's scale
+proc highlight_spares {group} {
+    global picture_pixel
+    set boxes [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> name]} {
+            continue
+        }
+        gui::highlight_inst [$inst getName] $group
+        set box [inst_box $inst]
+        if {[dict exists $boxes $name]} {
+            lassign [dict get $boxes $name] x1 y1 x2 y2
+            set box [list [expr {min($x1, [lindex $box 0])}] [expr {min($y1, [lindex $box 1])}] \
+                [expr {max($x2, [lindex $box 2])}] [expr {max($y2, [lindex $box 3])}]]
+        }
+        dict set boxes $name $box
+    }
+    set margin [dbu [expr {3 * $picture_pixel}]]
+    dict for {name box} $boxes {
+        lassign $box x1 y1 x2 y2
+        picture_outline picture_$name [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+            [expr {$x2 + $margin}] [expr {$y2 + $margin}]] $group
+    }
+    return [dict size $boxes]
+}

@@ -47,6 +47,7 @@ draw_picture {
     picture_box_label $keepout "keep-out"
     picture_outline picture_band $band 2
     picture_box_label $band "top band"
+    highlight_spares 1
     picture_save {{Nets/Power false} {Nets/Ground false} {Layers/M8 false} {Layers/M9 false}
         {Misc/Instances/Names false} {"Heat Maps/Placement Density" true}}
 }

@@ -48,5 +48,6 @@ draw_picture {
         gui::highlight_inst [$inst getName] $group
         picture_box_label [inst_box $inst] [macro_role [$inst getName]] [label_height [$inst getName]]
     }
+    highlight_spares 1
     picture_save {{Nets/Power false} {Nets/Ground false} {Misc/Instances/Names false}}
 }
