@@ -43,7 +43,7 @@ localparam logic [11:0] OVERFLOW_TILES = 12'h014;
 localparam logic [11:0] BIST_CYCLES = 12'h018;
 localparam logic [11:0] UNITS_DONE = 12'h01C;
 localparam logic [11:0] BIST_RESULT = 12'h100;
-localparam logic [31:0] ID_VALUE = 32'h50494302;
+localparam logic [31:0] ID_VALUE = 32'h50494303;
 localparam logic [31:0] CLEAR_UNITS = 32'h00000100;
 
 // clocks
@@ -169,8 +169,7 @@ bit egress_beat_first [0:MAX_BEATS-1];
 task automatic load_case();
     string path;
     int beat;
-    // the cases of release 1.3 stand in the patched copy that the runs build from
-    path = {plusarg_text("case_dir", "build/eco1/source/tests/cases"), "/", case_name};
+    path = {plusarg_text("case_dir", "tests/cases"), "/", case_name};
     for (int index = 0; index < 32; index++)
         counts[index] = 32'hffffffff;
     $readmemh({path, ".counts.hex"}, counts);
