@@ -68,8 +68,14 @@ proc standard_cell_rows {} {
         dict set rows $y [dict create height [$box dy] orient [$row getOrient] intervals $spans]
     }
 
-    set halo_x [dbu $::env(MACRO_ROWS_HALO_X)]
-    set halo_y [dbu $::env(MACRO_ROWS_HALO_Y)]
+    # the tap step already cut the rows at the halos, and the flow names the
+    # halos only up to the floorplan, so later stages take the macros alone
+    set halo_x 0
+    set halo_y 0
+    if {[info exists ::env(MACRO_ROWS_HALO_X)]} {
+        set halo_x [dbu $::env(MACRO_ROWS_HALO_X)]
+        set halo_y [dbu $::env(MACRO_ROWS_HALO_Y)]
+    }
     set hard {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {

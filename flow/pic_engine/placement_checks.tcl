@@ -9,6 +9,22 @@ check_placement -verbose
 check_constrained
 check_spare_reach
 
+# metal revision cells fixed side by side in one row, ties at the ends
+set block [ord::get_db_block]
+set previous ""
+foreach name [list tie_high bit0 bit1 bit2 bit3 bit4 bit5 bit6 bit7 tie_low] {
+    set inst [$block findInst u_apb.u_metal_revision.u_$name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+        flow_fail "metal revision cell u_$name is missing, not fixed or not dont_touch"
+    }
+    set box [$inst getBBox]
+    if {$previous ne "" && ([$box xMin] != [$previous xMax] || [$box yMin] != [$previous yMin])} {
+        flow_fail "metal revision cell u_$name does not follow the one before it in its row"
+    }
+    set previous $box
+}
+puts "metal revision: ten cells fixed side by side in one row"
+
 # keep-out, column gaps and tap windows
 set geometry [engine_geometry]
 set edge [dict get $geometry keepout_edge]

@@ -16,5 +16,6 @@ foreach region [$block getRegions] {
 }
 puts "fences: $released released after global placement, the tap windows kept"
 
+source $::env(ENGINE_FLOW_DIR)/metal_revision.tcl
 source $::env(ENGINE_FLOW_DIR)/reset_tree.tcl
 save_stage 3_global_place
