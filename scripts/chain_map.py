@@ -429,8 +429,8 @@ def build_level(netlist_path, top, masters, block_tracers, modules, groups):
 
 
 def check_coverage(tracer, chains):
-    """Every scan cell of the level is on exactly one chain, and every unit
-    has registers on the chains."""
+    """Every scan cell of the level but the spares is on exactly one chain,
+    and every unit has registers on the chains."""
     level = tracer.level
     units = tracer.units
     faults = []
