@@ -312,14 +312,14 @@ missed or a check could pass on a faulty design, and low where a figure or claim
        The tied clock also leaves a later change to find a clock leaf in metal, which the reach does not
        budget.
      - medium
-     - Each spare register takes its clock from the tree like any other register, with ``D``, ``SE`` and
-       ``SI`` on the tie-low net, so no clock pin is unclocked and a change rewires only ``D`` and
-       ``QN``. The tree builder and the top's branch grouping take the spare registers as sinks by place.
-       The cost is about 2 uW a register at 1.0 GHz (an estimate from the TT clock pin energy and
-       10 um of clock wire), about 0.3 mW in the engine. If the clock stays tied, the release cannot
-       pass the ``constrained`` check and carries it as a listed miss.
-     - open: to be covered by ``signoff run --only constrained`` on the first placed layout with spares
-       (``clock`` items at 0 pins in every mode)
+     - Not a fault of sign-off. The spare registers stay off the tree with their clock pins tied, as
+       the spare rules require, and sign-off's ``constrained`` and ``clocks`` checks pass with them: a
+       ``--only design,equiv,rtl,structure,sdc,constrained,clocks`` run on a routed tile with 22 tied spare
+       registers passed every item (constrained 26 of 26, clocks 15 of 15). The plan no longer speaks of
+       a check that leaves out ``spare_*``. A later change that clocks a spare register takes a clock leaf
+       in metal, which the reach does not budget.
+     - sign-off ``constrained`` and ``clocks`` of both levels in ``make signoff`` and ``make release`` of
+       release 1.4
    * - DR-36
      - The chain map holds that every scan cell is on exactly one chain and reports ``scan cell ... is on
        no chain`` otherwise, so the spare ``SDFHx1`` registers fail it at both levels (16 and 35). The
@@ -330,8 +330,11 @@ missed or a check could pass on a faulty design, and low where a figure or claim
      - The stitch and the chain map leave out exactly the spare registers named from ``spares.json`` and
        the group count, and the chain map lists them as spares with ``SE`` and ``SI`` on their group's
        tie-low net. A spare register with ``SI`` or ``SE`` on another net is a fault.
-     - open: to be covered by the chain map in ``make checks`` on the first layout with spares, seen to
-       fail once on a copy with a spare register's ``SI`` moved off its tie net
+     - the chain map in ``make checks``, which stopped on release 1.3's script with ``scan cell
+       spare_19_register_0 is on no chain`` and passes with the spares left out; the spare check
+       (``make checks-spares``), which fails a spare pin on a traced chain or on the scan enable and a
+       spare input off its tie net (``make spare-cases``, cases ``spare register on a chain`` and
+       ``untied input``)
    * - DR-37
      - The synthesized netlist carries no dont_touch, and the layout's floorplan step runs the dead logic
        removal and the tie fanout repair before any hook but the one ahead of the floorplan. The tie
@@ -346,8 +349,9 @@ missed or a check could pass on a faulty design, and low where a figure or claim
      - The top's floorplan hook finds the ten cells by name, fails unless it finds exactly ten, and marks
        them and the high and low nets dont_touch, as the tile's hook does for the collar select
        buffers. The plan's wording is corrected to say so.
-     - open: to be covered by the floorplan hook's count and the final netlist check of the ten
-       instances by name, seen to fail once on a netlist whose ties were split
+     - the engine's floorplan hook, which stopped the flow on a netlist whose bit 3 read a register and on
+       one without bit 5's buffer (``runs/revision-1.rst``); the spare check's test of the ten cells by
+       name, place and value in ``make checks-spares``
    * - DR-38
      - After a real change the netlist reads 0x04 in the low byte while ``rtl/metal_revision.v``, the
        bench and the model expect 0x03, so equivalence and the bench fail, and the plan names no source
@@ -385,8 +389,10 @@ missed or a check could pass on a faulty design, and low where a figure or claim
      - The final checks count the spares by name and master against ``spares.json`` and the group count,
        and check that each is FIXED and dont_touch, that its inputs are on its group's tie-low net and
        that its outputs and the tie-high's output have no net. The figure goes into the run record.
-     - open: to be covered by a spare count in ``make checks CHECKS_FINAL=1``, seen to fail once on a
-       layout with one spare removed
+     - ``make checks-spares`` in ``make checks CHECKS_FINAL=1`` on both final layouts, and ``make
+       spare-cases`` in CI, whose bad copies fail with ``spare_00_oai22_0 (OAI22x1_ASAP7_75t_R) is
+       missing``, ``... is PLACED, not FIXED``, a floating input, a driven load, a clock pin on a clock
+       net, a chain through a spare and a register too far
    * - DR-41
      - The plan does not say what sign-off's ``equiv``, ``rtl`` and ``structure`` checks and the CI's
        equivalence run report for the 256 and 525 cells that the RTL lacks: registers without a match,
@@ -394,12 +400,15 @@ missed or a check could pass on a faulty design, and low where a figure or claim
        Sign-off allows structure items only by listed names, with ``*`` as a wildcard, so ``spare_*``
        would also pass a spare that a change wired wrongly.
      - medium
-     - The first placed layout with spares goes through ``signoff run --only equiv,rtl,structure,constrained``
-       with its own ``--out`` and through the CI's equivalence run before the routed runs. What they list
-       is allowed by exact names written from ``spares.json`` and the group count into an included file,
-       and a spare that a change uses leaves that list.
-     - open: to be covered by that ``--only`` run and the CI's equivalence run on the first placed layout
-       with spares
+     - The first layouts with spares went through those checks before the whole sign-off runs. They list
+       nothing for the spares: an output without a net is no finding of ``structure``, and ``equiv`` and
+       ``rtl`` pass with the spare registers, which match and drive nothing. No entry names a spare, so a
+       spare that a change wires wrongly is a finding like any other cell.
+     - the ``--only`` run of DR-35 on a routed tile with spares (structure 6 of 6, equiv 6 of 6, rtl 7 of
+       7, with no entry for the spares), the engine's ``structure``, ``equiv`` and ``rtl`` on its routed
+       layout with spares, the tile's equivalence proof at placement in ``make push_tile-ci`` with the
+       groups in (``runs/spares-1.rst``), and sign-off of both levels in release 1.4's runs. No entry
+       names a spare, so no allowance by name was needed
    * - DR-42
      - The reach assumes that the rerouted net is driven near the register. In release 1.3 the cell that
        drives a register's ``D`` net stands more than 58 um from the group nearest that register for 68
@@ -410,7 +419,8 @@ missed or a check could pass on a faulty design, and low where a figure or claim
      - The plan states that the reach holds for a net driven within the register distance of the group.
        On a corridor hop a change cuts the net at the register and drives the legs from the group's
        ``strong_buf``, budgeted from the net's extracted arrival.
-     - open: to be covered by the placement checks' count of such registers in the run record
+     - the plan's statement of the reach, in section Spare cells and metal revision. The count of such
+       registers was taken on release 1.3's layouts and not again on release 1.4's
    * - DR-43
      - The reach table gives 238 ps for the detour over 40 um legs. The plan's own method gives 231 ps,
        and its other rows agree with it within 1 ps.
@@ -432,7 +442,8 @@ missed or a check could pass on a faulty design, and low where a figure or claim
        (y 272.9 to 275.7 um).
      - low
      - The plan now says that the step which places the spare groups also places the ten cells.
-     - the final netlist check of the ten instances, with their placement
+     - the spare check's test of the ten cells (present, fixed, side by side in one row, reading 0x03) in
+       ``make checks-spares``; the case ``metal revision cell out of its row`` of ``make spare-cases``
 
 The first review also checked these items and found them sound: the 56 macros and 236,000 cells, the
 record, field and current word widths, the parity banking, the multiply count against the throughput goal,
