@@ -842,8 +842,8 @@ These rules hold for every spare:
   because the scan swap and the stitch leave out instances named ``spare_*``.
 - Every spare cell, tie cell and tie-low net is marked dont_touch when it is placed, so that the repair of
   design rules, timing and hold, buffering, resizing and restructuring leave them as they are.
-- The spare registers' clock pins are tied, so a check of unclocked register pins lists them. Such a check
-  leaves out ``spare_*`` for that reason, while the check of unconstrained endpoints stays as it is.
+- The spare registers' clock pins are tied. Sign-off's checks of constrained endpoints and of clocks pass
+  with them, and no check leaves them out by name (Penafiel-PIC design review, DR-35).
 
 Cost
 ~~~~
