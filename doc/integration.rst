@@ -25,6 +25,17 @@ at FF +9.3 ps, flat across both levels +17.9 ps and +8.2 ps, its power at the wo
 drop 0.97%, against release 1.2's +36.3 ps, +9.3 ps, +17.9 ps, +8.2 ps, 491.3 mW and 0.97%. The tables below
 give release 1.2's figures, which hold for release 1.3 within these differences.
 
+Release 1.4 is a new full-layer base built from its sources at both levels. Its RTL holds release 1.3's
+function, and its ``ID`` reads 0x50494303, whose low byte is the metal revision (Penafiel-PIC interface,
+section Identity). Both levels carry spare groups for later changes in metal alone, listed in the spare map of
+each level (section Spare map). Its ports, pin order and outline are release 1.3's, and its LEF, Liberty
+views, netlists, SPEF, SDCs, chain maps and GDS are new. In the ``make signoff`` run on a clean checkout of
+``a46dbca`` (``runs/release-1-4.rst``) the tile's worst setup at SS is +24.8 ps and its worst hold at FF +9.0
+ps, the engine's +28.7 ps and +9.8 ps, flat across both levels +13.4 ps and +7.6 ps, the tile's power at the
+workload 58.4 mW and the engine's 486.4 mW, and the static drop 0.35% in the tile and 0.83% in the engine.
+The tables below give release 1.2's figures unless they name release 1.4, and hold for release 1.4 within
+these differences.
+
 Hand-off views
 --------------
 

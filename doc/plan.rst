@@ -795,33 +795,41 @@ about twelve groups at this pitch.
 
 The top's cells stand in the band, the passage beside the keep-out and the two corridors. The central
 channel and the column gaps hold only the 38 buffers of the clock trunk and no register, so they take no
-group. The band above the keep-out (44.06 x 284.98 um) takes one column of seven groups at a 40.7 um pitch and
-each corridor (562.90 x 18.09 um) one row of fourteen groups at 40.2 um, 35 in all at a pitch of 40 um. A band
-register is then at most 22.0 + 20.4 = 42.4 um from a group and a corridor register 9.0 + 20.1 = 29.2 um. The
-passage (x 32 to 44.06 um, y 0 to 32 um) lies within 42.6 um of a group of the band or the south corridor.
-The area of these regions, 33,309 um2, would give about 21 groups at 40 um, but the corridors and the band
-are too narrow for more than one row or column.
+group. The band above the keep-out (44.06 x 284.98 um) is wide enough for one column of groups at a 40 um
+pitch and each corridor (562.90 x 18.09 um) for one row. Worked out by hand, that gives 35 groups, with a band
+register at most 22.0 + 20.4 = 42.4 um and a corridor register 9.0 + 20.1 = 29.2 um from a group.
 
-The distances were measured from every register of release 1.3's final DEF (at its cell origin) to the
-nearest point of each grid, with the points moved off the macros as above, and from every point of the
-standard-cell area on a 0.5 um raster.
+The placement script lays its grid over the whole core and does not place groups by hand, so the counts are
+those of its grid. The grid is centred on the core at the pitch, and each grid cell takes one group, on its
+grid point where cells can stand there, and else at the middle of the cell's standard-cell area where that
+area is at least a quarter of the cell. Groups keep 5 um from every macro's pin edges and, in the top, 10 um
+from the columns of the tap windows, where the corridor clock branches crowd the routing (``runs/spares-1.rst``).
+In the tile this gives the 16 groups worked out above, six on their points and ten moved off the macros. In the
+top it gives 41: two columns of seven in the band (one on the points at x 3.5 um, one moved into the band's
+east half), thirteen in each corridor and one each in the passage and at the band's north end.
 
 ==========================================  ======================  ======================
 figure                                      push tile               top
 ==========================================  ======================  ======================
-pitch (``pitch_um``)                        34 um (33.8 x 34.0)     40 um (40.2 and 40.7)
-groups, from the grid                       16                      35
+pitch (``pitch_um``)                        34 um                   40 um
+groups, by hand                             16                      35
+groups, from the placement grid             16                      41
 groups, estimated from the area             about 12                about 21
 largest distance allowed                    50 um                   50 um
-bound of the grid                           44.2 um                 42.6 um
+bound of the grid by hand                   44.2 um                 42.6 um
 largest over the standard-cell area         37.1 um                 42.6 um
-registers, largest                          34.3 um                 42.1 um
-registers, 99th percentile                  31.6 um                 37.4 um
-registers, mean                             15.9 um                 16.6 um
+registers, largest (release 1.3, by hand)   34.3 um                 42.1 um
+registers, 99th percentile (same)           31.6 um                 37.4 um
+registers, mean (same)                      15.9 um                 16.6 um
+registers, largest (release 1.4 layouts)    33.8 um                 35.0 um
 ==========================================  ======================  ======================
 
-The exact count is that of the placement run's grid, which fills in ``groups``. The bound holds over the whole
-standard-cell area, so it does not depend on where placement puts the registers.
+The figures by hand were measured from every register of release 1.3's final DEF (at its cell origin) to the
+nearest point of each grid, with the points moved off the macros as above, and from every point of the
+standard-cell area on a 0.5 um raster. The last row is the spare check on the final layouts of ``make
+signoff`` at ``a46dbca``, from each register's centre to the centre of its nearest group
+(``u_egress.out_data[73]`` in the tile, ``u_core_regs.outside_count_q[11]`` in the top). ``groups`` in
+``spares.json`` holds the placement grid's count, which the placement script and the spare check enforce.
 
 Placement and rules
 ~~~~~~~~~~~~~~~~~~~
@@ -855,12 +863,12 @@ release 1.3's sign-off figures.
 ==================================  ==================================  ==================================
 item                                push tile                           top
 ==================================  ==================================  ==================================
-spare cells, ties included          256                                 525
-cell area                           28.9 um2 (1.81 um2 a group)         56.6 um2 (1.62 um2 a group)
+spare cells, ties included          256                                 615
+cell area                           28.9 um2 (1.81 um2 a group)         66.4 um2 (1.62 um2 a group)
 utilization                         52.04% to 52.19% of the held        cells in the band and corridors
                                     outline (target 52% within 2        26.4% to 26.6%
                                     points)
-leakage at TT                       34 nW (2.1 nW a group)              67 nW (1.9 nW a group), 340 nW in
+leakage at TT                       34 nW (2.1 nW a group)              78 nW (1.9 nW a group), 350 nW in
                                                                         the engine with eight tiles
 power at the workload               58.9 mW, unchanged at 0.1 mW        491.4 mW, unchanged at 0.1 mW
 SLVT share                          9.8% to 9.7%                        5.7% to 5.6%
@@ -876,7 +884,26 @@ the spares are counted in the power figure, where they are too small to show. Th
 static drop changes only with their leakage. The groups take free sites after the taps are placed, so no tap
 moves. A group's tie-low net joins about 35 inputs within a few microns, mostly on M1 and M2, and the
 lengths above assume about 30 um for it. With the metal revision's ten cells, the engine's placed cells grow
-by 8 x 256 + 525 + 10 = 2,583.
+by 8 x 256 + 615 + 10 = 2,673.
+
+The ``make signoff`` run on a clean checkout of ``a46dbca`` measured the levels with the spares in. Its
+figures stand beside release 1.3's (``runs/release-1-4.rst``):
+
+==================================  ==================================  ==================================
+item                                push tile                           engine
+==================================  ==================================  ==================================
+utilization                         52.04% (release 1.3: 52.04%), the   no target (sign-off's figure for
+                                    256 spares 0.16 points of it        the top's rows: 82.0%)
+power at the workload               58.4 mW (58.9 mW)                   486.4 mW (491.4 mW)
+static IR drop                      0.35%, 2.4 mV (0.35%)               0.83%, 5.8 mV (0.97%)
+SLVT share                          9.2% (9.8%)                         5.7% top, 8.5% as placed (5.7%,
+                                                                        9.1%)
+placed cells                        27,404 (27,528)                     47,022 top, 266,254 as placed
+worst register distance to a group  33.8 um                             35.0 um
+==================================  ==================================  ==================================
+
+The power and drop differ from release 1.3's by placement and repair, not by the spares, whose leakage is
+below 0.1 mW at both levels. The tap check of sign-off's ``placement`` passed at both levels.
 
 Metal revision
 ~~~~~~~~~~~~~~
@@ -1186,6 +1213,42 @@ registers keep their common clock arrival. Setup and hold are repaired with new 
 again incrementally before fill, extraction and the hand-off views. Its sign-off configuration
 ``signoff/pic_engine_eco1.toml`` holds the engine's limits, starts its frozen comparison from release 1.2's
 routed engine, and sets the ECO's own goals for moved cells, added cells and rerouted nets.
+
+Release 1.4
+-----------
+
+Release 1.4 is the next full-layer base, from which later changes can be made in metal alone. Its RTL holds
+release 1.3's function, with the metal revision in the low byte of ``ID`` (0x50494303), and both levels carry
+spare groups (section Spare cells and metal revision). Both levels were built again from their sources.
+``make signoff`` on a clean checkout of ``a46dbca`` rebuilt both levels to GDS in 54 minutes and ended in
+SIGNOFF PASS for ``push_tile`` and ``pic_engine``, with every script of the project passing and the units
+proof passing (``runs/release-1-4.rst``). These are its figures:
+
+==============================================  ===================================================
+target                                          release 1.4
+==============================================  ===================================================
+1.0 GHz at SS with OCV, hold at FF, every mode  tile setup +24.8 ps, hold +9.0 ps; engine setup
+                                                +28.7 ps, hold +9.8 ps
+the same, flat across both levels               setup +13.4 ps at SS, hold +7.6 ps at FF
+particle interval x multipliers at most 60      10 x 6 = 60
+full BIST within 12,000 cycles                  10,362 (engine, RTL and final netlists), 10,247
+                                                (tile)
+push tile utilization 52%, outline held         52.0% (the spares 0.16 points of it)
+SLVT at most 35% of cells                       9.2% tile, 5.7% top, 8.5% engine as placed
+static IR drop within 3% a rail                 tile 0.35%, engine 0.83%
+scan chains balanced within 5%                  0.00% tile, 0.01% top; all 34 shifted through
+power at the workload (project goals)           tile 58.4 mW (at most 77.4), engine 486.4 mW (at
+                                                most 638)
+engine hold cells (project goal at most 1,500)  1,398
+spares, by the plan's count and rules           256 in 16 groups (tile), 615 in 41 groups (top),
+                                                every register within 35.0 um of a group (at most
+                                                50 um)
+==============================================  ===================================================
+
+Setup slack fell from release 1.3's +41.3 ps (tile) and +35.9 ps (engine) and stays positive. The tile's
+worst path is a multiplier path from register to register, whose slack spread over +14 to +49 ps in the final
+report across placements with and without spares (``runs/spares-1.rst``), and the engine's hold cells rose
+from 1,168 to 1,398, within the goal.
 
 Verification
 ------------

@@ -54,3 +54,6 @@ release-1-3,pic_engine,release,36.3,0.0,9.3,0,0,8787.5,46485,6069a03,"the frozen
 release-1-3,pic_engine_eco1,release,35.9,0.0,9.3,0,0,8834.0,46850,6069a03,"make signoff at 6edd74c and make release at 6069a03 from clean checkouts: SIGNOFF PASS in both (31 and 32 passed); every project script on the tile and the ECO'd engine and the units proof passed; 450 added, 0 moved, 894 rerouted; 491.4 mW"
 spares-1,push_tile,signoff slack,24.8,0.0,10.1,0,0,4360.3,28220,f273c32,"22 spare groups of 16 cells, 5 um clear of macro pin edges; utilization 52.30%; final report +15.8 ps setup, +9.9 ps fast hold; 2409 hold buffers; push_tile-ci, chain map, early and sign-off structure, equiv, rtl and placement passed"
 spares-1,pic_engine,signoff slack,26.9,0.0,10.0,75,0,8687.8,45562,f273c32,"41 spare groups, 10 um clear of the tap windows' columns; metal revision row beside ID's read data; 897 hold cells; global route +3.1 ps setup, +13.1 ps hold; sign-off structure failed on the revision buffers' allow entries, equiv, rtl and placement passed"
+release-1-4a,push_tile,global route,,,,6,,,,17f6fa1,"make signoff from a clean checkout stopped at the tile's global route: 6 gcell edges of M6 over the west edge of u_bank_0, capacity 7, usage 8; M6 reserve then 0.15"
+release-1-4b,push_tile,signoff,24.8,0.0,9.0,0,0,4313.2,27404,a46dbca,"make signoff from a clean checkout: SIGNOFF PASS (28 passed); 16 spare groups, 256 spares; utilization 52.04%; 58.4 mW; M6 reserve 0.1"
+release-1-4b,pic_engine,signoff,28.7,0.0,9.8,0,0,8796.3,47022,a46dbca,"make signoff from a clean checkout: SIGNOFF PASS (30 passed); 41 spare groups, 615 spares, metal revision 0x03; 1398 hold cells; 486.4 mW; every project script and the units proof passed"

@@ -18,12 +18,14 @@ single cells are below a pixel at that size. The eight push tiles are outlined a
 band is the region from the keep-out to the north edge, west of the first tile column (Penafiel-PIC plan,
 section Engine floorplan). Each is outlined in a colour of its own and labelled.
 
-The pictures committed here were drawn from the layouts built at commit ``b752a5d``, which release 1.2
-(``c296e04``) holds. The ``make signoff`` run on a clean checkout of ``b752a5d`` drew both routed pictures
-byte for byte the same as those here.
+From release 1.4 every picture also marks the spare groups, each outlined in yellow (Penafiel-PIC plan,
+section Spare cells and metal revision): sixteen in the tile, between and beside its macros, and 41 in the
+engine's top band and corridors. The four pictures committed here were drawn from the layouts of the ``make
+signoff`` run on a clean checkout of ``a46dbca``: the two routed pictures by that run and the two placed
+pictures by ``make push_tile-placed-image pic_engine-image`` in the same checkout after it.
 
 ``pic_engine_eco1.png`` shows the part of the top band that holds the cells added by release 1.3's ECO, with
 the wires left out and the added cells highlighted: the new cones and registers at the band's north end,
 beside the APB block and ``core_regs``, the egress monitor beside the egress port registers, and the hold and
 repair cells. It was drawn by ``make eco1-image`` in the ``make signoff`` run on a clean checkout of
-``6edd74c``.
+``6edd74c``, and is rebuilt from release 1.3's commit ``6069a03``.
