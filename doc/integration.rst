@@ -25,7 +25,7 @@ at FF +9.3 ps, flat across both levels +17.9 ps and +8.2 ps, its power at the wo
 drop 0.97%, against release 1.2's +36.3 ps, +9.3 ps, +17.9 ps, +8.2 ps, 491.3 mW and 0.97%. The tables below
 give release 1.2's figures, which hold for release 1.3 within these differences.
 
-Release 1.4 is a new full-layer base built from its sources at both levels. Its RTL holds release 1.3's
+Release 1.4, commit ``961427d``, is a new full-layer base built from its sources at both levels. Its RTL holds release 1.3's
 function, and its ``ID`` reads 0x50494303, whose low byte is the metal revision (Penafiel-PIC interface,
 section Identity). Both levels carry spare groups for later changes in metal alone, listed in the spare map of
 each level (section Spare map). Its ports, pin order and outline are release 1.3's, and its LEF, Liberty

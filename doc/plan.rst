@@ -1222,7 +1222,9 @@ release 1.3's function, with the metal revision in the low byte of ``ID`` (0x504
 spare groups (section Spare cells and metal revision). Both levels were built again from their sources.
 ``make signoff`` on a clean checkout of ``a46dbca`` rebuilt both levels to GDS in 54 minutes and ended in
 SIGNOFF PASS for ``push_tile`` and ``pic_engine``, with every script of the project passing and the units
-proof passing (``runs/release-1-4.rst``). These are its figures:
+proof passing (``runs/release-1-4.rst``). ``961427d`` adds the sign-off record that this run wrote. Release 1.4
+is commit ``961427d``: ``make release`` on a clean checkout of it ended in SIGNOFF PASS for both levels under the
+release bars, with every script passing. These are the ``make signoff`` run's figures:
 
 ==============================================  ===================================================
 target                                          release 1.4

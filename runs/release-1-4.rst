@@ -1,5 +1,5 @@
-Release 1.4: make signoff at a46dbca
-====================================
+Release 1.4: make signoff at a46dbca and make release at 961427d
+================================================================
 
 Release 1.4 is a full-layer base with release 1.3's function in the RTL, spare groups at both levels and the
 metal revision in the low byte of ``ID`` (Penafiel-PIC plan, section Spare cells and metal revision). ``make
@@ -80,3 +80,18 @@ engine's new mutant survivor 29 is the revision's tie-low net stuck at 0, an equ
 
 Not run or partly run: drc on the windows that the command draws, 391 of the engine's 1,952 and 40 of the tile's 196; a commercial
 timer; BIST on the netlists without delays; a metal-only trial on the routed top.
+
+make release
+------------
+
+``make release NUM_CORES=8`` on a fresh clone of ``961427d``, which adds the record of the run above and documents,
+took 54.5 minutes (3,271 s) and ended with exit status 0. Every check ran, nothing was pending, and the figures were
+compared with the committed record:
+
+.. code-block:: text
+
+   SIGNOFF PASS push_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pic_engine: 31 passed; not applicable: frozen, antenna, faults
+
+Every project script passed again on both levels, and so did the units proof. CI ran beside it on another
+clean clone of ``961427d`` with an empty home folder and passed in 538 s.

@@ -57,3 +57,5 @@ spares-1,pic_engine,signoff slack,26.9,0.0,10.0,75,0,8687.8,45562,f273c32,"41 sp
 release-1-4a,push_tile,global route,,,,6,,,,17f6fa1,"make signoff from a clean checkout stopped at the tile's global route: 6 gcell edges of M6 over the west edge of u_bank_0, capacity 7, usage 8; M6 reserve then 0.15"
 release-1-4b,push_tile,signoff,24.8,0.0,9.0,0,0,4313.2,27404,a46dbca,"make signoff from a clean checkout: SIGNOFF PASS (28 passed); 16 spare groups, 256 spares; utilization 52.04%; 58.4 mW; M6 reserve 0.1"
 release-1-4b,pic_engine,signoff,28.7,0.0,9.8,0,0,8796.3,47022,a46dbca,"make signoff from a clean checkout: SIGNOFF PASS (30 passed); 41 spare groups, 615 spares, metal revision 0x03; 1398 hold cells; 486.4 mW; every project script and the units proof passed"
+release-1-4,push_tile,release,24.8,0.0,9.0,0,0,4313.2,27404,961427d,"make signoff at a46dbca and make release at 961427d from clean checkouts: SIGNOFF PASS in both (28 and 29 passed); 256 spares in 16 groups; 58.4 mW"
+release-1-4,pic_engine,release,28.7,0.0,9.8,0,0,8796.3,47022,961427d,"make signoff at a46dbca and make release at 961427d from clean checkouts: SIGNOFF PASS in both (30 and 31 passed); 615 spares in 41 groups, ID 0x50494303; every project script and the units proof passed; 1398 hold cells; 486.4 mW"

@@ -17,19 +17,20 @@ at the centre of the north edge. The yellow boxes are the spare groups of releas
 
 ## Status
 
-**Release 1.4 is being released: `make signoff` on a fresh clone of `a46dbca` with an empty `build/` rebuilt
-both levels to GDS and gave SIGNOFF PASS for `push_tile` and `pic_engine`, with every project script and the
-units proof passing (`runs/release-1-4.rst`).** Release 1.4 is the next full-layer base, from which later
+**Release 1.4 is commit `961427d`, and both levels are signed off.** `make signoff` on a fresh clone of
+`a46dbca` with an empty `build/` rebuilt both levels to GDS and gave SIGNOFF PASS for `push_tile` and
+`pic_engine`, with every project script and the units proof passing, and `961427d` adds the record that this run
+wrote. `make release` on a fresh clone of `961427d` then gave SIGNOFF PASS for both under the command's release
+bars, with every script passing (`runs/release-1-4.rst`). Release 1.4 is the next full-layer base, from which later
 changes can be made in metal alone. Its RTL holds release 1.3's function, the low byte of `ID` is a metal
 revision set by ten kept cells (0x50494303), and both levels carry spare groups: 16 of 16 cells in the tile and
 41 of 15 in the top, placed by a script over each level's standard-cell area before the clock tree, fixed,
 tied and kept through repair, with every register within 35.0 um of a group against the plan's 50 um
 (Penafiel-PIC plan, section Spare cells and metal revision; reviewed as DR-35 to DR-45). `make checks` holds
 each final layout to the spare plan and reads `ID` on the engine's final netlist and on a copy with every
-revision bit moved in metal. The table gives that run's figures. `signoff/pending` is empty. Until `make
-release` passes on the release commit, release 1.3 stays the signed-off release.
+revision bit moved in metal. The table gives the `make signoff` run's figures. `signoff/pending` is empty.
 
-Release 1.3 is commit `6069a03`, and its tile, frozen engine and ECO'd engine are signed off (`make release`
+Release 1.3 is commit `6069a03`, and its tile, frozen engine and ECO'd engine stay signed off (`make release`
 on a fresh clone, `runs/release-1-3.rst`). It added UNITS_DONE and the ID 0x50494302 as a functional ECO of
 release 1.2's routed engine (`runs/eco-1.rst`). Since then the sources on main hold its function: the RTL
 patch is in `rtl/`, its bench, model and cases in `tb/`, `model/` and `tests/cases/`, and its units proof runs
@@ -101,7 +102,8 @@ Closed:
   metal revision), reviewed (DR-35 to DR-45, each with the run or check that covers it), laid out and checked
   by `make checks-spares` and `make checks-revision`, each seen to fail on bad inputs (`make spare-cases` in
   CI, `runs/spares-1.rst`, `runs/revision-1.rst`), the spare map in the hand-off beside the chain map, and
-  `make signoff` at `a46dbca` passing at both levels with every script (`runs/release-1-4.rst`);
+  `make signoff` at `a46dbca` and `make release` at `961427d` passing at both levels with every script
+  (`runs/release-1-4.rst`); releases 1.3 to 1.0 stay marked at `6069a03`, `c296e04`, `eba3888` and `aa5f214`;
 - release 1.3's change as an ECO: the UNITS_DONE register and the new ID specified in the interface manual,
   reviewed before its RTL (DR-29 to DR-34), written as a patch with its bench, model, cases and proof, laid
   into release 1.2's routed engine with no start cell moved and judged by its own configuration with a
@@ -126,9 +128,8 @@ Closed:
   in `make signoff` at `6edd74c`);
 - the engine's bench covers 99.45% of lines and 98.95% of branches, as release 1.3's ECO'd engine did, with
   the count's upper carry, which no run can reach, excluded and covered by the units proof;
-- CI runs in 11.5 minutes on six cores beside other work, within the aim of 20 (`runs/ci-time-1.rst`), and
-  took 9.7 minutes on a clean clone of `6edd74c` with an empty home folder, with the ECO's lock, design and
-  bench and its units proof, every step passing;
+- CI runs within the aim of 20 minutes: 9.0 minutes on a clean clone of `961427d` with an empty home folder,
+  beside the `make release` run, every step passing (`runs/ci-time-1.rst` for the earlier measure);
 - constraints of both levels in `func`, `bist` and `shift`, and the hand-off's plain SDCs written from them on
   the final layout and read back from the hand-off folder alone (`runs/handoff-sdc-1.rst`);
 - both levels signed off, and release 1.2 marked, at `c296e04`: `make signoff` (at `b752a5d`) and `make
@@ -151,8 +152,6 @@ Closed:
 - the tile's empty east strip was studied and the floorplan kept (`runs/tile-strip-1.rst`).
 
 Open:
-- release 1.4 is not yet released: `make release` on a clean checkout of the release commit is still to
-  run, so release 1.3 stays the signed-off release until it passes;
 - the engine's draw catches 29 of 30 mutants against release 1.3's 30 of 30: survivor 29 is the revision's
   tie-low net stuck at 0, which changes nothing, so no test can catch it, and sign-off's proof of equivalent
   mutants cuts the tie cells out and cannot show it (`runs/revision-1.rst`); the draw is left as the command
