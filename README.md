@@ -165,6 +165,11 @@ Open:
   revision check flips the bits in a copy of the netlist only (DR-38, DR-39); the reach of a metal path holds
   for nets driven near their register, not for the corridor hops (DR-42);
 - the spare plan was reviewed while the placement and check scripts were being written, not before them;
+- the metal revision stands at the top alone, in the engine's `ID`: the tile has no readable revision of its
+  own, and a change of the tile in metal alone steps the engine's byte (Penafiel-PIC interface, section
+  Identity);
+- the spare layouts varied the tile's placement density over 21 layouts to measure the spread of its clock
+  tree and setup with and without spares; no setting from them was adopted (`runs/spares-1.rst`);
 - four hand-made mutants of the ECO's new lines (a clear meeting a count that leaves 0, no saturation, the
   count a cycle late, the open flag kept through `rst_n`) are caught by the units proof but not by the bench,
   since the ports cannot show them (`runs/eco1-bench-1.rst`); sign-off's own draw holds none of the new lines;
