@@ -256,11 +256,13 @@ offset   name              access  domain    content
 0x000    ID                RO      APB       the release (see Identity below)
 0x004    BIST_CTRL         WO      core      bit 0: 1 starts BIST on every tile
 0x008    STATUS            RO      core      see below
-0x00C    STATUS_CLEAR      W1C     core      bits 3:1: 1 clears that sticky STATUS bit; bit 8: 1 clears
-                                             UNITS_DONE (release 1.3 on)
+0x00C    STATUS_CLEAR      W1C     core      bit 0: 1 clears OVERFLOW_TILES (release 1.5 on); bits 3:1:
+                                             1 clears that sticky STATUS bit; bit 8: 1 clears UNITS_DONE
+                                             (release 1.3 on)
 0x010    OUTSIDE_COUNT     RO      core      particles not pushed since reset or the last clear of
                                              bit 3 (saturates at 0xffffffff)
-0x014    OVERFLOW_TILES    RO      core      bit t: tile t has had a unit with over 2,048 particles
+0x014    OVERFLOW_TILES    RO      core      bit t: tile t has had a unit with over 2,048 particles since
+                                             ``rst_n`` or the last clear of bit 0 (release 1.5 on)
 0x018    BIST_CYCLES       RO      core      clk cycles of the last BIST run, start to done
 0x01C    UNITS_DONE        RO      core      work units closed since ``rst_n`` or the last clear of
                                              bit 8 (saturates at 0xffffffff); from release 1.3, and
@@ -289,6 +291,7 @@ release     ID
 1.0 to 1.2  0x50494301
 1.3         0x50494302
 1.4         0x50494303
+1.5         0x50494304
 ==========  ==========
 
 Units closed
@@ -315,6 +318,32 @@ edge of ``pclk`` that samples ``apb_psel`` high and ends with the one that sampl
 the reset. ``presetn`` alone does not change it, and the count goes on while the APB block is in reset. A
 read or a clear while ``rst_n`` is asserted completes with ``apb_pslverr`` set, as for every core register,
 and a clear then has no effect. A clear that ``presetn`` abandons may or may not take effect.
+
+Overflow tiles
+~~~~~~~~~~~~~~
+
+Bit t of OVERFLOW_TILES is set by the tile's ``count_overflow`` pulse, in the same cycle as STATUS bit 1, and
+it stays set until it is cleared. Up to release 1.4 only ``rst_n`` clears it, so once STATUS bit 1 has been
+cleared after a first overflow, a later overflow cannot be told to its tile. From release 1.5 a write of 1 to
+STATUS_CLEAR bit 0 clears all eight bits. The two clears are independent: bit 0 leaves STATUS bit 1 as it is,
+bit 1 leaves OVERFLOW_TILES as it is, and a write with both bits set clears both. Earlier releases ignore
+STATUS_CLEAR bit 0, so software that writes 1 there, for example by writing 0xf to clear every sticky bit,
+clears OVERFLOW_TILES from release 1.5 on.
+
+Within the core the clear acts one ``clk`` cycle after the request arrives, as for the sticky STATUS bits,
+and a pulse in that same cycle is kept, whether it comes from the tile that was already marked or from
+another one. The register then reads with the bit of that pulse set and every other bit clear. At the ports
+this gives the following rules, with an access as section Units closed defines it:
+
+* A read returns every overflow whose pulse came before the read started, and none whose pulse came after it
+  ended. A pulse that comes while the read is in progress may or may not be included.
+* A clear removes every overflow whose pulse came before the clear started. One whose pulse comes after it
+  ended is kept. One whose pulse comes while the clear is in progress may be removed or kept.
+
+``rst_n`` alone clears OVERFLOW_TILES, and it records again from the first pulse after the reset. ``presetn``
+alone does not change it, and it records pulses while the APB block is in reset. A read or a clear while
+``rst_n`` is asserted completes with ``apb_pslverr`` set, as for every core register, and a clear then has no
+effect. A clear that ``presetn`` abandons may or may not take effect.
 
 Macro numbers m: 0 field memory, 1 particle buffer 0, 2 particle buffer 1, 3 to 6 current banks 0 to 3
 (bank 2 py + px holds the nodes of x parity px and y parity py).
@@ -368,6 +397,8 @@ Where requests meet
 * An APB access to a core register while ``rst_n`` is asserted completes with ``apb_pslverr``.
 * A last beat of a current tile taken during a read or a clear of UNITS_DONE: the order is free, as section
   Units closed gives. Within the core a count and a clear in the same ``clk`` cycle leave 1.
+* An overflow pulse during a read or a clear of OVERFLOW_TILES: the order is free, as section Overflow tiles
+  gives. Within the core a pulse and a clear in the same ``clk`` cycle leave that pulse's bit set.
 * A BIST start or a STATUS_CLEAR write abandoned by ``presetn``: it may or may not take effect.
 * A BIST start and an ingress beat in the same cycle: the start stops ingress before the busy check, so the
   beat is either taken before the check (and the start is refused) or not taken until BIST ends.

@@ -1252,6 +1252,103 @@ worst path is a multiplier path from register to register, whose slack spread ov
 report across placements with and without spares (``runs/spares-1.rst``), and the engine's hold cells rose
 from 1,168 to 1,398, within the goal.
 
+Release 1.5 change
+------------------
+
+Release 1.5 makes STATUS_CLEAR bit 0 clear OVERFLOW_TILES (Penafiel-PIC interface, section Overflow tiles) and
+reads ``ID`` 0x50494304. It is the first metal-only change of release 1.4's engine (section Metal-only
+changes): every cell of release 1.4 keeps its master and its place, and the change is made with the top's
+spare cells and the metal above them. ``rtl/``, ``constraints/`` and the flow of both levels stay as released
+in 1.4, so that make rebuilds release 1.4's databases. The change is the patch set ``eco/eco2_*.patch``, which
+make applies to a copy of ``rtl/``, the benches, the model and the cases.
+
+Logic
+~~~~~
+
+In the RTL the clear is one more bit of ``clear_bits`` in ``core_regs``, loaded from request data bit 0 by a
+write of STATUS_CLEAR and cleared by the local reset, like bits 3:1. Each bit of ``overflow_tiles_q`` then
+takes ``(overflow_tiles_q & ~clear_bits[0]) | overflow_pulse_q``, so that a pulse in the cycle of the clear is
+kept. Request data bit 0 already reaches the core on ``request[0]`` for BIST_CTRL, so the crossing is the same.
+
+Release 1.4's final netlist holds both terms that the new register needs. Each of ``clear_bits[3:1]`` takes
+``NOR2(~request[i], n)``, where ``n`` (net ``_20041_``, an ``OR3x1``) is the complement of the STATUS_CLEAR
+write decode and the local reset together, and ``~request[0]`` is the ``QN`` output of
+``u_register_cdc.dst_request[0]``. Each ``overflow_tiles_q[t]`` takes ``AOI21(~q, ~pulse, ~reset)`` (``_35179_``
+to ``_35186_``), whose ``A1`` input is the register's own ``QN``. The new function needs only that ``A1`` takes
+``~q | clear`` in place of ``~q``. The change therefore maps onto the top's spare kinds as follows:
+
+==========================  =====================================  ==============================================
+logic                       spare kind                             connection
+==========================  =====================================  ==============================================
+decode of the clear         ``nor2`` (``NOR2x1``)                  ``~request[0]`` and ``n``, as for bits 3:1
+register ``clear_bits[0]``  ``register`` (``SDFHx1``)              ``D`` from the decode, ``CLK`` on the clock leaf
+                                                                   of ``clear_bits[2:1]``, ``SE`` and ``SI`` on the
+                                                                   group's tie-low net
+clear polarity              ``inv`` (``INVx1``)                    ``QN`` of the register in, ``clear`` out to the
+                                                                   eight slices
+bit slice t                 ``or2``, ``ao21``, ``oa21`` or         ``~q | clear`` into ``A1`` of the slice's
+                            ``ao32``                               ``AOI21``, the inputs that only widen the gate on
+                                                                   the group's tie-high output
+==========================  =====================================  ==============================================
+
+An ``AO21`` gives the OR with one input of its AND term tied high, an ``OA21`` with its ``B`` input tied high,
+and an ``AO32`` with two inputs of its AND3 term and one of its AND2 term tied high. Each group has one of each,
+so two groups hold the eight slices. The register stores ``clear_bits[0]`` itself, as the other registers do,
+so that equivalence matches it to the RTL's register directly. Its reset is the local reset through the
+decode, as for bits 3:1, and it has no asynchronous reset, like every register of the top.
+
+Spares and distances
+~~~~~~~~~~~~~~~~~~~~
+
+The core registers stand at the west edge of the band (x 17 um to 39 um, y 275 um to 282 um in release 1.4's
+layout). The nearest groups are 25 (centre at x 33.5 um, y 258.4 um) and 27 (x 39.8 um, y 301.1 um). With
+the plan's register distance of 50 um, measured from centre to centre in x plus y, the change takes:
+
+==================================  ===========  ==================================  ==========
+spare                               group        joins                               distance
+==================================  ===========  ==================================  ==========
+register, nor2, inv                 25           ``clear_bits[2:1]``                 31 um
+or2, ao21, oa21, ao32 (slices)      25 and 27    ``overflow_tiles_q[7:0]``           25 um (25),
+                                                                                     24 um (27)
+==================================  ===========  ==================================  ==========
+
+The ECO script finds the same groups by query. It takes, for each piece of logic, the nearest free spare of
+a kind that can carry it, and fails if that spare lies farther than 50 um from the registers that the logic
+joins. The longest new wire is the ``clear`` net from group 25 to the slices in group 27, about 45 um, which
+is within the reach of a metal-only path (section Reach of a metal-only path).
+
+Clock, scan and timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The new register's ``CLK`` pin moves from the group's tie-low net to ``clknet_leaf_13_clk_band_plain``, the leaf
+that clocks ``clear_bits[2:1]``. It repeats their paths, from the request word and into the sticky bits, so on
+their leaf it launches and captures at their times. The leaf buffer stands at x 20.4 um, y 275.3 um, so the
+register adds about 29 um of wire to a leaf of 30 sinks, and its latency is expected within 5 ps of that of
+``clear_bits[1]`` at both corners. The change adds no other clock sink, and the clock report of the change
+gives the register's latency and its skew against ``clear_bits[2:1]``.
+
+``SE`` and ``SI`` stay on the group's tie-low net, so the register takes ``D`` in every mode and is on no scan
+chain. The chains of release 1.4 stay as they are, and the register's faults are covered only by the benches,
+which is listed as a weakness of test.
+
+The new paths are short. The decode path starts at ``u_register_cdc.dst_request[0]`` on the request word's
+clock leaf and passes one gate and about 40 um of wire, like the path of bit 1 with more wire. The clear path
+passes the inverter, about 45 um of wire, a slice and the ``AOI21``, and each register's own loop gains a
+slice. Hold at FF therefore grows on every changed path, and setup at SS is expected with several hundred
+picoseconds to spare. Any repair must use further spares and metal alone.
+
+Nets and revision
+~~~~~~~~~~~~~~~~~
+
+The change connects the decode to ``~request[0]`` and ``n``, the register's clock pin to its leaf, the
+register to the inverter, the inverter to the eight slices, each register's ``QN`` to its slice in place of
+its ``AOI21`` and each slice to that ``AOI21``, and the tie-high outputs of groups 25 and 27 to the inputs
+that widen the slices. It takes the used inputs off the tie-low nets of both groups. This touches 26 nets
+(8 of them new nets from slice to ``AOI21``), and the revision step touches two more: ``u_bit0`` and ``u_bit1``
+move from the high tie net to the low one, and ``u_bit2`` from the low one to the high, so that the byte goes
+from 0x03 to 0x04. Each touched net loses its wire and is routed again on M2 to M7. The power layers M8 and M9
+and the vias that reach them are not touched, and no cell is added, removed, moved or resized.
+
 Verification
 ------------
 
