@@ -449,3 +449,233 @@ outlines and pins, and no DRC or LVS run sees inside them. That includes the two
 second port exists only in the abstract and the model. Static IR drop is computed with the specification's
 assumed macro power of 8 mW for each 256x128 and 3 mW for each 64x64 macro, and is an estimate to the same
 degree.
+Repository
+----------
+
+``make`` builds every view from a checkout of the repository and the installed tools.
+
+=================  ===========================================================================================
+folder             contents
+=================  ===========================================================================================
+``rtl/``           the Verilog of both levels, one module per file
+``tb/``            the two benches, the simulation models of both SRAM macros and the units proof
+                   (``tb/formal/``)
+``model/``         the bit-accurate reference model and the generator of the bench cases in ``tests/cases/``
+``constraints/``   SDC by level and mode
+``flow/``          floorplan, power grid, pin, macro, scan, spare, clock tree and routing scripts of both levels,
+                   and the ECO stages (``flow/eco/``)
+``scripts/``       the project's own checks
+``signoff/``       the sign-off configurations, the locked limits and the open items
+``runs/``          the table of layout runs and a record of each run that decided something
+``tools/``         everything that names the synthesis, layout, simulation and equivalence programs
+``doc/``           interface manual, plan with its derivations, design review (DR-1 to DR-45), integration
+                   notes, and the layout pictures in ``doc/images/``
+=================  ===========================================================================================
+
+Release history
+---------------
+
+Each release is marked by a commit and is rebuilt from a checkout of that commit. Every signed-off release
+was judged by ``make signoff`` and then by ``make release``, each on a fresh clone. Penafiel-PIC plan gives
+the targets table of each release in the section named after it.
+
+=======  ===========================  ================================  =========================
+release  commit                       state                             record
+=======  ===========================  ================================  =========================
+1.0      ``aa5f214``                  signed off                        ``runs/release-1.rst``
+1.1      ``eba3888``                  signed off                        ``runs/release-1-1.rst``
+1.2      ``c296e04``                  signed off                        ``runs/release-1-2.rst``
+1.3      ``6069a03``                  signed off                        ``runs/release-1-3.rst``
+1.4      ``961427d``                  signed off                        ``runs/release-1-4.rst``
+1.5      not yet marked               in progress, not signed off
+=======  ===========================  ================================  =========================
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of both levels is written at full size, one module per file, and was frozen at commit ``695e919``,
+the last change to ``rtl/`` before release 1.0. After the freeze an RTL change needs a reason from a report,
+a review or a failing test, and its commit names that reason.
+
+For the frozen RTL the push tile has 23,247 synthesized cells, with 3,903.8 um2 of cell area as synthesized
+(flip-flops counted as scan cells) and 4,245.8 um2 routed, and 5,149.8 um2 of macros. Its outline at 52%
+routed utilization is 136.080 x 136.350 um (core 135.216 x 135.810 um), and the engine's die that follows is
+606.960 x 316.980 um. Penafiel-PIC plan (section RTL freeze) gives the same figures, from which the outline
+can join the limits as a goal.
+
+Two changes have been made since. ``9013a9f`` gates each macro's clock in its collar, for the reason that
+the power record of release 1.1 gives (``runs/power-1.rst``). The tile then has 23,081 synthesized cells, and
+its outline is held as it was. Release 1.4 changes the top's RTL again, to fold in release 1.3's UNITS_DONE
+from its patch and to add the metal revision behind ``metal_revision``.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit ``aa5f214`` (``runs/release-1.rst``).
+
+``NUM_MULTIPLIERS`` is 6. The first synthesis gave 21,008, 22,196 and 23,054 cells for a tile at four, five
+and six multipliers. At six the placed tile came nearest the planned 28,000 and meets the throughput goal
+exactly (``runs/tile-place-1.rst``). The top logic is planned at about 31,000 synthesized cells, well above
+the specification's estimate, because the eight-word queue that each merge node keeps for its tile (DR-17),
+the chain and output registers of the merge nodes, the row-bus stages and the port registers hold about
+15,600 registers by themselves. The tile's empty east strip was studied, and the floorplan was kept
+(``runs/tile-strip-1.rst``).
+
+The engine's hold repair was taken to its cause (``runs/top-hold-1.rst``). The 20,050 hold cells of
+``017a9f1`` sat mostly on shift paths between registers of different clock gates and branches, whose clock
+paths parted at the root of the trunk. The delay was then shared ahead of a band node and a column node, the
+top's chains were grouped by clock gate and branch, and hold was repaired once, on the global routes. The
+engine of release 1.0 holds 4,329 hold cells.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is commit ``eba3888`` (``runs/release-1-1.rst``). Its engine's hold repair stops padding ends that
+already meet its margin, which leaves 2,920 hold cells (``runs/top-hold-2.rst``).
+
+The constraints of both levels are given in ``func``, ``bist`` and ``shift``, and from this release the
+hand-off holds plain SDCs written from them on the final layout and read back from the hand-off folder alone
+(``runs/handoff-sdc-1.rst``). ``make`` builds the hand-off views of both levels with the written SDCs, the
+collar and chain map and a manifest. The layout pictures outline and name every macro, and in the engine the
+tiles, the keep-out and the top band (``doc/images/README.rst``).
+
+The tile's control mutant 100 (the reset value of the egress ``pipe_empty`` inverted) is caught by every tile
+run, which checks ``idle`` at the second edge after each reset.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is commit ``c296e04``, and it stays signed off as it was. ``make signoff`` on a clean checkout of
+``b752a5d`` and ``make release`` on a clean checkout of ``c296e04`` gave SIGNOFF PASS at both levels, with
+every project script passing: scan shift through all 34 chains with the chain map read back, four-state reset
+at both levels, the targets with the hold-cell goal, flat timing across both levels in all three modes at
+both corners, the BIST run on the final netlists, the hand-off SDCs' read-back and the macros' clock gates at
+the workload (``runs/release-1-2.rst``).
+
+Release 1.2 took back the power and the hold cells that the first closure left. Power at the workload was
+recovered at its largest cause, the macros' clock edges without an access. Each collar gates its macro's
+clock by the port's access, so the tile drew 58.9 mW at the workload against 81.5 mW and the engine 491.3 mW
+against 671.7 mW, within the project's goals of 77.4 and 638 mW (``runs/power-1.rst``,
+``runs/tile-gates-1.rst``, ``runs/power-2.rst``). The tile's registers are still clocked at edges at which
+they hold, an upper bound of 5.5 mW a tile (``runs/power-2.rst``).
+
+The engine's hold cells fell from 2,920 to 1,164, against the goal of 1,500 (``runs/top-hold-3.rst``,
+``runs/top-scan-hold-1.rst``), and its top logic from 70,527 placed cells at ``017a9f1`` to 46,485. The top
+logic has 31,664 synthesized cells, against the plan's estimate of about 31,000. 710 of the 1,164 hold cells
+lie on the ingress inputs, whose hold the flow counts from a corridor register that shares only the trunk's
+root with the parser, because sign-off's reference may stand on any branch (``runs/top-hold-3.rst``). The
+engine's worst hold at FF is +9.3 ps, on a word between two columns' merge nodes, where the flow reads hold up
+to 16 ps better than sign-off (``runs/top-scan-hold-1.rst``).
+
+Both benches pass all their runs on the RTL and on the synthesized and final netlists, with the egress rate
+checks of DR-19. In release 1.2's sign-off runs the tile's bench covered 100% of lines and branches, and its
+draw caught 29 of 30 mutants and 19 of 20 in control logic. The engine's bench covered 99.4% of lines and
+98.9% of branches, and caught all mutants and 19 of 20 in control logic. The engine's control mutant 94 (a
+collar's BIST write enable stuck at 1) survives, since no input at the engine's or the tile's ports can show
+it. So does the tile's control mutant 98 (``idle`` without its ``!pipe_busy`` term), which only a sender that
+breaks the credit rule can show. The ninth-field-tile run limits how late the field tile may be taken but, as
+the interface allows, does not require it to wait for a current tile to leave.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is commit ``6069a03``. It adds the UNITS_DONE register and the ID 0x50494302 as a functional ECO
+of release 1.2's routed engine (``runs/eco-1.rst``). The change was specified in Penafiel-PIC interface and
+reviewed before its RTL (DR-29 to DR-34), written as a patch with its bench, model, cases and proof, laid into
+release 1.2's routed engine with no start cell moved, and judged by its own configuration with a
+``[frozen]`` table (``runs/eco-1.rst``, ``runs/eco1-bench-1.rst``). The patches, the make stage and the
+configuration are in ``6069a03``.
+
+``make signoff`` on a clean checkout of ``6edd74c`` and ``make release`` on a clean checkout of ``6069a03``
+gave SIGNOFF PASS for the tile, the frozen engine and the ECO'd engine, with every project script passing on
+the tile and the ECO'd engine and the units proof passing (``runs/release-1-3.rst``). These three stay signed
+off. To rebuild release 1.3, check out ``6069a03`` into an empty folder and run ``make release``, or
+``make eco1-handoff`` for its hand-off views alone.
+
+Since release 1.4 the sources hold release 1.3's function. The RTL patch is in ``rtl/``, its bench, model and
+cases in ``tb/``, ``model/`` and ``tests/cases/``, and its units proof runs as ``make proof``. The ECO's
+configuration, patches and make stage have left the sources, because their start, release 1.2's engine, no
+longer builds from them. The ECO's scripts in ``flow/eco/`` stay for later changes in metal.
+
+Four hand-made mutants of the ECO's new lines (a clear meeting a count that leaves 0, no saturation, the
+count a cycle late, the open flag kept through ``rst_n``) are caught by the units proof but not by the bench,
+since the ports cannot show them (``runs/eco1-bench-1.rst``). Sign-off's own draw holds none of the new lines.
+
+The ECO's ``cells_added`` goal counts twice the cells that the patch adds at synthesis as the 427 cells of its
+cones and registers that the routed engine lacks, because the whole netlist's count moves by synthesis alone
+(31,263 cells against release 1.2's 31,664, fewer although logic was added). The goal was written while the
+first ECO layout built by make was being made, after trial layouts on a scratch copy.
+
+The tile's mutant 14 (bank 0's gated write clock inverted, so the bank writes half a cycle early) survived
+release 1.2's sign-off. The tile bench's ``read_at_clear`` test now catches it, because a sender that breaks
+the credit rule makes the banks' clear meet a read-out. The tile's draw is 30 of 30 again, with 19 of 20 in
+control logic and 100% of lines and branches (``runs/tile-mutant14-1.rst``, the tile's sign-off in
+``make signoff`` at ``6edd74c``).
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is commit ``961427d``, both levels are signed off, and ``signoff/pending`` is empty. ``make
+signoff`` on a fresh clone of ``a46dbca`` with an empty ``build/`` rebuilt both levels to GDS and gave
+SIGNOFF PASS for ``push_tile`` and ``pic_engine``, with every project script and the units proof passing.
+``961427d`` adds the record that this run wrote. ``make release`` on a fresh clone of ``961427d`` then gave
+SIGNOFF PASS for both under the command's release bars, with every script passing (``runs/release-1-4.rst``).
+
+Release 1.4 is the next full-layer base, from which later changes can be made in metal alone. Its RTL holds
+release 1.3's function, and the low byte of ``ID`` is a metal revision set by ten kept cells (0x50494303).
+Both levels carry spare groups, 16 groups of 16 cells in the tile and 41 groups of 15 cells in the top. A
+script places them over each level's standard-cell area before the clock tree, and they are fixed, tied and
+kept through repair. Every register lies within 35.0 um of a group, against the plan's 50 um. The spares and
+the revision were planned in Penafiel-PIC plan (section Spare cells and metal revision) and reviewed as DR-35
+to DR-45, each with the run or check that covers it, although the review was made while the placement and
+check scripts were being written, not before them.
+
+``make checks-spares`` holds each final layout to the spare plan, and ``make checks-revision`` reads ``ID`` on
+the engine's final netlist and on a copy with every revision bit moved in metal. Each check was seen to fail
+on bad inputs (``make spare-cases`` in CI, ``runs/spares-1.rst``, ``runs/revision-1.rst``). The spare map is
+in the hand-off beside the chain map. No metal-only change has yet been completed on the base. The plan gives
+its steps and frozen items, and the revision check flips the bits in a copy of the netlist only (DR-38,
+DR-39). The reach of a metal path holds for nets driven near their register, not for the corridor hops
+(DR-42). The metal revision stands at the top alone, in the engine's ``ID``. The tile has no readable
+revision of its own, and a change of the tile in metal alone steps the engine's byte (Penafiel-PIC interface,
+section Identity).
+
+Setup margin fell from release 1.3's +41.3 ps to +24.8 ps in the tile and from +35.9 ps to +28.7 ps in the
+engine, and the engine's hold cells rose from 1,168 to 1,398, all within the targets and goals. The tile's
+margin lies within the spread of +14 to +49 ps seen over 21 layouts that varied the tile's placement density
+with and without spares, to measure the spread of its clock tree and setup. No setting from them was adopted.
+The tile's global route at the west edge of ``u_bank_0`` overflowed by one track on M6 until the M6 reserve
+there was lowered to 0.1 (``runs/spares-1.rst``, ``runs/release-1-4.rst``).
+
+The engine's draw catches 29 of 30 mutants against release 1.3's 30 of 30. Survivor 29 is the revision's
+tie-low net stuck at 0, which changes nothing, so no test can catch it, and sign-off's proof of equivalent
+mutants cuts the tie cells out and cannot show it (``runs/revision-1.rst``). The draw is left as the command
+makes it, and the control logic's draw stays at 19 of 20. The engine's bench covers 99.45% of lines and 98.95%
+of branches, as release 1.3's ECO'd engine did, with the count's upper carry, which no run can reach,
+excluded and covered by the units proof.
+
+CI ran in 9.0 minutes, within its aim of 20, on a clean clone of ``961427d`` with an empty home folder
+beside the ``make release`` run, with every step passing (``runs/ci-time-1.rst`` for the earlier measure).
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is a metal-only change of release 1.4's engine that makes STATUS_CLEAR bit 0 clear
+OVERFLOW_TILES, and its ``ID`` reads 0x50494304. It is in progress and not yet signed off.
+
+Checks not run or partly run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock-pin slew measurement does not apply, since no SDC limits transition on clock paths, and
+``make checks-targets`` reports it as N/A. DRC ran on the windows that the command draws, 391 of the
+engine's 1,952 and 40 of the tile's 196, in ``make signoff`` at ``b752a5d``, ``6edd74c`` and ``a46dbca`` and
+in ``make release`` at ``c296e04`` and ``6069a03``, the ECO'd engine included. Another draw of 391 on release
+1.1's engine layout also passed (``signoff run --only drc --seed 2`` at ``a4cc7c6``), which may share windows
+with the first.
+
+The BIST run on the netlists has no delays, so it does not check timing, which sign-off's and the flat run's
+timing cover. The tile's equivalence check rests 406 of its 17,039 compare points (the multipliers' upper
+product registers) on 20,000 random cycles instead of a full proof, as sign-off notes
+(``runs/release-1-2.rst``). The hand-off SDCs are read back at SS and FF by the layout program only, and
+stock OpenSTA with the kit's clock gate model leaves the registers behind the clock gates untimed in
+``shift`` (section Constraints).
