@@ -11,6 +11,7 @@ include $(ROOT)/flow/push_tile.mk
 include $(ROOT)/flow/pic_engine.mk
 include $(ROOT)/scripts/proof.mk
 include $(ROOT)/scripts/checks.mk
+include $(ROOT)/scripts/masks.mk
 
 .PHONY: all cases model-check bench early ci images handoff signoff release
 
