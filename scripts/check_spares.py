@@ -14,7 +14,10 @@ from layout_data import BUFFERS, INVERTERS, ChainTracer, CheckError, Design, kit
 SPARE = re.compile(r"^spare_(\d{2})_(.+)$")
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC)")
 CLOCK_GATE = re.compile(r"^ICG")
-MAP_FIELDS = ["instance", "kind", "master", "x_um", "y_um", "orientation", "level", "group"]
+USED_SPARE = re.compile(r"^spare_(\d{2})_(.+)_(\d+)$")
+HIGH_NET = re.compile(r"^spare_(\d{2})_high$")
+MAP_FIELDS = ["instance", "kind", "master", "x_um", "y_um", "orientation", "level", "group", "use"]
+RECORD_FIELDS = ["logic", "spare", "master", "group", "distance_um", "joins"]
 REVISION_BITS = 8
 LOG_FAULTS = 20
 
@@ -42,6 +45,52 @@ class Spare:
         self.group = group
         self.kind = kind
         self.master = master
+
+
+class Use:
+    def __init__(self, logic, master, group, distance, joins):
+        self.logic = logic
+        self.master = master
+        self.group = group
+        self.distance = distance
+        self.joins = joins
+
+
+def read_used(path):
+    """The change's record of used spares, by spare. Any line that is not the
+    header or a whole row stops the check."""
+    if not os.path.exists(path):
+        raise CheckError(f"no used-spare record {path}")
+    lines = open(path).read().splitlines()
+    where = os.path.basename(path)
+    if not lines or lines[0].split("\t") != RECORD_FIELDS:
+        raise CheckError(f"{where} line 1 is not the header {' '.join(RECORD_FIELDS)}")
+    used = {}
+    logic_line = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(RECORD_FIELDS):
+            raise CheckError(f"{where} line {number} does not parse: {len(fields)} fields, not {len(RECORD_FIELDS)}")
+        logic, spare, master, group, distance, joins = fields
+        match = USED_SPARE.match(spare)
+        if not re.fullmatch(r"\S+", logic) or not match or not re.fullmatch(r"\S+", master):
+            raise CheckError(f"{where} line {number} does not parse: no logic, spare or master in '{line}'")
+        if not re.fullmatch(r"\d+", group) or int(group) != int(match.group(1)):
+            raise CheckError(f"{where} line {number} does not parse: group '{group}' for {spare}")
+        try:
+            distance = float(distance)
+        except ValueError:
+            raise CheckError(f"{where} line {number} does not parse: distance '{distance}'")
+        registers = joins.split(",") if joins else []
+        if "" in registers or distance < 0:
+            raise CheckError(f"{where} line {number} does not parse: distance or joins in '{line}'")
+        if spare in used:
+            raise CheckError(f"{where} line {number} names {spare} again, after {used[spare].logic}")
+        if logic in logic_line:
+            raise CheckError(f"{where} line {number} names {logic} again, after line {logic_line[logic]}")
+        logic_line[logic] = number
+        used[spare] = Use(logic, master, int(group), distance, registers)
+    return used
 
 
 def read_plan(path):
@@ -122,32 +171,76 @@ def pins_of(design, masters, name, direction):
     return [pin for pin, kind in master.directions.items() if kind == direction]
 
 
-def check_ties(results, design, masters, spares):
-    """Every input on its own group's tie-low net, which that group's TIELO
-    alone drives; every output open or on a net without another pin."""
+def loads_of(design, name, pin):
+    net = design.net_of.get((name, pin))
+    if net is None:
+        return []
+    return [f"{inst}/{other}" if inst != "PIN" else f"port {other}"
+            for inst, other in design.nets[net] if (inst, other) != (name, pin)]
+
+
+def is_free(design, masters, name, spare):
+    low = f"spare_{spare.group:02d}_low"
+    if any(design.net_of.get((name, pin)) != low for pin in pins_of(design, masters, name, "INPUT")):
+        return False
+    return not any(loads_of(design, name, pin) for pin in pins_of(design, masters, name, "OUTPUT"))
+
+
+def check_used(results, design, masters, spares, used):
+    faults = []
+    for name, use in sorted(used.items()):
+        if name not in design.components:
+            faults.append(f"the record names {name} ({use.logic}), which is not in the layout")
+        elif name not in spares:
+            faults.append(f"the record names {name} ({use.logic}), which is not a spare of the plan")
+        elif design.components[name][0] != use.master:
+            faults.append(f"the record gives {name} as {use.master}, the layout has {design.components[name][0]}")
+        elif is_free(design, masters, name, spares[name]):
+            faults.append(f"{name} ({use.logic}) is named in the record but still free")
+    results.check("used spares", faults,
+                  f"{len(used)} of {len(spares)} spares used, each named in the record and connected")
+    if not faults:
+        for name, use in sorted(used.items(), key=lambda item: (item[1].group, item[0])):
+            results.info("used spare", f"{name} ({use.master}, group {use.group:02d}) carries {use.logic}, "
+                                       f"{use.distance:.1f} um from {', '.join(use.joins) or 'no register'}")
+
+
+def check_ties(results, design, masters, spares, used=None):
+    """Every input of a free spare on its own group's tie-low net, which that
+    group's TIELO alone drives; every output open or on a net without another
+    pin. A used spare's inputs are connected, and a used register keeps SE
+    and SI on the tie-low net."""
     input_faults = []
     output_faults = []
     inputs = 0
+    used_inputs = 0
+    unnamed = "" if used is None else " (not in the record of used spares)"
     for name, spare in sorted(spares.items()):
         low = f"spare_{spare.group:02d}_low"
+        if used is not None and name in used:
+            register = "SI" in pins_of(design, masters, name, "INPUT")
+            for pin in pins_of(design, masters, name, "INPUT"):
+                used_inputs += 1
+                net = design.net_of.get((name, pin))
+                if net is None:
+                    input_faults.append(f"{name}/{pin} is floating")
+                elif register and pin in ("SE", "SI") and net != low:
+                    input_faults.append(f"{name}/{pin} of a used register is on {net}, not on its group's {low}")
+            continue
         for pin in pins_of(design, masters, name, "INPUT"):
             inputs += 1
             net = design.net_of.get((name, pin))
             if net is None:
-                input_faults.append(f"{name}/{pin} is floating")
+                input_faults.append(f"{name}/{pin} is floating{unnamed}")
             elif net != low:
-                input_faults.append(f"{name}/{pin} is on {net}, not on its group's {low}")
-        if spare.kind == "tie_low":
+                input_faults.append(f"{name}/{pin} is on {net}, not on its group's {low}{unnamed}")
+        if spare.kind == "tie_low" or (spare.kind == "tie_high" and used is not None):
             continue
         for pin in pins_of(design, masters, name, "OUTPUT"):
-            net = design.net_of.get((name, pin))
-            if net is None:
-                continue
-            others = [f"{inst}/{other}" if inst != "PIN" else f"port {other}"
-                      for inst, other in design.nets[net] if (inst, other) != (name, pin)]
+            others = loads_of(design, name, pin)
             if others:
                 listed = ", ".join(others[:4]) + (f" and {len(others) - 4} more" if len(others) > 4 else "")
-                output_faults.append(f"{name}/{pin} drives {net} to {listed}")
+                output_faults.append(f"{name}/{pin} drives {design.net_of[(name, pin)]} to {listed}{unnamed}")
 
     groups = sorted({spare.group for spare in spares.values()})
     for group in groups:
@@ -176,9 +269,59 @@ def check_ties(results, design, masters, spares):
         if strangers:
             input_faults.append(f"{low} also reaches {', '.join(strangers[:4])}"
                                 + (f" and {len(strangers) - 4} more" if len(strangers) > 4 else ""))
+    if used is None:
+        results.check("spare inputs", input_faults,
+                      f"{inputs} inputs, each on its group's tie-low net, driven by that group's TIELO alone")
+        results.check("spare outputs", output_faults, "every output open or on a net of its own")
+        return
     results.check("spare inputs", input_faults,
-                  f"{inputs} inputs, each on its group's tie-low net, driven by that group's TIELO alone")
-    results.check("spare outputs", output_faults, "every output open or on a net of its own")
+                  f"{inputs} inputs of free spares, each on its group's tie-low net, driven by that group's "
+                  f"TIELO alone, and {used_inputs} inputs of {len(used)} used spares, none floating")
+    results.check("spare outputs", output_faults, "every output of a free spare open or on a net of its own")
+
+
+def check_high_nets(results, design, masters, spares, used):
+    """A group's tie-high output is open or drives its group's high net, whose
+    loads are used spares of that group alone."""
+    faults = []
+    nets = {f"spare_{spare.group:02d}_high" for spare in spares.values() if spare.kind == "tie_high"}
+    nets |= {net for net in design.nets if HIGH_NET.match(net)}
+    for name, spare in sorted(spares.items()):
+        if spare.kind != "tie_high":
+            continue
+        for pin in pins_of(design, masters, name, "OUTPUT"):
+            net = design.net_of.get((name, pin))
+            if net is not None and net != f"spare_{spare.group:02d}_high":
+                faults.append(f"{name}/{pin} drives {net}, not its group's spare_{spare.group:02d}_high")
+    driven = 0
+    loads = 0
+    for net in sorted(nets):
+        if net not in design.nets:
+            continue
+        group = int(HIGH_NET.match(net).group(1))
+        tie = f"spare_{group:02d}_tie_high"
+        drivers = []
+        for inst, pin in design.nets[net]:
+            if inst == "PIN":
+                drivers.append(f"port {pin}")
+                continue
+            master = design.components[inst][0]
+            direction = masters[master].directions.get(pin, "") if master in masters else "OUTPUT"
+            if direction != "INPUT":
+                drivers.append(f"{inst}/{pin}")
+                continue
+            loads += 1
+            match = SPARE.match(inst)
+            if inst not in used or not match or int(match.group(1)) != group:
+                faults.append(f"{net} reaches {inst}/{pin}, which is not a used spare of group {group:02d}")
+        driven += 1
+        if drivers != [f"{tie}/H"]:
+            faults.append(f"{net} is driven by {', '.join(drivers) or 'nothing'}, not by {tie}/H alone")
+    detail = "no tie-high output drives a net"
+    if driven:
+        detail = (f"{driven} tie-high nets with {loads} inputs, each driven by its group's TIEHI "
+                  f"and loading used spares of that group alone")
+    results.check("spare tie-high nets", faults, detail)
 
 
 def trace_nets(design, masters, start_nets, through):
@@ -224,16 +367,27 @@ def read_chain_report(path):
     return lengths
 
 
-def check_clock_and_scan(results, design, masters, spares, args, blocks):
+def check_clock_and_scan(results, design, masters, spares, args, blocks, used=None):
     clocks = clock_nets(design, masters, args.clock_port)
     clock_faults = []
+    clocked = 0
+    unnamed = "" if used is None else " (not in the record of used spares)"
     for name in sorted(spares):
+        named = used is not None and name in used
+        hint = "" if named else unnamed
+        register = REGISTER.match(design.components[name][0])
         for pin in pins_of(design, masters, name, "INPUT") + pins_of(design, masters, name, "OUTPUT"):
             net = design.net_of.get((name, pin))
-            if net in clocks:
-                clock_faults.append(f"{name}/{pin} is on clock net {net}")
-    results.check("spares off the clock", clock_faults,
-                  f"no spare pin on any of {len(clocks)} clock nets (from {', '.join(args.clock_port)})")
+            if net not in clocks:
+                continue
+            if named and register and pin == "CLK":
+                clocked += 1
+            else:
+                clock_faults.append(f"{name}/{pin} is on clock net {net}{hint}")
+    detail = f"no spare pin on any of {len(clocks)} clock nets (from {', '.join(args.clock_port)})"
+    if used is not None:
+        detail += f" but the clock pins of {clocked} used registers"
+    results.check("spares off the clock", clock_faults, detail)
 
     # the chains as the layout has them, held to the flow's own report
     scan_faults = []
@@ -271,15 +425,18 @@ def check_clock_and_scan(results, design, masters, spares, args, blocks):
                     chain_nets[net] = chain.number
     enable = trace_nets(design, masters, [design.port_net.get(args.scan_enable)],
                         lambda master, pin: bool(BUFFERS.match(master) or INVERTERS.match(master)))
+    # a used spare's data pins are the change's logic and may read a chain's nets
     for name in sorted(spares):
+        named = used is not None and name in used
+        hint = "" if named else unnamed
         if name in chain_of:
-            scan_faults.append(f"{name} is on scan chain {chain_of[name]}")
+            scan_faults.append(f"{name} is on scan chain {chain_of[name]}{hint}")
         for pin in ("SI", "SE", "D", "QN", "Q"):
             net = design.net_of.get((name, pin))
-            if net in chain_nets:
-                scan_faults.append(f"{name}/{pin} is on {net} of scan chain {chain_nets[net]}")
+            if net in chain_nets and not (named and pin in ("D", "QN", "Q")):
+                scan_faults.append(f"{name}/{pin} is on {net} of scan chain {chain_nets[net]}{hint}")
             elif net in enable:
-                scan_faults.append(f"{name}/{pin} is on the scan enable net {net}")
+                scan_faults.append(f"{name}/{pin} is on the scan enable net {net}{hint}")
     length = sum(chain.length for chain in chains)
     results.check("spares off the scan chains", scan_faults,
                   f"{len(chains)} chains of {length} cells as reported by the flow, none through a spare, "
@@ -388,7 +545,7 @@ def check_metal_revision(results, design, masters, prefix, expected, status):
                   f"{len(cells)} cells of {prefix} {status} in one row {where}, reading 0x{value:02x}")
 
 
-def write_map(path, design, spares, level):
+def write_map(path, design, spares, level, used):
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
@@ -397,7 +554,8 @@ def write_map(path, design, spares, level):
             master, placed = design.components[name]
             x, y, orientation = placed if placed else (None, None, "")
             writer.writerow([name, spare.kind, master, "" if x is None else f"{x:.3f}",
-                             "" if y is None else f"{y:.3f}", orientation, level, f"{spare.group:02d}"])
+                             "" if y is None else f"{y:.3f}", orientation, level, f"{spare.group:02d}",
+                             used[name].logic if used and name in used else ""])
 
 
 def main():
@@ -416,15 +574,19 @@ def main():
     parser.add_argument("--status", default="FIXED", help="placement status of every spare in the DEF")
     parser.add_argument("--metal-revision", help="instance of the metal revision cells, such as u_apb.u_metal_revision")
     parser.add_argument("--revision", help="low byte that the metal revision cells must read, such as 0x03")
+    parser.add_argument("--used", help="the change's record of used spares (tab-separated), from its layout stage")
     parser.add_argument("--map", required=True, help="spare map to write (CSV)")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     results = Results()
     spares = {}
+    used = None
     design = None
     try:
         plan = read_plan(args.spares)
+        if args.used:
+            used = read_used(args.used)
         masters = read_lefs(kit_lefs(args.kit))
         design = Design(args.def_file)
         if design.name != args.level:
@@ -436,8 +598,12 @@ def main():
 
         spares = check_count(results, design, plan)
         check_placement(results, design, spares, args.status)
-        check_ties(results, design, masters, spares)
-        check_clock_and_scan(results, design, masters, spares, args, blocks)
+        if used is not None:
+            check_used(results, design, masters, spares, used)
+        check_ties(results, design, masters, spares, used)
+        if used is not None:
+            check_high_nets(results, design, masters, spares, used)
+        check_clock_and_scan(results, design, masters, spares, args, blocks, used)
         check_distance(results, design, masters, spares, plan)
         if args.metal_revision:
             expected = int(args.revision, 0) if args.revision else None
@@ -448,8 +614,9 @@ def main():
     if os.path.exists(args.map):
         os.remove(args.map)
     if design is not None and not results.failed:
-        write_map(args.map, design, spares, args.level)
-        results.info("spare map", f"{len(spares)} spares written to {os.path.basename(args.map)}")
+        write_map(args.map, design, spares, args.level, used)
+        results.info("spare map", f"{len(spares)} spares written to {os.path.basename(args.map)}"
+                     + (f", {len(used)} of them used" if used is not None else ""))
     passed = sum(1 for line in results.lines if line.startswith("PASS"))
     results.lines.append(f"check_spares {args.level}: {passed} passed, {results.failed} failed")
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)

@@ -251,6 +251,10 @@ CHECKS_SPARES_SCRIPTS := $(CHECKS_SCRIPTS)/check_spares.py $(CHECKS_SCRIPTS)/lay
 CHECKS_METAL_REVISION := u_apb.u_metal_revision
 CHECKS_REVISION ?= 0x03
 
+# the record of used spares that a metal-only change of the engine writes,
+# for the checks of the changed engine
+CHECKS_SPARES_USED ?=
+
 CHECKS_SPARES_TILE_ARGS = --level push_tile --def $(CHECKS_SPARES_TILE_DEF) \
   --spares $(CHECKS_ROOT)/flow/push_tile/spares.json --kit $(CHECKS_KIT) \
   --chains 4 --chain-report $(CHECKS_TILE_CHAIN_REPORT) --clock-port clk
@@ -258,7 +262,8 @@ CHECKS_SPARES_ENGINE_ARGS = --level pic_engine --def $(CHECKS_SPARES_ENGINE_DEF)
   --spares $(CHECKS_ROOT)/flow/pic_engine/spares.json --kit $(CHECKS_KIT) \
   --block push_tile=$(CHECKS_SPARES_TILE_DEF) --chains 34 --chain-report $(CHECKS_ENGINE_CHAIN_REPORT) \
   --chain-report push_tile=$(CHECKS_TILE_CHAIN_REPORT) --clock-port clk --clock-port pclk \
-  --metal-revision $(CHECKS_METAL_REVISION) --revision $(CHECKS_REVISION)
+  --metal-revision $(CHECKS_METAL_REVISION) --revision $(CHECKS_REVISION) \
+  $(if $(CHECKS_SPARES_USED),--used $(CHECKS_SPARES_USED))
 
 checks-spares: $(CHECKS_SPARES_TILE_MAP) $(CHECKS_SPARES_ENGINE_MAP) $(CHECKS_SPARES)/push_tile_cases.txt spare-cases
 
@@ -267,7 +272,7 @@ $(CHECKS_SPARES_TILE_MAP): $(CHECKS_SPARES_TILE_DEF) $(CHECKS_ROOT)/flow/push_ti
 	  --map $@ --report $(dir $@)push_tile_spares.txt
 
 $(CHECKS_SPARES_ENGINE_MAP): $(CHECKS_SPARES_ENGINE_DEF) $(CHECKS_SPARES_TILE_DEF) \
-  $(CHECKS_ROOT)/flow/pic_engine/spares.json $(CHECKS_SPARES_SCRIPTS)
+  $(CHECKS_ROOT)/flow/pic_engine/spares.json $(CHECKS_SPARES_SCRIPTS) $(CHECKS_SPARES_USED)
 	python3 $(CHECKS_SCRIPTS)/check_spares.py $(CHECKS_SPARES_ENGINE_ARGS) \
 	  --map $@ --report $(dir $@)pic_engine_spares.txt
 
@@ -285,7 +290,7 @@ $(CHECKS_SPARES)/cases/result.txt: $(CHECKS_SCRIPTS)/spare_cases.py $(CHECKS_SPA
 	rm -rf $(dir $@)
 	python3 $(CHECKS_SCRIPTS)/spare_cases.py generate --kit $(CHECKS_KIT) \
 	  --spares $(CHECKS_ROOT)/flow/push_tile/spares.json --output $(dir $@)layout
-	python3 $(CHECKS_SCRIPTS)/spare_cases.py run --output $(dir $@)runs -- --level spare_cases \
+	python3 $(CHECKS_SCRIPTS)/spare_cases.py run --used-cases --output $(dir $@)runs -- --level spare_cases \
 	  --def $(dir $@)layout/spare_cases.def --spares $(dir $@)layout/spares.json --kit $(CHECKS_KIT) \
 	  --chains 1 --chain-report $(dir $@)layout/scan_chains.txt --clock-port clk \
 	  --metal-revision $(CHECKS_METAL_REVISION) --revision 0x03 \

@@ -2,6 +2,7 @@
 """Bad copies of a good layout, each of which the spare check must fail."""
 
 import argparse
+import csv
 import json
 import os
 import re
@@ -13,6 +14,7 @@ from layout_data import CheckError, Design, kit_lefs, read_lefs  # noqa: E402
 
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_spares.py")
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC)")
+RECORD_FIELDS = ["logic", "spare", "master", "group", "distance_um", "joins"]
 
 
 def token(name):
@@ -78,6 +80,20 @@ def pins(masters, master, direction):
     return [pin for pin, kind in masters[master].directions.items() if kind == direction]
 
 
+def chain_registers(design, count):
+    """Registers of the level on a chain and a clock net, whose D can be moved."""
+    registers = sorted(name for name, (master, placed) in design.components.items()
+                       if REGISTER.match(master) and not name.startswith("spare_") and placed
+                       and design.net_of.get((name, "D")) and design.net_of.get((name, "SI"))
+                       and design.net_of.get((name, "QN"))
+                       and design.net_of.get((name, "CLK")) in design.net_use
+                       and design.net_use[design.net_of[(name, "CLK")]] == "CLOCK")
+    if len(registers) < count:
+        raise CheckError(f"{design.path} has {len(registers)} registers on a clock net and a chain, "
+                         f"fewer than {count}")
+    return registers
+
+
 def cases(design, masters, plan, metal_revision):
     """Each case: name, an edit of the layout, and the line that must fail."""
     group = "spare_00"
@@ -92,14 +108,7 @@ def cases(design, masters, plan, metal_revision):
     untied_pin = pins(masters, gate["master"], "INPUT")[-1]
     output_pin = pins(masters, driver["master"], "OUTPUT")[0]
 
-    # a register of the level on a chain and a clock net, whose D can be moved
-    registers = sorted(name for name, (master, placed) in design.components.items()
-                       if REGISTER.match(master) and not name.startswith("spare_") and placed
-                       and design.net_of.get((name, "D")) and design.net_of.get((name, "SI"))
-                       and design.net_of.get((name, "CLK")) in design.net_use
-                       and design.net_use[design.net_of[(name, "CLK")]] == "CLOCK")
-    if not registers:
-        raise CheckError(f"{design.path} has no register on a clock net and a chain")
+    registers = chain_registers(design, 1)
     register = registers[0]
     clock = design.net_of[(register, "CLK")]
     chain = design.net_of[(register, "SI")]
@@ -148,19 +157,184 @@ def cases(design, masters, plan, metal_revision):
     return listed
 
 
-def run_check(arguments, def_file, stem):
+def centre(design, masters, name):
+    master, (x, y, _) = design.components[name]
+    return x + masters[master].width / 2, y + masters[master].height / 2
+
+
+class Change:
+    """A good change on group 00 in the kinds that release 1.5 uses, as the
+    change's layout stage makes it: a nor2 decodes a chain register's output
+    and a data net into the spare register on a clock leaf, an inverter
+    follows it, and an or2 and an ao21 widened on the group's tie-high take
+    the clear into the data of two registers of the chain. Each new net is
+    named after its logic."""
+
+    def __init__(self, design, masters, plan):
+        self.design = design
+        self.masters = masters
+        group = "spare_00"
+        names = {cell["name"]: cell for cell in plan["cells"]}
+        kinds = ("register", "nor2", "inv", "or2", "ao21", "xor2")
+        if any(kind not in names for kind in kinds):
+            raise CheckError(f"the plan lacks one of the kinds {', '.join(kinds)}")
+
+        def inputs(kind):
+            return pins(masters, names[kind]["master"], "INPUT")
+
+        def output(kind):
+            return pins(masters, names[kind]["master"], "OUTPUT")[0]
+
+        register_kind, decode_kind, inverter_kind, slice_kind, wide_kind, self.free_kind = kinds
+        self.decode = f"{group}_{decode_kind}_0"
+        self.register = f"{group}_{register_kind}_0"
+        self.inverter = f"{group}_{inverter_kind}_0"
+        self.slice = f"{group}_{slice_kind}_0"
+        self.wide = f"{group}_{wide_kind}_0"
+        self.other_wide = f"spare_01_{wide_kind}_0"
+        self.tie_high = f"{group}_tie_high"
+        self.high = f"{group}_high"
+        self.decode_inputs = inputs(decode_kind)
+        self.slice_inputs = inputs(slice_kind)
+        self.wide_inputs = inputs(wide_kind)
+        self.inverter_input = inputs(inverter_kind)[0]
+        self.outputs = {self.decode: output(decode_kind), self.inverter: output(inverter_kind),
+                        self.slice: output(slice_kind), self.wide: output(wide_kind)}
+
+        self.registers = chain_registers(design, 4)[:4]
+        first, sliced, widened, _ = self.registers
+        self.clock = design.net_of[(first, "CLK")]
+        self.data = design.net_of[(first, "D")]
+        self.state = {name: design.net_of[(name, "QN")] for name in self.registers}
+        self.logic = [("spare_case_decode", self.decode, [first]),
+                      ("spare_case_register", self.register, [first]),
+                      ("spare_case_clear", self.inverter, [first]),
+                      ("spare_case_slice_0", self.slice, [sliced]),
+                      ("spare_case_slice_1", self.wide, [widened])]
+
+    def edit(self, layout):
+        first, sliced, widened, _ = self.registers
+        for name, inputs in ((self.decode, self.decode_inputs), (self.slice, self.slice_inputs),
+                             (self.wide, self.wide_inputs)):
+            for pin in inputs:
+                layout.disconnect(name, pin)
+        layout.connect(self.state[first], self.decode, self.decode_inputs[0])
+        layout.connect(self.data, self.decode, self.decode_inputs[1])
+
+        for pin in ("D", "CLK"):
+            layout.disconnect(self.register, pin)
+        layout.connect(self.clock, self.register, "CLK")
+        layout.add_net("spare_case_decode", [(self.decode, self.outputs[self.decode]), (self.register, "D")])
+        layout.disconnect(self.inverter, self.inverter_input)
+        layout.add_net("spare_case_register", [(self.register, "QN"), (self.inverter, self.inverter_input)])
+
+        layout.connect(self.state[sliced], self.slice, self.slice_inputs[0])
+        layout.connect(self.state[widened], self.wide, self.wide_inputs[0])
+        layout.add_net("spare_case_clear", [(self.inverter, self.outputs[self.inverter]),
+                                            (self.slice, self.slice_inputs[-1]), (self.wide, self.wide_inputs[-1])])
+        layout.add_net(self.high, [(self.tie_high, "H")] + [(self.wide, pin) for pin in self.wide_inputs[1:-1]])
+        for register, cell, net in ((sliced, self.slice, "spare_case_slice_0"),
+                                    (widened, self.wide, "spare_case_slice_1")):
+            layout.disconnect(register, "D")
+            layout.add_net(net, [(cell, self.outputs[cell]), (register, "D")])
+
+    def record(self):
+        """Rows as the change's layout stage writes them, its distance from the
+        mean of the group's cell centres to the farthest register joined."""
+        points = [centre(self.design, self.masters, name) for name in self.design.components
+                  if name.startswith("spare_00_")]
+        group_x = sum(x for x, _ in points) / len(points)
+        group_y = sum(y for _, y in points) / len(points)
+        lines = ["\t".join(RECORD_FIELDS)]
+        for logic, spare, joins in self.logic:
+            distance = max(abs(x - group_x) + abs(y - group_y)
+                           for x, y in (centre(self.design, self.masters, name) for name in joins))
+            lines.append("\t".join([logic, spare, self.design.components[spare][0], "00", f"{distance:.1f}",
+                                    ",".join(joins)]))
+        return lines
+
+
+def used_cases(change, design):
+    """Each case: name, an edit of the changed layout, an edit of its record,
+    and the line that must fail."""
+    register = change.registers[-1]
+    free = f"spare_00_{change.free_kind}_0"
+    master = design.components[free][0]
+    floating = change.slice_inputs[-1]
+
+    def unlisted(record):
+        return [line for line in record if line.split("\t")[1:2] != [change.slice]]
+
+    def named_free(record):
+        return record + [f"spare_case_free\t{free}\t{master}\t00\t1.0\t{register}"]
+
+    def missing(record):
+        return record + [f"spare_case_missing\tspare_00_{change.free_kind}_9\t{master}\t00\t1.0\t{register}"]
+
+    def unparsed(record):
+        return record + [f"spare_case_short\t{free}\t{master}\t00\t1.0"]
+
+    def enable_on_data(layout):
+        layout.disconnect(change.register, "SE")
+        layout.connect(change.data, change.register, "SE")
+
+    def high_to_register(layout):
+        layout.disconnect(register, "D")
+        layout.connect(change.high, register, "D")
+
+    other_pin = change.wide_inputs[-1]
+
+    def high_to_other_group(layout):
+        layout.disconnect(change.other_wide, other_pin)
+        layout.connect(change.high, change.other_wide, other_pin)
+
+    def other_group_named(record):
+        return record + [f"spare_case_other\t{change.other_wide}\t{design.components[change.other_wide][0]}"
+                         f"\t01\t1.0\t{register}"]
+
+    def slice_on_clock(layout):
+        layout.disconnect(change.slice, change.slice_inputs[0])
+        layout.connect(change.clock, change.slice, change.slice_inputs[0])
+
+    return [
+        ("used spare not in the record", None, unlisted,
+         rf"^FAIL spare inputs: {re.escape(change.slice)}/\S+ is on .*\(not in the record of used spares\)$"),
+        ("record naming a free spare", None, named_free,
+         rf"^FAIL used spares: {re.escape(free)} \(spare_case_free\) is named in the record but still free"),
+        ("record naming a missing spare", None, missing,
+         rf"^FAIL used spares: the record names spare_00_{re.escape(change.free_kind)}_9 .* not in the layout"),
+        ("used register with SE on a functional net", enable_on_data, None,
+         rf"^FAIL spare inputs: {re.escape(change.register)}/SE of a used register is on {re.escape(change.data)},"),
+        ("used spare with a floating input", lambda layout: layout.disconnect(change.slice, floating), None,
+         rf"^FAIL spare inputs: {re.escape(change.slice)}/{floating} is floating$"),
+        ("used gate on a clock net", slice_on_clock, None,
+         rf"^FAIL spares off the clock: {re.escape(change.slice)}/{change.slice_inputs[0]} is on clock net"),
+        ("tie-high net reaching a register", high_to_register, None,
+         rf"^FAIL spare tie-high nets: {change.high} reaches {re.escape(register)}/D, "
+         rf"which is not a used spare of group 00"),
+        ("tie-high net reaching a used spare of another group", high_to_other_group, other_group_named,
+         rf"^FAIL spare tie-high nets: {change.high} reaches {re.escape(change.other_wide)}/{other_pin}, "
+         rf"which is not a used spare of group 00"),
+        ("record line that does not parse", None, unparsed,
+         r"^FAIL inputs: \S+ line \d+ does not parse: 5 fields, not 6"),
+    ]
+
+
+def run_check(arguments, def_file, stem, used=None):
     replaced = []
     skip = False
     for argument in arguments:
         if skip:
             skip = False
             continue
-        if argument in ("--def", "--map", "--report"):
+        if argument in ("--def", "--map", "--report") or (used and argument == "--used"):
             skip = True
             continue
         replaced.append(argument)
     command = [sys.executable, CHECK] + replaced + ["--def", def_file, "--map", stem + "_spare_map.csv",
                                                     "--report", stem + ".txt"]
+    if used:
+        command += ["--used", used]
     result = subprocess.run(command, capture_output=True, text=True)
     report = open(stem + ".txt").read() if os.path.exists(stem + ".txt") else result.stdout + result.stderr
     return result.returncode, report
@@ -185,15 +359,33 @@ def run(args, arguments):
     print(f"good layout {os.path.basename(good)}: passes")
 
     text = open(good).read()
-    failures = 0
-    listed = cases(design, masters, plan, option(arguments, "--metal-revision"))
-    for name, edit, expected in listed:
+    listed = [(name, text, None, edit, expected)
+              for name, edit, expected in cases(design, masters, plan, option(arguments, "--metal-revision"))]
+
+    # the used-spare cases start from a good change and its record
+    if args.used_cases:
+        change = Change(design, masters, plan)
         layout = Layout(text)
-        edit(layout)
+        change.edit(layout)
+        if not good_used(arguments, layout.text, change, os.path.join(args.output, "good_used")):
+            return 1
+        for name, edit, record, expected in used_cases(change, design):
+            listed.append((name, layout.text, (record or list)(change.record()), edit, expected))
+
+    failures = 0
+    for name, base, record, edit, expected in listed:
+        layout = Layout(base)
+        if edit:
+            edit(layout)
         stem = os.path.join(args.output, name.replace(" ", "_"))
         with open(stem + ".def", "w") as handle:
             handle.write(layout.text)
-        status, report = run_check(arguments, stem + ".def", stem)
+        used = None
+        if record is not None:
+            used = stem + "_used.tsv"
+            with open(used, "w") as handle:
+                handle.write("\n".join(record) + "\n")
+        status, report = run_check(arguments, stem + ".def", stem, used)
         os.remove(stem + ".def")
         lines = [line for line in report.splitlines() if re.search(expected, line)]
         if status == 0:
@@ -207,6 +399,31 @@ def run(args, arguments):
             print(f"bad input '{name}': fails as it must: {lines[0]}")
     print(f"spare_cases: {len(listed) - failures} of {len(listed)} bad inputs failed as they must")
     return 1 if failures else 0
+
+
+def good_used(arguments, text, change, stem):
+    """The changed layout with its record must pass, and its map must give
+    each used spare its logic and every other spare none."""
+    with open(stem + ".def", "w") as handle:
+        handle.write(text)
+    with open(stem + "_used.tsv", "w") as handle:
+        handle.write("\n".join(change.record()) + "\n")
+    status, report = run_check(arguments, stem + ".def", stem, stem + "_used.tsv")
+    os.remove(stem + ".def")
+    if status != 0:
+        print("good used layout: the check fails it")
+        print("\n".join(line for line in report.splitlines() if line.startswith("FAIL"))[:2000])
+        return False
+    expected = {spare: logic for logic, spare, _ in change.logic}
+    with open(stem + "_spare_map.csv") as handle:
+        found = {row["instance"]: row["use"] for row in csv.DictReader(handle)}
+    wrong = [name for name in found if found[name] != expected.get(name, "")]
+    if wrong or not found:
+        print(f"good used layout: the map gives the wrong use for {', '.join(wrong) or 'every spare'}")
+        return False
+    summary = next((line for line in report.splitlines() if line.startswith("PASS used spares")), "")
+    print(f"good used layout: passes, {summary}, and the map names the logic of each used spare")
+    return True
 
 
 def generate(args):
@@ -315,6 +532,8 @@ def main():
     bad = commands.add_parser("run", help="the check on a good layout and on each bad copy of it; "
                                           "the check's own arguments follow --")
     bad.add_argument("--output", required=True)
+    bad.add_argument("--used-cases", action="store_true",
+                     help="also change group 00 as a metal-only change would, and run the used-spare cases on it")
     arguments = sys.argv[1:]
     check_arguments = []
     if "--" in arguments:
