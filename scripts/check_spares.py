@@ -549,13 +549,16 @@ def write_map(path, design, spares, level, used):
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(MAP_FIELDS)
+        # the use column only where a change has used spares, so that a base's map keeps its form
+        writer.writerow(MAP_FIELDS if used is not None else MAP_FIELDS[:-1])
         for name, spare in sorted(spares.items(), key=lambda item: (item[1].group, item[0])):
             master, placed = design.components[name]
             x, y, orientation = placed if placed else (None, None, "")
-            writer.writerow([name, spare.kind, master, "" if x is None else f"{x:.3f}",
-                             "" if y is None else f"{y:.3f}", orientation, level, f"{spare.group:02d}",
-                             used[name].logic if used and name in used else ""])
+            row = [name, spare.kind, master, "" if x is None else f"{x:.3f}",
+                   "" if y is None else f"{y:.3f}", orientation, level, f"{spare.group:02d}"]
+            if used is not None:
+                row.append(used[name].logic if name in used else "")
+            writer.writerow(row)
 
 
 def main():
