@@ -2,17 +2,20 @@ Penafiel-PIC design review
 ==========================
 
 The plan was reviewed before design work against the specification alone. Each case below was worked through
-the plan step by step and shown to fail, except DR-13 and DR-18, which were shown not to be faults. The plan was fixed
-as the table gives. Cases DR-14 to DR-16 come from a second review of the plan, and DR-17 from the first
-sustained workload on the engine's RTL. DR-18 and DR-19 come from a review of the eight-word merge queue of
+the plan step by step and shown to fail, except DR-13, DR-18, DR-46 to DR-49, DR-51, DR-52 and DR-61, which were
+shown not to be faults. The plan was fixed as the table gives. Cases DR-14 to DR-16 come from a second review
+of the plan, and DR-17 from the first sustained workload on the engine's RTL. DR-18 and DR-19 come from a review of the eight-word merge queue of
 DR-17, DR-20 to DR-23 from a review of the engine's clock nodes and scan order, DR-24 to DR-28 from a
 review of the macros' clock gates, DR-29 to DR-34 from a review of release 1.3's UNITS_DONE change before
-its RTL, each against the specification and the plan alone, and DR-35 to DR-45 from a review of release 1.4's
-spare cells and metal revision against the plan, release 1.3's final layouts and the kit's Liberty.
+its RTL, each against the specification and the plan alone, DR-35 to DR-45 from a review of release 1.4's
+spare cells and metal revision against the plan, release 1.3's final layouts and the kit's Liberty, and DR-46 to
+DR-61 from a review of release 1.5's change before its patch, against the specification, the plan, release 1.4's
+RTL and its final layout.
 
 Severity is high where legal use gives wrong results, lost data or a deadlock, medium where a target is
 missed or a check could pass on a faulty design, and low where a figure or claim of the plan is wrong. Runs are named by their plusargs. Tile runs belong to
-``tb/push_tile_tb.sv`` and top runs to ``tb/pic_engine_tb.sv``.
+``tb/push_tile_tb.sv`` and top runs to ``tb/pic_engine_tb.sv``. The runs named for release 1.5 are planned for its
+bench patch and are not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -444,6 +447,208 @@ missed or a check could pass on a faulty design, and low where a figure or claim
      - The plan now says that the step which places the spare groups also places the ten cells.
      - the spare check's test of the ten cells (present, fixed, side by side in one row, reading 0x03) in
        ``make checks-spares``; the case ``metal revision cell out of its row`` of ``make spare-cases``
+   * - DR-46
+     - A clear of OVERFLOW_TILES meets, in the cycle in which it acts, an overflow pulse of the tile whose bit
+       is already set, or of another tile. In the patched RTL each bit takes (q & ~clear) | pulse, so the
+       pulsing tile's bit stays set and every other bit clears. In release 1.4's final netlist each bit's next
+       state is an ``AOI21`` with ``A1`` on the register's own ``QN``, ``A2`` on the pulse's complement and
+       ``B`` on the local reset's complement. With ``A1`` on ~q | clear it gives reset_n_q & ((q & ~clear) |
+       pulse), the RTL's function, for every input value and for each of the four slice kinds wired as the
+       plan gives.
+     - none
+     - Not a fault. The mapping gives the outcome that the interface manual states for both meetings.
+     - planned top runs ``overflow_clear_same`` and ``overflow_clear_other``, which release the block that
+       takes a unit past 2,048 particles so that the tile's ``count_overflow`` pulses in each cycle from
+       ``apb_psel`` of a clear until 12 cycles after it ends, and must reach both outcomes; the cycle itself
+       by the core proof of DR-58; equivalence in the change's sign-off
+   * - DR-47
+     - A clear written in the first ``pclk`` cycle after ``rst_n`` rises. ``u_core_regs.reset_n_q`` and the
+       crossing's ``dst_reset_n_q`` take the synchronized reset at the same edge on the same clock leaf
+       (``clknet_leaf_27_clk_ports_plain``), and the crossing holds ``request_valid`` low until then. The APB
+       block sees the core ready only after ``dst_alive_q`` has passed back through two ``pclk`` stages, so
+       the clear either completes with ``apb_pslverr`` and sends no request, or reaches the core after
+       ``reset_n_q`` is high, where the decode passes it. A request left from before the reset is never
+       replayed, because the crossing takes a request only after it has seen the request line low. No unit
+       can pass 2,048 particles that early, so OVERFLOW_TILES reads 0 either way.
+     - none
+     - Not a fault. The clear acts as for bits 3:1.
+     - planned top run ``overflow_clear_after_reset`` (a clear in the first ``pclk`` cycle after ``rst_n``
+       alone and after both resets at their minimum lengths, then an overflow that must set its bit again)
+   * - DR-48
+     - A clear written while ``rst_n`` is asserted, and one that ``presetn`` abandons. While ``rst_n`` is
+       asserted the crossing's destination is in reset and its ready flag is low at the source, so the access
+       completes with ``apb_pslverr`` and no request leaves the APB block. A request already launched is
+       dropped with the error once the flag falls, and the decode's ``~reset_n_q`` term would block one that
+       arrived. ``rst_n`` clears OVERFLOW_TILES in any case. ``presetn`` resets the source's request flag but
+       not the request word, which has no reset, so a clear whose flag was already raised reaches the core
+       with its bit 0, and one abandoned before its launch never leaves. Both outcomes occur, as the manual
+       allows.
+     - none
+     - Not a fault.
+     - planned top runs ``overflow_clear_in_reset`` (``rst_n`` held until a clear completes with
+       ``apb_pslverr``, then an overflow recorded after the reset) and ``overflow_clear_presetn`` (``presetn``
+       in each ``clk`` cycle of a clear with bits set, which must leave 0 or the bits before it, 0 where the
+       clear completed, and reach both outcomes)
+   * - DR-49
+     - The spare register has no reset pin. Its ``D`` comes from the new ``NOR2`` of ``~request[0]`` and
+       ``n``, and ``n`` is high in every cycle in which ``reset_n_q`` is low, so the register loads 0 at every
+       edge during ``rst_n``. A NOR with one input high gives 0, so this also holds in four-state simulation,
+       where the request bit, which has no reset, is unknown. Before the first reset the register holds any
+       value and can clear OVERFLOW_TILES, which then holds any value too, as every register of the top does.
+       The patched RTL widens ``clear_bits`` to bits 3:0 under the same synchronous reset. Release 1.4's RTL
+       has no bit 0.
+     - none
+     - Not a fault. The register's reset is the decode's, as for bits 3:1.
+     - the short four-state simulation after reset on the change's final netlist; sign-off's runs of the
+       bench on the change's netlists from random and all-ones start states
+   * - DR-50
+     - The plan gives ``clknet_leaf_13_clk_band_plain`` 30 sinks. It has 28: ``clear_bits[2:1]``,
+       ``units_clear_q``, ``units_read_q``, ``response_valid``, ten response bits, eight request word bits,
+       the request flag and four registers of ``u_bist``. A ``BUFx10`` at x 20.4 um, y 275.3 um drives it
+       over 23.7 um of wire, 13.1 to 16.6 fF in all. The spare register's ``CLK`` at x 32.4 um, y 258.3 um adds
+       about 29 um of route and 5.5 fF. From the kit's tables the buffer then takes about 4 ps longer at SS
+       (about 2 ps at FF) for every sink of the leaf, and the wire adds about 3 ps at the new sink alone, so
+       the new register stays within 5 ps of ``clear_bits[1]``, as the plan expects. The clock report that
+       the plan names gives only the new register's latency and its skew against ``clear_bits[2:1]``, so it
+       does not show that the 28 sinks already on the leaf move as well.
+     - low
+     - The plan gives 28 sinks and says that the whole leaf arrives about 4 ps later at SS. The change's
+       clock report gives every sink of the leaf against release 1.4.
+     - the clock report of the new sink and its leaf in the change's checks; sign-off ``clocks`` and
+       ``slack`` of the change; flat timing
+   * - DR-51
+     - ``SE`` and ``SI`` of the spare register stay on the tie-low net, so it takes ``D`` in every mode. In
+       shift its value follows the request bits and the local reset as they shift past, and it reaches the
+       eight slices, but every ``overflow_tiles_q`` takes ``SI`` while ``test_scan_en`` is high, so no chain
+       changes. In capture it holds what it loaded at the last shift edge, a function of the chain contents
+       one shift earlier, which the pattern sets without loading it. The chain map leaves out registers named
+       ``spare_*``, so it passes with this register off every chain, and the chains, their lengths and their
+       balance stay as in release 1.4.
+     - none
+     - Not a fault. The register, the decode and the slices are covered by the benches only, as the plan
+       lists under test. The integration notes name ``spare_25_register_0`` as a functional register that no
+       chain passes, because the chain map lists no spare.
+     - ``make checks-scan`` through all 34 chains and the chain map on the change's final netlist; the planned
+       top runs of DR-46 on every netlist of the change
+   * - DR-52
+     - Hold at FF and setup at SS on the new paths. A timing run on release 1.4's final database, with the
+       flow's own extraction read at both corners and the clocks, uncertainties and 5% derates of the
+       functional constraints, gave these figures for the paths that the new ones extend:
+       ``clear_bits[1]`` +25.2 ps of hold from ``dst_request[1]`` and +574.7 ps of setup, each
+       ``overflow_tiles_q`` loop +40.8 to +46.8 ps of hold and +785.0 to +799.5 ps of setup, the read of
+       OVERFLOW_TILES into the response register at least +479.5 ps of setup, and the worst hold into leaf
+       13, that of ``units_clear_q``, +20.9 ps. The decode path adds about 33 um of wire to the first path and
+       is captured about 3 ps later. The clear path adds the inverter, about 50 um of route and a slice to the
+       loop's single gate, and each loop gains a slice and about 48 um of route, so hold grows on all three.
+       The sinks already on leaf 13 lose about 2 ps of hold at FF (DR-50). The inverter takes about 100 ps at
+       SS into its 13 fF, and every new path keeps several hundred picoseconds of setup.
+     - none
+     - Not a fault. The figures are estimates, since sign-off extracts its own minimum and maximum RC.
+     - sign-off ``slack`` of the change at SS and FF in all three modes; flat timing across both levels
+       (``make checks-flat``)
+   * - DR-53
+     - The plan gives the longest new wire, the ``clear`` net from group 25 to the slices of group 27, as
+       about 45 um. From the inverter to those slices it is 47.6 to 48.7 um, centre to centre in x plus y,
+       and about 50 um of route with the slices of group 25. It carries eight inputs (about 13 fF), where each
+       leg of the reach table carries one, which gives an estimated 190 ps of slew at SS from an ``INVx1``,
+       within the kit's 320 ps. The script's rule bounds each spare's distance to its registers, not the
+       length of a net between two groups. The other distances hold: the register of group 25 stands 30.2 um
+       from ``clear_bits[1]``, its ``NOR2`` 32.7 um from ``dst_request[0]`` and 28.2 um from the driver of
+       ``n``, the leaf buffer 29.0 um from the register, and the slices 21.2 to 27.7 um from the ``AOI21``
+       gates, all within the 50 um of the register distance.
+     - low
+     - The plan gives about 48 um and the net's eight inputs. The script also fails a new net whose span in
+       x plus y exceeds the 58 um reach, as it fails a spare beyond 50 um.
+     - sign-off ``electrical`` and ``slack`` of the change; the routed length of the ``clear`` net in the
+       change's run record
+   * - DR-54
+     - The script clears dont_touch only on the cells whose pins it edits. In release 1.4's final database the
+       tie-low nets ``spare_25_low`` and ``spare_27_low`` and both tie nets of ``u_metal_revision`` (``_18335_``
+       high, ``_18348_`` low) are dont_touch as well, and the database refuses to connect a pin to a
+       dont_touch net or to disconnect one from it, as it refuses for a dont_touch instance. The first input
+       taken off ``spare_25_low`` therefore stops the script, and the revision step cannot move ``u_bit0`` to
+       ``u_bit2``. Nothing would show that the flags were set again afterwards either. The spare check reads
+       the final DEF, which carries no dont_touch, and holds only the placement status, although DR-40 says
+       that it also checks dont_touch.
+     - medium
+     - The script also clears the flag on each dont_touch net whose pins it changes (the two tie-low nets and
+       the two revision tie nets) just before the edit and sets it again just after. A check on the change's
+       final database, not its DEF, holds every spare, tie and revision cell and their tie nets dont_touch.
+     - the change's ECO run; that check of the flags in the change's checks
+   * - DR-55
+     - The change's ``[frozen]`` table keeps ``clock_tree``, which covers the tree's sinks, and the change adds
+       one sink, the spare register's ``CLK`` on leaf 13. Sign-off counts a register added to the tree as a
+       change of ``clock_tree`` and takes exceptions only by name, so the change as planned fails ``frozen``.
+       An exception of ``spare*`` would pass it, but would also pass any other spare wired to a clock.
+     - medium
+     - ``[frozen]`` lists ``spare_25_register_0`` alone under its exceptions, with the reason that it is the
+       one sink that the change adds to leaf 13.
+     - sign-off ``frozen`` of the change; the change's clock report
+   * - DR-56
+     - After the change the spare check fails on a correct layout. The used spares have inputs off their
+       tie-low net and outputs with loads, the tie-high outputs of groups 25 and 27 drive slice inputs, and the
+       register's ``CLK`` is on a clock net, which fail the checks of spare inputs, spare outputs and spares off
+       the clock. The plan says that a used spare leaves the list of spares that sign-off allows by name, but
+       no such list exists (DR-41), and the check takes no list of used spares. The spare map of the hand-off
+       would also still offer the used cells to a later change.
+     - medium
+     - The change records each spare that it uses with the net of each pin. The spare check holds those pins
+       to their recorded nets and the other spares to the tie rules, and the spare map marks the used ones.
+       The plan's sentence about sign-off's list is removed.
+     - ``make checks-spares`` on the change's final layout, with a used spare moved to another net as a
+       further case of ``make spare-cases``
+   * - DR-57
+     - Top ``framing`` on ``top_framing`` writes 0xfffffef1 to STATUS_CLEAR as the bits without a flag, and
+       then expects OVERFLOW_TILES to read 0x02 (tile 1), as the case's counts give. From release 1.5 bit 0 of
+       that write clears OVERFLOW_TILES, so the run fails on the patched RTL and on every netlist of the
+       change. The plan's test plan still says that the other bits of STATUS_CLEAR change nothing.
+     - medium
+     - The bench patch writes 0xfffffef0 there, clears bit 0 alone (OVERFLOW_TILES 0, STATUS bit 1 as it
+       was), and writes 0xf once, which must clear the three sticky bits and OVERFLOW_TILES. The framing row
+       of the test plan says so.
+     - top ``framing`` on ``top_framing`` in the patched bench (run ``framing,units_clear``); planned top run
+       ``overflow_clear`` (every tile marked, then cleared by bit 0 alone and by 0xf)
+   * - DR-58
+     - No run at the engine's ports can show how a clear and a pulse of the same cycle meet. A pulse in the
+       cycle in which the clear acts comes while the clear is in progress, where the manual leaves both
+       outcomes free, so a ``core_regs`` that lets the clear win ((q | pulse) & ~clear), or that acts a cycle
+       early or late, passes every planned run, and such mutants survive the change's draw. Equivalence holds
+       the layout to the patched RTL, so the RTL's rule for the meeting needs a check of its own.
+     - medium
+     - A proof on ``core_regs``, like release 1.3's units proof, shows that the clear acts one cycle after its
+       request, clears all eight bits, keeps every pulse of that cycle, leaves STATUS bit 1 as it is and does
+       nothing while ``reset_n_q`` is low. A survivor of that kind is listed with the proof as its reason.
+     - the planned overflow part of the core proof beside the units proof; sign-off ``mutants`` of the change
+   * - DR-59
+     - The interface manual says that after a pulse and a clear in the same cycle the register reads with the
+       bit of that pulse set and every other bit clear. Two tiles can pulse in one cycle, and the RTL then
+       keeps both bits, so a bench written from that sentence would fail a correct design. The rules at the
+       ports otherwise hold. The clear acts at least three ``pclk`` cycles after its access starts and before
+       the acknowledge returns to the APB block, so a pulse before the start is already recorded and one after
+       the end is kept, and software that writes 0xf clears OVERFLOW_TILES together with the three sticky bits.
+     - low
+     - The manual says that the register then holds the bit of every pulse of that cycle and no other.
+     - the core proof of DR-58 with several tiles pulsing in one cycle; planned top runs ``overflow_clear``
+       and ``overflow_clear_apart`` (pulses a few microseconds before and after a clear, removed and kept)
+   * - DR-60
+     - The plan says that ``nets_rerouted`` counts the touched nets, 26 for the function and 2 for the
+       revision. The router also moves wires of nearby nets, the clock trunk among them, where it needs room
+       for a rerouted net, so the figure can exceed 28 and latencies other than those of leaf 13 can move.
+     - low
+     - The plan says that the figure counts every net whose wires differ from release 1.4's, the 28 touched
+       nets among them, against the change's limit of 200. The clock report compares the latency of every sink
+       of the engine with release 1.4's.
+     - sign-off ``frozen`` figures of the change; the change's clock report
+   * - DR-61
+     - Synthesis of the patched RTL names the new register after ``u_core_regs.clear_bits[0]``, as it names
+       bits 3:1 in release 1.4's netlist, while the layout keeps ``spare_25_register_0``. Sign-off's
+       equivalence pairs registers across names from matching start states, and the spare stores
+       ``clear_bits[0]`` with the RTL's polarity, so it is matched by its function. Renaming the instance in
+       the database to match would instead show as one removed and one added cell in the frozen comparison
+       and as a missing spare in the spare check.
+     - none
+     - Not a fault. The plan says that the register keeps its spare name.
+     - sign-off ``equiv`` against the resynthesized patched RTL and ``rtl`` in the change's sign-off
 
 The first review also checked these items and found them sound: the 56 macros and 236,000 cells, the
 record, field and current word widths, the parity banking, the multiply count against the throughput goal,
@@ -479,3 +684,21 @@ top (20.7 fF), and neither the tie cells nor the constraints set a fanout or cap
 a spare register through one spare gate into a register of the same leaf has about 32 ps of hold at the
 fast corner before skew, against 19 ps of skew in the tile. A group offers one 2:1 multiplexer, the
 ``AO32`` with ``A3`` on the tie-high and one inverter, which is what the open tie-high output is kept for.
+
+The review of release 1.5's change also checked these items against release 1.4's final netlist and database
+and found them as the plan gives. Net ``_20041_`` (an ``OR3x1``) is low exactly when ``reset_n_q``, the request
+flag, the write bit and index 3 all hold, over all 1,024 values of the ten register outputs in its cone, and it
+feeds the ``NOR2`` gates of ``clear_bits[3:1]`` and of ``units_clear_q``. ``~request[0]`` is the ``QN`` of
+``u_register_cdc.dst_request[0]`` (net ``_00190_``). ``_35179_`` to ``_35186_`` are ``AOI21x1`` gates with
+``A1`` on each register's own ``QN``, ``A2`` on the pulse register's ``QN`` (through a buffer for tiles 0 to 3)
+and ``B`` on the ``QN`` of ``reset_n_q``, and each register's ``QN`` also feeds the read multiplexer and the next
+register's ``SI``. Groups 25 and 27 hold all fifteen cells of the top's mix, fixed and dont_touch, with every
+input on the group's tie-low net and the tie-high output open, and their centres lie within 0.3 um of the
+plan's. Each slice kind wired as the plan gives yields ~q | clear, and so does the group's ``OA332`` with one
+input of each of its second and third terms tied high and the unused inputs low, which would be a fifth slice
+in each group. The 26 nets of the function and the two of the revision agree with the plan's count. The
+revision takes ``u_bit0`` and ``u_bit1`` from the high tie net to the low one and ``u_bit2`` from the low one
+to the high, which moves the byte from 0x03 to 0x04, so ``make checks-revision`` must then read 0x50494304 on
+the changed engine and 0x504943fb on its flipped copy. Leaf 13, leaf 1 of ``overflow_tiles_q`` and leaf 2 of the
+request word arrive within 1 ps of one another at SS (623.1 to 623.7 ps). The timing figures of this review rest
+on the flow's extraction, not on sign-off's, and no part of the change was tried on a copy of the database.
