@@ -9,6 +9,7 @@ export NUM_CORES
 
 include $(ROOT)/flow/push_tile.mk
 include $(ROOT)/flow/pic_engine.mk
+include $(ROOT)/flow/pic_engine_eco2.mk
 include $(ROOT)/scripts/proof.mk
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/masks.mk
@@ -45,17 +46,22 @@ handoff:
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/pic_engine --root $(ROOT)
 	@ls $(HANDOFF)/*
 
-# every level from its sources to GDS, then the sign-off command on the
-# tile and the engine, which writes their figures to runs/signoff.csv, and
-# the project's own checks on both with the units proof. Every step runs,
+# every level from its sources to GDS and release 1.5's change on the
+# engine, then the sign-off command on the tile, the engine and the changed
+# engine, which writes their figures to runs/signoff.csv, and the project's
+# own checks on both engines with the units proof. Every step runs,
 # and any failure fails the target.
 SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) handoff
+	$(MAKE) eco2-handoff eco2-image
 	status=0; \
 	signoff run signoff/push_tile.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(BUILD)/signoff/push_tile || status=1; \
 	signoff run signoff/pic_engine.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(BUILD)/signoff/pic_engine || status=1; \
+	signoff run signoff/pic_engine_eco2.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
+	  --out $(BUILD)/signoff/pic_engine_eco2 || status=1; \
 	$(MAKE) -k checks CHECKS_FINAL=1 || status=1; \
+	$(MAKE) eco2-checks || status=1; \
 	$(MAKE) proof || status=1; \
 	exit $$status
 
