@@ -68,6 +68,10 @@ ECO2_FLOW := $(ECO2_ROOT)/flow/eco
 eco2-route: $(ECO2_RESULTS)/5_route.odb
 eco2-final: $(ECO2_RESULTS)/6_final.gds
 
+# a new net spans at most the reach of a metal-only path at SS (Penafiel-PIC
+# plan, section Reach of a metal-only path)
+ECO2_REACH := 58
+
 # the route repeats exactly only at a fixed thread count
 $(ECO2_RESULTS)/5_route.odb: NUM_CORES := $(PE_FLOW_CORES)
 
@@ -75,7 +79,7 @@ $(ECO2_RESULTS)/5_route.odb: $(ECO2_EDITS) $(PE_RESULTS)/6_final.odb $(ECO2_FLOW
 	rm -rf $(ECO2_RESULTS) $(ECO2_REPORTS)
 	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS)
 	ECO_DATABASE=$(PE_RESULTS)/6_final.odb ECO_EDITS=$(ECO2_EDITS) ECO_OUTPUT=$@.tmp.odb \
-	  ECO_REPORTS=$(ECO2_REPORTS) COMMON_FLOW_DIR=$(PE_COMMON) \
+	  ECO_REPORTS=$(ECO2_REPORTS) COMMON_FLOW_DIR=$(PE_COMMON) ECO_REACH=$(ECO2_REACH) \
 	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 	  $(LAYOUT) $(ECO2_FLOW)/metal_change.tcl > $(ECO2_REPORTS)/metal_change.log 2>&1 \
 	  || { tail -20 $(ECO2_REPORTS)/metal_change.log; exit 1; }

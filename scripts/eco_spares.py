@@ -15,7 +15,7 @@ import eco_cones  # noqa: E402
 from eco_cones import FLOP, Cones, Netlist, evaluate, output_pins, parse_function, register_sources  # noqa: E402
 
 # cones wider than this are not mapped, since their tables are exhaustive
-MAX_LEAVES = 16
+MAX_LEAVES = 24
 
 
 class MapError(Exception):
@@ -33,12 +33,18 @@ class Table:
         self.mask = (1 << rows) - 1
         self.values = {}
         for index, leaf in enumerate(self.leaves):
-            period = 1 << index
-            block = ((1 << period) - 1) << period
-            value = 0
-            for start in range(0, rows, 2 * period):
-                value |= block << start
-            self.values[leaf] = value & self.mask
+            self.values[leaf] = pattern(index, rows)
+
+
+def pattern(index, rows):
+    """The column of one input in a table of rows, doubled up to length."""
+    period = 1 << index
+    value = ((1 << period) - 1) << period
+    length = 2 * period
+    while length < rows:
+        value |= value << length
+        length *= 2
+    return value & ((1 << rows) - 1)
 
 
 def leaves_of(cones, net):
@@ -140,14 +146,7 @@ class SpareKinds:
         found = []
         rows = 1 << width
         mask = (1 << rows) - 1
-        operands = []
-        for index in range(width):
-            period = 1 << index
-            value = 0
-            for row in range(rows):
-                if row >> index & 1:
-                    value |= 1 << row
-            operands.append(value)
+        operands = [pattern(index, rows) for index in range(width)]
         choices = [f"in{index}" for index in range(width)] + ["high", "low"]
         for name, master, output, inputs, tree in self.kinds:
             best = None
@@ -166,12 +165,17 @@ class SpareKinds:
                     continue
                 moved = sum(1 for choice in assignment if choice != "low")
                 loads = sum(1 for choice in assignment if choice.startswith("in"))
-                key = (moved, loads)
+                key = ("high" in assignment, moved, loads)
                 if best is None or key < best[0]:
                     best = (key, dict(zip(inputs, assignment)))
             if best is not None:
                 found.append((best[0], name, master, output, best[1]))
+        # a group's tie-high output has no net in the release, and a cell
+        # whose only pin takes its first net reads as an added cell in the
+        # netlist, so kinds that repeat an input are taken before the tie
         found.sort(key=lambda item: item[0])
+        if any(not key[0] for key, *_ in found):
+            found = [item for item in found if not item[0][0]]
         return [(name, master, output, pins) for _, name, master, output, pins in found]
 
 
@@ -214,6 +218,13 @@ def main():
         released_cones = Cones(released, released_names)
         patched_cones = Cones(patched, patched_names)
         layout_cones = Cones(layout, released_names)
+
+        # the revision buffers are leaves, since the revision moves their
+        # inputs in metal on its own and the read logic behind them stays
+        for netlist, cones in ((released, released_cones), (patched, patched_cones), (layout, layout_cones)):
+            for net, (instance, pin) in netlist.drivers.items():
+                if instance.startswith(args.revision_instance + ".u_bit"):
+                    cones.stops[net] = ("revision", instance, pin)
 
         new_registers, changed_registers = find_changes(released, released_cones, released_names,
                                                         patched, patched_cones, patched_names, args.proof)

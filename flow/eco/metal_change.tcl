@@ -36,6 +36,11 @@ proc spare_free {inst group} {
     return 1
 }
 
+# every dont_touch cell and net of the release, which keep the flag
+set kept_cells [lsort [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]}}]]
+set kept_nets [lsort [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? [$net getName] : [continue]}}]]
+puts "eco: [llength $kept_cells] dont_touch cells and [llength $kept_nets] dont_touch nets in the release"
+
 # spare groups, their centres and free cells by kind
 set group_cells [dict create]
 set free [dict create]
@@ -130,6 +135,8 @@ proc touch {net} {
     dict set ::touched [$net getName] 1
 }
 
+# the tie nets are dont_touch, and the database edits no pin on such a net,
+# so the flag is cleared for the edit and set again after it
 proc move_pin {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -138,9 +145,15 @@ proc move_pin {inst pin net} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         touch $old
+        set keep [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $keep
     }
+    set keep [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $keep
     touch $net
 }
 
@@ -230,15 +243,9 @@ foreach move $eco_revision {
     if {$current eq "NULL" || [$current getName] ne $before} {
         flow_fail "eco: $name/$pin is not on $before"
     }
-    set target [find_net $after]
-    set keep [$target isDoNotTouch]
-    $target setDoNotTouch 0
-    $current setDoNotTouch 0
     $inst setDoNotTouch 0
-    move_pin $inst $pin $target
+    move_pin $inst $pin [find_net $after]
     $inst setDoNotTouch 1
-    $current setDoNotTouch 1
-    $target setDoNotTouch $keep
     puts "eco: $name/$pin from $before to $after"
 }
 
@@ -249,6 +256,24 @@ foreach id [dict keys $chosen] {
         if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] eq "NULL"} {
             flow_fail "eco: input [$iterm getMTerm] of [$inst getName] floats"
         }
+    }
+}
+
+# no new net longer than the reach of a metal-only path, by the half
+# perimeter of its pins
+dict for {id net} $output_net {
+    lassign {1e12 1e12 -1e12 -1e12} left bottom right top
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] x y
+        set left [expr {min($left, $x)}]
+        set bottom [expr {min($bottom, $y)}]
+        set right [expr {max($right, $x)}]
+        set top [expr {max($top, $y)}]
+    }
+    set length [expr {$right - $left + $top - $bottom}]
+    puts [format "eco: net %s spans %.1f um over %d pins" $id $length [llength [$net getITerms]]]
+    if {$length > $::env(ECO_REACH)} {
+        flow_fail "eco: net $id spans [format %.1f $length] um, beyond the reach of $::env(ECO_REACH) um"
     }
 }
 
@@ -272,5 +297,12 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 if {[check_antennas]} {
     flow_fail "eco: antenna violations after the route"
 }
+
+set now_cells [lsort [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]}}]]
+set now_nets [lsort [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? [$net getName] : [continue]}}]]
+if {$now_cells ne $kept_cells || $now_nets ne $kept_nets} {
+    flow_fail "eco: the dont_touch cells or nets differ from the release's"
+}
+puts "eco: every dont_touch flag of the release stands"
 
 write_db $::env(ECO_OUTPUT)
