@@ -331,8 +331,9 @@ STATUS_CLEAR bit 0, so software that writes 1 there, for example by writing 0xf 
 clears OVERFLOW_TILES from release 1.5 on.
 
 Within the core the clear acts one ``clk`` cycle after the request arrives, as for the sticky STATUS bits,
-and a pulse in that same cycle is kept, whether it comes from the tile that was already marked or from
-another one. The register then reads with the bit of that pulse set and every other bit clear. At the ports
+and a pulse in that same cycle is kept, whether it comes from a tile that was already marked or from
+another one. The register then reads with the bit of every pulse of that cycle set and every other bit
+clear. At the ports
 this gives the following rules, with an access as section Units closed defines it:
 
 * A read returns every overflow whose pulse came before the read started, and none whose pulse came after it
@@ -398,7 +399,7 @@ Where requests meet
 * A last beat of a current tile taken during a read or a clear of UNITS_DONE: the order is free, as section
   Units closed gives. Within the core a count and a clear in the same ``clk`` cycle leave 1.
 * An overflow pulse during a read or a clear of OVERFLOW_TILES: the order is free, as section Overflow tiles
-  gives. Within the core a pulse and a clear in the same ``clk`` cycle leave that pulse's bit set.
+  gives. Within the core a clear and the pulses of the same ``clk`` cycle leave the bits of those pulses set.
 * A BIST start or a STATUS_CLEAR write abandoned by ``presetn``: it may or may not take effect.
 * A BIST start and an ingress beat in the same cycle: the start stops ingress before the busy check, so the
   beat is either taken before the check (and the start is refused) or not taken until BIST ends.

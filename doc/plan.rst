@@ -950,11 +950,12 @@ base, as it ran release 1.3's ECO stages in ``flow/eco/``. The script reads the 
 pins of spare cells and of the revision buffers, and routes the touched nets again. Every cell of the base
 keeps its master and its place, and the fill stays where it is.
 
-Every spare cell, tie cell and revision cell is dont_touch, and the database refuses to connect or disconnect
-a pin of a dont_touch instance. The script therefore clears the flag on a cell just before it edits that
-cell's pins and sets it again just after, as the ECO stages do for a register whose data they change. No other
-cell or net loses the flag. A spare that the change uses leaves the list of spares that sign-off allows by
-name (Penafiel-PIC design review, DR-41).
+Every spare cell, tie cell and revision cell is dont_touch, and so is every tie net, and the database refuses
+to connect or disconnect a pin of a dont_touch instance or net. The script therefore clears the flag on a cell
+or net just before it edits that pin and sets it again just after. It lists every dont_touch cell and net of
+the base before the edits and fails unless the same lists stand after them. The change's record names each
+spare that it uses, with its logic, group and distance, and ``make checks-spares`` holds a used spare to that
+record and every other spare to the rules of a free one. The spare map marks the used spares.
 
 Each net whose pins changed loses its wire and is routed again, first on the global routes, incrementally,
 and then by the detailed router around the wires that stay. The ECO stages of release 1.3 also add port
@@ -1286,46 +1287,54 @@ register ``clear_bits[0]``  ``register`` (``SDFHx1``)              ``D`` from th
                                                                    group's tie-low net
 clear polarity              ``inv`` (``INVx1``)                    ``QN`` of the register in, ``clear`` out to the
                                                                    eight slices
-bit slice t                 ``or2``, ``ao21``, ``oa21`` or         ``~q | clear`` into ``A1`` of the slice's
-                            ``ao32``                               ``AOI21``, the inputs that only widen the gate on
-                                                                   the group's tie-high output
+bit slice t                 ``or2``, ``ao21``, ``ao32`` or         ``~q | clear`` into ``A1`` of the slice's
+                            ``oa332``                              ``AOI21``
 ==========================  =====================================  ==============================================
 
-An ``AO21`` gives the OR with one input of its AND term tied high, an ``OA21`` with its ``B`` input tied high,
-and an ``AO32`` with two inputs of its AND3 term and one of its AND2 term tied high. Each group has one of each,
-so two groups hold the eight slices. The register stores ``clear_bits[0]`` itself, as the other registers do,
-so that equivalence matches it to the RTL's register directly. Its reset is the local reset through the
-decode, as for bits 3:1, and it has no asynchronous reset, like every register of the top.
+An ``AO21`` gives the OR with ``~q`` on both inputs of its AND term, an ``AO32`` with ``~q`` on its AND3 term and
+``clear`` on its AND2 term, and an ``OA332`` with both signals on each of its three OR terms and the third
+inputs left on the tie-low net. The group's tie-high cell could widen these gates instead, but its output has
+no net in release 1.4, and a cell whose only pin takes its first net counts as an added cell in the netlist
+comparison of sign-off. The slices therefore repeat an input, and the tie-high outputs stay open. Each group
+has one of each of the four kinds, so two groups hold the eight slices. The register stores ``clear_bits[0]``
+itself, as the other registers do, and keeps its spare name ``spare_25_register_0``. Equivalence pairs it with
+the RTL's register across names. Its reset is the local reset through the decode, as for bits 3:1, and it has
+no asynchronous reset, like every register of the top.
 
 Spares and distances
 ~~~~~~~~~~~~~~~~~~~~
 
 The core registers stand at the west edge of the band (x 17 um to 39 um, y 275 um to 282 um in release 1.4's
-layout). The nearest groups are 25 (centre at x 33.5 um, y 258.4 um) and 27 (x 39.8 um, y 301.1 um). With
-the plan's register distance of 50 um, measured from centre to centre in x plus y, the change takes:
+layout). The nearest groups are 25 (centre at x 33.5 um, y 258.4 um) and 27 (x 39.8 um, y 301.1 um). The plan's
+register distance of 50 um is measured from the group's centre to the register's, in x plus y, and for the
+decode, the register and the inverter it is the largest over ``clear_bits[3:1]``. The change's layout took:
 
-==================================  ===========  ==================================  ==========
+==================================  ===========  ==================================  ==============
 spare                               group        joins                               distance
-==================================  ===========  ==================================  ==========
-register, nor2, inv                 25           ``clear_bits[2:1]``                 31 um
-or2, ao21, oa21, ao32 (slices)      25 and 27    ``overflow_tiles_q[7:0]``           25 um (25),
-                                                                                     24 um (27)
-==================================  ===========  ==================================  ==========
+==================================  ===========  ==================================  ==============
+``nor2``, ``register``, ``inv``     25           ``clear_bits[3:1]``                 32.4 um
+``or2``, ``ao21``, ``ao32``,        25           ``overflow_tiles_q`` 0, 2, 6, 7     24.2 to 26.6 um
+``oa332``
+``or2``, ``ao21``, ``ao32``,        27           ``overflow_tiles_q`` 1, 3, 4, 5     22.2 to 24.0 um
+``oa332``
+==================================  ===========  ==================================  ==============
 
-The ECO script finds the same groups by query. It takes, for each piece of logic, the nearest free spare of
-a kind that can carry it, and fails if that spare lies farther than 50 um from the registers that the logic
-joins. The longest new wire is the ``clear`` net from group 25 to the slices in group 27, about 45 um, which
-is within the reach of a metal-only path (section Reach of a metal-only path).
+The ECO script finds these groups by query. It takes, for each piece of logic, the nearest free spare of a
+kind that can carry it, and fails if that spare lies farther than 50 um from the registers that the logic
+joins, or if a new net spans more than the 58 um reach of a metal-only path (section Reach of a metal-only
+path), by the half perimeter of its pins. The longest new net is ``clear``, from the inverter in group 25 to
+the slices in both groups, which spans 50.8 um over 15 pins.
 
 Clock, scan and timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The new register's ``CLK`` pin moves from the group's tie-low net to ``clknet_leaf_13_clk_band_plain``, the leaf
 that clocks ``clear_bits[2:1]``. It repeats their paths, from the request word and into the sticky bits, so on
-their leaf it launches and captures at their times. The leaf buffer stands at x 20.4 um, y 275.3 um, so the
-register adds about 29 um of wire to a leaf of 30 sinks, and its latency is expected within 5 ps of that of
-``clear_bits[1]`` at both corners. The change adds no other clock sink, and the clock report of the change
-gives the register's latency and its skew against ``clear_bits[2:1]``.
+their leaf it launches and captures at their times. The leaf buffer stands at x 20.4 um, y 275.3 um, and the
+register adds about 29 um of wire to a leaf of 28 sinks, which makes the whole leaf arrive a few picoseconds
+later. The change adds no other clock sink. The clock report of the change gives the register's latency and
+its skew against ``clear_bits[3:1]`` at both corners, and the latency of every sink of the leaf against release
+1.4's.
 
 ``SE`` and ``SI`` stay on the group's tie-low net, so the register takes ``D`` in every mode and is on no scan
 chain. The chains of release 1.4 stay as they are, and the register's faults are covered only by the benches,
@@ -1342,12 +1351,13 @@ Nets and revision
 
 The change connects the decode to ``~request[0]`` and ``n``, the register's clock pin to its leaf, the
 register to the inverter, the inverter to the eight slices, each register's ``QN`` to its slice in place of
-its ``AOI21`` and each slice to that ``AOI21``, and the tie-high outputs of groups 25 and 27 to the inputs
-that widen the slices. It takes the used inputs off the tie-low nets of both groups. This touches 26 nets
-(8 of them new nets from slice to ``AOI21``), and the revision step touches two more: ``u_bit0`` and ``u_bit1``
-move from the high tie net to the low one, and ``u_bit2`` from the low one to the high, so that the byte goes
-from 0x03 to 0x04. Each touched net loses its wire and is routed again on M2 to M7. The power layers M8 and M9
-and the vias that reach them are not touched, and no cell is added, removed, moved or resized.
+its ``AOI21`` and each slice to that ``AOI21``. It takes the used inputs off the tie-low nets of both groups.
+This touches 24 nets (11 of them new), and the revision step touches two more, its high and low tie nets:
+``u_bit0`` and ``u_bit1`` move from the high tie net to the low one, and ``u_bit2`` from
+the low one to the high, so that the byte goes from 0x03 to 0x04. Each touched net loses its wire and is
+routed again on M2 to M7. The router may also move the wires of nets beside them, and ``nets_rerouted`` counts
+every net whose wires changed, against the change's limit of 200. The power layers M8 and M9 and the vias
+that reach them are not touched, and no cell is added, removed, moved or resized.
 
 Verification
 ------------

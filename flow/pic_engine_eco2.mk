@@ -130,7 +130,10 @@ ECO2_RECORD := $(ECO2_REPORTS)/eco_spares.txt
 ECO2_TIMING := $(foreach corner,slow fast,$(ECO2_BUILD)/timing/paths_$(corner).txt)
 ECO2_CLOCK := $(foreach corner,slow fast,$(ECO2_BUILD)/timing/clock_sink_$(corner).txt)
 
-eco2-timing: $(ECO2_TIMING) $(ECO2_CLOCK)
+# every sink of the new register's leaf, in release 1.4 and in the change
+ECO2_LEAF := $(foreach corner,slow fast,$(foreach release,base eco2,$(ECO2_BUILD)/timing/leaf_$(corner)_$(release).txt))
+
+eco2-timing: $(ECO2_TIMING) $(ECO2_CLOCK) $(ECO2_LEAF)
 
 $(ECO2_BUILD)/timing/paths_%.txt: $(ECO2_RESULTS)/6_final.gds $(ECO2_FLOW)/change_timing.tcl
 	mkdir -p $(dir $@)
@@ -148,6 +151,21 @@ $(ECO2_BUILD)/timing/clock_sink_%.txt: $(ECO2_RESULTS)/6_final.gds $(ECO2_ROOT)/
 	  PEERS="$$(awk -F'\t' '$$1 ~ /_register_/ {gsub(",", " ", $$6); print $$6}' $(ECO2_RECORD))" REPORT=$@ \
 	  $(LAYOUT) $(ECO2_ROOT)/scripts/clock_sink.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 	@grep '^clock_sink:' $@
+
+$(ECO2_BUILD)/timing/leaf_%.txt: $(ECO2_RESULTS)/6_final.gds $(ECO2_ROOT)/scripts/clock_sink.tcl
+	mkdir -p $(dir $@)
+	@corner=$(word 1,$(subst _, ,$*)); release=$(word 2,$(subst _, ,$*)); \
+	sink=$$(awk -F'\t' '$$1 ~ /_register_/ {print $$2}' $(ECO2_RECORD)); \
+	leaf=$$(grep -F " $$sink " $(ECO2_RESULTS)/6_final.v | sed -E 's/.*\.CLK\(([^)]*)\).*/\1/'); \
+	sinks=$$(grep -F ".CLK($$leaf)" $(PE_RESULTS)/6_final.v | awk '{sub(/^\\/, "", $$2); print $$2}' | sort); \
+	test -n "$$sinks" || { echo "no sinks of the leaf of $$sink"; exit 1; }; \
+	if [ $$release = base ]; then database=$(PE_RESULTS)/6_final; sink=$${sinks%%$$'\n'*}; peers=$$(echo "$$sinks" | tail -n +2); \
+	else database=$(ECO2_RESULTS)/6_final; peers="$$sinks"; fi; \
+	DATABASE=$$database.odb SDC_FILE=$(PE_FUNC_SDC) SPEF_FILE=$$database.spef \
+	  LIBERTY_FILES="$(call pe_cell_libs,$(PE_CORNER_$(word 1,$(subst _, ,$*)))) $(PE_TILE)/push_tile_$(word 1,$(subst _, ,$*)).lib" \
+	  CORNER=$$corner MODE=func SINK="$$sink" PEERS="$$(echo $$peers)" REPORT=$@ \
+	  $(LAYOUT) $(ECO2_ROOT)/scripts/clock_sink.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }; \
+	grep '^clock_sink:' $@
 
 # the west end of the band with the used spares and the revision cells marked
 ECO2_IMAGE := $(ECO2_BUILD)/pic_engine_eco2.png
