@@ -62,8 +62,9 @@ draw_picture {
     picture_label [expr {([lindex $picture_area 0] + [lindex $picture_area 2]) / 2}] \
         [expr {[lindex $picture_area 3] - 20 * $picture_pixel}] \
         "[llength $used] spares used by release 1.5, and the 10 revision cells"
+    # the wires are left out, so that the highlighted cells stand out
     set controls {{Nets/Power false} {Nets/Ground false} {Misc/Instances/Names false}}
-    foreach layer {M8 M9 V7 V8 V9} {
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
         lappend controls [list Layers/$layer false]
     }
     picture_save $controls
