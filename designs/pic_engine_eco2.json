@@ -70,18 +70,18 @@
       "build/eco2/source/tests/cases"
     ],
     "plusargs": [
-      "+test=workload +case=top_workload +multipliers=6",
-      "+test=traffic +case=top_fewblocks +ready_percent=70 +gap_percent=10 +seed=2",
-      "+test=traffic,units +case=top_sequential,top_units +seed=3",
-      "+test=ninth +case=top_ninth",
-      "+test=framing,units_clear +case=top_framing,top_units +ready_percent=80 +seed=4",
-      "+test=bist +stuck_macro=u_ram +stuck_addr=21 +stuck_bit=60 +stuck_value=1",
-      "+test=bist +stuck_macro=u_tile_3.u_pbuf_1.u_ram +stuck_addr=200 +stuck_bit=77 +stuck_value=1",
-      "+test=bist_busy +case=top_fewblocks",
-      "+test=egress_hold +case=top_fewblocks +seed=5",
-      "+test=reset_core,units_reset +case=top_fewblocks,top_units +seed=6",
-      "+test=reset_apb,reset_apb_clear +case=top_fewblocks,top_units +pclk_ns=9.97 +seed=7",
-      "+test=reset_both +case=top_fewblocks +pclk_phase_ns=3.71 +seed=8"
+      "+test=workload +case=top_workload +multipliers=6 +case_dir=build/eco2/source/tests/cases",
+      "+test=traffic,overflow_clear_meet +case=top_fewblocks,top_overflow +ready_percent=70 +gap_percent=10 +seed=2 +case_dir=build/eco2/source/tests/cases",
+      "+test=traffic,units +case=top_sequential,top_units +seed=3 +case_dir=build/eco2/source/tests/cases",
+      "+test=ninth +case=top_ninth +case_dir=build/eco2/source/tests/cases",
+      "+test=framing,units_clear +case=top_framing,top_units +ready_percent=80 +seed=4 +case_dir=build/eco2/source/tests/cases",
+      "+test=bist +stuck_macro=u_ram +stuck_addr=21 +stuck_bit=60 +stuck_value=1 +case_dir=build/eco2/source/tests/cases",
+      "+test=bist +stuck_macro=u_tile_3.u_pbuf_1.u_ram +stuck_addr=200 +stuck_bit=77 +stuck_value=1 +case_dir=build/eco2/source/tests/cases",
+      "+test=bist_busy +case=top_fewblocks +case_dir=build/eco2/source/tests/cases",
+      "+test=egress_hold,overflow_clear +case=top_fewblocks,top_overflow +seed=5 +case_dir=build/eco2/source/tests/cases",
+      "+test=reset_core,units_reset,overflow_clear_reset +case=top_fewblocks,top_units,top_overflow +seed=6 +case_dir=build/eco2/source/tests/cases",
+      "+test=reset_apb,reset_apb_clear,overflow_clear_presetn +case=top_fewblocks,top_units,top_overflow +pclk_ns=9.97 +seed=7 +case_dir=build/eco2/source/tests/cases",
+      "+test=reset_both +case=top_fewblocks +pclk_phase_ns=3.71 +seed=8 +case_dir=build/eco2/source/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
