@@ -11,6 +11,7 @@ include $(ROOT)/flow/push_tile.mk
 include $(ROOT)/flow/pic_engine.mk
 include $(ROOT)/flow/pic_engine_eco2.mk
 include $(ROOT)/scripts/proof.mk
+include $(ROOT)/scripts/eco2_proof.mk
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/masks.mk
 
@@ -49,8 +50,8 @@ handoff:
 # every level from its sources to GDS and release 1.5's change on the
 # engine, then the sign-off command on the tile, the engine and the changed
 # engine, which writes their figures to runs/signoff.csv, and the project's
-# own checks on both engines with the units proof. Every step runs,
-# and any failure fails the target.
+# own checks on both engines with the units proof and the change's proofs.
+# Every step runs, and any failure fails the target.
 SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) handoff
@@ -63,6 +64,7 @@ signoff:
 	$(MAKE) -k checks CHECKS_FINAL=1 || status=1; \
 	$(MAKE) eco2-checks || status=1; \
 	$(MAKE) proof || status=1; \
+	$(MAKE) eco2-proof || status=1; \
 	exit $$status
 
 # the same with the command's release bars on every configuration: every check runs,
