@@ -14,8 +14,9 @@ RTL and its final layout.
 
 Severity is high where legal use gives wrong results, lost data or a deadlock, medium where a target is
 missed or a check could pass on a faulty design, and low where a figure or claim of the plan is wrong. Runs are named by their plusargs. Tile runs belong to
-``tb/push_tile_tb.sv`` and top runs to ``tb/pic_engine_tb.sv``. The runs named for release 1.5 are planned for its
-bench patch and are not written yet.
+``tb/push_tile_tb.sv`` and top runs to ``tb/pic_engine_tb.sv``. The runs named for release 1.5 belong to the
+patched top bench (``eco/eco2_bench.patch``), on the case ``top_overflow`` of ``eco/eco2_cases.patch``, and were
+written after the review.
 
 .. list-table::
    :header-rows: 1
@@ -457,10 +458,12 @@ bench patch and are not written yet.
        plan gives.
      - none
      - Not a fault. The mapping gives the outcome that the interface manual states for both meetings.
-     - planned top runs ``overflow_clear_same`` and ``overflow_clear_other``, which release the block that
-       takes a unit past 2,048 particles so that the tile's ``count_overflow`` pulses in each cycle from
-       ``apb_psel`` of a clear until 12 cycles after it ends, and must reach both outcomes; the cycle itself
-       by the core proof of DR-58; equivalence in the change's sign-off
+     - top ``overflow_clear_meet`` in run ``traffic,overflow_clear_meet``, which offers the header that takes a
+       unit past 2,048 particles at chosen cycles from ``apb_psel`` of a clear of bits 1 and 0 until 12 cycles
+       after it ends, of a tile already marked and of another one, bisecting for each tile until half the
+       tiles have been seen removed and kept one cycle apart, with STATUS bit 1 and the tile's bit equal at
+       every offset; the cycle itself by the core proof of DR-58 (``make eco2-proof``); equivalence in the
+       change's sign-off
    * - DR-47
      - A clear written in the first ``pclk`` cycle after ``rst_n`` rises. ``u_core_regs.reset_n_q`` and the
        crossing's ``dst_reset_n_q`` take the synchronized reset at the same edge on the same clock leaf
@@ -472,8 +475,8 @@ bench patch and are not written yet.
        can pass 2,048 particles that early, so OVERFLOW_TILES reads 0 either way.
      - none
      - Not a fault. The clear acts as for bits 3:1.
-     - planned top run ``overflow_clear_after_reset`` (a clear in the first ``pclk`` cycle after ``rst_n``
-       alone and after both resets at their minimum lengths, then an overflow that must set its bit again)
+     - top ``overflow_clear_reset`` in run ``reset_core,units_reset,overflow_clear_reset`` (a clear in the
+       first ``pclk`` cycle after ``rst_n``, then an overflow that must set its bit again)
    * - DR-48
      - A clear written while ``rst_n`` is asserted, and one that ``presetn`` abandons. While ``rst_n`` is
        asserted the crossing's destination is in reset and its ready flag is low at the source, so the access
@@ -485,10 +488,11 @@ bench patch and are not written yet.
        allows.
      - none
      - Not a fault.
-     - planned top runs ``overflow_clear_in_reset`` (``rst_n`` held until a clear completes with
-       ``apb_pslverr``, then an overflow recorded after the reset) and ``overflow_clear_presetn`` (``presetn``
-       in each ``clk`` cycle of a clear with bits set, which must leave 0 or the bits before it, 0 where the
-       clear completed, and reach both outcomes)
+     - top ``overflow_clear_reset`` (a clear while ``rst_n`` is asserted completes with ``apb_pslverr``, then
+       an overflow is recorded after the reset) and top ``overflow_clear_presetn`` in run
+       ``reset_apb,reset_apb_clear,overflow_clear_presetn`` (``presetn`` at 41 points of a clear with bits set,
+       every cycle up to the fourth clear that acts and every eighth after it, each of which must leave 0 or
+       the bits before it; 13 acted and 28 kept the bits)
    * - DR-49
      - The spare register has no reset pin. Its ``D`` comes from the new ``NOR2`` of ``~request[0]`` and
        ``n``, and ``n`` is high in every cycle in which ``reset_n_q`` is low, so the register loads 0 at every
@@ -528,8 +532,8 @@ bench patch and are not written yet.
      - Not a fault. The register, the decode and the slices are covered by the benches only, as the plan
        lists under test. The integration notes name ``spare_25_register_0`` as a functional register that no
        chain passes, because the chain map lists no spare.
-     - ``make checks-scan`` through all 34 chains and the chain map on the change's final netlist; the planned
-       top runs of DR-46 on every netlist of the change
+     - ``make checks-scan`` through all 34 chains and the chain map on the change's final netlist; top
+       ``overflow_clear_meet`` on every netlist of the change
    * - DR-52
      - Hold at FF and setup at SS on the new paths. A timing run on release 1.4's final database, with the
        flow's own extraction read at both corners and the clocks, uncertainties and 5% derates of the
@@ -572,9 +576,11 @@ bench patch and are not written yet.
        that it also checks dont_touch.
      - medium
      - The script also clears the flag on each dont_touch net whose pins it changes (the two tie-low nets and
-       the two revision tie nets) just before the edit and sets it again just after. A check on the change's
-       final database, not its DEF, holds every spare, tie and revision cell and their tie nets dont_touch.
-     - the change's ECO run; that check of the flags in the change's checks
+       the two revision tie nets) just before the edit and sets it again just after. The script lists every
+       dont_touch cell and net of the release before its edits and fails unless the same lists stand in the
+       database that it writes.
+     - the change's ECO stage (``make eco2-route``), which lists every dont_touch cell and net of the release
+       before its edits and fails unless the same lists stand in the database that it writes
    * - DR-55
      - The change's ``[frozen]`` table keeps ``clock_tree``, which covers the tree's sinks, and the change adds
        one sink, the spare register's ``CLK`` on leaf 13. Sign-off counts a register added to the tree as a
@@ -595,8 +601,9 @@ bench patch and are not written yet.
      - The change records each spare that it uses with the net of each pin. The spare check holds those pins
        to their recorded nets and the other spares to the tie rules, and the spare map marks the used ones.
        The plan's sentence about sign-off's list is removed.
-     - ``make checks-spares`` on the change's final layout, with a used spare moved to another net as a
-       further case of ``make spare-cases``
+     - ``make checks-spares`` on the change's final layout with the change's record of used spares; nine
+       further bad inputs of ``make spare-cases`` (among them a used spare not in the record, a record naming
+       a free spare, a used register's ``SE`` on a functional net)
    * - DR-57
      - Top ``framing`` on ``top_framing`` writes 0xfffffef1 to STATUS_CLEAR as the bits without a flag, and
        then expects OVERFLOW_TILES to read 0x02 (tile 1), as the case's counts give. From release 1.5 bit 0 of
@@ -606,8 +613,9 @@ bench patch and are not written yet.
      - The bench patch writes 0xfffffef0 there, clears bit 0 alone (OVERFLOW_TILES 0, STATUS bit 1 as it
        was), and writes 0xf once, which must clear the three sticky bits and OVERFLOW_TILES. The framing row
        of the test plan says so.
-     - top ``framing`` on ``top_framing`` in the patched bench (run ``framing,units_clear``); planned top run
-       ``overflow_clear`` (every tile marked, then cleared by bit 0 alone and by 0xf)
+     - top ``framing`` on ``top_framing`` in the patched bench (run ``framing,units_clear``), which writes
+       0xfffffef0 and then bit 0 alone; top ``overflow_clear`` in run ``egress_hold,overflow_clear`` (every
+       tile and sticky bit set, then cleared by bit 0 alone, by bit 1 alone and by 0xf)
    * - DR-58
      - No run at the engine's ports can show how a clear and a pulse of the same cycle meet. A pulse in the
        cycle in which the clear acts comes while the clear is in progress, where the manual leaves both
@@ -618,7 +626,8 @@ bench patch and are not written yet.
      - A proof on ``core_regs``, like release 1.3's units proof, shows that the clear acts one cycle after its
        request, clears all eight bits, keeps every pulse of that cycle, leaves STATUS bit 1 as it is and does
        nothing while ``reset_n_q`` is low. A survivor of that kind is listed with the proof as its reason.
-     - the planned overflow part of the core proof beside the units proof; sign-off ``mutants`` of the change
+     - ``make eco2-proof`` (``tb/formal/overflow_clear.sby`` of the patched copy, seen to fail on copies where
+       the clear wins, acts a cycle early or late, or is release 1.4's); sign-off ``mutants`` of the change
    * - DR-59
      - The interface manual says that after a pulse and a clear in the same cycle the register reads with the
        bit of that pulse set and every other bit clear. Two tiles can pulse in one cycle, and the RTL then
@@ -628,8 +637,8 @@ bench patch and are not written yet.
        the end is kept, and software that writes 0xf clears OVERFLOW_TILES together with the three sticky bits.
      - low
      - The manual says that the register then holds the bit of every pulse of that cycle and no other.
-     - the core proof of DR-58 with several tiles pulsing in one cycle; planned top runs ``overflow_clear``
-       and ``overflow_clear_apart`` (pulses a few microseconds before and after a clear, removed and kept)
+     - the core proof of DR-58 with several tiles pulsing in one cycle; top ``overflow_clear`` and
+       ``overflow_clear_meet``
    * - DR-60
      - The plan says that ``nets_rerouted`` counts the touched nets, 26 for the function and 2 for the
        revision. The router also moves wires of nearby nets, the clock trunk among them, where it needs room

@@ -1657,6 +1657,48 @@ so no ceiling is judged.
        ``units_monitor`` proves on ``egress_packer`` that the pulse follows the transfer of a current tile's
        last beat at the next edge and nothing else, with ``egr_ready`` and ``rst_n`` free in every cycle.
      - DR-31, DR-34
+   * - top, release 1.5
+     - ``overflow_clear`` on ``top_overflow``, after ``egress_hold`` on ``top_fewblocks`` in its run
+     - Every tile passes 2,048 particles in a unit and every sticky STATUS bit is set. STATUS_CLEAR bit 1 alone
+       must leave OVERFLOW_TILES, bit 0 alone must clear it and leave STATUS bit 1, and a write of 0xf must
+       clear the three sticky bits and OVERFLOW_TILES. Overflows a few microseconds before and after a clear
+       must be removed and kept.
+     - DR-57, DR-59
+   * - top, release 1.5
+     - ``overflow_clear_meet`` on ``top_overflow``, after ``traffic`` on ``top_fewblocks`` in its run
+     - The header that takes a unit past 2,048 particles is offered at chosen cycles from ``apb_psel`` of a
+       clear of bits 1 and 0 until 12 cycles after it ends, for a tile already marked and for another one.
+       STATUS bit 1 and the tile's bit must agree at every offset, an earlier tile's bit must be clear
+       wherever the clear acted, and the search by halves must see, for half the tiles, a pulse removed and
+       one kept a cycle apart.
+     - DR-46, DR-59
+   * - top, release 1.5
+     - ``overflow_clear_reset`` on ``top_overflow``, after ``reset_core`` and ``units_reset`` in its run
+     - A clear while ``rst_n`` is asserted completes with ``apb_pslverr`` and changes nothing, and a clear in
+       the first ``pclk`` cycle after ``rst_n`` acts. An overflow after each reset must set its bit again.
+     - DR-47, DR-48
+   * - top, release 1.5
+     - ``overflow_clear_presetn`` on ``top_overflow``, after ``reset_apb`` and ``reset_apb_clear`` in its run
+     - ``presetn`` at 41 points of a clear with bits set, in every cycle up to the fourth clear that acts and
+       in every eighth after it, with ``pclk`` at 9.97 ns. OVERFLOW_TILES must read 0 or the bits before the
+       clear, 0 where the clear completed, and the sweep must reach both outcomes.
+     - DR-48
+   * - proof, release 1.5
+     - ``make eco2-proof``, the clear of OVERFLOW_TILES
+     - ``overflow_clear`` proves by induction on ``core_regs`` that the core reset clears OVERFLOW_TILES and
+       STATUS bit 1 and that a clear during it does nothing, that a clear acts one cycle after its request
+       and keeps the bits of every pulse of that cycle and no other, and that bits 0 and 1 of STATUS_CLEAR
+       leave each other's register as it is. The target also runs the units proofs on the patched copy.
+     - DR-58
+
+Release 1.5's bench is the patch ``eco/eco2_bench.patch`` of this bench, with the model's clear in
+``eco/eco2_model.patch`` and the case ``top_overflow`` in ``eco/eco2_cases.patch``. It expects the ID
+0x50494304. Its ``framing`` writes 0xfffffef0 where release 1.4's writes 0xfffffef1 as the bits without a
+flag, and then clears bit 0 alone, which must clear OVERFLOW_TILES and leave ``outside_seen`` with its count.
+``top_overflow`` holds 16 units in two rounds of eight, each of which passes 2,048 particles at the header
+of its ninth block, and the ninth blocks go in tile order in the first round and in reverse in the second,
+so that one tile overflows twice in a row at the boundary. The bench holds such a header and offers it at a
+chosen cycle from the ports alone, so the same runs serve the netlists.
 
 Release 1.3's bench is the patch ``eco/eco1_bench.patch`` of this bench, the model and the cases. It expects
 the ID 0x50494302, and every top run reads UNITS_DONE as 0 after its first resets. A run that carries traffic
