@@ -390,7 +390,16 @@ x_um, y_um   placement origin in the level's own coordinates, in um
 orientation  DEF orientation
 level        ``push_tile`` or ``pic_engine``
 group        two-digit group index GG
+use          in the map of a metal-only change alone: the change's logic that the spare carries, empty
+             for a free spare
 ===========  ======================================================================================
+
+Release 1.5 uses 11 of the engine's spares (section Release 1.5). Their inputs and outputs are on the change's
+nets, and the map names each one's logic in its ``use`` column, as the change's record does. The spare
+register ``spare_25_register_0`` is then a functional register, clocked on ``clknet_leaf_13_clk_band_plain``,
+with ``SE`` and ``SI`` held on its group's tie-low net, so that no scan chain passes it and the chain map,
+which lists no spare, leaves it out. A tester cannot load or observe it, and the change's logic is covered by
+the benches alone. Every other spare of release 1.5 is free as in release 1.4.
 
 Sender rules
 ------------

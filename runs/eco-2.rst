@@ -68,13 +68,14 @@ Of the 27 rerouted nets, 26 are the touched ones and one is a neighbour that the
 Masks
 -----
 
-``make eco2-masks`` compared the change's GDS with release 1.4's, cell by cell. The shapes differ on M1 to M6
-and V1 to V5, which are the change's 11 masks. M7, V6 and everything above, the supply layers M8 and M9 and
-their vias V7 to V9 among them, and every layer below M1 are as in release 1.4, and no cell moved or changed.
+``make eco2-masks`` compared the change's GDS with release 1.4's, cell by cell. The shapes differ on M1 to M7
+and V1 to V6, which are the change's 13 masks. The supply layers M8 and M9, their vias V7 to V9 and every layer
+below M1 are as in release 1.4, and no cell moved or changed. The route is the same in every run: a second
+run of ``make eco2-final`` from the same edits wrote a DEF with the same checksum.
 
 .. code-block:: text
 
-   mask layers: changed M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5; not allowed none; below metal 0; PASS
+   mask layers: changed M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6; not allowed none; below metal 0; PASS
 
 Timing of the new paths
 -----------------------
