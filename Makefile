@@ -17,8 +17,10 @@ include $(ROOT)/scripts/masks.mk
 
 .PHONY: all cases model-check bench early ci images handoff signoff release
 
-# both levels to GDS, and the hand-off views of each
+# both levels to GDS with the hand-off views of each, and release 1.5's
+# changed engine with its own
 all: handoff
+	$(MAKE) eco2-handoff
 
 # the engine's flow takes the routed tile's views, which exist only once the
 # tile's flow has run, so the levels are built by make in turn

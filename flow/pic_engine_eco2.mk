@@ -133,7 +133,11 @@ ECO2_CLOCK := $(foreach corner,slow fast,$(ECO2_BUILD)/timing/clock_sink_$(corne
 # every sink of the new register's leaf, in release 1.4 and in the change
 ECO2_LEAF := $(foreach corner,slow fast,$(foreach release,base eco2,$(ECO2_BUILD)/timing/leaf_$(corner)_$(release).txt))
 
-eco2-timing: $(ECO2_TIMING) $(ECO2_CLOCK) $(ECO2_LEAF)
+# every register of the top, in release 1.4 and in the change, and the
+# largest change of latency
+ECO2_SINKS := $(foreach corner,slow fast,$(ECO2_BUILD)/timing/sinks_$(corner).txt)
+
+eco2-timing: $(ECO2_TIMING) $(ECO2_CLOCK) $(ECO2_LEAF) $(ECO2_SINKS)
 
 $(ECO2_BUILD)/timing/paths_%.txt: $(ECO2_RESULTS)/6_final.gds $(ECO2_FLOW)/change_timing.tcl
 	mkdir -p $(dir $@)
@@ -166,6 +170,28 @@ $(ECO2_BUILD)/timing/leaf_%.txt: $(ECO2_RESULTS)/6_final.gds $(ECO2_ROOT)/script
 	  CORNER=$$corner MODE=func SINK="$$sink" PEERS="$$(echo $$peers)" REPORT=$@ \
 	  $(LAYOUT) $(ECO2_ROOT)/scripts/clock_sink.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }; \
 	grep '^clock_sink:' $@
+
+$(ECO2_BUILD)/timing/sinks_%.txt: $(ECO2_RESULTS)/6_final.gds $(ECO2_ROOT)/scripts/clock_sink.tcl
+	mkdir -p $(dir $@)
+	@sink=$$(awk -F'\t' '$$1 ~ /_register_/ {print $$2}' $(ECO2_RECORD)); \
+	registers=$$(grep -E '^ *(SDF|DFF)[A-Za-z0-9_]+ ' $(PE_RESULTS)/6_final.v | awk '{sub(/^\\/, "", $$2); print $$2}' \
+	  | grep -v '^spare_' | sort); \
+	for release in base eco2; do \
+	  if [ $$release = base ]; then database=$(PE_RESULTS)/6_final; first=$${registers%%$$'\n'*}; \
+	    echo "$$registers" | tail -n +2 > $(basename $@)_$$release.peers; \
+	  else database=$(ECO2_RESULTS)/6_final; first=$$sink; echo "$$registers" > $(basename $@)_$$release.peers; fi; \
+	  DATABASE=$$database.odb SDC_FILE=$(PE_FUNC_SDC) SPEF_FILE=$$database.spef \
+	    LIBERTY_FILES="$(call pe_cell_libs,$(PE_CORNER_$*)) $(PE_TILE)/push_tile_$*.lib" \
+	    CORNER=$* MODE=func SINK="$$first" PEERS_FILE=$(basename $@)_$$release.peers REPORT=$(basename $@)_$$release.txt \
+	    $(LAYOUT) $(ECO2_ROOT)/scripts/clock_sink.tcl > $(basename $@)_$$release.log 2>&1 \
+	    || { tail -20 $(basename $@)_$$release.log; exit 1; }; done; \
+	awk '$$1 == "sink" || $$1 == "peer" {latency[FILENAME, $$2] = $$6; names[$$2] = 1} \
+	  END {worst = 0; count = 0; for (name in names) if ((ARGV[1], name) in latency && (ARGV[2], name) in latency) { \
+	    change = latency[ARGV[2], name] - latency[ARGV[1], name]; count++; \
+	    if (change < 0 ? -change > (worst < 0 ? -worst : worst) : change > (worst < 0 ? -worst : worst)) {worst = change; at = name}} \
+	    if (count < 15000) {print "clock sinks: only " count " registers compared"; exit 1} \
+	    printf "clock sinks: %d registers, largest change of latency %+.1f ps at %s\n", count, worst, at}' \
+	  $(basename $@)_base.txt $(basename $@)_eco2.txt > $@.tmp && mv $@.tmp $@; cat $@
 
 # the west end of the band with the used spares and the revision cells marked
 ECO2_IMAGE := $(ECO2_BUILD)/pic_engine_eco2.png

@@ -3,6 +3,12 @@ proc fail {message} {
     error "clock_sink: $message"
 }
 
+# a long list of peers comes in a file, one a line
+if {[info exists ::env(PEERS_FILE)]} {
+    set peers_file [open $::env(PEERS_FILE)]
+    set ::env(PEERS) [join [split [string trim [read $peers_file]] "\n"] " "]
+    close $peers_file
+}
 foreach name {DATABASE SDC_FILE LIBERTY_FILES SPEF_FILE SINK PEERS REPORT CORNER MODE} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         fail "$name is not set"
