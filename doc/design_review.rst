@@ -476,7 +476,8 @@ written after the review.
      - none
      - Not a fault. The clear acts as for bits 3:1.
      - top ``overflow_clear_reset`` in run ``reset_core,units_reset,overflow_clear_reset`` (a clear in the
-       first ``pclk`` cycle after ``rst_n``, then an overflow that must set its bit again)
+       first cycle after ``presetn`` alone, after both resets and after ``rst_n`` alone at their minimum
+       lengths, then the case, which must set every bit again)
    * - DR-48
      - A clear written while ``rst_n`` is asserted, and one that ``presetn`` abandons. While ``rst_n`` is
        asserted the crossing's destination is in reset and its ready flag is low at the source, so the access

@@ -1674,8 +1674,11 @@ so no ceiling is judged.
      - DR-46, DR-59
    * - top, release 1.5
      - ``overflow_clear_reset`` on ``top_overflow``, after ``reset_core`` and ``units_reset`` in its run
-     - A clear while ``rst_n`` is asserted completes with ``apb_pslverr`` and changes nothing, and a clear in
-       the first ``pclk`` cycle after ``rst_n`` acts. An overflow after each reset must set its bit again.
+     - ``presetn`` alone in mid-traffic leaves the bits, which also take a pulse while it is asserted, and a
+       clear in the first cycle after it acts. ``rst_n`` is held until a read and a clear of OVERFLOW_TILES
+       have completed with ``apb_pslverr``, the clear with no effect. Both resets and then ``rst_n`` alone, at
+       their minimum lengths with every tile marked, each with a clear in the first cycle after it, must
+       leave 0, and the case must then set every bit again.
      - DR-47, DR-48
    * - top, release 1.5
      - ``overflow_clear_presetn`` on ``top_overflow``, after ``reset_apb`` and ``reset_apb_clear`` in its run
