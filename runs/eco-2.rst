@@ -95,3 +95,40 @@ The new register's clock arrives at 638.3 ps at SS and 377.2 ps at FF, 3.8 ps an
 ``clear_bits[3:1]``. The leaf's 28 sinks of release 1.4 arrive at a mean of 634.0 ps at SS and 373.9 ps at FF, all
 within 1 ps, and at a mean of 636.2 ps and 375.2 ps with the new sink, so the added wire delays the
 whole leaf by about 2 ps.
+
+Sign-off runs of the change
+---------------------------
+
+The change's configuration ran group by group with ``--only`` in the main checkout, each into a folder of its
+own, on the second layout (the same routed database, rebuilt from the same edits after the bench patch
+landed). Each passed:
+
+==========================================  ===============================================================
+``--only``                                  result
+==========================================  ===============================================================
+``frozen``                                  13 of 13 items, ``cells_added`` 0, ``nets_rerouted`` 27
+``equiv``                                   6 of 6 items against the resynthesized patched RTL, the spare
+                                            register paired with ``clear_bits[0]`` across names
+``timing``                                  setup +31.9 ps at SS, hold +9.8 ps at FF, every mode
+``structure,crossings,rtl,size``            all passed
+``layout``                                  placement, macros, grid and routing passed; power and drop
+                                            failed, since the workload run read ``ID`` 0x50494304 while the
+                                            bench of that moment expected 0x50494303
+``drc,lvs``                                 391 drawn windows clean; LVS traced to the cells' pins
+``lock,design,bench,gatesim,frozen,``       passed with the bench patch, every run on the synthesized and
+``power,ir``                                final netlists from four start states; drop 0.56% on VDD
+``lock,design,bench,coverage,mutants``      coverage 99.45% and 98.95%, mutants 29 of 30 and 19 of 20, the
+(the bench patch's own run)                 survivors release 1.4's 29 (the revision's tie-low net) and 94
+==========================================  ===============================================================
+
+These runs had no sign-off run of the tile in the same build, so the engine's power counted the tiles as
+zero and read 19.5 mW for the top's own cells. ``make signoff`` runs the tile first, whose figure the engine's
+run then takes for each copy.
+
+``make eco2-checks`` on the same layout passed the spare check with the change's record (11 of 615 spares
+used, 10 checks), scan shift through all 34 chains of release 1.4, the four-state reset runs, flat timing
+(setup +13.4 ps at SS, hold +7.6 ps at FF, all three modes), BIST over APB on the final netlists (10,362
+cycles), the revision read (0x50494304, and 0x504943fb with every revision buffer on the other tie net), the
+targets (hold cells 1,398), the masks and the timing of the new paths. ``make eco2-timing`` at ``978402c``
+compared the clock latency of all 15,677 registers of the top with release 1.4's: the largest change is
++3.1 ps at SS and +2.1 ps at FF, at a sink of leaf 13.

@@ -18,7 +18,13 @@ at the centre of the north edge. The yellow boxes are the spare groups of releas
 ## Releases
 
 - **1.5**, in progress and not yet signed off, is a metal-only change of release 1.4's engine that makes
-  STATUS_CLEAR bit 0 clear OVERFLOW_TILES. Its `ID` reads 0x50494304.
+  STATUS_CLEAR bit 0 clear OVERFLOW_TILES, and its `ID` reads 0x50494304 (Penafiel-PIC plan, section Release 1.5
+  change). It is specified, reviewed (DR-46 to DR-61), written as patches in `eco/` with its bench, model, case
+  and proof, and laid into release 1.4's routed engine by `make eco2-layout` with 11 spares of the top's groups
+  25 and 27, 26 touched nets and no cell added, removed, moved or resized, on 13 masks (M1 to M7, V1 to V6); the
+  supply layers M8 and M9 are unchanged (`runs/eco-2.rst`). Its own configuration `signoff/pic_engine_eco2.toml`
+  judges it against a `[frozen]` start of release 1.4's engine. `make signoff` and `make release` from clean
+  checkouts have not yet completed for it.
 - **1.4**, `961427d`, the newest, is signed off at both levels. `make signoff` on a fresh clone of `a46dbca`
   gave SIGNOFF PASS for `push_tile` and `pic_engine` with every project script and the units proof passing, and
   `make release` on a fresh clone of `961427d` passed under the release bars (`runs/release-1-4.rst`).
@@ -64,9 +70,16 @@ Penafiel-PIC integration notes (section Release history) its history. The table 
   lies within the spread of +14 to +49 ps seen over 21 layouts of varied placement density with and without
   spares, from which no setting was adopted. Its global route overflowed one M6 track at `u_bank_0` until the
   M6 reserve was lowered to 0.1 (`runs/spares-1.rst`, `runs/release-1-4.rst`).
-- No metal-only change of the base is complete yet. The revision check flips the bits in a copy of the netlist
-  only (DR-38, DR-39), and the reach of a metal path holds for nets driven near their register, not for the
-  corridor hops (DR-42). The spare plan was reviewed while its scripts were being written, not before them.
+- Release 1.5 is not signed off: its `make signoff` and `make release` from clean checkouts are still to
+  complete. Its `--only` runs in the main checkout passed every group of the change's configuration (lock,
+  design, bench, coverage, mutants, gate simulation, equivalence, rtl, structure, crossings, frozen, layout,
+  power, drop, timing, DRC and LVS; power and drop first failed because the bench still expected release 1.4's
+  `ID`, and passed with the bench patch), and its project checks passed on the changed engine (`runs/eco-2.rst`).
+- The change's spare register `spare_25_register_0` is on no scan chain, so the clear's register, decode and
+  slices are covered by the benches and the proof alone (DR-51). The change's bench sweeps each meeting of a
+  clear and an overflow by halves rather than in every cycle, because each overflow costs a whole unit.
+- The reach of a metal path holds for nets driven near their register, not for the corridor hops (DR-42). The
+  spare plan of release 1.4 was reviewed while its scripts were being written, not before them.
 - The metal revision stands in the engine's `ID` alone. The tile has no readable revision, and a metal-only
   change of the tile steps the engine's byte (Penafiel-PIC interface, section Identity).
 - Four hand-made mutants of the ECO's new lines are caught by the units proof but not by the bench, whose ports
@@ -100,7 +113,10 @@ level, and only its SIGNOFF PASS counts as signed off. CI runs `.ci/run`, which 
 signoff run signoff/push_tile.toml --only lock,design,bench,coverage,mutants
 signoff run signoff/pic_engine.toml --only lock,design,bench,coverage,mutants
 make proof             # the units proof
+signoff run signoff/pic_engine_eco2.toml --only lock,design,bench,coverage,mutants   # release 1.5's patched copy
+make eco2-proof        # the proof of release 1.5's clear
 make spare-cases       # the spare check on bad copies of a small layout
+make mask-cases        # the mask-layer check on bad copies of a small layout
 make push_tile-ci      # the tile's flow through placement, its checks and the equivalence proof
 make early             # the early sign-off of both levels
 ```
@@ -117,6 +133,10 @@ with every metal revision buffer on the other tie net, and the read-back of the 
 hand-off folder alone) and the units proof, and fails if any of them fails. The views of release 1.2 come
 from `make` on a checkout of `c296e04`, and those of release 1.3 from `make eco1-handoff` on a checkout of
 `6069a03`. `make release` runs the same with `--release` in place of `--record`, against the committed
-`runs/signoff.csv`. `python3 model/gen_cases.py` regenerates the bench cases. The programs behind synthesis,
+`runs/signoff.csv`. Release 1.5's change is built by `make eco2-handoff` (the patched copy in
+`build/eco2/source`, its synthesis, the metal edit and route of release 1.4's engine, the views, and the
+hand-off in `build/handoff_eco2` with the spare map marking the used spares), checked by `make eco2-checks`
+(every project check on the changed engine, the masks, the new paths and the clock sinks), and both are part
+of `make` and `make signoff`. `python3 model/gen_cases.py` regenerates the bench cases. The programs behind synthesis,
 layout, simulation and equivalence, their versions and the step that each one runs are listed in
 `tools/README.rst`.
