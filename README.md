@@ -12,8 +12,9 @@ particle, splits its path into charge-conserving segments and deposits the curre
 The routed push tile: the field memory and both particle buffers stand along the inner (north) edge, the
 four current banks as two back-to-back pairs in the south band, the data pins on the south edge and the clock
 at the centre of the north edge. The yellow boxes are the spare groups of release 1.4. The routed engine is in
-`doc/images/pic_engine_routed.png`, and the cells that release 1.3's ECO added to its engine are marked in
-`doc/images/pic_engine_eco1.png`.
+`doc/images/pic_engine_routed.png`, the cells that release 1.3's ECO added to its engine are marked in
+`doc/images/pic_engine_eco1.png`, and the 11 spares that release 1.5 uses (yellow) and the ten revision cells
+(magenta) at the west end of the band in `doc/images/pic_engine_eco2.png`, drawn by `make eco2-image`.
 
 ## Releases
 
