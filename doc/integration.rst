@@ -496,7 +496,8 @@ release  commit                       state                             record
 1.2      ``c296e04``                  signed off                        ``runs/release-1-2.rst``
 1.3      ``6069a03``                  signed off                        ``runs/release-1-3.rst``
 1.4      ``961427d``                  signed off                        ``runs/release-1-4.rst``
-1.5      not yet marked               in progress, not signed off
+1.5      not yet marked               ``make signoff`` passed, release  ``runs/release-1-5.rst``
+                                      not yet run
 =======  ===========================  ================================  =========================
 
 RTL freeze
@@ -670,7 +671,15 @@ Release 1.5
 ~~~~~~~~~~~
 
 Release 1.5 is a metal-only change of release 1.4's engine that makes STATUS_CLEAR bit 0 clear
-OVERFLOW_TILES, and its ``ID`` reads 0x50494304. It is in progress and not yet signed off.
+OVERFLOW_TILES, and its ``ID`` reads 0x50494304 (``runs/eco-2.rst``). Its ports, pins, pin order, outline, cells,
+placement, fill, supply layers and clock tree are release 1.4's, but for the one new clock sink
+``spare_25_register_0``. Its LEF, netlist, SPEF, Liberty views, SDCs and GDS are written again from the changed
+layout,
+and ``make eco2-handoff`` gathers them with the tile's in ``build/handoff_eco2``, with the spare map marking the
+used spares. ``make signoff`` on a clean checkout of ``15c5afe`` passed all three configurations
+(``runs/release-1-5.rst``): setup +31.9 ps at SS and hold +9.8 ps at FF, flat +13.4 ps and +7.6 ps, 486.5 mW and
+0.83% of drop, within 3.2 ps, 0.1 mW and 0.01 points of release 1.4. ``make release`` has not run yet, so the
+release is not marked.
 
 Checks not run or partly run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -37,6 +37,25 @@ pic_engine_eco1,setup_slack_ns,0.035895
 pic_engine_eco1,synth_cells,31263
 pic_engine_eco1,timed_endpoints,98703
 pic_engine_eco1,wire_length_um,705721
+pic_engine_eco2,bench_bist_cycles,10362
+pic_engine_eco2,bench_cycles_per_particle,1.571
+pic_engine_eco2,bench_multipliers,6
+pic_engine_eco2,bench_particle_interval,10
+pic_engine_eco2,bench_unit_gap_cycles,1937
+pic_engine_eco2,cell_area_um2,8796.26
+pic_engine_eco2,core_area_um2,191793
+pic_engine_eco2,die_area_um2,192394
+pic_engine_eco2,excepted_endpoints,208
+pic_engine_eco2,exceptions,19
+pic_engine_eco2,hold_slack_ns,0.009803
+pic_engine_eco2,max_delays_ns,1
+pic_engine_eco2,particle_slots,60
+pic_engine_eco2,period_ns,1
+pic_engine_eco2,power_mw,486.451
+pic_engine_eco2,setup_slack_ns,0.031931
+pic_engine_eco2,synth_cells,31061
+pic_engine_eco2,timed_endpoints,98706
+pic_engine_eco2,wire_length_um,700736
 push_tile,bench_bist_cycles,10247
 push_tile,bench_multipliers,6
 push_tile,bench_particle_interval,10

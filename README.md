@@ -24,8 +24,10 @@ at the centre of the north edge. The yellow boxes are the spare groups of releas
   and proof, and laid into release 1.4's routed engine by `make eco2-layout` with 11 spares of the top's groups
   25 and 27, 26 touched nets and no cell added, removed, moved or resized, on 13 masks (M1 to M7, V1 to V6); the
   supply layers M8 and M9 are unchanged (`runs/eco-2.rst`). Its own configuration `signoff/pic_engine_eco2.toml`
-  judges it against a `[frozen]` start of release 1.4's engine. `make signoff` and `make release` from clean
-  checkouts have not yet completed for it.
+  judges it against a `[frozen]` start of release 1.4's engine. `make signoff` on a fresh clone of `15c5afe`
+  gave SIGNOFF PASS for `push_tile`, `pic_engine` and `pic_engine_eco2` with every project script and both
+  proofs passing (setup +31.9 ps at SS, hold +9.8 ps at FF, 486.5 mW, 27 nets rerouted; `runs/release-1-5.rst`).
+  `make release` has not run yet, so release 1.5 is not marked.
 - **1.4**, `961427d`, the newest, is signed off at both levels. `make signoff` on a fresh clone of `a46dbca`
   gave SIGNOFF PASS for `push_tile` and `pic_engine` with every project script and the units proof passing, and
   `make release` on a fresh clone of `961427d` passed under the release bars (`runs/release-1-4.rst`).
@@ -71,8 +73,8 @@ Penafiel-PIC integration notes (section Release history) its history. The table 
   lies within the spread of +14 to +49 ps seen over 21 layouts of varied placement density with and without
   spares, from which no setting was adopted. Its global route overflowed one M6 track at `u_bank_0` until the
   M6 reserve was lowered to 0.1 (`runs/spares-1.rst`, `runs/release-1-4.rst`).
-- Release 1.5 is not signed off: its `make signoff` and `make release` from clean checkouts are still to
-  complete. Its `--only` runs in the main checkout passed every group of the change's configuration (lock,
+- Release 1.5 is not released: `make signoff` from a clean checkout passed (`runs/release-1-5.rst`), and
+  `make release` on a clean checkout of the commit with that record is still to run. Its earlier `--only` runs in the main checkout passed every group of the change's configuration (lock,
   design, bench, coverage, mutants, gate simulation, equivalence, rtl, structure, crossings, frozen, layout,
   power, drop, timing, DRC and LVS; power and drop first failed because the bench still expected release 1.4's
   `ID`, and passed with the bench patch), and its project checks passed on the changed engine (`runs/eco-2.rst`).
