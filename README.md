@@ -63,6 +63,15 @@ Penafiel-PIC integration notes (section Release history) its history. The table 
 | spares by the plan (count by kind, fixed, tied, off clock and chains, register distance at most 50 um) | tile 256 in 16 groups, top 615 in 41 groups; farthest register 33.8 um (tile), 35.0 um (top) | `make checks-spares`, `a46dbca` |
 | metal revision in `ID` | reads 0x50494303, and 0x504943fc with every revision buffer moved to the other tie net | `make checks-revision`, `a46dbca` |
 
+## Closed
+
+- Releases 1.0 to 1.4, each signed off by `make signoff` and `make release` from clean checkouts at the
+  commits above; the table's figures come from `make signoff` at `a46dbca` (release 1.4).
+- Release 1.5's change up to its clean-checkout sign-off: specified in the interface manual, reviewed before
+  its patch (DR-46 to DR-61), patched with its bench, model, case and proof, laid in metal into release 1.4's
+  engine, and passed by `make signoff` at `15c5afe` for all three configurations (`runs/eco-2.rst`,
+  `runs/release-1-5.rst`). `signoff/pending` is empty, and no locked limit misstates the specification.
+
 ## Open items
 
 - The engine's draw catches 29 of 30 mutants (release 1.3: 30 of 30), and 19 of 20 in control logic. Survivor
