@@ -72,7 +72,9 @@ field as the item leaves on the egress stream.
 
 An ingress header of kind 2 or 3 is taken as an item of one beat. It is dropped and sets ``framing_error``.
 The length of an ingress item is given by its header, not by ``ing_last``. When ``ing_last`` does not agree
-with the header's length, ``framing_error`` is set and the header's length is used.
+with the header's length, ``framing_error`` is set and the header's length is used. ``framing_error`` is set
+within ten cycles after the engine takes the beat at fault, or, behind a block that waits for its tile's
+buffer, once that block has gone to its tile.
 
 Field tile (kind 0)
 ~~~~~~~~~~~~~~~~~~~
@@ -157,6 +159,10 @@ Each tile pushes its blocks in the order in which they arrive. Every block comes
 the same record order, with the header of its input (kind 1, same unit, count and last, and ``tile``). After
 the last block of a unit, the tile sends its current tile (kind 2, count 0, last 1). The items of one tile
 leave in that order. The order between items of different tiles is free.
+
+The ten-cycle interval holds inside work units. With eight units of five full blocks open, the engine gives
+about 0.6 particles a cycle, because each tile idles between its units and a block whose tile has no free
+buffer holds the ingress until that buffer frees.
 
 Push arithmetic
 ---------------
@@ -249,6 +255,10 @@ Registers
 The APB block answers every address. Addresses that are not listed read as zero, and writes to them are
 ignored, without an error. Registers marked core are held in the ``clk`` domain: an access to them takes
 wait states, and while ``rst_n`` is asserted it completes with ``apb_pslverr`` set, reads returning zero.
+Reads of BIST_CTRL and STATUS_CLEAR return zero, and writes to read-only registers are ignored without an
+error. Bits that a register does not list read as zero and are ignored when written. A core register access
+completes within ten ``pclk`` cycles of its setup phase, and one that the APB block answers alone within
+three.
 
 =======  ================  ======  ========  ====================================================
 offset   name              access  domain    content
@@ -263,7 +273,8 @@ offset   name              access  domain    content
                                              bit 3 (saturates at 0xffffffff)
 0x014    OVERFLOW_TILES    RO      core      bit t: tile t has had a unit with over 2,048 particles since
                                              ``rst_n`` or the last clear of bit 0 (release 1.5 on)
-0x018    BIST_CYCLES       RO      core      clk cycles of the last BIST run, start to done
+0x018    BIST_CYCLES       RO      core      clk cycles of the last BIST run, start to done; during a
+                                             run, the cycles so far; zero after ``rst_n``
 0x01C    UNITS_DONE        RO      core      work units closed since ``rst_n`` or the last clear of
                                              bit 8 (saturates at 0xffffffff); from release 1.3, and
                                              zero before
@@ -274,7 +285,8 @@ offset   name              access  domain    content
 
 STATUS bits: 0 ``field_waiting`` (live), 1 ``count_overflow`` (sticky), 2 ``framing_error`` (sticky),
 3 ``outside_seen`` (sticky), 4 ``bist_running`` (live), 5 ``bist_done`` (live, set from the end of a BIST run
-until the next start), 6 ``bist_pass`` (valid with ``bist_done``), 7 ``engine_busy`` (live). STATUS bit 8
+until the next start), 6 ``bist_pass`` (valid with ``bist_done``), 7 ``engine_busy`` (live, set while the engine is busy as section BIST start defines it; a BIST run does not
+set it). STATUS bit 8
 reads zero, and STATUS_CLEAR bit 8 clears UNITS_DONE (release 1.3 on).
 
 Identity
@@ -322,8 +334,10 @@ and a clear then has no effect. A clear that ``presetn`` abandons may or may not
 Overflow tiles
 ~~~~~~~~~~~~~~
 
-Bit t of OVERFLOW_TILES is set by the tile's ``count_overflow`` pulse, in the same cycle as STATUS bit 1, and
-it stays set until it is cleared. Up to release 1.4 only ``rst_n`` clears it, so once STATUS bit 1 has been
+A tile pulses ``count_overflow`` once a unit, when it takes the header of the block that brings the unit past
+2,048 particles. At the engine this lies after the ingress takes that header and before the pushed block
+leaves on the egress. Bit t of OVERFLOW_TILES is set by the tile's ``count_overflow`` pulse, in the same
+cycle as STATUS bit 1, and it stays set until it is cleared. Up to release 1.4 only ``rst_n`` clears it, so once STATUS bit 1 has been
 cleared after a first overflow, a later overflow cannot be told to its tile. From release 1.5 a write of 1 to
 STATUS_CLEAR bit 0 clears all eight bits. The two clears are independent: bit 0 leaves STATUS bit 1 as it is,
 bit 1 leaves OVERFLOW_TILES as it is, and a write with both bits set clears both. Earlier releases ignore
@@ -378,7 +392,9 @@ the BIST results. ``ing_ready`` and ``egr_valid`` are low from the third rising 
 until the third after it rises. A synchronizer's first stage can take one cycle more to resolve, so in
 silicon either edge can be one cycle later. An APB access to a core register that is in flight when ``rst_n`` is
 asserted completes with ``apb_pslverr`` set, unless the core answered it before its reset took hold. Such
-an access completes normally, within about 50 ns after ``rst_n`` falls. The sender starts again with new work units.
+an access completes normally, within about 50 ns after ``rst_n`` falls, and one refused within 70 ns. A core
+register access that starts less than 30 ns before ``rst_n`` rises may complete either way, and one that
+starts later is answered. The sender starts again with new work units.
 
 ``presetn`` alone resets the APB block and abandons an access in flight. ``apb_pready``, ``apb_pslverr``
 and ``apb_prdata`` are low while the APB block is in reset, so an access started then waits until the reset
@@ -417,7 +433,8 @@ in_kind            in     2      0 header, 1 field word, 2 particle word
 in_data            in     128    word
 in_last            in     1      last word of an item
 credit_field       out    1      one-cycle pulse: the field memory can take a field tile
-credit_block       out    1      one-cycle pulse: a particle buffer can take a block
+credit_block       out    1      one-cycle pulse: a particle buffer can take a block, in the cycle
+                                 after the last word of that buffer's pushed block has left
 out_valid          out    1      an egress word
 out_kind           out    2      0 header, 1 particle word, 2 current word
 out_data           out    128    word
@@ -429,8 +446,11 @@ bist_sel           in     3      macro whose result is shown
 bist_pass          out    1      the selected macro passed
 bist_fail_addr     out    8      its first failing address (0 if it passed)
 idle               out    1      no work unit held (from its first field word until its current tile
-                                 has left), pipeline empty, no egress word waiting
-count_overflow     out    1      one-cycle pulse: a unit has passed 2,048 particles
+                                 has left), pipeline empty, no egress word waiting; falls within two
+                                 cycles after the tile takes a field tile's header and rises within
+                                 two after its current tile's last word has left
+count_overflow     out    1      one-cycle pulse, once a unit, when the tile takes the header of the
+                                 block that brings the unit past 2,048 particles
 outside            out    1      one-cycle pulse: a particle was not pushed
 test_mode          in     1      clock gate test enable, reset bypass
 test_scan_en       in     1      scan shift enable
@@ -456,5 +476,5 @@ sent for the buffer whose block is being pushed replaces that block's header, an
 With ``last`` set it closes the unit early, so the current tile leaves after that block and again after the
 unit's own last block, and the field credit comes back for each. A field tile that arrives during the second
 read-out clears the banks one 2x2 group a cycle, while the read-out takes two cycles a group, so the clear
-overtakes the read. A current word read at the rising edge that clears it is read as it was before the
-clear, and every word read after its clear is zero.
+overtakes the read. A current word read at the rising edge that clears it may read as before the clear or
+as zero. Every word read after its clear is zero.

@@ -1514,7 +1514,8 @@ so no ceiling is judged.
        so that the unit's current tile leaves twice. The next field tile is sent during the second read-out,
        so that the banks' clear overtakes the read at a group whose nodes all hold current. The second
        read-out must equal the first up to that group and be zero after it, and the word read at the edge
-       that clears it must be the old word.
+       that clears it must be the old word, as the project's model of the macro gives (silicon may give
+       either, Penafiel-PIC interface, section Push tile ports).
      - none
    * - top
      - ``workload`` on ``top_workload``
