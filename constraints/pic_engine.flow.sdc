@@ -131,9 +131,10 @@ set test_enables [get_ports {test_mode test_scan_en}]
 set_input_delay {*}$core -max 400 $test_enables
 set_input_delay {*}$core_early -min 0 $test_enables
 
-# both change only while the tester shifts at 10 ns and are held by case analysis in the other modes,
-# so the layout gives their setup ten core periods (sign-off times them in mode shift alone). Both
-# multipliers count launching clk periods, because counted in pclk periods at an APB register the hold
-# check would stand 81 ns after the launch
+# both change only while the tester runs its clocks at 10 ns, so the layout gives their setup ten core
+# periods. Sign-off holds test_mode by case analysis in every mode and test_scan_en in func and bist,
+# and times test_scan_en in mode shift with the 4 ns outside budget of the scan chains. Both multipliers
+# count launching clk periods, because counted in pclk periods at an APB register the hold check would
+# stand 81 ns after the launch
 set_multicycle_path -setup -start 10 -from $test_enables
 set_multicycle_path -hold -start 9 -from $test_enables

@@ -11,8 +11,10 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# the tester shifts every chain, with the reset bypass and the clock gates held open
-set_case_analysis 1 [get_ports {test_mode test_scan_en}]
+# test_mode stays high through a whole scan test and holds the reset bypass and the clock gates open.
+# test_scan_en is left free: the tester switches it between shift and capture, so its paths to every
+# scan cell are timed here, and with it every path through the scan cells' data inputs
+set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -69,6 +71,11 @@ set_input_delay {*}$apb -max 4000 [get_ports {test_scan_in[33]}]
 set_input_delay {*}$apb -min 0 [get_ports {test_scan_in[33]}]
 set_output_delay {*}$core -max 4000 [get_ports test_scan_out*]
 set_output_delay {*}$core -min 0 [get_ports test_scan_out*]
+
+# scan enable, with the budget of the scan chains. It reaches the APB registers of chain 33 as well,
+# which pclk clocks in phase with clk here
+set_input_delay {*}$core -max 4000 [get_ports test_scan_en]
+set_input_delay {*}$core -min 0 [get_ports test_scan_en]
 
 # resets, driven by the tester past the synchronizers
 set_input_delay {*}$core -max 4000 [get_ports rst_n]

@@ -72,7 +72,8 @@ set test_enables [get_ports {test_mode test_scan_en}]
 set_input_delay {*}$core -max $port_delay $test_enables
 set_input_delay {*}$core -min 0 $test_enables
 
-# both change only while the tester shifts at 10 ns and are held by case analysis in the other modes,
-# so the layout gives their setup ten core periods (sign-off times them in mode shift alone)
+# both change only while the tester runs its clock at 10 ns, so the layout gives their setup ten core
+# periods. Sign-off holds test_mode by case analysis in every mode and test_scan_en in func and bist,
+# and times test_scan_en in mode shift with the 6 ns outside budget of the scan chains
 set_multicycle_path -setup 10 -from $test_enables
 set_multicycle_path -hold 9 -from $test_enables

@@ -5,8 +5,10 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# the tester shifts every chain, with the clock gates held open
-set_case_analysis 1 [get_ports {test_mode test_scan_en}]
+# test_mode stays high through a whole scan test and holds the clock gates open. test_scan_en is left
+# free: the tester switches it between shift and capture, so its paths to every scan cell are timed
+# here, and with it every path through the scan cells' data inputs
+set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -69,3 +71,7 @@ set_input_delay {*}$core -max $port_delay [get_ports test_scan_in*]
 set_input_delay {*}$core -min 0 [get_ports test_scan_in*]
 set_output_delay {*}$core -max $port_delay [get_ports test_scan_out*]
 set_output_delay {*}$core -min 0 [get_ports test_scan_out*]
+
+# scan enable, with the budget of the scan chains
+set_input_delay {*}$core -max $port_delay [get_ports test_scan_en]
+set_input_delay {*}$core -min 0 [get_ports test_scan_en]

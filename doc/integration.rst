@@ -161,13 +161,16 @@ ingress stream     ``ing_valid``, ``ing_ready``,           ``clk``   400 ps     
 egress stream      ``egr_valid``, ``egr_ready``,           ``clk``   400 ps              ``func``,
                    ``egr_data``, ``egr_last``                                            ``bist``
 APB                ``apb_*``                               ``pclk``  5 ns                all
-test               ``test_scan_in``, ``test_scan_out``     ``clk``   4 ns                ``shift``
+test               ``test_scan_in``, ``test_scan_out``,    ``clk``   4 ns                ``shift``
+                   ``test_scan_en``
 resets             ``rst_n``, ``presetn``                  none      1.0 ns maximum      all
                                                                      delay to the
                                                                      synchronizer
 =================  ======================================  ========  ==================  ================
 
-``test_mode`` and ``test_scan_en`` are constant within each mode and are held by case analysis. Every input
+``test_mode`` is constant through a whole test and is held by case analysis in every mode. ``test_scan_en``
+is held at 0 in ``func`` and ``bist``; in ``shift`` it is timed to every scan cell with the budget of the
+scan chains, since the tester switches it between shift and capture. Every input
 is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every output to carry 4 fF, at both levels. The minimum
 input and output delay is 0 ps from the same mean arrival, so a neighbour whose clock arrives later than the
 engine's mean by more than its own clock-to-output breaks hold at the engine's inputs.
@@ -182,7 +185,7 @@ ports                                                           clock     outsid
 ==============================================================  ========  =======  ======  ==============
 row bus, credits, egress words and credit, BIST, status,        ``clk``   600 ps   400 ps  ``func``,
 ``rst_n``                                                                                  ``bist``
-``test_scan_in``, ``test_scan_out``                             ``clk``   6 ns     4 ns    ``shift``
+``test_scan_in``, ``test_scan_out``, ``test_scan_en``           ``clk``   6 ns     4 ns    ``shift``
 ==============================================================  ========  =======  ======  ==============
 
 The tile's mode constraints (``push_tile.func.sdc``, ``push_tile.bist.sdc`` and ``push_tile.shift.sdc`` in
@@ -312,7 +315,7 @@ The chains of each level are balanced within 5% of their mean length. The collar
 synchronizers are on the chains, and no chain ends on a synchronizer's first stage. Each scan flop drives the
 next from its inverted output, so a bit leaves a chain inverted once for each flop that it passed. A lockup
 latch separates ``clk`` and ``pclk`` registers where a top chain passes from one to the other. In ``shift``
-both clocks run at 10 ns in phase, with ``test_mode`` and ``test_scan_en`` high.
+both clocks run at 10 ns in phase, with ``test_mode`` high and ``test_scan_en`` timed as an input.
 
 The chains are stitched after the first global placement, so their exact order is known only after layout.
 The hand-off views of each level therefore include its chain map and chain summary

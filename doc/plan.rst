@@ -455,7 +455,10 @@ func      ``clk`` 1.0 ns, ``pclk`` 10 ns   ``test_mode`` 0, ``test_scan_en`` 0  
                                                                                   collar paths with the select switching
 bist      ``clk`` 1.0 ns, ``pclk`` 10 ns   ``test_mode`` 0, ``test_scan_en`` 0,   BIST controllers, collars and macros at speed
                                            collar selects set to BIST
-shift     ``clk`` 10 ns, ``pclk`` 10 ns    ``test_mode`` 1, ``test_scan_en`` 1    the 34 scan chains
+shift     ``clk`` 10 ns, ``pclk`` 10 ns    ``test_mode`` 1                        the 34 scan chains, ``test_scan_en`` to
+                                                                                  every scan cell with the scan chains'
+                                                                                  budget, and every path through the scan
+                                                                                  cells' data inputs at 10 ns
 ========  ===============================  =====================================  ===========================================
 
 The collar select is a register output, and ASAP7 flip-flops give only an inverted output. The collar wrapper
