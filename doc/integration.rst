@@ -499,8 +499,7 @@ release  commit                       state                             record
 1.2      ``c296e04``                  signed off                        ``runs/release-1-2.rst``
 1.3      ``6069a03``                  signed off                        ``runs/release-1-3.rst``
 1.4      ``961427d``                  signed off                        ``runs/release-1-4.rst``
-1.5      not yet marked               ``make signoff`` passed, release  ``runs/release-1-5.rst``
-                                      not yet run
+1.5      ``0b48ac9``                  signed off                        ``runs/release-1-5.rst``
 =======  ===========================  ================================  =========================
 
 RTL freeze
@@ -681,8 +680,9 @@ layout,
 and ``make eco2-handoff`` gathers them with the tile's in ``build/handoff_eco2``, with the spare map marking the
 used spares. ``make signoff`` on a clean checkout of ``15c5afe`` passed all three configurations
 (``runs/release-1-5.rst``): setup +31.9 ps at SS and hold +9.8 ps at FF, flat +13.4 ps and +7.6 ps, 486.5 mW and
-0.83% of drop, within 3.2 ps, 0.1 mW and 0.01 points of release 1.4. ``make release`` has not run yet, so the
-release is not marked.
+0.83% of drop, within 3.2 ps, 0.1 mW and 0.01 points of release 1.4. Release 1.5 is commit ``0b48ac9``:
+``make release`` on a clean checkout of it ended in SIGNOFF PASS for all three under the release bars, with
+every script and both proofs passing.
 
 Checks not run or partly run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

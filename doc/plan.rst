@@ -1362,6 +1362,29 @@ routed again on M2 to M7. The router may also move the wires of nets beside them
 every net whose wires changed, against the change's limit of 200. The power layers M8 and M9 and the vias
 that reach them are not touched, and no cell is added, removed, moved or resized.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit ``0b48ac9``. ``make signoff`` on a clean checkout of ``15c5afe`` ended in SIGNOFF PASS for
+``push_tile``, ``pic_engine`` (release 1.4, rebuilt exactly) and ``pic_engine_eco2``, with every script of the
+project and both proofs passing, and ``make release`` on a clean checkout of ``0b48ac9`` passed all three under
+the release bars (``runs/release-1-5.rst``). These are the ``make signoff`` run's figures of the changed engine;
+the tile's are release 1.4's:
+
+==============================================  ===================================================
+target                                          release 1.5
+==============================================  ===================================================
+1.0 GHz at SS with OCV, hold at FF, every mode  engine setup +31.9 ps, hold +9.8 ps
+the same, flat across both levels               setup +13.4 ps at SS, hold +7.6 ps at FF
+full BIST within 12,000 cycles                  10,362 (engine, RTL and final netlists)
+static IR drop within 3% a rail                 engine 0.83%
+power at the workload (project goal)            engine 486.5 mW (at most 638)
+engine hold cells (project goal at most 1,500)  1,398
+cells added, removed, resized or moved          0, 0, 0, 0
+nets rerouted (the change's limit 200)          27
+``ID``                                          0x50494304
+==============================================  ===================================================
+
 Verification
 ------------
 

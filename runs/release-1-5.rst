@@ -42,5 +42,18 @@ hand-off SDCs, the macro clock gates, the masks (M1 to M7 and V1 to V6) and the 
 gives the new sink 638.3 ps at SS and 377.2 ps at FF, 3.8 ps and 4.0 ps after ``clear_bits[3:1]``. The report
 of every register's latency was added after ``15c5afe`` and ran in the main checkout (``runs/eco-2.rst``).
 
-``make release`` on a clean checkout of the commit that carries this record has not run yet, so release 1.5
-is not marked, and release 1.4 stays the signed-off release.
+make release
+------------
+
+``make release NUM_CORES=10`` on a fresh clone of ``0b48ac9``, which adds this record and documents, with an
+empty ``build/``, took 1 hour 40 minutes (5,991 s) and ended with no error from make. Every check ran, the locked limits
+were compared, nothing was pending, and the figures were compared with the committed record:
+
+.. code-block:: text
+
+   SIGNOFF PASS push_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pic_engine: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS pic_engine_eco2: 32 passed; not applicable: antenna, faults
+
+Every project script passed again on both engines (``make checks`` and ``make eco2-checks``), and so did the
+units proof and the proof of the clear. Release 1.5 is commit ``0b48ac9``.

@@ -62,3 +62,4 @@ release-1-4,pic_engine,release,28.7,0.0,9.8,0,0,8796.3,47022,961427d,"make signo
 eco-2,pic_engine,eco,31.9,0.0,9.8,0,0,8796.3,47022,743e36d,"release 1.5's change in metal on release 1.4's routed engine: 11 spares of groups 25 and 27, 26 touched nets, nets_rerouted 27, no cell added, removed, moved or resized; masks M1 to M7 and V1 to V6; sign-off --only runs in the main checkout"
 release-1-5a,pic_engine_eco2,signoff,31.9,0.0,9.8,0,0,8796.3,47022,15c5afe,"make signoff from a clean checkout: SIGNOFF PASS push_tile (28), pic_engine (30) and pic_engine_eco2 (31), every project script on both engines and both proofs passed; ID 0x50494304; 486.5 mW; nets_rerouted 27"
 scan-enable-1,pic_engine,signoff,28.7,0.0,9.8,,,8796.3,47022,dc59406,"shift with test_scan_en timed (--only timing in the main checkout): enable worst setup +2566.5 ps at SS and hold +15.1 ps at FF over 15685 endpoints; tile +2740.5 ps and +35.2 ps over 5296; flat shift +2494.6 ps and +7.6 ps"
+release-1-5,pic_engine_eco2,release,31.9,0.0,9.8,0,0,8796.3,47022,0b48ac9,"make signoff at 15c5afe and make release at 0b48ac9 from clean checkouts: SIGNOFF PASS push_tile, pic_engine and pic_engine_eco2 in both (29, 31 and 32 passed under the release bars); every project script on both engines and both proofs passed; ID 0x50494304"

@@ -18,7 +18,7 @@ at the centre of the north edge. The yellow boxes are the spare groups of releas
 
 ## Releases
 
-- **1.5**, in progress and not yet signed off, is a metal-only change of release 1.4's engine that makes
+- **1.5**, `0b48ac9`, the newest, is signed off. It is a metal-only change of release 1.4's engine that makes
   STATUS_CLEAR bit 0 clear OVERFLOW_TILES, and its `ID` reads 0x50494304 (Penafiel-PIC plan, section Release 1.5
   change). It is specified, reviewed (DR-46 to DR-61), written as patches in `eco/` with its bench, model, case
   and proof, and laid into release 1.4's routed engine by `make eco2-layout` with 11 spares of the top's groups
@@ -26,9 +26,9 @@ at the centre of the north edge. The yellow boxes are the spare groups of releas
   supply layers M8 and M9 are unchanged (`runs/eco-2.rst`). Its own configuration `signoff/pic_engine_eco2.toml`
   judges it against a `[frozen]` start of release 1.4's engine. `make signoff` on a fresh clone of `15c5afe`
   gave SIGNOFF PASS for `push_tile`, `pic_engine` and `pic_engine_eco2` with every project script and both
-  proofs passing (setup +31.9 ps at SS, hold +9.8 ps at FF, 486.5 mW, 27 nets rerouted; `runs/release-1-5.rst`).
-  `make release` has not run yet, so release 1.5 is not marked.
-- **1.4**, `961427d`, the newest, is signed off at both levels. `make signoff` on a fresh clone of `a46dbca`
+  proofs passing (setup +31.9 ps at SS, hold +9.8 ps at FF, 486.5 mW, 27 nets rerouted), and `make release` on
+  a fresh clone of `0b48ac9` passed all three under the release bars (`runs/release-1-5.rst`).
+- **1.4**, `961427d`, is signed off at both levels. `make signoff` on a fresh clone of `a46dbca`
   gave SIGNOFF PASS for `push_tile` and `pic_engine` with every project script and the units proof passing, and
   `make release` on a fresh clone of `961427d` passed under the release bars (`runs/release-1-4.rst`).
   `signoff/pending` is empty. The release is a full-layer base for changes in metal alone. It holds release
@@ -65,11 +65,11 @@ Penafiel-PIC integration notes (section Release history) its history. The table 
 
 ## Closed
 
-- Releases 1.0 to 1.4, each signed off by `make signoff` and `make release` from clean checkouts at the
+- Releases 1.0 to 1.5, each signed off by `make signoff` and `make release` from clean checkouts at the
   commits above; the table's figures come from `make signoff` at `a46dbca` (release 1.4).
-- Release 1.5's change up to its clean-checkout sign-off: specified in the interface manual, reviewed before
-  its patch (DR-46 to DR-61), patched with its bench, model, case and proof, laid in metal into release 1.4's
-  engine, and passed by `make signoff` at `15c5afe` for all three configurations (`runs/eco-2.rst`,
+- Release 1.5's change: specified in the interface manual, reviewed before its patch (DR-46 to DR-61),
+  patched with its bench, model, case and proof, laid in metal into release 1.4's engine, and passed by
+  `make signoff` at `15c5afe` and `make release` at `0b48ac9` for all three configurations (`runs/eco-2.rst`,
   `runs/release-1-5.rst`). `signoff/pending` is empty, and no locked limit misstates the specification.
 
 ## Open items
@@ -82,11 +82,6 @@ Penafiel-PIC integration notes (section Release history) its history. The table 
   lies within the spread of +14 to +49 ps seen over 21 layouts of varied placement density with and without
   spares, from which no setting was adopted. Its global route overflowed one M6 track at `u_bank_0` until the
   M6 reserve was lowered to 0.1 (`runs/spares-1.rst`, `runs/release-1-4.rst`).
-- Release 1.5 is not released: `make signoff` from a clean checkout passed (`runs/release-1-5.rst`), and
-  `make release` on a clean checkout of the commit with that record is still to run. Its earlier `--only` runs in the main checkout passed every group of the change's configuration (lock,
-  design, bench, coverage, mutants, gate simulation, equivalence, rtl, structure, crossings, frozen, layout,
-  power, drop, timing, DRC and LVS; power and drop first failed because the bench still expected release 1.4's
-  `ID`, and passed with the bench patch), and its project checks passed on the changed engine (`runs/eco-2.rst`).
 - The change's spare register `spare_25_register_0` is on no scan chain, so the clear's register, decode and
   slices are covered by the benches and the proof alone (DR-51). The change's bench sweeps each meeting of a
   clear and an overflow by halves rather than in every cycle, because each overflow costs a whole unit.
