@@ -1262,8 +1262,9 @@ Release 1.5 change
 Release 1.5 makes STATUS_CLEAR bit 0 clear OVERFLOW_TILES (Penafiel-PIC interface, section Overflow tiles) and
 reads ``ID`` 0x50494304. It is the first metal-only change of release 1.4's engine (section Metal-only
 changes): every cell of release 1.4 keeps its master and its place, and the change is made with the top's
-spare cells and the metal above them. ``rtl/``, ``constraints/`` and the flow of both levels stay as released
-in 1.4, so that make rebuilds release 1.4's databases. The change is the patch set ``eco/eco2_*.patch``, which
+spare cells and the metal above them. ``rtl/`` and the flow of both levels stay as released in 1.4, and
+``constraints/`` changes only where the sign-off mode ``shift`` times ``test_scan_en`` (section Modes) and in
+the layout constraints' comments, so that make rebuilds release 1.4's databases. The change is the patch set ``eco/eco2_*.patch``, which
 make applies to a copy of ``rtl/``, the benches, the model and the cases.
 
 Logic
