@@ -682,7 +682,10 @@ used spares. ``make signoff`` on a clean checkout of ``15c5afe`` passed all thre
 (``runs/release-1-5.rst``): setup +31.9 ps at SS and hold +9.8 ps at FF, flat +13.4 ps and +7.6 ps, 486.5 mW and
 0.83% of drop, within 3.2 ps, 0.1 mW and 0.01 points of release 1.4. Release 1.5 is commit ``0b48ac9``:
 ``make release`` on a clean checkout of it ended in SIGNOFF PASS for all three under the release bars, with
-every script and both proofs passing.
+every script and both proofs passing. With mode ``shift`` timing ``test_scan_en`` at the test budget
+(section Constraints), ``make signoff`` on a clean checkout of ``0ee98ef`` passed all three again on the same
+layouts, the changed engine's enable at setup +2,569.3 ps at SS and hold +15.6 ps at FF
+(``runs/scan-enable-1.rst``).
 
 Checks not run or partly run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1369,13 +1369,16 @@ Release 1.5
 Release 1.5 is commit ``0b48ac9``. ``make signoff`` on a clean checkout of ``15c5afe`` ended in SIGNOFF PASS for
 ``push_tile``, ``pic_engine`` (release 1.4, rebuilt exactly) and ``pic_engine_eco2``, with every script of the
 project and both proofs passing, and ``make release`` on a clean checkout of ``0b48ac9`` passed all three under
-the release bars (``runs/release-1-5.rst``). These are the ``make signoff`` run's figures of the changed engine;
-the tile's are release 1.4's:
+the release bars (``runs/release-1-5.rst``). With mode ``shift`` timing ``test_scan_en`` (section Modes),
+``make signoff`` on a clean checkout of ``0ee98ef`` passed all three again on the same layouts
+(``runs/scan-enable-1.rst``). These are the ``make signoff`` runs' figures of the changed engine; the tile's are
+release 1.4's:
 
 ==============================================  ===================================================
 target                                          release 1.5
 ==============================================  ===================================================
 1.0 GHz at SS with OCV, hold at FF, every mode  engine setup +31.9 ps, hold +9.8 ps
+scan enable in ``shift`` at the 4 ns budget     setup +2,569.3 ps at SS, hold +15.6 ps at FF
 the same, flat across both levels               setup +13.4 ps at SS, hold +7.6 ps at FF
 full BIST within 12,000 cycles                  10,362 (engine, RTL and final netlists)
 static IR drop within 3% a rail                 engine 0.83%

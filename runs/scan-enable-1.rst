@@ -29,7 +29,8 @@ level       corner  endpoints    worst setup                                  wo
 ==========  ======  ===========  ===========================================  ====================================
 push_tile   SS      5,296        +2,740.5 ps, ``u_pipe.u_gather...cp[8]``/SE  +75.0 ps, ``u_pipe.u_zigzag
                                                                               .cell_first[6]``/SE
-push_tile   FF      5,296        +3,374.8 ps, ``u_ingress.data_q[23]``/SE     +35.2 ps, the same register
+push_tile   FF      5,296        +3,374.8 ps, ``u_ingress.data_q[23]``/SE     +35.2 ps, ``u_pipe.u_zigzag
+                                                                              .cell_first[6]``/SE
 pic_engine  SS      15,685       +2,566.5 ps, ``u_tile_3/test_scan_en``       +54.5 ps, ``u_dispatch
                                                                               .credit_field_q[2]``/SE
 pic_engine  FF      15,685       +4,215.2 ps, ``u_tile_3/test_scan_en``       +15.1 ps, ``u_packer.g_row[0]
@@ -71,3 +72,49 @@ layouts with ``make`` of ``build/checks/flat/extracted/slow_shift.txt`` and ``fa
 
 The slow corner's worst setup lies at the tiles' input pins (2,494.6 ps), where the engine's own run puts the
 enable's worst path (``u_tile_3/test_scan_en``, +2,566.5 ps).
+
+make signoff
+------------
+
+``make signoff NUM_CORES=14`` ran on a fresh clone of ``0ee98ef`` with an empty ``build/`` and took 1 hour
+36 minutes (``real 95m46.529s``), ending with no error from make. It rebuilt the tile and release 1.4's engine
+from their sources, laid release 1.5's change into that engine, and passed all three configurations, with
+every project script on both engines and both proofs passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS push_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pic_engine: 30 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF PASS pic_engine_eco2: 31 passed; not applicable: antenna, faults, record
+
+The record that it wrote, ``runs/signoff.csv``, differs from release 1.5's in ``timed_endpoints`` alone:
+``push_tile`` 34,443 to 39,739, ``pic_engine`` 98,703 to 114,388 and ``pic_engine_eco2`` 98,706 to 114,391. Every
+other figure, slack, power and cell count included, is as before. The enable's paths in mode ``shift``, from
+each configuration's ``timing/shift/<corner>/sta.tsv`` (rows whose startpoint is ``test_scan_en``):
+
+===================  ======  =========  =================================  ====================================
+configuration        corner  endpoints  worst setup                        worst hold
+===================  ======  =========  =================================  ====================================
+``push_tile``        SS      5,296      +2,740.5 ps                        +75.0 ps
+``push_tile``        FF      5,296      +3,374.8 ps                        +35.2 ps
+``pic_engine``       SS      15,685     +2,566.5 ps, ``u_tile_3``          +54.5 ps
+``pic_engine``       FF      15,685     +4,215.2 ps, ``u_tile_3``          +15.1 ps
+``pic_engine_eco2``  SS      15,685     +2,569.3 ps, ``u_tile_3``          +57.7 ps, ``u_dispatch
+                                                                           .credit_field_q[2]``/SE
+``pic_engine_eco2``  FF      15,685     +4,215.2 ps, ``u_tile_3``          +15.6 ps, ``u_packer.g_row[0]
+                                                                           .g_slot[0].slot_q[64]``/SE
+===================  ======  =========  =================================  ====================================
+
+The tile and release 1.4's engine give the figures and endpoints of the ``--only`` runs above. The project's
+flat timing in the same run (``make checks`` and ``make eco2-checks``):
+
+.. code-block:: text
+
+   PASS flat shift slow: setup 2494.6 ps, hold 28.2 ps, 0 drivers without parasitics    (release 1.4)
+   PASS flat shift fast: setup 4186.5 ps, hold 7.6 ps, 0 drivers without parasitics     (release 1.4)
+   PASS flat shift slow: setup 2494.3 ps, hold 28.2 ps, 0 drivers without parasitics    (release 1.5)
+   PASS flat shift fast: setup 4183.5 ps, hold 7.6 ps, 0 drivers without parasitics     (release 1.5)
+
+The read-back of the written hand-off SDCs, mode ``shift`` with the enable timed, gave setup +2,716.1 ps at SS
+and +3,366.9 ps at FF for the tile, +2,496.1 ps and +4,185.8 ps for the engine, with every endpoint
+constrained. The flat figures of ``func`` and ``bist`` (setup +13.4 ps at SS, hold +7.6 ps at FF) did not move.

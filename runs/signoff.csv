@@ -16,7 +16,7 @@ pic_engine,period_ns,1
 pic_engine,power_mw,486.448
 pic_engine,setup_slack_ns,0.028735
 pic_engine,synth_cells,31032
-pic_engine,timed_endpoints,98703
+pic_engine,timed_endpoints,114388
 pic_engine,wire_length_um,700210
 pic_engine_eco1,bench_bist_cycles,10362
 pic_engine_eco1,bench_cycles_per_particle,1.571
@@ -54,7 +54,7 @@ pic_engine_eco2,period_ns,1
 pic_engine_eco2,power_mw,486.451
 pic_engine_eco2,setup_slack_ns,0.031931
 pic_engine_eco2,synth_cells,31061
-pic_engine_eco2,timed_endpoints,98706
+pic_engine_eco2,timed_endpoints,114391
 pic_engine_eco2,wire_length_um,700736
 push_tile,bench_bist_cycles,10247
 push_tile,bench_multipliers,6
@@ -71,5 +71,5 @@ push_tile,period_ns,1
 push_tile,power_mw,58.3655
 push_tile,setup_slack_ns,0.024764
 push_tile,synth_cells,23081
-push_tile,timed_endpoints,34443
+push_tile,timed_endpoints,39739
 push_tile,wire_length_um,237627

@@ -27,7 +27,10 @@ at the centre of the north edge. The yellow boxes are the spare groups of releas
   judges it against a `[frozen]` start of release 1.4's engine. `make signoff` on a fresh clone of `15c5afe`
   gave SIGNOFF PASS for `push_tile`, `pic_engine` and `pic_engine_eco2` with every project script and both
   proofs passing (setup +31.9 ps at SS, hold +9.8 ps at FF, 486.5 mW, 27 nets rerouted), and `make release` on
-  a fresh clone of `0b48ac9` passed all three under the release bars (`runs/release-1-5.rst`).
+  a fresh clone of `0b48ac9` passed all three under the release bars (`runs/release-1-5.rst`). With mode
+  `shift` timing the scan enable `test_scan_en` at the test budget, `make signoff` on a fresh clone of
+  `0ee98ef` passed all three again on the same layouts (`runs/scan-enable-1.rst`); `make release` on it is
+  still to run.
 - **1.4**, `961427d`, is signed off at both levels. `make signoff` on a fresh clone of `a46dbca`
   gave SIGNOFF PASS for `push_tile` and `pic_engine` with every project script and the units proof passing, and
   `make release` on a fresh clone of `961427d` passed under the release bars (`runs/release-1-4.rst`).
@@ -49,6 +52,7 @@ Penafiel-PIC integration notes (section Release history) its history. The table 
 | core clock 1.0 GHz at SS, 0.63 V, 100 C with OCV; hold also at FF | tile setup +24.8 ps at SS, hold +9.0 ps at FF; engine +28.7 ps and +9.8 ps; with extracted parasitics, in every mode (release 1.3: tile +41.3 and +10.0 ps, ECO'd engine +35.9 and +9.3 ps) | sign-off in `make signoff`, `a46dbca` |
 | the same, across both levels (flat, every tile copy with its SPEF) | setup +13.4 ps at SS, hold +7.6 ps at FF, in all three modes | `make checks` in `make signoff`, `a46dbca` |
 | APB 100 MHz asynchronous, scan shift 100 MHz | all three modes timed; crossings bounded at 1.0 ns and passed | sign-off of both levels, `a46dbca` |
+| test ports at 4 ns (the tile's at its 6 ns budget), the scan enable included, at SS and FF | `test_scan_en` timed in `shift`: engine setup +2,566.5 ps at SS and hold +15.1 ps at FF over 15,685 endpoints (release 1.5: +2,569.3 and +15.6 ps), tile +2,740.5 and +35.2 ps over 5,296; flat +2,494.6 and +7.6 ps | sign-off and `make checks` in `make signoff`, `0ee98ef` |
 | uncertainty 30 ps setup, 8 ps hold; stream 400 ps, APB 5 ns, test 4 ns | held by the sign-off `sdc` check, and in the written hand-off SDCs, which read back with every endpoint constrained | sign-off, `make checks`, `a46dbca` |
 | particle interval x multipliers at most 60 | 10 x 6 = 60 | bench `workload`, sign-off, `a46dbca` |
 | full BIST within 12,000 core cycles | 10,362 (engine, over APB, all tiles together, on the RTL and on the final netlists); 10,247 (one tile) | sign-off and `make checks`, `a46dbca` |
@@ -66,7 +70,12 @@ Penafiel-PIC integration notes (section Release history) its history. The table 
 ## Closed
 
 - Releases 1.0 to 1.5, each signed off by `make signoff` and `make release` from clean checkouts at the
-  commits above; the table's figures come from `make signoff` at `a46dbca` (release 1.4).
+  commits above; the table's figures come from `make signoff` at `a46dbca` (release 1.4), and those of the
+  scan enable from `make signoff` at `0ee98ef`.
+- The scan enable: mode `shift` of both levels holds `test_mode` alone by case analysis and times
+  `test_scan_en` at each level's test budget at SS and FF, with no exception added, and the flat timing times
+  it too. `make signoff` at `0ee98ef` passed all three configurations with the enable's paths listed in each
+  `shift` report (`runs/scan-enable-1.rst`). No layout changed.
 - Release 1.5's change: specified in the interface manual, reviewed before its patch (DR-46 to DR-61),
   patched with its bench, model, case and proof, laid in metal into release 1.4's engine, and passed by
   `make signoff` at `15c5afe` and `make release` at `0b48ac9` for all three configurations (`runs/eco-2.rst`,
@@ -74,6 +83,7 @@ Penafiel-PIC integration notes (section Release history) its history. The table 
 
 ## Open items
 
+- `make release` with the scan enable timed has not run yet; `make signoff` at `0ee98ef` passed.
 - The engine's draw catches 29 of 30 mutants (release 1.3: 30 of 30), and 19 of 20 in control logic. Survivor
   29 holds the revision's tie-low net at 0, which changes nothing, and sign-off's proof of equivalent mutants
   cuts the tie cells out, so it cannot show this (`runs/revision-1.rst`).
