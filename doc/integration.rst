@@ -499,7 +499,7 @@ release  commit                       state                             record
 1.2      ``c296e04``                  signed off                        ``runs/release-1-2.rst``
 1.3      ``6069a03``                  signed off                        ``runs/release-1-3.rst``
 1.4      ``961427d``                  signed off                        ``runs/release-1-4.rst``
-1.5      ``0b48ac9``                  signed off                        ``runs/release-1-5.rst``
+1.5      ``bb2ac17``                  signed off                        ``runs/release-1-5.rst``
 =======  ===========================  ================================  =========================
 
 RTL freeze
@@ -678,14 +678,12 @@ placement, fill, supply layers and clock tree are release 1.4's, but for the one
 ``spare_25_register_0``. Its LEF, netlist, SPEF, Liberty views, SDCs and GDS are written again from the changed
 layout,
 and ``make eco2-handoff`` gathers them with the tile's in ``build/handoff_eco2``, with the spare map marking the
-used spares. ``make signoff`` on a clean checkout of ``15c5afe`` passed all three configurations
-(``runs/release-1-5.rst``): setup +31.9 ps at SS and hold +9.8 ps at FF, flat +13.4 ps and +7.6 ps, 486.5 mW and
-0.83% of drop, within 3.2 ps, 0.1 mW and 0.01 points of release 1.4. Release 1.5 is commit ``0b48ac9``:
-``make release`` on a clean checkout of it ended in SIGNOFF PASS for all three under the release bars, with
-every script and both proofs passing. With mode ``shift`` timing ``test_scan_en`` at the test budget
-(section Constraints), ``make signoff`` on a clean checkout of ``0ee98ef`` passed all three again on the same
-layouts, the changed engine's enable at setup +2,569.3 ps at SS and hold +15.6 ps at FF
-(``runs/scan-enable-1.rst``).
+used spares. With mode ``shift`` timing ``test_scan_en`` at the test budget (section Constraints), ``make
+signoff`` on a clean checkout of ``0ee98ef`` passed all three configurations (``runs/scan-enable-1.rst``):
+setup +31.9 ps at SS and hold +9.8 ps at FF, flat +13.4 ps and +7.6 ps, 486.5 mW and 0.83% of drop, within
+3.2 ps, 0.1 mW and 0.01 points of release 1.4, and the enable at setup +2,569.3 ps at SS and hold +15.6 ps at
+FF. Release 1.5 is commit ``bb2ac17``: ``make release`` on a clean checkout of it ended in SIGNOFF PASS for all
+three under the release bars, with every script and both proofs passing (``runs/release-1-5.rst``).
 
 Checks not run or partly run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1366,13 +1366,12 @@ that reach them are not touched, and no cell is added, removed, moved or resized
 Release 1.5
 -----------
 
-Release 1.5 is commit ``0b48ac9``. ``make signoff`` on a clean checkout of ``15c5afe`` ended in SIGNOFF PASS for
-``push_tile``, ``pic_engine`` (release 1.4, rebuilt exactly) and ``pic_engine_eco2``, with every script of the
-project and both proofs passing, and ``make release`` on a clean checkout of ``0b48ac9`` passed all three under
-the release bars (``runs/release-1-5.rst``). With mode ``shift`` timing ``test_scan_en`` (section Modes),
-``make signoff`` on a clean checkout of ``0ee98ef`` passed all three again on the same layouts
-(``runs/scan-enable-1.rst``). These are the ``make signoff`` runs' figures of the changed engine; the tile's are
-release 1.4's:
+Release 1.5 is commit ``bb2ac17``. With mode ``shift`` timing ``test_scan_en`` (section Modes), ``make
+signoff`` on a clean checkout of ``0ee98ef`` ended in SIGNOFF PASS for ``push_tile``, ``pic_engine`` (release
+1.4, rebuilt exactly) and ``pic_engine_eco2``, with every script of the project and both proofs passing, and
+``make release`` on a clean checkout of ``bb2ac17`` passed all three under the release bars
+(``runs/scan-enable-1.rst``, ``runs/release-1-5.rst``). These are the ``make signoff`` run's figures of the
+changed engine; the tile's are release 1.4's:
 
 ==============================================  ===================================================
 target                                          release 1.5

@@ -56,4 +56,25 @@ were compared, nothing was pending, and the figures were compared with the commi
    SIGNOFF PASS pic_engine_eco2: 32 passed; not applicable: antenna, faults
 
 Every project script passed again on both engines (``make checks`` and ``make eco2-checks``), and so did the
-units proof and the proof of the clear. Release 1.5 is commit ``0b48ac9``.
+units proof and the proof of the clear. Release 1.5 was first marked at ``0b48ac9``.
+
+Sign-off with the scan enable timed
+-----------------------------------
+
+Mode ``shift`` of both levels then held ``test_mode`` alone by case analysis and timed ``test_scan_en`` at
+the test budget, on the same layouts (``runs/scan-enable-1.rst``). ``make signoff NUM_CORES=14`` on a fresh
+clone of ``0ee98ef`` passed all three configurations with every project script and both proofs passing, and
+wrote ``runs/signoff.csv`` with new ``timed_endpoints`` alone. ``make release NUM_CORES=7`` on a fresh clone of
+``bb2ac17``, which adds that record, with an empty ``build/``, took 2 hours 11 minutes (7,844 s) and ended with no
+error from make. It ran beside a CI run (``.ci/run`` on a clean clone of the same commit, empty ``HOME``, 18
+minutes, passed). Every check ran, the locked limits were compared, nothing was pending, and the figures were
+compared with the committed record:
+
+.. code-block:: text
+
+   SIGNOFF PASS push_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pic_engine: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS pic_engine_eco2: 32 passed; not applicable: antenna, faults
+
+Every project script passed again on both engines (``make checks`` and ``make eco2-checks``), and so did the
+units proof and the proof of the clear. Release 1.5 is commit ``bb2ac17``.

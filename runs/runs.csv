@@ -64,3 +64,4 @@ release-1-5a,pic_engine_eco2,signoff,31.9,0.0,9.8,0,0,8796.3,47022,15c5afe,"make
 scan-enable-1,pic_engine,signoff,28.7,0.0,9.8,,,8796.3,47022,dc59406,"shift with test_scan_en timed (--only timing in the main checkout): enable worst setup +2566.5 ps at SS and hold +15.1 ps at FF over 15685 endpoints; tile +2740.5 ps and +35.2 ps over 5296; flat shift +2494.6 ps and +7.6 ps"
 release-1-5,pic_engine_eco2,release,31.9,0.0,9.8,0,0,8796.3,47022,0b48ac9,"make signoff at 15c5afe and make release at 0b48ac9 from clean checkouts: SIGNOFF PASS push_tile, pic_engine and pic_engine_eco2 in both (29, 31 and 32 passed under the release bars); every project script on both engines and both proofs passed; ID 0x50494304"
 scan-enable-2,pic_engine_eco2,signoff,31.9,0.0,9.8,0,0,8796.3,47022,0ee98ef,"make signoff from a clean checkout with test_scan_en timed in shift: SIGNOFF PASS push_tile (28), pic_engine (30) and pic_engine_eco2 (31), every project script and both proofs passed; enable worst setup +2569.3 ps at SS and hold +15.6 ps at FF (eco2), tile +2740.5 ps and +35.2 ps; flat shift +2494.3 ps and +7.6 ps; timed_endpoints 39739, 114388, 114391"
+release-1-5b,pic_engine_eco2,release,31.9,0.0,9.8,0,0,8796.3,47022,bb2ac17,"make signoff at 0ee98ef and make release at bb2ac17 from clean checkouts with test_scan_en timed in shift: SIGNOFF PASS push_tile, pic_engine and pic_engine_eco2 in both (29, 31 and 32 passed under the release bars); every project script on both engines and both proofs passed; ID 0x50494304"

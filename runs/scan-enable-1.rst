@@ -118,3 +118,11 @@ flat timing in the same run (``make checks`` and ``make eco2-checks``):
 The read-back of the written hand-off SDCs, mode ``shift`` with the enable timed, gave setup +2,716.1 ps at SS
 and +3,366.9 ps at FF for the tile, +2,496.1 ps and +4,185.8 ps for the engine, with every endpoint
 constrained. The flat figures of ``func`` and ``bist`` (setup +13.4 ps at SS, hold +7.6 ps at FF) did not move.
+
+make release
+------------
+
+``make release NUM_CORES=7`` on a fresh clone of ``bb2ac17``, which adds the record of the run above, took
+2 hours 11 minutes (7,844 s) and passed ``push_tile``, ``pic_engine`` and ``pic_engine_eco2`` under the release bars,
+with every project script and both proofs passing (``runs/release-1-5.rst``). Its timing figures, the
+enable's included, and its ``timed_endpoints`` are those of ``make signoff`` above.

@@ -18,19 +18,18 @@ at the centre of the north edge. The yellow boxes are the spare groups of releas
 
 ## Releases
 
-- **1.5**, `0b48ac9`, the newest, is signed off. It is a metal-only change of release 1.4's engine that makes
+- **1.5**, `bb2ac17`, the newest, is signed off. It is a metal-only change of release 1.4's engine that makes
   STATUS_CLEAR bit 0 clear OVERFLOW_TILES, and its `ID` reads 0x50494304 (Penafiel-PIC plan, section Release 1.5
   change). It is specified, reviewed (DR-46 to DR-61), written as patches in `eco/` with its bench, model, case
   and proof, and laid into release 1.4's routed engine by `make eco2-layout` with 11 spares of the top's groups
   25 and 27, 26 touched nets and no cell added, removed, moved or resized, on 13 masks (M1 to M7, V1 to V6); the
   supply layers M8 and M9 are unchanged (`runs/eco-2.rst`). Its own configuration `signoff/pic_engine_eco2.toml`
-  judges it against a `[frozen]` start of release 1.4's engine. `make signoff` on a fresh clone of `15c5afe`
-  gave SIGNOFF PASS for `push_tile`, `pic_engine` and `pic_engine_eco2` with every project script and both
-  proofs passing (setup +31.9 ps at SS, hold +9.8 ps at FF, 486.5 mW, 27 nets rerouted), and `make release` on
-  a fresh clone of `0b48ac9` passed all three under the release bars (`runs/release-1-5.rst`). With mode
-  `shift` timing the scan enable `test_scan_en` at the test budget, `make signoff` on a fresh clone of
-  `0ee98ef` passed all three again on the same layouts (`runs/scan-enable-1.rst`); `make release` on it is
-  still to run.
+  judges it against a `[frozen]` start of release 1.4's engine. With mode `shift` timing the scan enable
+  `test_scan_en` at the test budget, `make signoff` on a fresh clone of `0ee98ef` gave SIGNOFF PASS for
+  `push_tile`, `pic_engine` and `pic_engine_eco2` with every project script and both proofs passing (setup
+  +31.9 ps at SS, hold +9.8 ps at FF, 486.5 mW, 27 nets rerouted), and `make release` on a fresh clone of
+  `bb2ac17` passed all three under the release bars (`runs/scan-enable-1.rst`, `runs/release-1-5.rst`). The
+  same layouts were first marked at `0b48ac9`, whose mode `shift` held the enable by case analysis.
 - **1.4**, `961427d`, is signed off at both levels. `make signoff` on a fresh clone of `a46dbca`
   gave SIGNOFF PASS for `push_tile` and `pic_engine` with every project script and the units proof passing, and
   `make release` on a fresh clone of `961427d` passed under the release bars (`runs/release-1-4.rst`).
@@ -71,19 +70,18 @@ Penafiel-PIC integration notes (section Release history) its history. The table 
 
 - Releases 1.0 to 1.5, each signed off by `make signoff` and `make release` from clean checkouts at the
   commits above; the table's figures come from `make signoff` at `a46dbca` (release 1.4), and those of the
-  scan enable from `make signoff` at `0ee98ef`.
+  scan enable from `make signoff` at `0ee98ef`, which gave every other figure of the table again.
 - The scan enable: mode `shift` of both levels holds `test_mode` alone by case analysis and times
   `test_scan_en` at each level's test budget at SS and FF, with no exception added, and the flat timing times
-  it too. `make signoff` at `0ee98ef` passed all three configurations with the enable's paths listed in each
-  `shift` report (`runs/scan-enable-1.rst`). No layout changed.
+  it too. `make signoff` at `0ee98ef` and `make release` at `bb2ac17` passed all three configurations with
+  the enable's paths listed in each `shift` report (`runs/scan-enable-1.rst`). No layout changed.
 - Release 1.5's change: specified in the interface manual, reviewed before its patch (DR-46 to DR-61),
   patched with its bench, model, case and proof, laid in metal into release 1.4's engine, and passed by
-  `make signoff` at `15c5afe` and `make release` at `0b48ac9` for all three configurations (`runs/eco-2.rst`,
+  `make signoff` at `0ee98ef` and `make release` at `bb2ac17` for all three configurations (`runs/eco-2.rst`,
   `runs/release-1-5.rst`). `signoff/pending` is empty, and no locked limit misstates the specification.
 
 ## Open items
 
-- `make release` with the scan enable timed has not run yet; `make signoff` at `0ee98ef` passed.
 - The engine's draw catches 29 of 30 mutants (release 1.3: 30 of 30), and 19 of 20 in control logic. Survivor
   29 holds the revision's tie-low net at 0, which changes nothing, and sign-off's proof of equivalent mutants
   cuts the tie cells out, so it cannot show this (`runs/revision-1.rst`).
